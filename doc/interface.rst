@@ -1,0 +1,320 @@
+dfa_engine interface
+====================
+
+The engine walks up to 64 flows (contexts) through an automaton image held in
+external memory, one byte per lookup. This document gives what is seen at the
+ports and registers, so that the block can be verified from it alone. Clock,
+reset and timing figures are the specification's, and the node image format is
+given in the specification, section Node image format.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ========== ===============================================
+Port           Dir   Width      Description
+============== ===== ========== ===============================================
+``clk``        in    1          core clock, 850 MHz
+``cfg_clk``    in    1          AXI4-Lite clock, 425 MHz, divided from ``clk``
+                                upstream, rising edges on every other ``clk``
+                                rising edge
+``mem_clk``    in    1          memory-port clock, 800 MHz, asynchronous to
+                                both others
+``rst_n``      in    1          core reset, active low, asynchronous assertion
+``cfg_rst_n``  in    1          AXI4-Lite reset, active low
+``mem_rst_n``  in    1          memory-port reset, active low
+``scan_en``    in    1          scan shift enable, 0 in functional mode
+``test_mode``  in    1          test mode (reset synchronizers bypassed), 0 in
+                                functional mode
+``scan_in``    in    8          scan chain inputs
+``scan_out``   out   8          scan chain outputs
+============== ===== ========== ===============================================
+
+Byte stream in (``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================== ===== ===== ==========================================
+Port                 Dir   Width Description
+==================== ===== ===== ==========================================
+``s_axis_tdata``     in    64    eight bytes, byte k on bits 8k+7:8k
+``s_axis_tkeep``     in    8     valid bytes of the beat
+``s_axis_tid``       in    6     context of the word
+``s_axis_tlast``     in    1     last word of the context's stream
+``s_axis_tvalid``    in    1
+``s_axis_tready``    out   1     registered
+``s_axis_room``      out   64    registered, one bit a context: the context
+                                 can take another word
+==================== ===== ===== ==========================================
+
+Match stream out (``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================== ===== ===== ==========================================
+Port                 Dir   Width Description
+==================== ===== ===== ==========================================
+``m_axis_tdata``     out   64    match record
+``m_axis_tvalid``    out   1     registered
+``m_axis_tready``    in    1
+==================== ===== ===== ==========================================
+
+Memory port (``mem_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================== ===== ===== ==========================================
+Port                 Dir   Width Description
+==================== ===== ===== ==========================================
+``mem_req_addr``     out   24    node line address
+``mem_req_id``       out   5     request id (a miss table entry)
+``mem_req_valid``    out   1     registered
+``mem_req_ready``    in    1
+``mem_fill_data``    in    128   node line
+``mem_fill_id``      in    5     id of the request that the fill answers
+``mem_fill_valid``   in    1
+``mem_fill_ready``   out   1     registered
+==================== ===== ===== ==========================================
+
+Configuration (``cfg_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+AXI4-Lite slave with 12-bit addresses and 32-bit data. There are no protection
+signals.
+
+==================== ===== ===== ==========================================
+Port                 Dir   Width Description
+==================== ===== ===== ==========================================
+``s_axil_awaddr``    in    12
+``s_axil_awvalid``   in    1
+``s_axil_awready``   out   1
+``s_axil_wdata``     in    32
+``s_axil_wstrb``     in    4
+``s_axil_wvalid``    in    1
+``s_axil_wready``    out   1
+``s_axil_bresp``     out   2
+``s_axil_bvalid``    out   1
+``s_axil_bready``    in    1
+``s_axil_araddr``    in    12
+``s_axil_arvalid``   in    1
+``s_axil_arready``   out   1
+``s_axil_rdata``     out   32
+``s_axil_rresp``     out   2
+``s_axil_rvalid``    out   1
+``s_axil_rready``    in    1
+==================== ===== ===== ==========================================
+
+Every output of the block is driven from a register or a constant, so no
+input reaches an output in the same cycle.
+
+Byte stream in
+--------------
+
+Bytes arrive as 16-byte words, each made of two beats. The first beat carries
+bytes 0 to 7 of the word and the second beat bytes 8 to 15, so byte k of a beat
+is ``s_axis_tdata[8k+7:8k]``. ``s_axis_tid`` names the context and must hold
+the same value on both beats of a word. Beats of one word need not be in
+consecutive cycles, but no beat of another word comes between them.
+
+Every word carries 16 bytes, except a word whose second beat has
+``s_axis_tlast`` set. That word ends the context's stream and holds
+``popcount(tkeep of beat 0) + popcount(tkeep of beat 1)`` bytes, which must be
+contiguous from byte 0 of the word. It may hold no byte at all. On other words
+``s_axis_tkeep`` must be all ones. ``s_axis_tlast`` is read on the second beat
+only.
+
+A context holds up to four words in the byte buffer, counting a word whose
+first beat has been accepted. A context that holds an ending word takes no
+further word until every byte of the ending word has been walked.
+
+``s_axis_room[i]`` is 1 when context i holds fewer than four words and no
+ending word, as of the previous cycle. The upstream parser sends a word only
+to a context whose room bit is 1 in the cycle of the word's first beat, and a
+word sent so is accepted without ``s_axis_tready`` dropping for its context.
+``s_axis_tready`` is a fallback. A word for a context without room is taken
+into the input stage and held there, ``s_axis_tready`` falls within two cycles
+and stays low until that context has room, so every context behind it waits.
+
+Walking and matches
+-------------------
+
+Each context walks its stream from a start node, one byte a lookup. A context
+starts at ``ROOT_NODE`` at its first byte after reset and at the first byte
+after an ending word. ``ROOT_NODE`` is read when the context starts, so it must
+only be changed while no stream is open. The byte offset of a stream counts
+from 0 at its first byte, in 32 bits, and wraps.
+
+A lookup reads one node line, as the specification's node image format
+describes. The first range in order that holds the byte is taken. When no range
+holds it and the line's continue flag is set, the same byte is looked up on the
+next line (line address plus one). Otherwise the line's default transition is
+taken. A transition whose match flag is set sends one match record.
+
+=============== ======= =================================================
+Bits            Field   Meaning
+=============== ======= =================================================
+63:62           0
+61:56           context context of the stream
+55:32           node    node reached by the matching transition
+31:0            offset  offset of the byte that took the transition
+=============== ======= =================================================
+
+Records of one context leave in offset order. The order between contexts is
+free. A record is never dropped: when the match FIFO cannot take a record, the
+lookup that made it is cancelled and the byte is looked up again.
+
+Issue spacing
+~~~~~~~~~~~~~
+
+Without bank contention, a context in flight issues its next lookup at most 5
+cycles after its previous one. The bound holds for each lookup, so a byte
+resolved on the second line of a wide node issues 10 cycles after the byte
+before it. Contention comes from another context on the same bank, a fill
+write on that bank, a byte that has not arrived, and a full match FIFO.
+
+Memory port
+-----------
+
+A lookup that misses in the node cache allocates a miss table entry, unless an
+entry for the same node is already open, in which case it joins that entry.
+Each entry sends one request with its own id (0 to ``MISS_DEPTH`` - 1) and the
+node line address. ``mem_req_valid`` stays high, with address and id stable,
+until ``mem_req_ready`` is seen high on a rising edge of ``mem_clk``.
+
+The fabric answers every request with exactly one fill carrying the same id,
+in any order. ``mem_fill_data`` is the 128-bit node line at the requested
+address. ``mem_fill_ready`` is registered and drops only when the fill FIFO is
+full or the port is in reset. A fill with an id that has no request
+outstanding is an error of the fabric and its outcome is undefined.
+
+When the fill is written into the cache, every context parked on the entry
+goes on, and the entry is released for reuse after the loop depth. At most one
+request per id is outstanding at any time.
+
+Registers
+---------
+
+Addresses are byte addresses. Bits 1:0 of an address must be 0. A read or write
+of an unmapped or unaligned address gets SLVERR (``2'b10``), a read of one
+returns 0, and a write to one changes nothing. Other accesses get OKAY. Writes
+honour ``s_axil_wstrb`` byte by byte. A write to a read-only register changes
+nothing and gets OKAY.
+
+======= ============== ==== ========= =========================================
+Offset  Name           Type Reset     Description
+======= ============== ==== ========= =========================================
+0x000   ``ID``         RO   see below [31:16] 0x4446, [15:8] version 1,
+                                      [7:0] ``MISS_DEPTH``
+0x004   ``CTRL``       RW   0         [0] ``ENABLE``: contexts are brought into
+                                      flight. [1] ``CLEAR``: write 1 to clear
+                                      every counter, reads 0.
+0x008   ``ROOT_NODE``  RW   0         [23:0] start node of every stream
+0x00C   ``STATUS``     RO   n/a       [0] ``SWEEP``: tag invalidation running.
+                                      [1] ``MEM_UP``: memory port out of reset.
+                                      [2] ``IDLE``: no context in flight, no
+                                      miss entry open, match FIFO empty.
+                                      [12:8] miss entries open.
+0x020   ``BYTES``      RO   0         bytes walked
+0x024   ``LOOKUPS``    RO   0         lookups that read the cache
+0x028   ``MISSES``     RO   0         lookups that missed
+0x02C   ``MERGES``     RO   0         misses that joined an open entry
+0x030   ``FULL``       RO   0         misses that found the miss table full
+0x034   ``FILLS``      RO   0         fills written into the cache
+0x038   ``MATCHES``    RO   0         match records sent into the match FIFO
+0x03C   ``CANCELS``    RO   0         lookups cancelled by a full match FIFO
+======= ============== ==== ========= =========================================
+
+Unspecified bits read 0. Counters are 32 bits wide and wrap. A cancelled lookup
+counts in ``LOOKUPS`` and again when it is repeated, and a byte counts in
+``BYTES`` once, when its transition is taken. With ``ENABLE`` at 0, words are
+still buffered but no context is brought into flight. Contexts already in
+flight finish their buffered bytes.
+
+The slave serves one transfer at a time. A write takes its address and data
+together, so ``s_axil_awready`` and ``s_axil_wready`` rise in the same cycle.
+When a write and a read are both waiting, the write is served first, so a read
+of the same register returns the new value.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where it says the order is free, verification must accept either
+order.
+
+================================== ============================================
+Case                               Outcome
+================================== ============================================
+Both banks miss in one cycle       Both are searched against the open entries
+                                   and each other. Two misses on one node make
+                                   one entry, with bank 0's flow first on its
+                                   parked list. Two misses on different nodes
+                                   take two entries when two are free. When one
+                                   is free, bank 0's miss takes it and bank 1's
+                                   flow waits for a release.
+Miss on a node whose fill is being The flow joins that entry and is released
+written                            with it, so it never misses again on a
+                                   line that was written.
+Miss when every entry is taken     The flow leaves its slot and waits for any
+                                   release, then looks up again.
+Fill and lookup on one set         The fill writes in its bank's cycle. A
+                                   lookup that read the set before the write
+                                   and missed joins the entry, one that reads
+                                   after it hits.
+Two fills on one set               Served one at a time in each bank, each
+                                   checking the tag word before it picks a
+                                   way, so a node is never in two ways.
+Write-back against a release       A parked context stays parked until its
+                                   entry is released, whatever the order of
+                                   its write-back and the release.
+Full match FIFO                    The lookup is cancelled and repeated, and
+                                   ``m_axis_tvalid`` stays high until taken.
+Byte buffer port                   Reads for flows in flight go before writes
+                                   from the byte stream, and a write waits.
+AXI4-Lite read and write together  The write is served first.
+Fills in any order                 Each is written when it arrives. The order
+                                   of records between contexts is free.
+================================== ============================================
+
+Resets
+------
+
+Each reset is asserted asynchronously and released two rising edges of its own
+clock after the port rises. In ``test_mode`` the port drives the domain's reset
+directly. No port accepts a transfer while the logic behind it is in reset.
+
+``rst_n`` resets the core. Contexts go idle at their start nodes, buffered
+words are lost, the miss table empties and the configuration registers and
+counters return to their reset values. After release the engine writes invalid
+tags into every set of both banks for 256 cycles, with ``STATUS.SWEEP`` at 1.
+From assertion to the end of the sweep ``s_axis_tready``, ``s_axis_room`` and
+``m_axis_tvalid`` are 0, and the AXI4-Lite slave takes no address until the
+release. In the first cycle after the sweep ``s_axis_tready`` and the room bits
+rise together, and a beat offered in that cycle is accepted.
+
+The memory side keeps an outstanding bit for each id. When the core reset is
+seen there (through a synchronizer), every id still outstanding is put in a
+drop set. A fill for an id in the drop set is accepted and dropped, and a new
+request with that id is held back until its fill has been dropped. While the
+core is in reset, the memory side takes every fill and drops it, and sends no
+request.
+
+``mem_rst_n`` resets the memory side of the port. The fabric must be reset with
+it and return no fill for a request issued before the reset. Both halves of
+both FIFOs are flushed. The miss table keeps its entries and parked contexts,
+and once ``STATUS.MEM_UP`` is 1 again it sends the request of every entry
+whose fill has not arrived. Contexts that hit go on walking. While the port is
+in reset ``mem_req_valid`` and ``mem_fill_ready`` are 0.
+
+``cfg_rst_n`` resets the AXI4-Lite protocol logic only. Any transfer under way
+is dropped without a response. The registers keep their values, so traffic
+goes on. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+``s_axil_bvalid`` and ``s_axil_rvalid`` are 0 in reset, and an address offered
+in the first ``cfg_clk`` cycle after the release is accepted.
+
+Scan
+----
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and every clock runs at
+100 MHz. Eight chains run from ``scan_in[k]`` to ``scan_out[k]``: six on
+``clk``, one on ``cfg_clk`` and one on ``mem_clk``. Until the chains are
+stitched the outputs are held at 0.
