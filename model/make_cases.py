@@ -1,0 +1,457 @@
+"""Generate the testbench cases under tests/cases from fixed seeds."""
+
+import argparse
+import filecmp
+import random
+import shutil
+import sys
+import tempfile
+from collections import Counter, deque
+from dataclasses import dataclass, field
+from pathlib import Path
+
+from image import Image, Node, NodeLine, Range, build_image, region
+from reference import stream_words, statistics, walk
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+CASES = REPOSITORY / "tests" / "cases"
+GENERATOR = "model/make_cases.py"
+
+
+@dataclass
+class Phase:
+    words: list
+    suffix: str = ""
+
+
+@dataclass
+class Case:
+    name: str
+    layout: object
+    phases: list
+    limits: dict = field(default_factory=dict)
+
+
+# Automata
+
+def scanner(patterns, prefix="s", node_region="hot"):
+    """Aho-Corasick automaton of the patterns, one node per state, the commonest target as default."""
+    goto = [{}]
+    accepting = [False]
+    for pattern in patterns:
+        state = 0
+        for byte in pattern:
+            if byte not in goto[state]:
+                goto.append({})
+                accepting.append(False)
+                goto[state][byte] = len(goto) - 1
+            state = goto[state][byte]
+        accepting[state] = True
+
+    delta = [[0] * 256 for _ in goto]
+    failure = [0] * len(goto)
+    for byte in range(256):
+        delta[0][byte] = goto[0].get(byte, 0)
+    queue = deque(goto[0][byte] for byte in sorted(goto[0]))
+    while queue:
+        state = queue.popleft()
+        accepting[state] = accepting[state] or accepting[failure[state]]
+        for byte in range(256):
+            child = goto[state].get(byte)
+            if child is None:
+                delta[state][byte] = delta[failure[state]][byte]
+            else:
+                failure[child] = delta[failure[state]][byte]
+                delta[state][byte] = child
+                queue.append(child)
+
+    nodes = []
+    for state, row in enumerate(delta):
+        counts = Counter(row)
+        default = min(counts, key=lambda target: (-counts[target], target))
+        ranges = []
+        start = 0
+        for byte in range(1, 257):
+            if byte == 256 or row[byte] != row[start]:
+                if row[start] != default:
+                    ranges.append(Range(start, byte - 1, f"{prefix}{row[start]}", accepting[row[start]]))
+                start = byte
+        nodes.append(Node(f"{prefix}{state}", ranges, f"{prefix}{default}", accepting[default], node_region))
+    return nodes, f"{prefix}0"
+
+
+def quarter_ranges(children):
+    return [Range(index * 64, index * 64 + 63, child) for index, child in enumerate(children[:3])]
+
+
+def miss_tree(depth, hot_levels, trigger_lo, match_every):
+    """Root that scans bytes and, on a byte at or above trigger_lo, enters a 4-way tree of the given depth.
+
+    The upper levels are hot and the lower ones cold, and every leaf returns
+    to the root. Every match_every-th leaf matches on its way back.
+    """
+    nodes = [Node("root", [Range(trigger_lo, 0xFF, "t")], "root")]
+    level = ["t"]
+    for depth_index in range(depth):
+        node_region = "hot" if depth_index < hot_levels else "cold"
+        following = []
+        for name in level:
+            if depth_index == depth - 1:
+                leaf = len(nodes)
+                nodes.append(Node(name, [], "root", leaf % match_every == 0, node_region))
+                continue
+            children = [f"{name}{index}" for index in range(4)]
+            nodes.append(Node(name, quarter_ranges(children), children[3], region=node_region))
+            following.extend(children)
+        level = following
+    return nodes, "root"
+
+
+# Streams
+
+def payload(rng, length, patterns=(), gap=(64, 160)):
+    data = bytearray(rng.randbytes(length))
+    if patterns:
+        position = rng.randint(0, gap[1])
+        while position < length:
+            pattern = rng.choice(patterns)
+            data[position:position + len(pattern)] = pattern
+            position += len(pattern) + rng.randint(*gap)
+    return bytes(data[:length])
+
+
+def round_robin(per_context):
+    queues = [deque(words) for words in per_context if words]
+    order = []
+    while queues:
+        for queue in queues:
+            order.append(queue.popleft())
+        queues = [queue for queue in queues if queue]
+    return order
+
+
+def random_order(rng, per_context):
+    queues = [deque(words) for words in per_context if words]
+    order = []
+    while queues:
+        queue = rng.choices(queues, weights=[len(item) for item in queues])[0]
+        order.append(queue.popleft())
+        queues = [item for item in queues if item]
+    return order
+
+
+# Cases
+
+def case_workload():
+    rng = random.Random(1001)
+    patterns = [b"cmd.exe", b"MZ\x90"]
+    nodes, root = scanner(patterns)
+    layout = build_image(nodes, root, 0x000200, {"hot": region(range(1, 2), range(256))})
+    per_context = [stream_words(context, payload(rng, 160 * 16, patterns, (64, 192)), full_last=True)
+                   for context in range(10)]
+    return Case("workload", layout, [Phase(round_robin(per_context))],
+                {"lines_per_byte": 1.0, "match_density": 1 / 8, "all_hits": True})
+
+
+def case_random_bank():
+    # Under the bank rule every flow alternates banks lookup by lookup, so no
+    # image can give a flow a random bank. What is left random is the phase of
+    # each flow against the others: twelve flows with streams of random length
+    # and random ends, restarting at the root at unrelated times, and words
+    # sent in a random order.
+    rng = random.Random(1002)
+    patterns = [b"GET /", b"\x7fELF"]
+    nodes, root = scanner(patterns)
+    layout = build_image(nodes, root, 0x000400, {"hot": region(range(2, 3), range(256))})
+    per_context = []
+    for context in range(12):
+        words = []
+        while len(words) < 28:
+            length = rng.randint(1, 200)
+            words += stream_words(context, payload(rng, length, patterns, (40, 160)), rng.random() < 0.5)
+        per_context.append(words)
+    return Case("random_bank", layout, [Phase(random_order(rng, per_context))],
+                {"lines_per_byte": 1.0, "match_density": 1 / 8, "all_hits": True})
+
+
+def case_miss():
+    rng = random.Random(1003)
+    nodes, root = miss_tree(depth=6, hot_levels=4, trigger_lo=0xF6, match_every=16)
+    regions = {"hot": region(range(1, 3), range(0, 128)), "cold": region(range(1, 13), range(128, 256))}
+    layout = build_image(nodes, root, 0x000200, regions)
+    per_context = [stream_words(context, payload(rng, 16 * 16), full_last=True) for context in range(64)]
+    return Case("miss", layout, [Phase(round_robin(per_context))],
+                {"late_miss_rate": (0.04, 0.06), "match_density": 1 / 8})
+
+
+def case_table_full():
+    rng = random.Random(1004)
+    chain = 8
+    nodes = [Node("s", [Range(0x55, 0x55, "s", True)], "s")]
+    paths = {}
+    level = [("r", "")]
+    for depth in range(3):
+        following = []
+        for name, path in level:
+            children = [(f"l{path}{index}", path + str(index)) for index in range(4)]
+            nodes.append(Node(name, quarter_ranges([child for child, _ in children]), children[3][0]))
+            following.extend(children)
+        level = following
+    for index, (name, path) in enumerate(level):
+        paths[index] = path
+        steps = [f"c{index}_{step}" for step in range(chain)]
+        nodes.append(Node(name, [], steps[0], region="cold"))
+        for step, step_name in enumerate(steps):
+            following = steps[step + 1] if step + 1 < chain else "s"
+            nodes.append(Node(step_name, [], following, step + 1 == chain, "cold"))
+    regions = {"hot": region(range(1, 2), range(0, 64)), "cold": region(range(2, 8), range(64, 256))}
+    layout = build_image(nodes, "r", 0x000200, regions)
+
+    # Contexts 48 to 63 repeat the paths of 0 to 15, so their misses merge.
+    per_context = []
+    for context in range(64):
+        path = paths[context % 48]
+        steer = bytes(int(digit) * 64 + rng.randint(0, 63) for digit in path)
+        per_context.append(stream_words(context, steer + payload(rng, 64 - len(steer)), full_last=True))
+    return Case("table_full", layout, [Phase(round_robin(per_context))], {"match_density": 1 / 8})
+
+
+def case_wide_nodes():
+    rng = random.Random(1005)
+    nodes = [
+        Node("r", [Range(0x00, 0x0F, "a", True), Range(0x10, 0x1F, "b"), Range(0x20, 0x2F, "w"),
+                   Range(0x30, 0x3F, "r", True), Range(0x28, 0x4F, "c"), Range(0x50, 0x50, "d", True),
+                   Range(0x60, 0xBF, "a", True), Range(0xC0, 0xCF, "e")], "r"),
+        Node("w", [Range(0x00, 0x7F, "b"), Range(0x80, 0x80, "d", True), Range(0x90, 0x9F, "c"),
+                   Range(0xF0, 0xFF, "a", True)], "r", True, per_line=(0, 3, 1)),
+        Node("a", [Range(0x00, 0x3F, "r"), Range(0x40, 0x5F, "c", True), Range(0x60, 0x6F, "d"),
+                   Range(0x70, 0x8F, "w", True), Range(0x90, 0x9F, "e")], "b", True),
+        Node("b", [Range(0xFF, 0xFF, "w", True)], "r"),
+        Node("c", [], "r", True),
+        Node("d", [Range(0x00, 0x00, "r", True), Range(0x10, 0x3F, "a"), Range(0x20, 0x2F, "b", True),
+                   Range(0x90, 0x80, "c", True), Range(0x40, 0x5F, "w"), Range(0x60, 0x7F, "c"),
+                   Range(0x80, 0x9F, "d", True), Range(0xA0, 0xDF, "r"), Range(0x00, 0xFF, "b", True)],
+             "w"),
+        Node("e", [Range(0x00, 0x7F, "r", True), Range(0x80, 0xBF, "a")], "d", True),
+    ]
+    # Node e sits at the top of the address space, so its ranges and the
+    # ranges that reach it wrap around 2^24.
+    fixed = {("e", 0): 0xFFFF00, ("e", 1): 0xFFFF01}
+    layout = build_image(nodes, "r", 0x000200, {"hot": region(range(1, 2), range(256))}, fixed)
+    per_context = []
+    for context in range(8):
+        words = []
+        for _ in range(3):
+            words += stream_words(context, payload(rng, rng.randint(100, 400)), rng.random() < 0.5)
+        per_context.append(words)
+    return Case("wide_nodes", layout, [Phase(round_robin(per_context))], {"third_line": True})
+
+
+def case_backpressure():
+    rng = random.Random(1006)
+    nodes = [Node("h", [Range(0x00, 0x7F, "g", True)], "h"),
+             Node("g", [Range(0x20, 0xDF, "h", True)], "g")]
+    layout = build_image(nodes, "h", 0x000600, {"hot": region(range(3, 4), range(256))})
+    lengths = {0: 96, 1: 12, 2: 12, 3: 12}
+    per_context = [stream_words(context, payload(rng, words * 16), full_last=True)
+                   for context, words in lengths.items()]
+    return Case("backpressure", layout, [Phase(round_robin(per_context))])
+
+
+def case_resets():
+    rng = random.Random(1007)
+    nodes, root = miss_tree(depth=4, hot_levels=2, trigger_lo=0xE0, match_every=8)
+    regions = {"hot": region(range(1, 2), range(0, 128)), "cold": region(range(1, 21), range(128, 136))}
+    layout = build_image(nodes, root, 0x000200, regions)
+    phases = []
+    for suffix, words in (("", 10), ("2", 6)):
+        per_context = [stream_words(context, payload(rng, words * 16), full_last=True) for context in range(16)]
+        phases.append(Phase(round_robin(per_context), suffix))
+    return Case("resets", layout, phases, {"match_density": 1 / 8})
+
+
+def case_collisions():
+    rng = random.Random(1008)
+    count = 6
+    nodes = []
+    fixed = {}
+    for index in range(count):
+        for name, other, parity in (("x", "y", 0), ("y", "x", 1)):
+            targets = [f"{other}{(index + step) % count}" for step in range(1, 5)]
+            nodes.append(Node(f"{name}{index}", [Range(0x00, 0x54, targets[0]), Range(0x55, 0xA9, targets[1]),
+                                                 Range(0xAA, 0xAD, targets[2], True)], targets[3]))
+            fixed[(f"{name}{index}", parity)] = ((index + 1) << 9) | (5 << 1) | parity
+    layout = build_image(nodes, "x0", fixed[("x0", 0)], {}, fixed)
+    per_context = []
+    for context in range(16):
+        words = []
+        for _ in range(5):
+            words += stream_words(context, payload(rng, rng.randint(1, 48)), rng.random() < 0.5)
+        per_context.append(words)
+    return Case("collisions", layout, [Phase(random_order(rng, per_context))])
+
+
+def case_partial():
+    rng = random.Random(1009)
+    patterns = [b"ab", b"abc", b"bca", b"\x00\xff", b"zz"]
+    nodes, root = scanner(patterns)
+    layout = build_image(nodes, root, 0x000800, {"hot": region(range(4, 5), range(256))})
+    lengths = [0, 1, 15, 16, 17, 31, 32, 33]
+    per_context = []
+    for context in range(6):
+        words = []
+        for stream in range(10):
+            length = lengths[stream] if stream < len(lengths) else rng.randint(2, 80)
+            data = bytearray(payload(rng, length, patterns, (0, 12)))
+            # A pattern cut by the end of a stream must not match in the next one.
+            if stream % 3 == 2 and length >= 2:
+                data[-2:] = b"\x00a"
+            elif stream % 3 == 0 and length >= 2:
+                data[:2] = b"\xffb"
+            words += stream_words(context, bytes(data), rng.random() < 0.5)
+        per_context.append(words)
+
+    # Context 5 goes last and alone, so its streams are sent back to back.
+    order = round_robin(per_context[:5]) + per_context[5]
+    return Case("partial", layout, [Phase(order)])
+
+
+def bad_image():
+    nodes = [Node("h", [Range(0x00, 0x7F, "g", True)], "h"),
+             Node("g", [Range(0x20, 0xDF, "h", True)], "g")]
+    layout = build_image(nodes, "h", 0x000200, {"hot": region(range(1, 2), range(256))})
+    image = Image(layout.image.lines)
+    address = layout.root
+    line = NodeLine.decode(image.lines[address])
+    image.lines[address] = NodeLine(line.cont, line.ranges, line.default_match, address,
+                                    unused=line.unused).encode()
+    return image, address
+
+
+BUILDERS = [case_workload, case_random_bank, case_miss, case_table_full, case_wide_nodes,
+            case_backpressure, case_resets, case_collisions, case_partial]
+
+
+# Output
+
+def header(case, what):
+    return f"generated by {GENERATOR} (case {case}): {what}"
+
+
+def write_lines(path, comment, lines):
+    with open(path, "w") as stream:
+        stream.write(f"// {comment}\n")
+        for line in lines:
+            stream.write(f"{line}\n")
+
+
+def check_limits(case, result, figures):
+    limits = case.limits
+    if "lines_per_byte" in limits and figures["lines_per_byte"] != limits["lines_per_byte"]:
+        raise AssertionError(f"{case.name}: {figures['lines_per_byte']} lines per byte")
+    if "match_density" in limits and figures["matches"] > figures["bytes"] * limits["match_density"]:
+        raise AssertionError(f"{case.name}: {figures['matches']} matches in {figures['bytes']} bytes")
+    if limits.get("all_hits") and figures["predicted_misses"] != figures["distinct_lines"]:
+        raise AssertionError(f"{case.name}: lines are missed after their first touch")
+    if "late_miss_rate" in limits:
+        low, high = limits["late_miss_rate"]
+        if not low <= figures["predicted_late_miss_rate"] <= high:
+            raise AssertionError(f"{case.name}: predicted miss rate {figures['predicted_late_miss_rate']}")
+    if limits.get("third_line"):
+        if not (result.resolved[(2, "range")] and result.resolved[(1, "default")]
+                and result.resolved[(2, "default")]):
+            raise AssertionError(f"{case.name}: wide-node events missing: {dict(result.resolved)}")
+
+
+def write_case(case, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    layout = case.layout
+    layout.image.write_hex(folder / "image.hex", header(case.name, "node image, address and 128-bit line"))
+    write_lines(folder / "config.hex", header(case.name, "ROOT_NODE"), [f"{layout.root:06x}"])
+    summary = {}
+    stats = []
+    for phase in case.phases:
+        result = walk(layout.image, layout.root, phase.words)
+        figures = statistics(layout.image, result)
+        check_limits(case, result, figures)
+        stage = f"phase {phase.suffix}, " if phase.suffix else ""
+        write_lines(folder / f"words{phase.suffix}.hex",
+                    header(case.name, f"{stage}words in send order, context last count data"),
+                    [word.to_hex() for word in phase.words])
+        write_lines(folder / f"expected{phase.suffix}.hex",
+                    header(case.name, f"{stage}match records, context offset node"),
+                    [record.to_hex() for record in result.records])
+        prefix = f"phase{phase.suffix}_" if phase.suffix else ""
+        stats += [f"{prefix}{key} {value}" for key, value in figures.items()]
+        if case.name == "wide_nodes":
+            stats += [f"resolved_line{depth + 1}_{kind} {count}"
+                      for (depth, kind), count in sorted(result.resolved.items())]
+        summary[case.name + (f" ({phase.suffix})" if phase.suffix else "")] = figures
+    write_lines(folder / "stats.txt", header(case.name, "reference model statistics"), stats)
+    return summary
+
+
+def generate(root):
+    summary = {}
+    for builder in BUILDERS:
+        case = builder()
+        summary.update(write_case(case, root / case.name))
+    image, address = bad_image()
+    folder = root / "bad_image"
+    folder.mkdir(parents=True, exist_ok=True)
+    image.write_hex(folder / "image.hex",
+                    header("bad_image", f"breaks the bank rule on purpose, line {address:06x} defaults to itself"))
+    return summary
+
+
+def compare(fresh, committed):
+    problems = []
+    for folder in sorted(path for path in fresh.iterdir() if path.is_dir()):
+        other = committed / folder.name
+        if not other.is_dir():
+            problems.append(f"{folder.name}/ is missing")
+            continue
+        names = sorted({path.name for path in folder.iterdir()} | {path.name for path in other.iterdir()})
+        for name in names:
+            if not (folder / name).exists():
+                problems.append(f"{folder.name}/{name} is not generated")
+            elif not (other / name).exists():
+                problems.append(f"{folder.name}/{name} is missing")
+            elif not filecmp.cmp(folder / name, other / name, shallow=False):
+                problems.append(f"{folder.name}/{name} differs from a fresh generation")
+    return problems
+
+
+def print_summary(summary):
+    columns = ["contexts", "bytes", "lookups", "lines_per_byte", "matches", "image_lines",
+               "distinct_lines", "predicted_misses", "predicted_miss_rate", "predicted_late_miss_rate"]
+    print(f"{'case':<14}" + "".join(f"{column:>{len(column) + 2}}" for column in columns))
+    for name, figures in summary.items():
+        print(f"{name:<14}" + "".join(f"{figures[column]:>{len(column) + 2}}" for column in columns))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the testbench cases.")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder to write the cases into")
+    parser.add_argument("--check", action="store_true",
+                        help="generate into a scratch folder and compare with --out instead of writing")
+    arguments = parser.parse_args()
+    if not arguments.check:
+        print_summary(generate(arguments.out))
+        return 0
+    scratch = Path(tempfile.mkdtemp(prefix="cases-"))
+    try:
+        generate(scratch)
+        problems = compare(scratch, arguments.out)
+    finally:
+        shutil.rmtree(scratch)
+    for problem in problems:
+        print(f"check-cases: {problem}", file=sys.stderr)
+    if problems:
+        return 1
+    print(f"check-cases: {arguments.out} equals a fresh generation")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
