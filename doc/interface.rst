@@ -127,7 +127,9 @@ first beat has been accepted. A context that holds an ending word takes no
 further word until every byte of the ending word has been walked.
 
 ``s_axis_room[i]`` is 1 when context i holds fewer than four words and no
-ending word, as of the previous cycle. The upstream parser sends a word only
+ending word, as of the previous cycle. A word stops counting once it has been
+read out of the byte buffer into a flight slot, which the engine does about
+eight bytes before the word is needed. The upstream parser sends a word only
 to a context whose room bit is 1 in the cycle of the word's first beat, and a
 word sent so is accepted without ``s_axis_tready`` dropping for its context.
 ``s_axis_tready`` is a fallback. A word for a context without room is taken
@@ -185,6 +187,11 @@ in any order. ``mem_fill_data`` is the 128-bit node line at the requested
 address. ``mem_fill_ready`` is registered and drops only when the fill FIFO is
 full or the port is in reset. A fill with an id that has no request
 outstanding is an error of the fabric and its outcome is undefined.
+
+The victim way of a fill is the engine's choice, so verification must not
+depend on which line a fill evicts. The ``node`` of a match record is the line
+address of the target, so a node stored at an even and an odd line shows up
+under either address.
 
 When the fill is written into the cache, every context parked on the entry
 goes on, and the entry is released for reuse after the loop depth. At most one
@@ -296,7 +303,8 @@ seen there (through a synchronizer), every id still outstanding is put in a
 drop set. A fill for an id in the drop set is accepted and dropped, and a new
 request with that id is held back until its fill has been dropped. While the
 core is in reset, the memory side takes every fill and drops it, and sends no
-request.
+request. The fabric must therefore keep answering every request it holds while
+``rst_n`` alone is asserted.
 
 ``mem_rst_n`` resets the memory side of the port. The fabric must be reset with
 it and return no fill for a request issued before the reset. Both halves of
@@ -304,6 +312,10 @@ both FIFOs are flushed. The miss table keeps its entries and parked contexts,
 and once ``STATUS.MEM_UP`` is 1 again it sends the request of every entry
 whose fill has not arrived. Contexts that hit go on walking. While the port is
 in reset ``mem_req_valid`` and ``mem_fill_ready`` are 0.
+
+When ``rst_n`` and ``mem_rst_n`` are asserted together, both rules apply. The
+memory side forgets its outstanding bits with its own reset, so no drop set is
+formed, and the fabric returns nothing from before the reset.
 
 ``cfg_rst_n`` resets the AXI4-Lite protocol logic only. Any transfer under way
 is dropped without a response. The registers keep their values, so traffic
@@ -315,6 +327,6 @@ Scan
 ----
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and every clock runs at
-100 MHz. Eight chains run from ``scan_in[k]`` to ``scan_out[k]``: six on
-``clk``, one on ``cfg_clk`` and one on ``mem_clk``. Until the chains are
+100 MHz. Eight chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0
+to 5 on ``clk``, chain 6 on ``cfg_clk`` and chain 7 on ``mem_clk``. Until the chains are
 stitched the outputs are held at 0.

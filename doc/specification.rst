@@ -1,0 +1,723 @@
+dfa_engine specification
+========================
+
+The dfa_engine walks up to 64 flows through compiled automata held in
+external memory, one byte a lookup. Twelve flows are in flight at a time. Each
+looks up its current node in a two-bank node cache, matches its next byte
+against the node's byte ranges and moves to the next node. A miss parks the
+flow in a miss table while the line is fetched over the memory port, and the
+other flows go on. Matches leave on a stream port.
+
+The block is hardened flat as module ``dfa_engine`` on ASAP7 and closed at
+850 MHz in the SS corner (0.63 V, 100 C) under the long-life grade given in
+section Grade. What is seen at the ports and registers, cycle by cycle, is
+specified in the interface document (dfa_engine interface). This document
+gives the design behind it.
+
+Function
+--------
+
+A context (0 to 63) carries one stream of bytes at a time. Bytes arrive as
+16-byte words on the byte stream port, each word made of two 64-bit beats and
+tagged by ``s_axis_tid``. ``stream_in`` assembles the word and writes it to
+the byte buffer, which holds four words for each context. The upstream
+parser sends a word only to a context whose ``s_axis_room`` bit is set, so
+words are not held up behind a full context.
+
+A context that has bytes and is not parked is brought into one of twelve
+flight slots by the context loader. The loader reads the context's node, byte
+offset and status from the context table and its current word from the byte
+buffer. In flight, the flow issues one lookup every five cycles. A flow that
+runs out of buffered bytes is written back to the context table and its slot
+is freed. A flow that misses is parked on a miss table entry and leaves its
+slot as well.
+
+A transition whose match flag is set sends one match record (context,
+node reached, byte offset) into the match FIFO, which drives the match stream
+port. Records of one context leave in offset order, and none is dropped when
+the match stream is held off.
+
+The only size parameter is ``MISS_DEPTH``, the number of miss table entries.
+It is 16 as planned, and 8 to 24 are accepted. It is set after the first
+synthesis to come nearest 50,000 placed cells. If the cell count is still off
+at 8 or 24, the planned size is corrected, and nothing is padded or cut. No
+port width depends on it. The id ports are 5 bits wide so that 24 entries
+fit.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``stream_in``
+     - Assembles two beats into one 16-byte word and writes it to the byte
+       buffer for the context that TID names. A write pointer and a word
+       count for each context are kept in flops. Drives ``s_axis_room`` and
+       the fallback ``s_axis_tready``.
+   * - ``byte_buffer``
+     - Wrapper of one 256x128 macro, addressed by {context, word}. The macro
+       has a single port, so slot reads and ``stream_in`` writes are
+       arbitrated, and slot reads go first.
+   * - ``context_table``
+     - Wrapper of the 64x64 1R1W macro, which holds node, byte offset and
+       status of each flow out of flight.
+   * - ``flight_slots``
+     - Twelve slots, each holding the flow's node, offset, current word and
+       current byte in flops. The next word is fetched about eight bytes
+       ahead, and the last bytes of the old word move into a small tail
+       register when the new word arrives, so a fetch never delays an issue.
+   * - ``context_loader``
+     - Loads a flow that has bytes and is not parked into a free slot, and
+       writes leaving flows back, at most one a cycle. Holds the parked bit
+       of each context.
+   * - ``lookup_scheduler``
+     - Grants at most one slot to each bank in a cycle, oldest first, and
+       gives a fill its bank cycles.
+   * - ``cache_bank`` (two)
+     - One tag macro, two data macros, the read registers, the hit check and
+       the fill write.
+   * - ``range_match`` (two)
+     - Range compare on both ways in parallel, then the way select of the
+       small result.
+   * - ``miss_table``
+     - ``MISS_DEPTH`` entries with a 24-bit node address each, searched by
+       both banks in a cycle. Handles merge, the parked lists, request issue,
+       fill acceptance by id and release.
+   * - ``mem_port``
+     - The request and fill FIFOs between ``clk`` and ``mem_clk``, and the
+       outstanding bit of each request id.
+   * - ``match_out``
+     - The match FIFO and the AXI4-Stream master.
+   * - ``cfg_regs``
+     - The AXI4-Lite slave in ``cfg_clk``, and the configuration registers
+       and counters in ``clk``.
+   * - wrappers
+     - ``sram_256x128``, ``sram_256x32``, ``regfile_64x64``, ``clock_gate``,
+       ``reset_sync`` and ``sync_cell``. SRAMs, clock gates and
+       synchronizers appear in the RTL only through these.
+
+Node image format
+-----------------
+
+The automaton image is an array of 128-bit node lines in external memory,
+addressed by a 24-bit line address. A node that needs more than three ranges
+takes consecutive lines. The address is split as follows.
+
+=========== ======== =================================================
+Bits        Field    Use
+=========== ======== =================================================
+0           bank     selects cache bank 0 or 1
+8:1         set      one of 256 sets in the bank
+23:9        tag      15 bits, held in the tag word
+=========== ======== =================================================
+
+A tag word (32 bits) holds both ways of one set as {valid, tag[14:0]}
+twice.
+
+A line contains a continue flag, a default transition and up to three byte
+ranges.
+
+=========== ================== ============================================
+Bits        Field              Meaning
+=========== ================== ============================================
+127         ``continue``       the node goes on at the next line
+126:125     ``count``          number of valid ranges, 0 to 3
+124         ``default_match``  match flag of the default transition
+123:100     ``default_next``   next node of the default transition
+                               (absolute)
+99          spare              written as 0, not read
+98:66       range 0            {lo[7:0], hi[7:0], match, offset[15:0]}
+65:33       range 1            same layout
+32:0        range 2            same layout
+=========== ================== ============================================
+
+Within a range, ``lo`` is the most significant field. Ranges at or above
+``count`` are ignored and are written as 0.
+
+A lookup of byte b on a line proceeds as follows:
+
+#. Range i holds b when lo <= b <= hi. The first range in order (range 0
+   first) that holds b is taken. Its next node is the address of the line
+   that holds the range plus the sign-extended offset, modulo 2^24.
+#. When no range holds b and ``continue`` is 1, the same byte is looked up
+   again at the line address plus one.
+#. Otherwise the default transition of this line is taken.
+#. A taken transition whose match flag is 1 sends one match record. The
+   record's node field is the next node's line address.
+
+Because offsets count from the line that holds the range, also on the third
+line of a wide node, the current line address is the only node state a flow
+needs.
+
+Bank rule
+~~~~~~~~~
+
+Every target that a line names must lie in the other bank from that line.
+This applies to range targets, the default next node and the continuation
+line. The continuation line is the line address plus one, so it always
+satisfies the rule. Range offsets must therefore be odd, and a default next
+node has the opposite bit 0 from its line.
+
+A node that loops to itself cannot name itself, so it is stored twice, at an
+even and an odd line, and each copy names the other. More generally, any
+node that a flow can reach after both an odd and an even number of lookups
+needs a copy in each bank, and so do its targets. An image built by this rule
+can take up to twice the lines of the automaton. Note that a node stored
+twice reports either of its two line addresses in match records, depending
+on the copy that was reached.
+
+The rule makes a flow alternate banks from one lookup to the next. Ten
+flows then keep both banks busy even when they all start at one root node.
+Without the rule, flows sitting on one root node all ask for one bank and the
+engine runs at one byte a cycle. The image builder (``model/image.py``) lays
+images out by this rule and rejects an image that breaks it.
+
+Example
+~~~~~~~
+
+Line 0x000A42 is in bank 0, set 0x21, tag 0x005. It holds the even copy of a
+node that stays on itself for any byte outside three ranges. Its odd copy
+is at 0x000A43.
+
+============== ===== ===== ===== ====== ===========================
+Field          lo    hi    match offset target
+============== ===== ===== ===== ====== ===========================
+range 0        0x30  0x39  0     0x0005 0x000A47
+range 1        0x41  0x5A  1     0xFFBF 0x000A01
+range 2        0x61  0x7A  0     0x0103 0x000B45
+default                    0            0x000A43 (odd copy)
+============== ===== ===== ===== ====== ===========================
+
+With ``continue`` at 0 and ``count`` at 3 the line is::
+
+   128'h6000a431_81c80015_056bff7e_c2f40103
+
+Byte 0x4B ("K") misses range 0 and falls in range 1, so the flow moves to
+0x000A42 - 0x41 = 0x000A01 and a match record with node 0x000A01 is sent.
+Byte 0x20 falls in no range, so the default transition takes the flow to
+0x000A43 without a record. All four targets are odd, as the bank rule
+requires.
+
+Lookup loop
+-----------
+
+The loop of one flow has five stages, one cycle each.
+
+======== ================ =====================================================
+Stage    Name             Work
+======== ================ =====================================================
+L1       grant            pick a slot for each bank, drive the set address and
+                          enables to the tag and data macros
+L2       read             macros read, outputs registered beside the macro pins
+L3       hit and range    tag compare on both ways, range compare on both lines,
+                          way select of {next node, match, continue}
+L4       resolve          next node addition, miss table search on a miss (with
+                          a bypass for an entry allocated a cycle earlier),
+                          match record
+L5       update           slot write (node, offset, byte), or the flow leaves,
+                          parked on a miss or written back when out of bytes
+======== ================ =====================================================
+
+Without bank contention, a flow in flight issues its next lookup at most 5
+cycles after its previous one. The bound holds for each lookup, not each
+byte, because each line read is a lookup. A byte resolved on the second line
+of a wide node is therefore looked up at t and t+5, and the next byte issues
+at t+10. The testbench asserts this bound on every lookup, and
+``test=wide_nodes`` walks nodes of two and three lines. Contention comes from
+another flow on the same bank, a fill write on that bank, a byte that has not
+arrived and a full match FIFO.
+
+The following rules close the hazards in the loop.
+
+* A lookup whose match record cannot be queued because the match FIFO is full
+  is cancelled in L5, and the slot issues the same byte again.
+* A lookup that misses on a node whose fill is being written joins that
+  entry's parked list. An entry is released only after its fill write plus the
+  loop depth, so a lookup that read the set before the write cannot miss
+  afterwards without finding the entry.
+* A fill reads the tag word of its set, checks it for the node, and only then
+  picks a way, so a node is held in one way at most.
+* Only one fill is open in a bank from its tag read to its tag write. The tag
+  macro has no write mask, and a second fill to the same set would write back
+  a stale tag word.
+* The parked bit of each context is a flop in the loader. It is set when the
+  flow joins an entry and cleared only by that entry's release. A write-back
+  never writes it, so a release that overtakes a write-back cannot be lost.
+* At most one write-back happens in a cycle, and a second leaving slot waits.
+  A flow counts as in flight until the cycle after its write-back.
+* Slot reads of the byte buffer go ahead of ``stream_in`` writes, so ten flows
+  that cross a word boundary together are not held up by input traffic.
+
+The outcome wherever two requests meet on one resource is given in the
+interface document, section Requests that meet.
+
+Miss table
+----------
+
+Each entry holds a 24-bit node address, its parked list and its state. A miss
+in L4 searches all entries from both banks in the same cycle. A miss on an
+open node joins that entry, and otherwise a free entry is allocated and sends
+one request with the entry's index as its id. When the fill arrives it is
+written into the bank, and the parked flows are released with the entry after
+the loop depth. A flow that misses when every entry is taken leaves its slot
+and waits for any release, then looks up again. This keeps a full table from
+holding slots that could walk hits meanwhile.
+
+Sizing
+~~~~~~
+
+The entries needed follow from the miss rate, the lookup rate and the time an
+entry stays open::
+
+   entries = miss rate x lookup rate x occupancy
+           = 0.05 x 1.6 lookups a cycle x 200 cycles = 16
+
+The engine adds about 18 cycles to each entry's life for allocation, the two
+clock crossings, the fill write and the release wait. An entry is
+then open about 218 cycles, which alone asks for 17.4 entries. A random miss
+stream also leaves some entries idle. Queue models therefore give 1.4
+to 1.45 bytes a cycle at 16 entries with 200 cycles at the port, and 1.6
+bytes a cycle needs 20 to 22 entries. These figures are estimates.
+
+The miss run prints ``miss_bytes_per_kcycle`` and reports it against
+1.6 x ``MISS_DEPTH`` / 16 bytes a cycle (1600 per kcycle at 16 entries),
+with the entry lifetime above as the cause of the shortfall.
+
+Throughput
+----------
+
+Two banks serve one lookup each a cycle, so the peak is two bytes a cycle. A
+flow issues every five cycles, so ten flows that alternate banks keep both
+banks busy. The twelve slots leave two for flows being loaded or written
+back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 24 30
+
+   * - Case
+     - Flows
+     - Expected
+     - Bench run and figure
+   * - all lookups hit, image built by the bank rule, all flows from one
+       root node
+     - 10
+     - 2.0 bytes a cycle
+     - ``test=workload``, ``hit_bytes_per_kcycle``, at least 2000
+   * - all lookups hit, bank chosen at random
+     - 12
+     - about 1.8 (1.68 with ten flows), estimate
+     - ``test=random_bank``, ``random_bytes_per_kcycle``
+   * - 5% misses, fills 200 core cycles after each request, out of order
+     - 64 active
+     - 1.4 to 1.45 at 16 entries, estimate
+     - ``test=miss``, ``miss_bytes_per_kcycle``
+
+The workload figure is counted over a steady window and is the block's
+throughput goal (``bench_hit_bytes_per_kcycle`` in the sign-off limits). The
+same run gives the activity for the power and IR checks.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 8 44
+
+   * - Role
+     - Macro
+     - Count
+     - Ports
+   * - byte buffer
+     - ``fakeram_256x128``
+     - 1
+     - 1RW
+   * - context table
+     - ``fakeregfile_64x64``
+     - 1
+     - 1R1W with separate read and write clocks. The kit's behavioural model
+       has one RW port, so we write our own model to the Liberty's pins.
+   * - tags, one per bank
+     - ``fakeram7_256x32``
+     - 2
+     - 1RW, no write mask
+   * - node lines, one per way and bank
+     - ``fakeram_256x128``
+     - 4
+     - 1RW
+
+All eight views are typical-only and abstract, so every figure that rests on
+them is an estimate. The kit gives each macro 218 ps of read access and 50 ps
+of setup and hold on its inputs. Sign-off derates a typical-only view by 10%,
+and the grade raises access time by 8% on top. The SDC carries both as one
+instance derate of 1.188 (0.812 early), so the aged read takes
+218 ps x 1.188 = 259 ps.
+
+Clocks
+------
+
+=========== ======= ========= ============ ================================
+Clock       Rate    Period    Setup        Logic
+                              uncertainty
+=========== ======= ========= ============ ================================
+``clk``     850 MHz 1.1765 ns 35.3 ps      everything not named below
+``cfg_clk`` 425 MHz 2.353 ns  70.6 ps      the AXI4-Lite slave
+``mem_clk`` 800 MHz 1.25 ns   37.5 ps      the memory side of the two FIFOs
+=========== ======= ========= ============ ================================
+
+Hold uncertainty is 8 ps on all three clocks, at SS and FF.
+
+``cfg_clk`` is divided from ``clk`` upstream, and its rising edges line up
+with every other ``clk`` rising edge. The two are timed as one synchronous
+pair, without synchronizers, and the chip must balance them at the block's
+pins. Inside the block the clock tree balances the sinks of both ports as one
+group.
+
+``mem_clk`` is asynchronous to both. It meets the core only through the
+request FIFO (core to memory) and the fill FIFO (memory to core). Their
+pointers cross in Gray code through ``sync_cell`` wrappers, and the
+synchronized reset and status bits cross the same way. The SDC bounds each
+crossing by ``set_max_delay`` of one core period (1.1765 ns) with
+``set_false_path -hold``, each with its reason written beside it. The bound
+keeps a Gray pointer's bits from arriving more than one cycle apart.
+
+The port budgets below are counted from the mean clock arrival at the port
+registers. What is left inside the block is the period less the external
+delay and the setup uncertainty. All outputs are driven from registers.
+
+=============== ============ ================== ==========================
+Ports           Clock        External delay     Left inside the block
+=============== ============ ================== ==========================
+``s_axis_*``    ``clk``      420 ps             721 ps
+``m_axis_*``    ``clk``      470 ps             671 ps
+``mem_*``       ``mem_clk``  600 ps each way    612 ps
+``s_axil_*``    ``cfg_clk``  1,200 ps           1,082 ps
+=============== ============ ================== ==========================
+
+Resets
+------
+
+Each of ``rst_n`` (core), ``mem_rst_n`` (memory port) and ``cfg_rst_n``
+(AXI4-Lite) is asserted asynchronously and released through a ``reset_sync``
+in its own domain. The rest of the logic resets synchronously from that
+synchronizer's output. We do it this way because ASAP7 has no scan flip-flop
+with an asynchronous reset, and each functional flip-flop must become a scan
+flip-flop. In ``test_mode`` each synchronizer is bypassed by its port.
+
+No port accepts a transfer while the logic behind it is in reset. The cycle
+rules for each reset are given in the interface document, section Resets.
+The design behind them is as follows.
+
+* ``rst_n`` alone resets the core. Flows go idle, the miss table empties, and
+  a sweep of 256 cycles writes invalid tags into all sets of both tag
+  macros. The memory side, which is not in reset, keeps an outstanding bit for
+  each request id. When it sees the core reset it takes the ids still
+  outstanding as a drop set. A fill for an id in that set is dropped when it
+  comes back, and a new request with that id waits until then. While the
+  core is in reset the memory side takes fills only to drop them.
+* ``mem_rst_n`` alone resets the memory side of the port. The memory fabric
+  is reset with the port and returns no fill for a request issued before the
+  reset. The miss table keeps its entries and parked flows, and sends each
+  outstanding request again once the port has left reset.
+* Either of ``rst_n`` and ``mem_rst_n`` flushes both halves of both FIFOs.
+  Each side acts on a synchronized copy of the other side's reset, so no
+  stale word is issued from a half that was not reset.
+* ``cfg_rst_n`` alone resets the AXI4-Lite protocol logic. The configuration
+  registers and counters live in the ``clk`` domain, so traffic goes on.
+
+``test=reset_core`` asserts ``rst_n`` in mid-traffic with requests held
+behind ``mem_req_ready`` low and fills queued. ``test=reset_mem_cfg`` does
+the same for ``mem_rst_n`` and ``cfg_rst_n``, each alone. Both runs make an
+access in the first cycle after the reset ends.
+
+Scan and clock gating
+---------------------
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and all three clocks run
+at 100 MHz. There are eight chains, from ``scan_in[k]`` to ``scan_out[k]``.
+Each chain stays within one clock domain, so no lockup latch is needed.
+
+=========== ======= =============================================
+Domain      Chains  Contents
+=========== ======= =============================================
+``clk``     6       core logic, balanced across the six chains
+``cfg_clk`` 1       the AXI4-Lite slave
+``mem_clk`` 1       the memory side of the FIFOs
+=========== ======= =============================================
+
+The chains are stitched by our placement-aware script. ASAP7's ``SDFH``
+flip-flops have only a QN output, so a chain inverts at each stage, and the
+scan shift simulation must expect the inversions.
+
+Clock gates are written in the RTL through the ``clock_gate`` wrapper, which
+maps to ``ICGx*`` with its test enable on ``scan_en``, so gated
+flip-flops shift.
+
+Grade
+-----
+
+The line cards that carry this block are rated for ten years of continuous
+service at high junction temperature. Aging under NBTI depends strongly on
+the share of time a PMOS gate sits at 0 (Abella, Vera and González, "Penelope:
+The NBTI-Aware Processor", MICRO 2007, sections 2.1 and 2.2). A clock branch
+below a clock gate is parked at one level for long stretches. Half of its
+transistors are then stressed without the recovery that a toggling clock
+gives them, so those cells get a larger derate than data cells. A script
+applies the grade to the installed kit at build time, and it only tightens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - Item
+     - Value
+     - Held by
+   * - late derate, data cells (5% OCV with 4% aging)
+     - 1.092
+     - grade check
+   * - late derate, clock cells below clock gates (5% OCV with 6% aging)
+     - 1.113
+     - grade check
+   * - late derate, clock cells above the gates, which toggle every cycle
+       and age at least as a data cell
+     - 1.092
+     - grade check
+   * - early derate, cells and nets, and late derate, nets
+     - 0.95 and 1.05
+     - sdc check
+   * - SRAM macros (10% typical view with 8% aged access)
+     - 1.188 late, 0.812 early
+     - locked ``typical_view_derate_percent`` of 18.8
+   * - maximum transition, data nets
+     - 70 ps
+     - electrical check
+   * - maximum transition, clock nets, at all corners
+     - 45 ps
+     - electrical check, grade check
+   * - clock trunk wire length on M5 to M7
+     - at least 95%
+     - our trunk layer script on the routed database
+   * - SLVT cells
+     - at most 28% of cells
+     - our VT share script
+   * - static IR drop
+     - at most 3% on each rail
+     - ir check
+   * - starting utilization
+     - 56%
+     - our floorplan check
+
+A clock trunk is everything from a clock port to the last buffer level before
+the flip-flops. The locked ``derate_percent`` can only hold 5% for all
+paths, so our grade check (``make check-grade``) holds the SDC to 1.092, 1.113
+and the 45 ps clock transition. It is seen to fail on
+``tests/cases/grade/bad_derate.sdc``, which carries 1.05 on data cells.
+Flip-flops and the clock tree use LVT cells, other logic may use SLVT within
+the limit above, and RVT is allowed.
+
+Area and floorplan
+------------------
+
+About 7,300 flip-flops are expected (estimate).
+
+=================================== ==========
+Group                               Flip-flops
+=================================== ==========
+flight slots                        2,300
+bank pipelines                      800
+miss table (16 entries)             650
+flow state                          500
+stream assembly                     650
+fill FIFO                           1,060
+match FIFO                          520
+configuration and counters          800
+total                               7,280
+=================================== ==========
+
+At about six cells a flip-flop this is near 44,000 cells before scan and the
+clock tree, and about 50,000 placed, or 8,500 um2 of cells (estimate). The
+eight macros take 7,960 um2 from their LEF outlines.
+
+===================== ============== ===== ==========
+Macro                 Size (um)      Count Area (um2)
+===================== ============== ===== ==========
+``fakeram_256x128``   16.72 x 84.00  5     7,022
+``fakeram7_256x32``   8.36 x 42.00   2     702
+``fakeregfile_64x64`` 8.36 x 28.00   1     234
+===================== ============== ===== ==========
+
+At 56% utilization the core needs (8,500 + 7,960) / 0.56 = 29,400 um2. At
+1.4:1 the height is sqrt(29,400 / 1.4) = 145 um and the width 203 um, so the
+core is near 200 x 143 um. The real outline is taken from the frozen RTL's
+synthesized area. It is wider than tall so that data flows west to east
+along the long side.
+
+::
+
+                    north: s_axil_*, cfg_clk, clk (centre), mem_clk
+      +------------------------------------------------------------------+
+      | stream_in   context_loader, flight_slots,          miss_table    |
+      | match_out   lookup_scheduler (north band)          mem_port FIFOs|
+      |                                                                  |
+    W |               +--+                +--+                           | E
+      |               |T0|                |T1|                           |
+      | +----+--+ +----+     +----+ +----+     +----+                    |
+      | |    |  | |    | ch0 |    | |    | ch1 |    |                    |
+      | | BB |CT| |D00 |     |D01 | |D10 |     |D11 |                    |
+      | |    |  | |    |     |    | |    |     |    |                    |
+      | +----+--+ +----+-----+----+ +----+-----+----+                    |
+      +------------------------------------------------------------------+
+        west: s_axis_*, m_axis_*                            east: mem_*
+
+The macros stand in one row along the south edge, which has no ports. Their
+pins are on one vertical edge. The two ways of a bank (D00 and D01, D10 and
+D11) face each other across a channel of about 24 um, one of them mirrored.
+The channel holds that bank's read registers, hit check and range match, so
+the 256 read bits stay inside it. Each tag macro (T0, T1) stands above one of
+its bank's data macros with its pins at the channel's mouth. The byte buffer
+(BB) and context table (CT) face the loader at the west end. The slots and
+scheduler sit in the north band between the two channel mouths, and the miss
+table and FIFOs toward the east pins.
+
+The row is about 140 um wide without halos (five 16.72 um macros, one 8.36 um
+macro and two 24 um channels). A data macro with its tag macro above stands
+126 um tall, which leaves about 19 um above the tag macros in a 145 um core.
+Macros get a 2 um halo and soft blockages at the channel mouths.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2
+rails under the rows, sparse M5 straps that reach the macros' M4 pins and
+the rails, and M8 and M9 straps. M9 carries the block's power pins. Power
+takes less than a tenth of the M5 to M7 tracks, because the clock trunks need
+M5 to M7 and the macro buses cross the row there.
+
+Static IR drop is analysed at the workload's cell power plus the grade's
+macro powers, which are 6 mW for each 256x128 macro and 3 mW for each other
+macro (39 mW for the eight). Each rail is fed at points on its M9 straps on an
+assumed 50 um bump pitch. On a core near 200 x 143 um that is about twelve
+points for each rail, in four columns and three rows. Fed over all M9 straps
+instead, the drop would read under 1% and show nothing. The feed points join
+the locked limits with the outline at RTL freeze. The block's 3% is its
+share, and the chip's drop down to the M9 pins comes on top.
+
+Clock tree
+----------
+
+``clk`` enters at the north centre. Its trunk runs as a spine on M6 with
+drops on M5 and M7 that keep off the macro channels. The ``cfg_clk`` and
+``mem_clk`` trunks are small and also stay on M5 to M7. At least 95% of the
+trunk wire length of each clock must lie on M5 to M7, and our trunk script
+measures it from the routed database.
+
+The macros' clock pins are taken from a branch that arrives about 60 ps ahead
+of the flip-flops. That early edge gives the read path 60 ps and meets the
+macros' 50 ps input hold without delay chains. At the FF corner the lead may
+shrink to 30 to 35 ps, so a few hold buffers may still be needed on macro
+inputs. This is measured at the first clock tree.
+
+Timing budget
+-------------
+
+Each stage's path, with its end point's setup and any clock lead counted, is
+aimed at 85% of the period at placement. Long paths are fixed in the RTL
+while that is cheap. The figures below are at SS with the grade's derates,
+and those resting on the macros are estimates.
+
+=============================================== ============
+Item                                            Value
+=============================================== ============
+period                                          1176.5 ps
+setup uncertainty (3%)                          35.3 ps
+stage aim at placement (85%)                    1000 ps
+left for the clock tree and routing             141 ps
+aged SRAM read, 218 ps x 1.188                  259 ps
+macro clock lead                                about 60 ps
+L1 logic to the macro pins (1000 - 60 - 50)     890 ps
+L2 read after the flip-flops' edge (259 - 60)   about 200 ps
+=============================================== ============
+
+L3 (hit check and range match on a 128-bit line) is the longest stage and
+sits inside the loop while aging lengthens the SRAM read. That is why L2 only
+registers the macro outputs beside the pins. L1 (arbiter and 12:1 address mux
+into the macro pins, with the 60 ps lead taken off) and L4 (two 24-bit
+searches of ``MISS_DEPTH`` entries with the allocation bypass) are next.
+
+Protocol models
+---------------
+
+The miss protocol is model-checked in Murphi before the miss table RTL is
+written. Both models run at the smallest size at which requests collide, and
+``make model`` runs them outside CI.
+
+============================ ===================================================
+Model                        Contents
+============================ ===================================================
+``model/messages.m``         Requests, merges, out-of-order fills and resets of
+                             either domain, at message level. A message that a
+                             state does not expect is an error.
+``model/loop.m``             The loop cycle by cycle, with the miss table, the
+                             fill write, the write-back queue and the release,
+                             and only the stalls and bypasses stated above.
+============================ ===================================================
+
+Both check ownership (one open entry per node, one request per id, one way
+per node), data (a fill is written under the node it was requested for),
+order (a parked flow goes on at the byte that missed) and deadlock (parked
+flows are released). Each counterexample becomes a case replayed by
+``test=model_traces``.
+
+Verification
+------------
+
+The reference model ``model/reference.py`` walks the same images and streams
+as the block and gives the expected match records of each context. Images are
+built by ``model/image.py``, and the cases in ``tests/cases/`` are generated
+by ``model/make_cases.py``. The testbench compares records context by
+context, because the order between contexts is free. It asserts the issue
+bound on each lookup in all runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Case
+   * - ``test=workload``
+     - Ten flows from one root node on a rule-built image, all lookups hit,
+       streams starting on word boundaries with input traffic. Prints
+       ``hit_bytes_per_kcycle`` and gives the activity for power.
+   * - ``test=random_bank``
+     - Twelve flows, all lookups hit, banks at random. Prints
+       ``random_bytes_per_kcycle``.
+   * - ``test=miss``
+     - 64 active contexts, 5% misses, fills 200 core cycles after each
+       request and out of order. Prints ``miss_bytes_per_kcycle``.
+   * - ``test=table_full``
+     - More open misses than entries, so flows wait for a release.
+   * - ``test=wide_nodes``
+     - Nodes of two and three lines, with a range taken on the third line.
+   * - ``test=backpressure``
+     - A parked context with four full words while the others keep receiving
+       words, a word sent to a full context (``s_axis_tready`` low), and
+       ``m_axis_tready`` held low until lookups are cancelled.
+   * - ``test=reset_core``
+     - ``rst_n`` alone, as in section Resets.
+   * - ``test=reset_mem_cfg``
+     - ``mem_rst_n`` and ``cfg_rst_n``, each alone, as in section Resets.
+   * - ``test=collisions``
+     - Both banks missing in one cycle, a miss during a fill write, two fills
+       to one set back to back, and flows retiring from both banks around
+       fill writes.
+   * - ``test=axil``
+     - Register access, SLVERR on unmapped and unaligned addresses, and a
+       write and a read to one register together.
+   * - ``test=partial``
+     - Ending words with partial and empty ``s_axis_tkeep``.
+   * - ``test=model_traces``
+     - The counterexamples of the protocol models.
