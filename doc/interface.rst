@@ -185,7 +185,8 @@ until ``mem_req_ready`` is seen high on a rising edge of ``mem_clk``.
 The fabric answers every request with exactly one fill carrying the same id,
 in any order. ``mem_fill_data`` is the 128-bit node line at the requested
 address. ``mem_fill_ready`` is registered and drops only when the fill FIFO is
-full or the port is in reset. A fill with an id that has no request
+full, the port is in reset, or the FIFO halves are being flushed after either
+reset (a few cycles). A fill with an id that has no request
 outstanding is an error of the fabric and its outcome is undefined.
 
 The victim way of a fill is the engine's choice, so verification must not
@@ -321,7 +322,8 @@ formed, and the fabric returns nothing from before the reset.
 is dropped without a response. The registers keep their values, so traffic
 goes on. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
 ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0 in reset, and an address offered
-in the first ``cfg_clk`` cycle after the release is accepted.
+in the first ``cfg_clk`` cycle after the release is accepted as any other, with
+its ready rising a cycle after it is offered.
 
 Scan
 ----
