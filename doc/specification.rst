@@ -672,6 +672,52 @@ order (a parked flow goes on at the byte that missed) and deadlock (parked
 flows are released). Each counterexample becomes a case replayed by
 ``test=model_traces``.
 
+``messages.m`` has three nodes, three entries, four contexts and FIFOs two
+deep, and checks its invariants and liveness in 22,583 states. ``loop.m`` has
+one bank with one set of two ways, four nodes, two slots, three contexts and
+two entries, and checks its invariants and the absence of deadlock in 369,566
+states. Its liveness proof had not finished after ten minutes, so it is not
+part of ``make model``. Before the real models, ``make model`` runs each on a
+broken copy (release one cycle after the fill write, and no drop set) and
+requires an error. The figures are from the run of ``make model`` at the
+commit that added the models.
+
+The models settle these rules, which the RTL follows:
+
+- The memory side sets an id's outstanding bit on the request handshake and
+  clears it on the fill handshake. Ids outstanding when it sees ``rst_n``
+  form the drop set, and an id leaves the set when its fill is dropped. A
+  request whose id is in the set waits at the head of the request FIFO.
+- ``mem_rst_n`` clears the outstanding bits and the drop set, because the
+  reset fabric returns none of those fills. Otherwise a resent id waits
+  forever behind a fill that never comes.
+- The set of entries to resend is taken when the core sees ``mem_rst_n``, so
+  a request pushed in between is resent too. An entry whose fill the table
+  has already taken is not resent, and a fill flushed from the core half of
+  the fill FIFO has its entry resent.
+- After ``rst_n`` the table sends no request until the memory side has seen
+  the release. The 256-cycle tag sweep covers this by far. Without the wait,
+  a second reset pulse lets a stale fill reach the emptied table.
+- A fill reads the tag word in cycle R and writes tag and line in R+2. Only
+  one fill is open in a bank from R to R+2.
+- The miss table search in L4 compares against every entry that is not free,
+  including written entries waiting for release, and against the entry
+  allocated in the previous cycle. The entry is released five cycles after
+  its write. With the release taking priority over a join in the same cycle,
+  the models need the release two cycles after the write at least. The RTL
+  records the join one cycle after L4, which raises the minimum to four
+  cycles, so five leaves one cycle of margin.
+- A write-back never writes the parked bit, so its order against a release
+  does not matter. A flow becomes loadable in the cycle after its
+  write-back.
+
+The message model leaves out the cache and the loop (a miss can come on any
+node at any time), the table-full wait, ``cfg_rst_n``, the FIFO pointers (a
+flush is one step) and the length of the sweep. The cycle model leaves out
+the second bank (it appears only as a competitor for the write-back port),
+the memory port and its resets, and more than one set. Its timing constants
+are those stated above, not taken from the RTL.
+
 Verification
 ------------
 
