@@ -277,7 +277,8 @@ Write-back against a release       A parked context stays parked until its
 Full match FIFO                    The lookup is cancelled and repeated, and
                                    ``m_axis_tvalid`` stays high until taken.
 Byte buffer port                   Reads for flows in flight go before writes
-                                   from the byte stream, and a write waits.
+                                   from the byte stream, but a write waits at
+                                   most one cycle, so the room rule holds.
 AXI4-Lite read and write together  The write is served first.
 Fills in any order                 Each is written when it arrives. The order
                                    of records between contexts is free.
@@ -303,8 +304,10 @@ The memory side keeps an outstanding bit for each id. When the core reset is
 seen there (through a synchronizer), every id still outstanding is put in a
 drop set. A fill for an id in the drop set is accepted and dropped, and a new
 request with that id is held back until its fill has been dropped. While the
-core is in reset, the memory side takes every fill and drops it, and sends no
-request. The fabric must therefore keep answering every request it holds while
+core is in reset, the memory side takes every fill and drops it, and offers
+no new request. A request already offered on ``mem_req_valid`` when the core
+reset is seen stays offered until ``mem_req_ready`` takes it, as the port's
+handshake requires, and its id joins the drop set. The fabric must therefore keep answering every request it holds while
 ``rst_n`` alone is asserted.
 
 ``mem_rst_n`` resets the memory side of the port. The fabric must be reset with

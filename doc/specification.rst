@@ -250,7 +250,10 @@ The following rules close the hazards in the loop.
 * At most one write-back happens in a cycle, and a second leaving slot waits.
   A flow counts as in flight until the cycle after its write-back.
 * Slot reads of the byte buffer go ahead of ``stream_in`` writes, so ten flows
-  that cross a word boundary together are not held up by input traffic.
+  that cross a word boundary together are not held up by input traffic. A
+  write that has waited one cycle goes first, so a word sent under the room
+  rule never drops ``s_axis_tready``. Because words are fetched about eight
+  bytes ahead, a read delayed by one cycle delays no lookup.
 
 The outcome wherever two requests meet on one resource is given in the
 interface document, section Requests that meet.
