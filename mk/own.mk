@@ -1,0 +1,72 @@
+# Own checks of what signoff does not measure: trunk layers, cells, scan shift, four-state reset
+
+OWN_DIR      := $(BUILD_DIR)/own
+OWN_CASES    := tests/cases
+OWN_LEFS     := $(TECH_LEF) $(CELL_LEFS)
+OWN_OPENROAD := $(OPENROAD) -no_init -no_splash -exit
+
+# Newest database or netlist of each kind. When none exists the first name is
+# given, so that the check fails on a missing file.
+newest = $(firstword $(wildcard $(1)) $(firstword $(1)))
+OWN_ROUTED_DB    := $(call newest,$(addprefix $(FLOW_DIR)/,6_final.odb 5_3_eco.odb 5_2_route.odb))
+OWN_PLACED_DB    := $(call newest,$(addprefix $(FLOW_DIR)/,6_final.odb 5_3_eco.odb 5_2_route.odb 4_2_cts.odb \
+                      4_1_stitch.odb 3_2_place_detail.odb 3_1_place_global.odb))
+OWN_FLOORPLAN_DB := $(FLOW_DIR)/2_2_floorplan.odb
+OWN_SCAN_DESIGN  := $(call newest,$(addprefix $(FLOW_DIR)/,6_final.v 5_3_eco.odb 5_2_route.odb 4_2_cts.odb \
+                      4_1_stitch.odb))
+OWN_NETLIST      := $(call newest,$(FLOW_DIR)/6_final.v $(FLOW_DIR)/1_synth.v)
+
+.PHONY: check-own check-own-selftest check-own-trunk check-own-cells check-own-scan check-own-four-state
+
+# Real build products
+check-own: check-own-trunk check-own-cells check-own-scan check-own-four-state
+
+check-own-trunk:
+	ROUTED_DB=$(OWN_ROUTED_DB) $(OWN_OPENROAD) scripts/check_trunk_layers.tcl
+
+check-own-cells:
+	PLACED_DB=$(OWN_PLACED_DB) FLOORPLAN_DB=$(OWN_FLOORPLAN_DB) $(OWN_OPENROAD) scripts/check_cells.tcl
+
+check-own-scan:
+	scripts/scan_shift_sim.sh $(OWN_SCAN_DESIGN)
+
+check-own-four-state:
+	scripts/four_state_sim.sh --rtl
+	scripts/four_state_sim.sh $(OWN_NETLIST)
+
+# Each check on its bad case
+# $(1) case name, $(2) command, $(3) messages that the failure must print,
+# separated by |. A pass, or a failure without every message, fails the target.
+define expect_failure
+	@mkdir -p $(OWN_DIR)/selftest
+	@if $(2) >$(OWN_DIR)/selftest/$(1).log 2>&1; then \
+	  cat $(OWN_DIR)/selftest/$(1).log; echo "check-own-selftest: $(1) passed"; exit 1; fi
+	@messages='$(strip $(3))'; IFS='|'; for message in $$messages; do \
+	  grep -F "$$message" $(OWN_DIR)/selftest/$(1).log \
+	    || { cat $(OWN_DIR)/selftest/$(1).log; echo "check-own-selftest: $(1) failed for another reason"; exit 1; }; \
+	done
+endef
+
+# The trunk and scan checks must also pass their good cases, so that a check
+# which always fails is caught.
+check-own-selftest:
+	$(call expect_failure,trunk_on_m2,ROUTED_DB=$(OWN_CASES)/check_trunk_layers/trunk_on_m2.def \
+	  LEFS="$(OWN_LEFS)" CLOCK_PORTS=clk $(OWN_OPENROAD) scripts/check_trunk_layers.tcl,\
+	  clk: trunk share 43.0% on M5 to M7 is below 95%)
+	ROUTED_DB=$(OWN_CASES)/check_trunk_layers/trunk_on_m6.def LEFS="$(OWN_LEFS)" CLOCK_PORTS=clk \
+	  $(OWN_OPENROAD) scripts/check_trunk_layers.tcl
+	$(call expect_failure,trunk_missing_db,ROUTED_DB=$(OWN_DIR)/selftest/missing.odb \
+	  $(OWN_OPENROAD) scripts/check_trunk_layers.tcl,no such file)
+	$(call expect_failure,slvt_heavy,PLACED_DB=$(OWN_CASES)/check_cells/slvt_heavy.def \
+	  FLOORPLAN_DB=$(OWN_CASES)/check_cells/slvt_heavy.def LEFS="$(OWN_LEFS)" \
+	  $(OWN_OPENROAD) scripts/check_cells.tcl,SLVT share 50.0% is over 28%)
+	$(call expect_failure,broken_chains,scripts/scan_shift_sim.sh $(OWN_CASES)/scan_shift_sim/broken_chains.v \
+	  $(OWN_DIR)/selftest/broken_chains,\
+	  chain 3 is broken: no known bit|chain 5 has the wrong parity|chain 6 is broken: its pattern was lost|chain 7 does not exist)
+	scripts/scan_shift_sim.sh $(OWN_CASES)/scan_shift_sim/good_chains.v $(OWN_DIR)/selftest/good_chains
+	$(call expect_failure,x_control,scripts/four_state_sim.sh $(OWN_CASES)/four_state_sim/x_control.v \
+	  $(OWN_DIR)/selftest/x_control,FAIL: m_axis_tvalid carries X or Z)
+	@echo "check-own-selftest: every own check fails on its bad case for the expected reason"
+
+clean::
+	rm -rf $(OWN_DIR)

@@ -1,0 +1,223 @@
+# Clock-trunk layer share on the routed database
+
+set trunk_layers {M5 M6 M7}
+set min_share_pct 95.0
+
+proc fail { message } {
+  puts "FAIL: $message"
+  exit 1
+}
+
+proc load_block { path lefs } {
+  if { ![file isfile $path] } {
+    fail "no such file $path"
+  }
+  set db [odb::dbDatabase_create]
+  if { [string match *.def $path] } {
+    if { [llength $lefs] == 0 } {
+      fail "a DEF input needs LEFS"
+    }
+    foreach lef $lefs {
+      if { ![file isfile $lef] } {
+        fail "no such file $lef"
+      }
+      odb::read_lef $db $lef
+    }
+    odb::read_def [$db getTech] $path
+  } else {
+    odb::read_db $db $path
+  }
+  set chip [$db getChip]
+  if { $chip == "NULL" || [$chip getBlock] == "NULL" } {
+    fail "no block in $path"
+  }
+  return [$chip getBlock]
+}
+
+if { ![info exists ::env(ROUTED_DB)] } {
+  fail "ROUTED_DB is not set"
+}
+# LEFS is read only for a DEF input, technology LEF first
+set lefs {}
+if { [info exists ::env(LEFS)] } {
+  set lefs $::env(LEFS)
+}
+set clock_ports {clk cfg_clk mem_clk}
+if { [info exists ::env(CLOCK_PORTS)] } {
+  set clock_ports $::env(CLOCK_PORTS)
+}
+set block [load_block $::env(ROUTED_DB) $lefs]
+set dbu [$block getDbUnitsPerMicron]
+puts "database $::env(ROUTED_DB)"
+
+# Clock network walk
+# Buffers and inverters pass the clock on, a clock gate passes it from CLK to
+# GCLK, and every other load is a sink. Cell kinds are told by master name.
+# A trunk net lies above every clock gate and drives no register, latch or
+# macro pin, so the trunk runs from the port down to the last buffer level and
+# includes the nets into the gates. A net that drives any register or macro
+# pin is a leaf net, and so is every net at or below a gate's output, because
+# a gated branch stays local to its registers.
+proc output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc walk_clock { port_net } {
+  set trunk {}
+  set leaf {}
+  set gates 0
+  set visited [dict create]
+  set queue [list [list $port_net 0]]
+  while { [llength $queue] > 0 } {
+    lassign [lindex $queue 0] net below_gate
+    set queue [lrange $queue 1 end]
+    set name [$net getName]
+    if { [dict exists $visited $name] } {
+      continue
+    }
+    dict set visited $name 1
+
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set master_name [$master getName]
+      set pin [[$iterm getMTerm] getName]
+      if { [$master isBlock] } {
+        incr sinks
+      } elseif { [regexp {^(BUF|INV|HB[0-9])} $master_name] } {
+        set next [output_net $inst]
+        if { $next != "NULL" } {
+          lappend queue [list $next $below_gate]
+        }
+      } elseif { [regexp {^ICG} $master_name] && $pin == "CLK" } {
+        incr gates
+        set next [output_net $inst]
+        if { $next != "NULL" } {
+          lappend queue [list $next 1]
+        }
+      } else {
+        incr sinks
+      }
+    }
+
+    if { $below_gate || $sinks > 0 } {
+      lappend leaf $net
+    } else {
+      lappend trunk $net
+    }
+  }
+  return [list $trunk $leaf $gates]
+}
+
+# Routed length per layer
+# Lengths are taken between the centre-line points of each path, so vias and
+# end extensions add nothing.
+proc wire_lengths { net } {
+  set lengths [dict create]
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return $lengths
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while { 1 } {
+    set opcode [$decoder next]
+    if { $opcode == $odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+         || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE } {
+      set previous {}
+    } elseif { $opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT } {
+      set point [lrange [$decoder getPoint] 0 1]
+      if { [llength $previous] == 2 } {
+        set length [expr { abs([lindex $point 0] - [lindex $previous 0])
+                           + abs([lindex $point 1] - [lindex $previous 1]) }]
+        dict incr lengths [[$decoder getLayer] getName] $length
+      }
+      set previous $point
+    }
+  }
+  return $lengths
+}
+
+# Share per clock
+set errors {}
+set all_on_trunk 0
+set all_length 0
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+    lappend errors "$port: no clock port or no net on it"
+    continue
+  }
+  lassign [walk_clock [$bterm getNet]] trunk leaf gates
+  puts [format "%s: %d trunk nets, %d leaf nets, %d clock gates" $port [llength $trunk] [llength $leaf] $gates]
+  if { [llength $trunk] == 0 } {
+    lappend errors "$port: no trunk net, the port net drives registers directly (no clock tree)"
+    continue
+  }
+
+  set per_layer [dict create]
+  foreach net $trunk {
+    set lengths [wire_lengths $net]
+    if { [dict size $lengths] == 0 } {
+      lappend errors "$port: trunk net [$net getName] has no routed wire"
+      continue
+    }
+    dict for {layer length} $lengths {
+      dict incr per_layer $layer $length
+    }
+  }
+
+  set on_trunk 0
+  set length 0
+  foreach layer [lsort [dict keys $per_layer]] {
+    set layer_length [dict get $per_layer $layer]
+    incr length $layer_length
+    if { $layer in $trunk_layers } {
+      incr on_trunk $layer_length
+    }
+    puts [format "  %-3s %10.1f um" $layer [expr { double($layer_length) / $dbu }]]
+  }
+  if { $length == 0 } {
+    lappend errors "$port: no routed trunk wire"
+    continue
+  }
+  set share [expr { 100.0 * $on_trunk / $length }]
+  puts [format "%s: trunk %.1f um, %.1f%% on M5 to M7" $port [expr { double($length) / $dbu }] $share]
+  if { $share < $min_share_pct } {
+    lappend errors [format "%s: trunk share %.1f%% on M5 to M7 is below %.0f%%" $port $share $min_share_pct]
+  }
+  incr all_on_trunk $on_trunk
+  incr all_length $length
+}
+
+if { $all_length == 0 } {
+  lappend errors "no routed trunk wire on any clock"
+} else {
+  set total_share [expr { 100.0 * $all_on_trunk / $all_length }]
+  puts [format "total: trunk %.1f um, %.1f%% on M5 to M7" [expr { double($all_length) / $dbu }] $total_share]
+  if { $total_share < $min_share_pct } {
+    lappend errors [format "total trunk share %.1f%% on M5 to M7 is below %.0f%%" $total_share $min_share_pct]
+  }
+}
+
+foreach error $errors {
+  puts "FAIL: $error"
+}
+if { [llength $errors] > 0 } {
+  exit 1
+}
+puts "PASS: clock trunks at least $min_share_pct% on M5 to M7"
+exit 0
