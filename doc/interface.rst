@@ -186,7 +186,7 @@ The fabric answers every request with exactly one fill carrying the same id,
 in any order. ``mem_fill_data`` is the 128-bit node line at the requested
 address. ``mem_fill_ready`` is registered and drops only when the fill FIFO is
 full, the port is in reset, or the FIFO halves are being flushed after either
-reset (a few cycles). A fill with an id that has no request
+reset. The flush ends within eight ``mem_clk`` cycles of the release. A fill with an id that has no request
 outstanding is an error of the fabric and its outcome is undefined.
 
 The victim way of a fill is the engine's choice, so verification must not

@@ -1,0 +1,1850 @@
+// Self-checking top-level testbench of dfa_engine
+`timescale 1ns/1ps
+
+module dfa_engine_tb;
+
+  // Register map
+  localparam logic [11:0] REG_ID      = 12'h000;
+  localparam logic [11:0] REG_CTRL    = 12'h004;
+  localparam logic [11:0] REG_ROOT    = 12'h008;
+  localparam logic [11:0] REG_STATUS  = 12'h00C;
+  localparam logic [11:0] REG_BYTES   = 12'h020;
+  localparam logic [11:0] REG_LOOKUPS = 12'h024;
+  localparam logic [11:0] REG_MISSES  = 12'h028;
+  localparam logic [11:0] REG_MERGES  = 12'h02C;
+  localparam logic [11:0] REG_FULL    = 12'h030;
+  localparam logic [11:0] REG_FILLS   = 12'h034;
+  localparam logic [11:0] REG_MATCHES = 12'h038;
+  localparam logic [11:0] REG_CANCELS = 12'h03C;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // tready must rise in the first cycle after the 256-cycle sweep. The sweep starts after
+  // the second clk edge that follows the rst_n rise, so the first edge that samples tready
+  // high is edge 259 counted from the rise. Two more edges are allowed, because the cycle
+  // in which the sweep writes its first set is not pinned down.
+  localparam int SWEEP_FIRST_EDGE = 259;
+  localparam int SWEEP_LAST_EDGE  = 261;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic mem_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic mem_rst_n = 1'b1;
+  real clk_period = 1.1765;
+  real mem_period = 1.25;
+
+  // Test inputs
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  logic [7:0] scan_out;
+
+  // Byte stream in
+  logic [63:0] s_axis_tdata = '0;
+  logic [7:0] s_axis_tkeep = '0;
+  logic [5:0] s_axis_tid = '0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic [63:0] s_axis_room;
+
+  // Match stream out
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+
+  // Memory port
+  logic [23:0] mem_req_addr;
+  logic [4:0] mem_req_id;
+  logic mem_req_valid;
+  logic mem_req_ready = 1'b0;
+  logic [127:0] mem_fill_data = '0;
+  logic [4:0] mem_fill_id = '0;
+  logic mem_fill_valid = 1'b0;
+  logic mem_fill_ready;
+
+  // Configuration
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [11:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+
+  dfa_engine dut (
+    .clk(clk),
+    .cfg_clk(cfg_clk),
+    .mem_clk(mem_clk),
+    .rst_n(rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .mem_rst_n(mem_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tid(s_axis_tid),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_room(s_axis_room),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .mem_req_addr(mem_req_addr),
+    .mem_req_id(mem_req_id),
+    .mem_req_valid(mem_req_valid),
+    .mem_req_ready(mem_req_ready),
+    .mem_fill_data(mem_fill_data),
+    .mem_fill_id(mem_fill_id),
+    .mem_fill_valid(mem_fill_valid),
+    .mem_fill_ready(mem_fill_ready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready)
+  );
+
+  // Run state
+  string test_name = "";
+  longint cycle = 0;
+  longint watchdog_limit = 400000;
+  string phase_name = "start";
+  bit checks_on = 1'b0;
+  int miss_depth = 24;
+
+  // The time step of $finish still runs to its end, so the scenario may still reach its last line
+  bit failed = 1'b0;
+
+  function automatic void fail(string reason);
+    if (!failed) $display("BENCH FAIL: %s (test %s, phase %s, clk cycle %0d)", reason, test_name, phase_name, cycle);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // Clock generation
+  initial begin
+    real high;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.1765;
+    high = clk_period / 2.0;
+    #(1.0);
+    forever begin
+      clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(high);
+      clk = 1'b0;
+      #(clk_period - high);
+    end
+  end
+
+  initial begin
+    #(1.37);
+    forever begin
+      mem_clk = 1'b1;
+      #(mem_period / 2.0);
+      mem_clk = 1'b0;
+      #(mem_period / 2.0);
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  int core_resets = 0;
+  always @(negedge rst_n) core_resets++;
+
+  // Case data
+  typedef struct packed {
+    logic [31:0] offset;
+    logic [23:0] node;
+  } record_t;
+
+  logic [127:0] image [logic [23:0]];
+  logic [23:0] root_node;
+  logic [5:0] word_ctx [$];
+  bit word_last [$];
+  int word_bytes [$];
+  logic [127:0] word_data [$];
+  int word_lookups [$];
+  int ctx_queue [64][$];
+  record_t expect_q [64][$];
+  record_t file_records [64][$];
+  longint words_left = 0;
+  bit ctx_used [64];
+  int empty_endings = 0;
+  int partial_endings = 0;
+  int streams_per_ctx [64];
+  longint bytes_total = 0;
+  int third_line_ranges = 0;
+
+  // Walk of the image, used to cross-check expected.hex and to bound issue spacing
+  typedef struct {
+    logic [23:0] next;
+    bit match;
+    int lookups;
+    int range_line;
+  } step_t;
+
+  logic [23:0] walk_node [64];
+  logic [31:0] walk_offset [64];
+  bit walk_open [64];
+
+  function automatic step_t walk_step(logic [23:0] node, logic [7:0] value);
+    step_t step;
+    logic [23:0] line;
+    logic [127:0] bits;
+    logic [32:0] field;
+    line = node;
+    step.next = '0;
+    step.match = 1'b0;
+    step.lookups = 0;
+    step.range_line = -1;
+    for (int hop = 0; hop < 16; hop++) begin
+      step.lookups++;
+      if (!image.exists(line)) begin
+        step.lookups = -1;
+        step.next = line;
+        return step;
+      end
+      bits = image[line];
+      for (int r = 0; r < 3; r++) begin
+        if (r < int'(bits[126:125])) begin
+          field = bits[98 - 33 * r -: 33];
+          if (value >= field[32:25] && value <= field[24:17]) begin
+            step.next = line + {{8{field[15]}}, field[15:0]};
+            step.match = field[16];
+            step.range_line = hop;
+            return step;
+          end
+        end
+      end
+      if (!bits[127]) begin
+        step.next = bits[123:100];
+        step.match = bits[124];
+        return step;
+      end
+      line = line + 24'd1;
+    end
+    step.lookups = -1;
+    return step;
+  endfunction
+
+  function automatic void walk_reset();
+    for (int c = 0; c < 64; c++) begin
+      walk_node[c] = '0;
+      walk_offset[c] = '0;
+      walk_open[c] = 1'b0;
+    end
+  endfunction
+
+  // Walk of one word, returning its lookups
+  function automatic int walk_word(int index, bit to_expect);
+    int c;
+    int lookups;
+    step_t step;
+    record_t record;
+    c = word_ctx[index];
+    lookups = 0;
+    if (!walk_open[c] && (word_bytes[index] > 0 || word_last[index])) begin
+      walk_node[c] = root_node;
+      walk_offset[c] = '0;
+      walk_open[c] = 1'b1;
+    end
+    for (int k = 0; k < word_bytes[index]; k++) begin
+      step = walk_step(walk_node[c], word_data[index][8 * k +: 8]);
+      if (step.lookups < 0)
+        fail($sformatf("image has no line %06h on the walk of context %0d", step.next, c));
+      lookups += step.lookups;
+      if (step.range_line >= 2) third_line_ranges++;
+      if (step.match) begin
+        record.offset = walk_offset[c];
+        record.node = step.next;
+        if (to_expect) expect_q[c].push_back(record);
+        else file_records[c].push_back(record);
+      end
+      walk_node[c] = step.next;
+      walk_offset[c] = walk_offset[c] + 1;
+    end
+    if (word_last[index]) walk_open[c] = 1'b0;
+    return lookups;
+  endfunction
+
+  // Case files
+  function automatic bit blank(string line);
+    for (int i = 0; i < line.len(); i++)
+      if (line[i] != " " && line[i] != "\t" && line[i] != "\n" && line[i] != "\r") return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit next_line(int fd, output string line);
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      if (blank(line)) continue;
+      if (line.len() >= 2 && line.substr(0, 1) == "//") continue;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int open_file(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) fail($sformatf("cannot open %s", path));
+    return fd;
+  endfunction
+
+  function automatic void load_image(string folder);
+    int fd;
+    string line;
+    logic [23:0] address;
+    logic [127:0] data;
+    image.delete();
+    fd = open_file({folder, "/image.hex"});
+    while (next_line(fd, line)) begin
+      if ($sscanf(line, "%h %h", address, data) != 2) fail($sformatf("unparsed line in %s/image.hex: %s", folder, line));
+      image[address] = data;
+    end
+    $fclose(fd);
+    if (image.num() == 0) fail($sformatf("%s/image.hex holds no line", folder));
+    fd = open_file({folder, "/config.hex"});
+    if (!next_line(fd, line) || $sscanf(line, "%h", root_node) != 1) fail($sformatf("unparsed %s/config.hex", folder));
+    $fclose(fd);
+  endfunction
+
+  function automatic void clear_words();
+    word_ctx.delete();
+    word_last.delete();
+    word_bytes.delete();
+    word_data.delete();
+    word_lookups.delete();
+    for (int c = 0; c < 64; c++) begin
+      ctx_queue[c].delete();
+      expect_q[c].delete();
+      file_records[c].delete();
+    end
+    words_left = 0;
+    bytes_total = 0;
+    empty_endings = 0;
+    partial_endings = 0;
+    for (int c = 0; c < 64; c++) streams_per_ctx[c] = 0;
+  endfunction
+
+  function automatic void add_word(int c, bit last, int count, logic [127:0] data);
+    word_ctx.push_back(c[5:0]);
+    word_last.push_back(last);
+    word_bytes.push_back(count);
+    word_data.push_back(data);
+    word_lookups.push_back(0);
+    ctx_queue[c].push_back(word_ctx.size() - 1);
+    ctx_used[c] = 1'b1;
+    if (last && count == 0) empty_endings++;
+    if (last && count > 0 && count < 16) partial_endings++;
+    if (last) streams_per_ctx[c]++;
+    words_left++;
+    bytes_total += count;
+  endfunction
+
+  // Words and expected records of one phase
+  function automatic void load_traffic(string folder, string words_file, string expected_file);
+    int fd;
+    string line;
+    logic [7:0] c;
+    logic [3:0] last;
+    logic [7:0] count;
+    logic [127:0] data;
+    logic [31:0] offset;
+    logic [23:0] node;
+    record_t record;
+    int first;
+    clear_words();
+    fd = open_file({folder, "/", words_file});
+    while (next_line(fd, line)) begin
+      if ($sscanf(line, "%h %h %h %h", c, last, count, data) != 4 || c > 63 || last > 1 || count > 16 || (!last[0] && count != 16))
+        fail($sformatf("unparsed line in %s/%s: %s", folder, words_file, line));
+      add_word(c, last[0], count, data);
+    end
+    $fclose(fd);
+    if (word_ctx.size() == 0) fail($sformatf("%s/%s holds no word", folder, words_file));
+    fd = open_file({folder, "/", expected_file});
+    while (next_line(fd, line)) begin
+      if ($sscanf(line, "%h %h %h", c, offset, node) != 3 || c > 63)
+        fail($sformatf("unparsed line in %s/%s: %s", folder, expected_file, line));
+      record.offset = offset;
+      record.node = node;
+      expect_q[c].push_back(record);
+    end
+    $fclose(fd);
+
+    // Cross-check the expected records against our own walk of the image
+    for (int i = 0; i < word_ctx.size(); i++) word_lookups[i] = walk_word(i, 1'b0);
+    for (int k = 0; k < 64; k++) begin
+      first = -1;
+      for (int r = 0; r < file_records[k].size() && first < 0; r++)
+        if (r >= expect_q[k].size() || file_records[k][r] != expect_q[k][r]) first = r;
+      if (first < 0 && file_records[k].size() != expect_q[k].size()) first = file_records[k].size();
+      if (first >= 0)
+        fail($sformatf("walk of the image disagrees with %s/%s for context %0d at record %0d", folder, expected_file, k, first));
+      file_records[k].delete();
+    end
+  endfunction
+
+  // Parser model of the byte stream
+  bit parser_on = 1'b0;
+  bit early_offer = 1'b0;
+  bit beat_gaps = 1'b0;
+  bit junk_idle = 1'b0;
+  bit core_ready = 1'b0;
+  longint sweep_rise_cycle = 0;
+  int parser_word = -1;
+  bit parser_beat = 1'b0;
+  int parser_wait = 0;
+  bit offer_new = 1'b0;
+  bit word_is_fallback = 1'b0;
+  bit word_is_early = 1'b0;
+  longint word_done_cycle [64];
+  int room_zero_run [64];
+  longint bytes_sent = 0;
+  longint words_done = 0;
+  longint lookups_sent = 0;
+  int rst_low_edges = 0;
+  int rst_high_edges = 0;
+  bit early_accepted = 1'b0;
+
+  bit fallback_armed = 1'b0;
+  bit fallback_done = 1'b0;
+  bit fallback_excuse = 1'b0;
+  int fallback_ctx = 0;
+  longint fallback_t0 = -1;
+  bit fallback_fell = 1'b0;
+  bit fallback_room_zero = 1'b0;
+  bit fallback_word_over = 1'b0;
+  int fallback_stall = 0;
+  int parked_overlap_words = 0;
+
+  function automatic int pick_word();
+    int best;
+    best = -1;
+    for (int c = 0; c < 64; c++) begin
+      if (ctx_queue[c].size() == 0) continue;
+      if (!early_offer && !(s_axis_room[c] && cycle >= word_done_cycle[c] + 2)) continue;
+      if (best < 0 || ctx_queue[c][0] < best) best = ctx_queue[c][0];
+    end
+    return best;
+  endfunction
+
+  function automatic int pick_fallback();
+    for (int c = 0; c < 64; c++)
+      if (ctx_queue[c].size() > 0 && !s_axis_room[c] && room_zero_run[c] >= 150) return ctx_queue[c][0];
+    return -1;
+  endfunction
+
+  function automatic logic [7:0] keep_of(int count);
+    return count >= 8 ? 8'hFF : 8'((1 << count) - 1);
+  endfunction
+
+  task automatic drive_beat(int index, bit second);
+    int count;
+    logic [63:0] data;
+    logic [7:0] keep;
+    count = word_bytes[index];
+    if (!word_last[index]) keep = 8'hFF;
+    else if (!second) keep = keep_of(count);
+    else keep = keep_of(count > 8 ? count - 8 : 0);
+    data = second ? word_data[index][127:64] : word_data[index][63:0];
+    if (junk_idle)
+      for (int k = 0; k < 8; k++)
+        if (!keep[k]) data[8 * k +: 8] = 8'($urandom);
+    s_axis_tvalid <= 1'b1;
+    s_axis_tdata <= data;
+    s_axis_tkeep <= keep;
+    s_axis_tid <= word_ctx[index];
+    s_axis_tlast <= second ? word_last[index] : (junk_idle ? 1'($urandom) : 1'b0);
+  endtask
+
+  task automatic drive_idle();
+    s_axis_tvalid <= 1'b0;
+    if (junk_idle) begin
+      s_axis_tdata <= {$urandom, $urandom};
+      s_axis_tkeep <= 8'($urandom);
+      s_axis_tid <= 6'($urandom);
+      s_axis_tlast <= 1'($urandom);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    bit accepted;
+    int c;
+    bit parked_now;
+    accepted = s_axis_tvalid && s_axis_tready;
+
+    for (int k = 0; k < 64; k++) room_zero_run[k] = s_axis_room[k] ? 0 : room_zero_run[k] + 1;
+
+    if (!rst_n) begin
+      // Reset window: outputs are registered and reset from the synchronizer, so the
+      // first edge after assertion still shows their old values.
+      rst_low_edges++;
+      rst_high_edges = 0;
+      core_ready = 1'b0;
+      if (checks_on && rst_low_edges >= 2 && (s_axis_tready || s_axis_room != '0))
+        fail($sformatf("s_axis_tready %b or room %016h high while rst_n is low", s_axis_tready, s_axis_room));
+      if (rst_low_edges == 1) begin
+        parser_word = -1;
+        parser_beat = 1'b0;
+        parser_wait = 0;
+        offer_new = 1'b0;
+        fallback_excuse = 1'b0;
+      end
+      if (early_offer && parser_on && parser_word < 0 && rst_low_edges >= 2) begin
+        parser_word = pick_word();
+        if (parser_word >= 0) begin
+          word_is_early = 1'b1;
+          word_is_fallback = 1'b0;
+          ctx_queue[word_ctx[parser_word]].pop_front();
+        end
+      end
+      if (parser_word >= 0) drive_beat(parser_word, 1'b0);
+      else drive_idle();
+    end else begin
+      rst_low_edges = 0;
+      if (rst_high_edges < 1000000) rst_high_edges++;
+
+      // Sweep after reset
+      if (!core_ready) begin
+        if (!s_axis_tready) begin
+          if (checks_on && s_axis_room != '0) fail($sformatf("room %016h high before s_axis_tready rose after reset", s_axis_room));
+          if (checks_on && rst_high_edges > SWEEP_LAST_EDGE)
+            fail($sformatf("s_axis_tready still low %0d edges after rst_n rose", rst_high_edges));
+        end else begin
+          if (checks_on && rst_high_edges < SWEEP_FIRST_EDGE)
+            fail($sformatf("s_axis_tready rose %0d edges after rst_n rose, before the 256-cycle sweep ended", rst_high_edges));
+          if (checks_on && s_axis_room != '1) fail($sformatf("room %016h did not rise with s_axis_tready", s_axis_room));
+          core_ready = 1'b1;
+          sweep_rise_cycle = cycle;
+          if (parser_word >= 0 && word_is_early && s_axis_tvalid) early_accepted = 1'b1;
+          if (checks_on) $display("s_axis_tready rose %0d edges after rst_n rose", rst_high_edges);
+        end
+      end
+
+      // Room rule for the cycle that just ended
+      if (core_ready && s_axis_tvalid && parser_word >= 0) begin
+        c = word_ctx[parser_word];
+        if (offer_new && !word_is_fallback && !word_is_early && !s_axis_room[c])
+          fail($sformatf("room[%0d] is 0 in the cycle of a first beat, with no word sent to it since it read 1", c));
+        if (!s_axis_tready && !word_is_fallback && !fallback_excuse)
+          fail($sformatf("s_axis_tready low for a word to context %0d that was sent with room", c));
+      end
+      offer_new = 1'b0;
+
+      // Fallback: tready must fall within two cycles of a word for a full context
+      if (fallback_t0 >= 0 && fallback_excuse) begin
+        if (!s_axis_tready && cycle > fallback_t0) begin
+          fallback_fell = 1'b1;
+          fallback_stall++;
+        end
+        if (cycle <= fallback_t0 + 3 && s_axis_room[fallback_ctx]) fallback_room_zero = 1'b0;
+        if (cycle == fallback_t0 + 3 && !fallback_fell && fallback_room_zero)
+          fail($sformatf("s_axis_tready did not fall within two cycles of a word for full context %0d", fallback_ctx));
+        if (fallback_word_over && s_axis_tready && (fallback_fell || cycle > fallback_t0 + 3)) fallback_excuse = 1'b0;
+      end
+
+      // Accepted beat
+      if (accepted && parser_word >= 0) begin
+        c = word_ctx[parser_word];
+        if (!parser_beat) begin
+          parser_beat = 1'b1;
+          parser_wait = beat_gaps && ($urandom % 4 == 0) ? 1 + $urandom % 3 : 0;
+          if (word_is_fallback) begin
+            fallback_t0 = cycle;
+            fallback_room_zero = 1'b1;
+          end
+        end else begin
+          bytes_sent += word_bytes[parser_word];
+          lookups_sent += word_lookups[parser_word];
+          words_done++;
+          words_left--;
+          word_done_cycle[c] = cycle;
+          if (word_is_fallback) fallback_word_over = 1'b1;
+          parked_now = 1'b0;
+          for (int k = 0; k < 64; k++) if (k != c && room_zero_run[k] >= 100 && ctx_queue[k].size() > 0) parked_now = 1'b1;
+          if (parked_now) parked_overlap_words++;
+          parser_word = -1;
+          parser_beat = 1'b0;
+          word_is_early = 1'b0;
+          word_is_fallback = 1'b0;
+        end
+      end
+
+      // Next beat
+      if (parser_word < 0 && parser_on && (core_ready || early_offer)) begin
+        if (fallback_armed && !fallback_done && core_ready) begin
+          parser_word = pick_fallback();
+          if (parser_word >= 0) begin
+            word_is_fallback = 1'b1;
+            fallback_done = 1'b1;
+            fallback_excuse = 1'b1;
+            fallback_ctx = word_ctx[parser_word];
+            fallback_word_over = 1'b0;
+            $display("fallback word sent to context %0d, room 0 for %0d cycles", fallback_ctx, room_zero_run[fallback_ctx]);
+          end
+        end
+        if (parser_word < 0) begin
+          parser_word = pick_word();
+          word_is_early = parser_word >= 0 && !core_ready;
+        end
+        if (parser_word >= 0) begin
+          ctx_queue[word_ctx[parser_word]].pop_front();
+          offer_new = 1'b1;
+        end
+      end
+      if (parser_word >= 0) begin
+        if (parser_beat && parser_wait > 0) begin
+          parser_wait--;
+          drive_idle();
+        end else begin
+          drive_beat(parser_word, parser_beat);
+        end
+      end else begin
+        drive_idle();
+      end
+    end
+  end
+
+  // Match stream checker
+  int out_ready_mode = 0;
+  int out_low_len = 300;
+  int out_high_len = 250;
+  int out_phase_count = 0;
+  bit out_phase_low = 1'b0;
+  int out_low_edges = 0;
+  bit out_sweep = 1'b1;
+  bit out_stall = 1'b0;
+  logic [63:0] out_held = '0;
+  int out_resets_seen = 0;
+  longint records_received = 0;
+
+  bit spacing_on = 1'b0;
+  int spacing_ctx = 0;
+  int spacing_lookups [$];
+  longint spacing_last_cycle = -1;
+  int spacing_checked = 0;
+  int spacing_worst = 0;
+
+  function automatic void take_record(logic [63:0] data);
+    int c;
+    record_t want;
+    longint gap;
+    c = data[61:56];
+    if (data[63:62] != 2'b00) fail($sformatf("match record %016h has bits 63:62 set", data));
+    if (expect_q[c].size() == 0)
+      fail($sformatf("extra match record for context %0d: offset %0d node %06h", c, data[31:0], data[55:32]));
+    want = expect_q[c].pop_front();
+    if (want.offset != data[31:0] || want.node != data[55:32])
+      fail($sformatf("match record for context %0d is offset %0d node %06h, expected offset %0d node %06h",
+                     c, data[31:0], data[55:32], want.offset, want.node));
+    records_received++;
+    if (spacing_on && c == spacing_ctx) begin
+      if (spacing_last_cycle >= 0 && data[31:0] < spacing_lookups.size()) begin
+        gap = cycle - spacing_last_cycle;
+        if (gap > 5 * spacing_lookups[data[31:0]])
+          fail($sformatf("records of context %0d at offsets %0d and %0d are %0d cycles apart, bound %0d (%0d lookups)",
+                         c, data[31:0] - 1, data[31:0], gap, 5 * spacing_lookups[data[31:0]], spacing_lookups[data[31:0]]));
+        if (int'(gap) > spacing_worst) spacing_worst = int'(gap);
+        spacing_checked++;
+      end
+      spacing_last_cycle = cycle;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    // Ready pattern
+    case (out_ready_mode)
+      0: m_axis_tready <= 1'b1;
+      1: m_axis_tready <= ($urandom % 8) != 0;
+      default: begin
+        out_phase_count++;
+        if (out_phase_count >= (out_phase_low ? out_low_len : out_high_len)) begin
+          out_phase_count = 0;
+          out_phase_low = !out_phase_low;
+        end
+        m_axis_tready <= !out_phase_low;
+      end
+    endcase
+
+    if (!rst_n) begin
+      out_low_edges++;
+      if (out_low_edges == 1 && m_axis_tvalid && m_axis_tready) take_record(m_axis_tdata);
+      if (checks_on && out_low_edges >= 2 && m_axis_tvalid) fail("m_axis_tvalid high while rst_n is low");
+      out_sweep = 1'b1;
+      out_stall = 1'b0;
+    end else begin
+      out_low_edges = 0;
+      if (out_sweep) begin
+        if (s_axis_tready) out_sweep = 1'b0;
+        else if (checks_on && m_axis_tvalid) fail("m_axis_tvalid high during the sweep after reset");
+      end
+      if (out_stall && out_resets_seen == core_resets) begin
+        if (!m_axis_tvalid) fail("m_axis_tvalid dropped before m_axis_tready");
+        else if (m_axis_tdata != out_held) fail($sformatf("m_axis_tdata changed from %016h to %016h while stalled", out_held, m_axis_tdata));
+      end
+      if (m_axis_tvalid && m_axis_tready) take_record(m_axis_tdata);
+      out_stall = m_axis_tvalid && !m_axis_tready;
+      out_held = m_axis_tdata;
+      out_resets_seen = core_resets;
+    end
+  end
+
+  // Memory fabric model
+  typedef struct {
+    int id;
+    logic [23:0] address;
+    logic [127:0] data;
+    longint due;
+    int epoch;
+  } fill_t;
+
+  fill_t pending [$];
+  bit outstanding [32];
+  bit dropped [32];
+  int mem_latency_min = 40;
+  int mem_latency_max = 40;
+  int mem_ready_mode = 0;
+  bit fill_pairs = 1'b0;
+  bit fill_on = 1'b0;
+  fill_t fill_now;
+  int epoch = 0;
+  bit lookups_possible = 1'b0;
+  int mem_low_edges = 0;
+  int mem_high_edges = 1000000;
+  int mem_core_low_edges = 0;
+  bit mem_alone = 1'b0;
+  int mem_core_high_edges = 0;
+  int mem_edges_since_core_reset = 1000000;
+  bit req_wait = 1'b0;
+  logic [23:0] req_held_address;
+  logic [4:0] req_held_id;
+  bit stale_offer = 1'b0;
+  logic [23:0] stale_address;
+  logic [4:0] stale_id;
+  longint requests_seen = 0;
+  longint requests_epoch = 0;
+  longint fills_delivered = 0;
+  longint fills_epoch = 0;
+  longint held_requests = 0;
+  int id_reuses = 0;
+  int same_set_pairs = 0;
+  logic [9:0] last_fill_key = '0;
+  logic [23:0] last_fill_address = '0;
+  longint last_fill_cycle = -100;
+  longint requests_marked = 0;
+  int mem_resets = 0;
+
+  function automatic int pick_fill();
+    int choice;
+    int due_count;
+    int pick;
+    bit partner_due;
+    bit partner_waiting;
+    due_count = 0;
+    for (int i = 0; i < pending.size(); i++) if (pending[i].due <= cycle) due_count++;
+    if (due_count == 0) return -1;
+
+    // Prefer a fill that has a partner on the same set, so that two land back to back
+    if (fill_pairs) begin
+      for (int i = 0; i < pending.size(); i++) begin
+        if (pending[i].due > cycle) continue;
+        partner_due = 1'b0;
+        partner_waiting = 1'b0;
+        for (int j = 0; j < pending.size(); j++) begin
+          if (j == i || pending[j].address[8:0] != pending[i].address[8:0] || pending[j].address == pending[i].address) continue;
+          if (pending[j].due <= cycle) partner_due = 1'b1;
+          else partner_waiting = 1'b1;
+        end
+        if (pending[i].address[8:0] == last_fill_key && pending[i].address != last_fill_address) return i;
+        if (partner_due) return i;
+        if (partner_waiting && pending[i].due + 100 > cycle) continue;
+      end
+    end
+
+    pick = $urandom % due_count;
+    choice = -1;
+    for (int i = 0; i < pending.size() && choice < 0; i++) begin
+      if (pending[i].due > cycle) continue;
+      if (fill_pairs) begin
+        partner_waiting = 1'b0;
+        for (int j = 0; j < pending.size(); j++)
+          if (j != i && pending[j].due > cycle && pending[j].address[8:0] == pending[i].address[8:0] && pending[j].address != pending[i].address)
+            partner_waiting = 1'b1;
+        if (partner_waiting && pending[i].due + 100 > cycle) continue;
+      end
+      if (pick == 0) choice = i;
+      else pick--;
+    end
+    return choice;
+  endfunction
+
+  always @(posedge mem_clk) begin
+    int index;
+    fill_t entry;
+
+    // Core reset seen from the fabric
+    if (!rst_n) begin
+      if (mem_core_low_edges == 0) mem_edges_since_core_reset = 0;
+
+      // A request already offered stays offered through a core reset until it is taken
+      if (mem_core_low_edges == 0 && mem_req_valid && !mem_req_ready) begin
+        stale_offer = 1'b1;
+        stale_address = mem_req_addr;
+        stale_id = mem_req_id;
+      end
+      mem_core_low_edges++;
+      mem_core_high_edges = 0;
+    end else begin
+      mem_core_low_edges = 0;
+      if (mem_core_high_edges < 1000000) mem_core_high_edges++;
+    end
+    if (mem_edges_since_core_reset < 1000000) mem_edges_since_core_reset++;
+
+    if (!mem_rst_n) begin
+      mem_low_edges++;
+      mem_high_edges = 0;
+      if (checks_on && mem_low_edges >= 2 && (mem_req_valid || mem_fill_ready))
+        fail($sformatf("mem_req_valid %b or mem_fill_ready %b high while mem_rst_n is low", mem_req_valid, mem_fill_ready));
+      pending.delete();
+      for (int i = 0; i < 32; i++) outstanding[i] = 1'b0;
+      fill_on = 1'b0;
+      req_wait = 1'b0;
+      mem_fill_valid <= 1'b0;
+      mem_req_ready <= 1'b1;
+    end else begin
+      // A memory reset counts as alone when the core has been out of reset for a while
+      if (mem_low_edges > 0) mem_alone = mem_core_high_edges > 40;
+      mem_low_edges = 0;
+      if (mem_high_edges < 1000000) mem_high_edges++;
+      if (checks_on && mem_high_edges <= 2 && (mem_req_valid || mem_fill_ready))
+        fail("memory port active in the two mem_clk edges of its reset release");
+      if (checks_on && mem_high_edges == 10 && !mem_fill_ready && mem_alone)
+        fail("mem_fill_ready still low eight mem_clk cycles after a memory reset alone was released");
+
+      if (checks_on && mem_req_valid && !lookups_possible && mem_edges_since_core_reset > 4
+          && !(stale_offer && mem_req_id == stale_id && mem_req_addr == stale_address))
+        fail($sformatf("mem_req_valid (id %0d, line %06h) while no lookup can have missed, %0d mem_clk edges after rst_n fell",
+                       mem_req_id, mem_req_addr, mem_edges_since_core_reset));
+
+      // Request held until ready
+      if (req_wait && mem_edges_since_core_reset > 6) begin
+        if (!mem_req_valid) fail("mem_req_valid dropped before mem_req_ready");
+        else if (mem_req_addr != req_held_address || mem_req_id != req_held_id)
+          fail($sformatf("memory request changed from id %0d line %06h to id %0d line %06h while waiting",
+                         req_held_id, req_held_address, mem_req_id, mem_req_addr));
+      end
+      req_wait = mem_req_valid && !mem_req_ready;
+      req_held_address = mem_req_addr;
+      req_held_id = mem_req_id;
+      if (req_wait) held_requests++;
+
+      // Request accepted
+      if (mem_req_valid && mem_req_ready) stale_offer = 1'b0;
+      if (mem_req_valid && mem_req_ready) begin
+        if (int'(mem_req_id) >= miss_depth) fail($sformatf("request id %0d outside 0..%0d", mem_req_id, miss_depth - 1));
+        if (outstanding[mem_req_id]) fail($sformatf("second request with id %0d while its fill is outstanding", mem_req_id));
+        if (!image.exists(mem_req_addr)) fail($sformatf("request for line %06h, which the image does not hold", mem_req_addr));
+        if (dropped[mem_req_id]) id_reuses++;
+        dropped[mem_req_id] = 1'b0;
+        outstanding[mem_req_id] = 1'b1;
+        entry.id = mem_req_id;
+        entry.address = mem_req_addr;
+        entry.data = image[mem_req_addr];
+        entry.due = cycle + mem_latency_min + (mem_latency_max > mem_latency_min ? $urandom % (mem_latency_max - mem_latency_min + 1) : 0);
+        entry.epoch = epoch;
+        pending.push_back(entry);
+        requests_seen++;
+        requests_epoch++;
+        requests_marked++;
+      end
+
+      // Fill accepted
+      if (fill_on && mem_fill_ready) begin
+        outstanding[fill_now.id] = 1'b0;
+        fills_delivered++;
+        if (fill_now.epoch == epoch) fills_epoch++;
+        else dropped[fill_now.id] = 1'b1;
+        if (fill_now.address[8:0] == last_fill_key && fill_now.address != last_fill_address && cycle - last_fill_cycle <= 4) same_set_pairs++;
+        last_fill_key = fill_now.address[8:0];
+        last_fill_address = fill_now.address;
+        last_fill_cycle = cycle;
+        fill_on = 1'b0;
+      end
+
+      if (!fill_on) begin
+        index = pick_fill();
+        if (index >= 0) begin
+          fill_now = pending[index];
+          pending.delete(index);
+          fill_on = 1'b1;
+        end
+      end
+      mem_fill_valid <= fill_on;
+      if (fill_on) begin
+        mem_fill_data <= fill_now.data;
+        mem_fill_id <= 5'(fill_now.id);
+      end else if (junk_idle) begin
+        mem_fill_data <= {$urandom, $urandom, $urandom, $urandom};
+        mem_fill_id <= 5'($urandom);
+      end
+
+      case (mem_ready_mode)
+        0: mem_req_ready <= 1'b1;
+        1: mem_req_ready <= ($urandom % 4) != 0;
+        default: mem_req_ready <= 1'b0;
+      endcase
+    end
+  end
+
+  // AXI4-Lite checker
+  int cfg_low_edges = 0;
+  int cfg_high_edges = 1000000;
+  int cfg_core_low_edges = 0;
+  int writes_open = 0;
+  int reads_open = 0;
+  bit b_wait = 1'b0;
+  bit r_wait = 1'b0;
+  logic [1:0] b_held;
+  logic [33:0] r_held;
+
+  always @(posedge cfg_clk) begin
+    cfg_core_low_edges = rst_n ? 0 : cfg_core_low_edges + 1;
+    if (!cfg_rst_n) begin
+      cfg_low_edges++;
+      cfg_high_edges = 0;
+      if (checks_on && cfg_low_edges >= 2 && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+        fail("AXI4-Lite ready or valid high while cfg_rst_n is low");
+      writes_open = 0;
+      reads_open = 0;
+      b_wait = 1'b0;
+      r_wait = 1'b0;
+    end else begin
+      cfg_low_edges = 0;
+      if (cfg_high_edges < 1000000) cfg_high_edges++;
+      if (checks_on && cfg_high_edges <= 2 && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+        fail("AXI4-Lite ready or valid high in the two cfg_clk edges of its reset release");
+
+      if (checks_on && s_axil_awvalid && s_axil_wvalid && s_axil_awready != s_axil_wready)
+        fail($sformatf("s_axil_awready %b and s_axil_wready %b differ for a write offered on both channels", s_axil_awready, s_axil_wready));
+      if (s_axil_awvalid && s_axil_awready) begin
+        if (checks_on && cfg_core_low_edges >= 2) fail("write address taken while rst_n is low");
+        writes_open++;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        if (checks_on && cfg_core_low_edges >= 2) fail("read address taken while rst_n is low");
+        reads_open++;
+      end
+
+      if (b_wait && (!s_axil_bvalid || s_axil_bresp != b_held)) fail("write response changed before s_axil_bready");
+      if (r_wait && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != r_held)) fail("read response changed before s_axil_rready");
+      if (s_axil_bvalid && writes_open == 0) fail("s_axil_bvalid with no write outstanding");
+      if (s_axil_rvalid && reads_open == 0) fail("s_axil_rvalid with no read outstanding");
+      if (s_axil_bvalid && s_axil_bready) writes_open--;
+      if (s_axil_rvalid && s_axil_rready) reads_open--;
+      b_wait = s_axil_bvalid && !s_axil_bready;
+      b_held = s_axil_bresp;
+      r_wait = s_axil_rvalid && !s_axil_rready;
+      r_held = {s_axil_rresp, s_axil_rdata};
+    end
+  end
+
+  // No unknown output once reset has acted
+  always @(posedge clk) begin
+    if (checks_on && $isunknown({s_axis_tready, s_axis_room, m_axis_tdata, m_axis_tvalid, mem_req_addr, mem_req_id, mem_req_valid,
+                                 mem_fill_ready, s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_arready,
+                                 s_axil_rdata, s_axil_rresp, s_axil_rvalid, scan_out}))
+      fail("unknown value on an output");
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > watchdog_limit) begin
+      int missing;
+      missing = 0;
+      for (int c = 0; c < 64; c++) missing += expect_q[c].size();
+      fail($sformatf("watchdog after %0d cycles: %0d words unsent, %0d bytes sent, %0d records missing, %0d fills pending",
+                     cycle, words_left, bytes_sent, missing, pending.size()));
+    end
+  end
+
+  // AXI4-Lite master. One process serves requests from a queue, so that callers stay
+  // small: Verilator copies a timed task into every place that calls it. The master runs
+  // in an initial process, where Verilator makes every assignment blocking, so inputs
+  // change a little after the edge to avoid racing the DUT.
+  typedef enum int {WRITE, READ, WRITE_AND_READ} access_t;
+  typedef struct {
+    access_t kind;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+  } access_request_t;
+
+  access_request_t access_queue [$];
+  int accesses_issued = 0;
+  int accesses_done = 0;
+  logic [31:0] access_data;
+  logic [1:0] access_write_response;
+  logic [1:0] access_read_response;
+  int response_delay = 0;
+  longint last_ar_cycle = 0;
+
+  task automatic after_edge();
+    #(0.1);
+  endtask
+
+  initial begin : axil_master
+    access_request_t request;
+    bit write_open;
+    bit read_open;
+    bit write_taken;
+    bit read_taken;
+    forever begin
+      @(posedge cfg_clk);
+      if (access_queue.size() == 0) continue;
+      request = access_queue.pop_front();
+      write_open = request.kind != READ;
+      read_open = request.kind != WRITE;
+      after_edge();
+      if (write_open) begin
+        s_axil_awaddr = request.address;
+        s_axil_wdata = request.data;
+        s_axil_wstrb = request.strobe;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        s_axil_bready = response_delay == 0;
+      end
+      if (read_open) begin
+        s_axil_araddr = request.address;
+        s_axil_arvalid = 1'b1;
+        s_axil_rready = response_delay == 0;
+      end
+      while (write_open || read_open) begin
+        @(posedge cfg_clk);
+        write_taken = s_axil_awvalid && s_axil_awready;
+        read_taken = s_axil_arvalid && s_axil_arready;
+        if (read_taken) last_ar_cycle = cycle;
+        if (s_axil_bvalid && s_axil_bready) begin
+          access_write_response = s_axil_bresp;
+          write_open = 1'b0;
+        end
+        if (s_axil_rvalid && s_axil_rready) begin
+          access_data = s_axil_rdata;
+          access_read_response = s_axil_rresp;
+          read_open = 1'b0;
+        end
+        after_edge();
+        if (write_taken) begin
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+          s_axil_awaddr = 12'($urandom);
+          s_axil_wdata = $urandom;
+        end
+        if (read_taken) begin
+          s_axil_arvalid = 1'b0;
+          s_axil_araddr = 12'($urandom);
+        end
+        s_axil_bready = !write_open ? 1'b0 : s_axil_bready || response_delay == 0 || $urandom % (response_delay + 1) == 0;
+        s_axil_rready = !read_open ? 1'b0 : s_axil_rready || response_delay == 0 || $urandom % (response_delay + 1) == 0;
+      end
+      accesses_done++;
+    end
+  end
+
+  task automatic axil_access(input access_t kind, input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    int ticket;
+    ticket = accesses_issued;
+    accesses_issued++;
+    access_queue.push_back('{kind, address, data, strobe});
+    while (accesses_done <= ticket) @(posedge cfg_clk);
+  endtask
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] response);
+    axil_access(WRITE, address, data, strobe);
+    response = access_write_response;
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    axil_access(READ, address, 32'h0, 4'h0);
+    data = access_data;
+    response = access_read_response;
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axil_write(address, data, 4'hF, response);
+    if (response != OKAY) fail($sformatf("write of %03h answered %b", address, response));
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axil_read(address, data, response);
+    if (response != OKAY) fail($sformatf("read of %03h answered %b", address, response));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if (data != want) fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data, want));
+  endtask
+
+  // Scenario steps. Loops here carry unroll_disable, because Verilator would otherwise copy
+  // each pass, with its waits, into the one scenario process.
+  task automatic clk_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic start_up();
+    logic [31:0] id;
+    #(0.2);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    mem_rst_n = 1'b0;
+    clk_cycles(12);
+    checks_on = 1'b1;
+    #(0.31);
+    rst_n = 1'b1;
+    #(0.5);
+    mem_rst_n = 1'b1;
+    #(0.9);
+    cfg_rst_n = 1'b1;
+    while (!core_ready) @(posedge clk);
+    phase_name = "identify";
+    read_reg(REG_ID, id);
+    if (id[31:8] != 24'h444601) fail($sformatf("ID reads %08h, expected 444601xx", id));
+    miss_depth = id[7:0];
+    if (miss_depth < 8 || miss_depth > 24) fail($sformatf("MISS_DEPTH %0d in ID is outside 8..24", miss_depth));
+  endtask
+
+  task automatic set_latency(int low, int high);
+    mem_latency_min = low;
+    mem_latency_max = high;
+  endtask
+
+  task automatic configure();
+    write_reg(REG_ROOT, {8'h00, root_node});
+    lookups_possible = 1'b1;
+    write_reg(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic start_traffic();
+    @(posedge clk);
+    after_edge();
+    parser_on = 1'b1;
+  endtask
+
+  task automatic clear_totals();
+    bytes_sent = 0;
+    lookups_sent = 0;
+    records_received = 0;
+    fills_epoch = 0;
+    requests_epoch = 0;
+  endtask
+
+  // Drain: every word walked, a quiet spell, no record missing
+  task automatic wait_drained();
+    logic [31:0] bytes;
+    logic [31:0] status;
+    int missing;
+    while (words_left > 0 || parser_word >= 0) @(posedge clk);
+    forever begin
+      read_reg(REG_BYTES, bytes);
+      read_reg(REG_STATUS, status);
+      if (bytes == 32'(bytes_sent) && status[2]) break;
+    end
+    clk_cycles(200);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 64; c++)
+      if (expect_q[c].size() > 0)
+        fail($sformatf("%0d match records missing for context %0d, first offset %0d node %06h",
+                       expect_q[c].size(), c, expect_q[c][0].offset, expect_q[c][0].node));
+  endtask
+
+  task automatic check_counters(bit fills_exact);
+    logic [31:0] value [8];
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++) read_reg(REG_BYTES + 12'(4 * i), value[i]);
+    $display("counters: bytes %0d lookups %0d misses %0d merges %0d full %0d fills %0d matches %0d cancels %0d",
+             value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7]);
+    if (value[0] != 32'(bytes_sent)) fail($sformatf("BYTES %0d, but %0d bytes were sent", value[0], bytes_sent));
+    if (value[6] != 32'(records_received)) fail($sformatf("MATCHES %0d, but %0d records arrived", value[6], records_received));
+    if (fills_exact && value[5] != 32'(fills_epoch)) fail($sformatf("FILLS %0d, but %0d fills were returned", value[5], fills_epoch));
+    if (!fills_exact && value[5] > 32'(fills_delivered)) fail($sformatf("FILLS %0d, but only %0d fills were returned", value[5], fills_delivered));
+    if (value[1] < 32'(lookups_sent)) fail($sformatf("LOOKUPS %0d below the %0d lookups that the bytes need", value[1], lookups_sent));
+    if (64'(value[1]) > lookups_sent + value[2] + value[7])
+      fail($sformatf("LOOKUPS %0d above %0d needed plus MISSES %0d plus CANCELS %0d", value[1], lookups_sent, value[2], value[7]));
+    if (value[2] < value[5]) fail($sformatf("MISSES %0d below FILLS %0d", value[2], value[5]));
+    expect_reg(REG_STATUS, 32'h6, "STATUS when drained");
+  endtask
+
+  // Bytes walked per 1000 cycles between 20% and 80% of the traffic, from two reads of BYTES
+  task automatic measure_rate(string figure);
+    logic [31:0] bytes;
+    longint low_bytes;
+    longint high_bytes;
+    longint low_cycle;
+    longint high_cycle;
+    bit started;
+    started = 1'b0;
+    low_bytes = 0;
+    low_cycle = 0;
+    forever begin
+      read_reg(REG_BYTES, bytes);
+      if (!started && bytes >= bytes_total / 5) begin
+        started = 1'b1;
+        low_bytes = bytes;
+        low_cycle = last_ar_cycle;
+      end else if (started && bytes >= bytes_total * 4 / 5) begin
+        high_bytes = bytes;
+        high_cycle = last_ar_cycle;
+        break;
+      end
+    end
+    if (high_cycle <= low_cycle) fail($sformatf("no window to measure %s", figure));
+    $display("%s: %0d bytes in %0d cycles", figure, high_bytes - low_bytes, high_cycle - low_cycle);
+    $display("FIGURE %s %0d", figure, (high_bytes - low_bytes) * 1000 / (high_cycle - low_cycle));
+  endtask
+
+  // Loading and walking run in their own process, because Verilator would copy them into
+  // every place of the scenario that calls them.
+  typedef enum int {LOAD_CASE, LOAD_PHASE, BUILD_SPACING, SEND_SPACING} service_t;
+  service_t service_kind;
+  string service_folder;
+  string service_words;
+  string service_expected;
+  int service_ctx;
+  logic [7:0] spacing_stream [$];
+  event service_start;
+
+  always @(service_start) begin
+    walk_reset();
+    case (service_kind)
+      LOAD_CASE: begin
+        load_image(service_folder);
+        load_traffic(service_folder, service_words, service_expected);
+      end
+      LOAD_PHASE: load_traffic(service_folder, service_words, service_expected);
+      BUILD_SPACING: build_spacing_stream();
+      default: send_stream(service_ctx);
+    endcase
+  end
+
+  task automatic service(service_t kind, string folder, string words_file, string expected_file, int c);
+    service_kind = kind;
+    service_folder = folder;
+    service_words = words_file;
+    service_expected = expected_file;
+    service_ctx = c;
+    -> service_start;
+    #(0.001);
+  endtask
+
+  task automatic run_case(string name);
+    phase_name = name;
+    service(LOAD_CASE, {"tests/cases/", name}, "words.hex", "expected.hex", 0);
+  endtask
+
+  task automatic finish_pass();
+    if (failed) return;
+    $display("FIGURE cycles %0d", cycle - sweep_rise_cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Runs
+  task automatic run_throughput(string name, string figure);
+    run_case(name);
+    set_latency(40, 40);
+    configure();
+    start_traffic();
+    measure_rate(figure);
+    wait_drained();
+    check_counters(1'b1);
+  endtask
+
+  task automatic run_miss();
+    logic [31:0] lookups;
+    logic [31:0] misses;
+    logic [31:0] fills;
+    run_case("miss");
+    set_latency(190, 210);
+    configure();
+    start_traffic();
+    measure_rate("miss_bytes_per_kcycle");
+    wait_drained();
+    check_counters(1'b1);
+    read_reg(REG_LOOKUPS, lookups);
+    read_reg(REG_MISSES, misses);
+    read_reg(REG_FILLS, fills);
+    $display("FIGURE miss_depth %0d", miss_depth);
+    $display("miss_bytes_per_kcycle is judged against 1600 x MISS_DEPTH / 16 = %0d", 1600 * miss_depth / 16);
+
+    // MISSES also counts merges and lookups repeated after a full table, so the fill rate
+    // per byte is the figure that compares with the case's own miss rate
+    $display("FIGURE miss_rate_pct %0.2f", 100.0 * misses / (lookups == 0 ? 1 : lookups));
+    $display("FIGURE fill_rate_pct %0.2f", 100.0 * fills / bytes_sent);
+  endtask
+
+  task automatic run_table_full();
+    logic [31:0] merges;
+    logic [31:0] full;
+    run_case("table_full");
+    set_latency(300, 340);
+    configure();
+    start_traffic();
+    wait_drained();
+    check_counters(1'b1);
+    read_reg(REG_MERGES, merges);
+    read_reg(REG_FULL, full);
+    if (full == 0) fail("scenario not reached: no miss found the table full");
+    if (merges == 0) fail("scenario not reached: no miss merged");
+  endtask
+
+  // Builds a stream from the root on which every byte matches, preferring bytes that take
+  // the most lookups. A line is accepted only if no other line of the stream shares its
+  // bank and set, so a second pass cannot miss on its own evictions.
+  function automatic void build_spacing_stream();
+    logic [23:0] node;
+    logic [23:0] owner [logic [8:0]];
+    step_t step;
+    step_t best_step;
+    int best;
+    bit clash;
+    node = root_node;
+    spacing_stream.delete();
+    spacing_lookups.delete();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 56; k++) begin
+      best = -1;
+      for (int value = 0; value < 256; value++) begin
+        step = walk_step(node, 8'(value));
+        if (step.lookups < 1 || !step.match || !image.exists(step.next)) continue;
+        clash = 1'b0;
+        for (int hop = 0; hop < step.lookups; hop++)
+          if (owner.exists(9'(node + hop)) && owner[9'(node + hop)] != node + 24'(hop)) clash = 1'b1;
+        if (owner.exists(step.next[8:0]) && owner[step.next[8:0]] != step.next) clash = 1'b1;
+        if (clash) continue;
+        if (best < 0 || step.lookups > best_step.lookups) begin
+          best = value;
+          best_step = step;
+        end
+      end
+      if (best < 0) break;
+      for (int hop = 0; hop < best_step.lookups; hop++) owner[9'(node + hop)] = node + 24'(hop);
+      owner[best_step.next[8:0]] = best_step.next;
+      spacing_stream.push_back(8'(best));
+      spacing_lookups.push_back(best_step.lookups);
+      node = best_step.next;
+    end
+  endfunction
+
+  function automatic void send_stream(int c);
+    logic [127:0] data;
+    int count;
+    clear_words();
+    for (int start = 0; start < spacing_stream.size(); start += 16) begin
+      data = '0;
+      count = spacing_stream.size() - start > 16 ? 16 : spacing_stream.size() - start;
+      for (int k = 0; k < count; k++) data[8 * k +: 8] = spacing_stream[start + k];
+      add_word(c, start + 16 >= spacing_stream.size(), count, data);
+    end
+    for (int i = 0; i < word_ctx.size(); i++) word_lookups[i] = walk_word(i, 1'b1);
+  endfunction
+
+  task automatic run_wide_nodes();
+    int c;
+    int wide;
+    run_case("wide_nodes");
+    if (third_line_ranges == 0) fail("scenario not reached: no byte of the case takes a range on a third line");
+    $display("%0d bytes take a range on the third line of a node", third_line_ranges);
+    set_latency(20, 40);
+    out_ready_mode = 1;
+    junk_idle = 1'b1;
+    configure();
+    start_traffic();
+    wait_drained();
+    check_counters(1'b1);
+
+    // Spacing phase: one context alone, every byte matching, every line cached
+    phase_name = "spacing";
+    out_ready_mode = 0;
+    c = -1;
+    for (int k = 63; k >= 0 && c < 0; k--) if (!ctx_used[k]) c = k;
+    if (c < 0) fail("no context left unused by the case for the spacing phase");
+    service(BUILD_SPACING, "", "", "", c);
+    wide = 0;
+    foreach (spacing_lookups[k]) if (spacing_lookups[k] > 1) wide++;
+    if (spacing_stream.size() < 8 || wide == 0)
+      fail($sformatf("spacing stream has %0d bytes, %0d on wide nodes", spacing_stream.size(), wide));
+    service(SEND_SPACING, "", "", "", c);
+    wait_drained();
+    clk_cycles(50);
+    requests_marked = 0;
+    spacing_ctx = c;
+    spacing_last_cycle = -1;
+    spacing_on = 1'b1;
+    service(SEND_SPACING, "", "", "", c);
+    wait_drained();
+    spacing_on = 1'b0;
+    if (requests_marked != 0) fail($sformatf("%0d misses in the second pass of the spacing stream", requests_marked));
+    if (spacing_checked != spacing_stream.size() - 1)
+      fail($sformatf("spacing checked on %0d of %0d records", spacing_checked, spacing_stream.size() - 1));
+    $display("issue spacing checked on context %0d: %0d bytes, %0d on wide nodes, widest gap %0d cycles",
+             c, spacing_stream.size(), wide, spacing_worst);
+  endtask
+
+  task automatic run_backpressure();
+    logic [31:0] cancels;
+    run_case("backpressure");
+    set_latency(40, 60);
+    out_ready_mode = 2;
+    configure();
+    start_traffic();
+    wait_drained();
+    check_counters(1'b1);
+    read_reg(REG_CANCELS, cancels);
+    if (cancels == 0) fail("scenario not reached: no lookup was cancelled by a full match FIFO");
+
+    // The backpressure case misses only on its first lines, so parked contexts come from
+    // the resets case with long fill latency.
+    idle_core_reset();
+    run_case("resets");
+    set_latency(250, 350);
+    fallback_armed = 1'b1;
+    configure();
+    start_traffic();
+    wait_drained();
+    check_counters(1'b1);
+    if (parked_overlap_words < 4) fail("scenario not reached: no context stayed full while others received words");
+    if (!fallback_done || !fallback_word_over) fail("scenario not reached: no word was sent to a context without room");
+    if (!fallback_fell) fail("s_axis_tready never fell for the word sent to a full context");
+    $display("cancels %0d, %0d words sent while a context was full, fallback stall %0d cycles",
+             cancels, parked_overlap_words, fallback_stall);
+  endtask
+
+  task automatic run_collisions(string name, int low, int high);
+    run_case(name);
+    set_latency(low, high);
+    fill_pairs = 1'b1;
+    out_ready_mode = 1;
+    mem_ready_mode = 1;
+    junk_idle = 1'b1;
+    configure();
+    start_traffic();
+    wait_drained();
+    check_counters(1'b1);
+    if (same_set_pairs == 0) fail("scenario not reached: no two fills on one set back to back");
+    $display("%0d pairs of fills on one set back to back", same_set_pairs);
+  endtask
+
+  task automatic run_partial();
+    int repeated;
+    run_case("partial");
+    repeated = 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 64; c++) if (streams_per_ctx[c] > 1) repeated++;
+    if (empty_endings == 0 || partial_endings == 0 || repeated == 0)
+      fail($sformatf("scenario not reached: %0d empty and %0d partial ending words, %0d contexts with two streams",
+                     empty_endings, partial_endings, repeated));
+    $display("%0d empty and %0d partial ending words, %0d contexts with two or more streams", empty_endings, partial_endings, repeated);
+    set_latency(20, 60);
+    beat_gaps = 1'b1;
+    junk_idle = 1'b1;
+    out_ready_mode = 1;
+    configure();
+    start_traffic();
+    wait_drained();
+    check_counters(1'b1);
+  endtask
+
+  // Core reset in mid-traffic, with requests held behind mem_req_ready and fills queued
+  task automatic core_reset(int old_low, int old_high);
+    logic [31:0] status;
+    longint start;
+    longint held;
+    start = cycle;
+    while (requests_epoch < 3 && cycle < start + 5000) @(posedge clk);
+    set_latency(old_low, old_high);
+    held = requests_epoch;
+    while (requests_epoch < held + 2 && cycle < start + 5000) @(posedge clk);
+    if (requests_epoch < held + 2) fail("scenario not reached: too few requests before the core reset");
+    mem_ready_mode = 2;
+    start = cycle;
+    held = held_requests;
+    while (held_requests < held + 10 && cycle < start + 3000) @(posedge clk);
+    if (held_requests < held + 10) fail("scenario not reached: no request waited behind mem_req_ready");
+    if (pending.size() == 0) fail("scenario not reached: no fill queued at the core reset");
+    $display("core reset at cycle %0d with %0d fills queued, request id %0d line %06h waiting",
+             cycle + 1, pending.size(), req_held_id, req_held_address);
+    @(posedge clk);
+    #(0.4);
+    lookups_possible = 1'b0;
+    rst_n = 1'b0;
+    clk_cycles(3);
+    epoch++;
+    requests_epoch = 0;
+    phase_name = "core reset";
+    parser_on = 1'b0;
+    early_offer = 1'b1;
+    clear_totals();
+    service(LOAD_PHASE, "tests/cases/resets", "words2.hex", "expected2.hex", 0);
+    parser_on = 1'b1;
+    fork
+      begin
+        // The read is offered while rst_n is low and must not be taken before the release
+        read_reg(REG_STATUS, status);
+        if (!status[0]) fail($sformatf("STATUS %08h just after the core reset shows no sweep", status));
+      end
+      begin
+        clk_cycles(20);
+        #(0.3);
+        rst_n = 1'b1;
+      end
+    join
+    clk_cycles(30);
+    mem_ready_mode = 0;
+    while (!core_ready) @(posedge clk);
+    early_offer = 1'b0;
+    if (!early_accepted) fail("no beat was offered in the first cycle after the sweep");
+    expect_reg(REG_CTRL, 32'h0, "CTRL after the core reset");
+    expect_reg(REG_ROOT, 32'h0, "ROOT_NODE after the core reset");
+    configure();
+  endtask
+
+  // Core reset between cases, with no traffic, so that the cache holds no line of the
+  // previous image
+  task automatic idle_core_reset();
+    clk_cycles(10);
+    #(0.4);
+    lookups_possible = 1'b0;
+    rst_n = 1'b0;
+    clk_cycles(4);
+    epoch++;
+    #(0.3);
+    rst_n = 1'b1;
+    while (!core_ready) @(posedge clk);
+    clear_totals();
+    fill_pairs = 1'b0;
+    mem_ready_mode = 0;
+    out_ready_mode = 0;
+    junk_idle = 1'b0;
+  endtask
+
+  task automatic run_reset_core();
+    run_case("resets");
+    set_latency(60, 100);
+    configure();
+    start_traffic();
+    core_reset(400, 800);
+    set_latency(30, 60);
+    wait_drained();
+    check_counters(1'b1);
+    if (pending.size() != 0) fail($sformatf("%0d fills from before the reset still not taken", pending.size()));
+  endtask
+
+  // Memory-port reset in mid-traffic
+  task automatic mem_reset();
+    logic [31:0] status;
+    longint start;
+    int open;
+    start = cycle;
+    while (pending.size() < 2 && cycle < start + 5000) @(posedge clk);
+    if (pending.size() < 2) fail("scenario not reached: no request outstanding for the memory reset");
+    open = pending.size();
+    @(posedge mem_clk);
+    #(0.2);
+    mem_rst_n = 1'b0;
+    mem_resets++;
+    read_reg(REG_STATUS, status);
+    if (status[1]) fail($sformatf("STATUS %08h shows MEM_UP during mem_rst_n", status));
+    repeat (10) @(posedge mem_clk);
+    #(0.45);
+    requests_marked = 0;
+    mem_rst_n = 1'b1;
+    do read_reg(REG_STATUS, status); while (!status[1]);
+    while (requests_marked == 0 && cycle < start + 20000) @(posedge clk);
+    if (requests_marked == 0) fail("no request was sent again after the memory reset");
+    $display("memory reset with %0d fills outstanding", open);
+  endtask
+
+  // Configuration reset in mid-traffic, with a read under way
+  task automatic cfg_reset();
+    logic [31:0] root;
+    logic [31:0] control;
+    int edges;
+    logic [31:0] bytes;
+    read_reg(REG_BYTES, bytes);
+    if (bytes >= bytes_total) fail("scenario not reached: traffic ended before the AXI4-Lite reset");
+    read_reg(REG_ROOT, root);
+    read_reg(REG_CTRL, control);
+    @(posedge cfg_clk);
+    after_edge();
+    s_axil_araddr = REG_BYTES;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b0;
+    do @(posedge cfg_clk); while (!s_axil_arready);
+    after_edge();
+    s_axil_arvalid = 1'b0;
+    repeat (2) @(posedge cfg_clk);
+    #(0.5);
+    cfg_rst_n = 1'b0;
+    repeat (6) @(posedge cfg_clk);
+    after_edge();
+    s_axil_rready = 1'b1;
+    #(0.6);
+    cfg_rst_n = 1'b1;
+
+    // The release comes two edges after the rise. An address offered in the next cycle
+    // must be taken at the third edge, or the fourth because the rise falls between edges.
+    repeat (2) @(posedge cfg_clk);
+    after_edge();
+    s_axil_araddr = REG_ROOT;
+    s_axil_arvalid = 1'b1;
+    edges = 2;
+    do begin
+      @(posedge cfg_clk);
+      edges++;
+      if (s_axil_rvalid) fail("read response after the AXI4-Lite reset for a dropped transfer");
+    end while (!s_axil_arready && edges < 12);
+    if (edges > 4) fail($sformatf("read address offered after the AXI4-Lite reset taken at edge %0d after the rise", edges));
+    after_edge();
+    s_axil_arvalid = 1'b0;
+    do @(posedge cfg_clk); while (!s_axil_rvalid);
+    if (s_axil_rdata != root || s_axil_rresp != OKAY)
+      fail($sformatf("ROOT_NODE reads %08h after the AXI4-Lite reset, expected %08h", s_axil_rdata, root));
+    after_edge();
+    s_axil_rready = 1'b0;
+    expect_reg(REG_CTRL, control, "CTRL after the AXI4-Lite reset");
+  endtask
+
+  task automatic run_reset_mem_cfg();
+    run_case("resets");
+    set_latency(150, 250);
+    configure();
+    start_traffic();
+    mem_reset();
+    cfg_reset();
+    wait_drained();
+    check_counters(1'b0);
+  endtask
+
+  task automatic run_axil();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] value [8];
+    logic [31:0] status;
+    logic [31:0] bytes;
+    int entries;
+    logic [11:0] unmapped [$] = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] unaligned [$] = '{12'h001, 12'h006, 12'h009, 12'h00B, 12'h022, 12'h03F};
+    logic [11:0] read_only [$] = '{REG_ID, REG_STATUS, REG_BYTES, REG_LOOKUPS, REG_MISSES, REG_MERGES, REG_FULL,
+                                   REG_FILLS, REG_MATCHES, REG_CANCELS};
+    response_delay = 3;
+
+    // Reset values
+    phase_name = "reset values";
+    expect_reg(REG_CTRL, 32'h0, "reset value");
+    expect_reg(REG_ROOT, 32'h0, "reset value");
+    expect_reg(REG_STATUS, 32'h6, "reset value");
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++) expect_reg(REG_BYTES + 12'(4 * i), 32'h0, "reset value");
+
+    // Unmapped and unaligned addresses
+    phase_name = "slverr";
+    foreach (unmapped[i]) begin
+      axil_read(unmapped[i], data, response);
+      if (response != SLVERR || data != 0) fail($sformatf("read of unmapped %03h gives %b %08h", unmapped[i], response, data));
+      axil_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, response);
+      if (response != SLVERR) fail($sformatf("write of unmapped %03h answered %b", unmapped[i], response));
+    end
+    foreach (unaligned[i]) begin
+      axil_read(unaligned[i], data, response);
+      if (response != SLVERR || data != 0) fail($sformatf("read of unaligned %03h gives %b %08h", unaligned[i], response, data));
+      axil_write(unaligned[i], 32'hFFFF_FFFF, 4'hF, response);
+      if (response != SLVERR) fail($sformatf("write of unaligned %03h answered %b", unaligned[i], response));
+    end
+    expect_reg(REG_CTRL, 32'h0, "after SLVERR writes");
+    expect_reg(REG_ROOT, 32'h0, "after SLVERR writes");
+
+    // Read-write registers and byte strobes
+    phase_name = "rw";
+    write_reg(REG_ROOT, 32'hFFFF_FFFF);
+    expect_reg(REG_ROOT, 32'h00FF_FFFF, "ROOT_NODE all ones");
+    axil_write(REG_ROOT, 32'h0000_0000, 4'b0100, response);
+    expect_reg(REG_ROOT, 32'h0000_FFFF, "ROOT_NODE byte 2 cleared");
+    axil_write(REG_ROOT, 32'h1234_56AB, 4'b0001, response);
+    expect_reg(REG_ROOT, 32'h0000_FFAB, "ROOT_NODE byte 0 written");
+    axil_write(REG_ROOT, 32'h0000_0000, 4'b0000, response);
+    if (response != OKAY) fail("write with no strobe answered an error");
+    expect_reg(REG_ROOT, 32'h0000_FFAB, "ROOT_NODE after an empty strobe");
+    axil_write(REG_ROOT, 32'h0055_0000, 4'b1100, response);
+    expect_reg(REG_ROOT, 32'h0055_FFAB, "ROOT_NODE bytes 3 and 2 written");
+    write_reg(REG_CTRL, 32'hFFFF_FFFC);
+    expect_reg(REG_CTRL, 32'h0, "CTRL with ENABLE and CLEAR at 0");
+    axil_write(REG_CTRL, 32'h0000_0001, 4'b1110, response);
+    expect_reg(REG_CTRL, 32'h0, "CTRL with byte 0 not strobed");
+
+    // Read-only registers
+    phase_name = "ro";
+    foreach (read_only[i]) begin
+      logic [31:0] old_value;
+      read_reg(read_only[i], old_value);
+      write_reg(read_only[i], ~old_value);
+      expect_reg(read_only[i], old_value, "read-only register after a write");
+    end
+
+    // A write and a read offered together: the write goes first
+    phase_name = "write and read together";
+    /* verilator unroll_disable */
+    for (int i = 0; i < 2; i++) begin
+      logic [31:0] want;
+      want = i == 0 ? 32'h00A5_5A01 : 32'h0000_0000;
+      axil_access(WRITE_AND_READ, REG_ROOT, want, 4'hF);
+      data = access_data;
+      if (access_write_response != OKAY || access_read_response != OKAY) fail("write and read together answered an error");
+      if (data != want) fail($sformatf("read offered with a write returns %08h, expected the written %08h", data, want));
+    end
+
+    // Traffic, first with ENABLE at 0
+    run_case("table_full");
+    phase_name = "disabled";
+    write_reg(REG_ROOT, {8'h00, root_node});
+    lookups_possible = 1'b0;
+    set_latency(100, 150);
+    out_ready_mode = 1;
+    start_traffic();
+    clk_cycles(400);
+    if (words_done == 0) fail("no word was buffered with ENABLE at 0");
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++) expect_reg(REG_BYTES + 12'(4 * i), 32'h0, "counter with ENABLE at 0");
+    if (records_received != 0 || requests_seen != 0) fail("records or requests with ENABLE at 0");
+
+    phase_name = "traffic";
+    lookups_possible = 1'b1;
+    write_reg(REG_CTRL, 32'h1);
+    entries = 0;
+    bytes = 0;
+    while (bytes < bytes_total) begin
+      read_reg(REG_STATUS, status);
+      if (status[12:8] > miss_depth) fail($sformatf("STATUS shows %0d open entries, MISS_DEPTH %0d", status[12:8], miss_depth));
+      if (status[12:8] > entries) entries = status[12:8];
+      if (status[0] || !status[1] || (status & ~32'h1F07) != 0) fail($sformatf("STATUS %08h during traffic", status));
+      read_reg(REG_BYTES, bytes);
+    end
+    read_reg(REG_FULL, value[0]);
+    if (value[0] != 0 && entries != miss_depth)
+      fail($sformatf("FULL is %0d, but STATUS showed at most %0d of %0d entries open", value[0], entries, miss_depth));
+    wait_drained();
+    check_counters(1'b1);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++) read_reg(REG_BYTES + 12'(4 * i), value[i]);
+    if (value[5] != value[2] - value[3] - value[4])
+      fail($sformatf("FILLS %0d is not MISSES %0d minus MERGES %0d minus FULL %0d", value[5], value[2], value[3], value[4]));
+
+    // Clear
+    phase_name = "clear";
+    write_reg(REG_CTRL, 32'h3);
+    expect_reg(REG_CTRL, 32'h1, "CTRL after CLEAR");
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++) expect_reg(REG_BYTES + 12'(4 * i), 32'h0, "counter after CLEAR");
+    write_reg(REG_CTRL, 32'h0);
+    expect_reg(REG_CTRL, 32'h0, "CTRL after ENABLE cleared");
+    $display("open miss entries seen in STATUS: up to %0d", entries);
+  endtask
+
+  // Protocol corner cases: retirements around fill writes, two fills on one set, a core
+  // reset whose old fills return after new requests reuse their ids, and a memory reset
+  // with a request outstanding
+  task automatic run_model_traces();
+    longint start;
+    run_collisions("collisions", 5, 120);
+    idle_core_reset();
+    run_case("resets");
+    set_latency(40, 60);
+    configure();
+    start_traffic();
+    core_reset(700, 900);
+    set_latency(150, 250);
+    start = cycle;
+    while (id_reuses == 0 && cycle < start + 5000) @(posedge clk);
+    if (id_reuses == 0) fail("scenario not reached: no id of a dropped fill was used again");
+    mem_reset();
+    wait_drained();
+    check_counters(1'b0);
+    $display("%0d requests reused an id from before the core reset", id_reuses);
+  endtask
+
+  initial begin
+    walk_reset();
+    /* verilator unroll_disable */
+    for (int c = 0; c < 64; c++) begin
+      ctx_used[c] = 1'b0;
+      word_done_cycle[c] = -10;
+      room_zero_run[c] = 0;
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 32; i++) begin
+      outstanding[i] = 1'b0;
+      dropped[i] = 1'b0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL: no +test= given");
+      $finish;
+    end
+    case (test_name)
+      "workload": watchdog_limit = 200000;
+      "miss", "table_full", "backpressure", "model_traces": watchdog_limit = 600000;
+      default: watchdog_limit = 300000;
+    endcase
+    start_up();
+    case (test_name)
+      "workload": run_throughput("workload", "hit_bytes_per_kcycle");
+      "random_bank": run_throughput("random_bank", "random_bytes_per_kcycle");
+      "miss": run_miss();
+      "table_full": run_table_full();
+      "wide_nodes": run_wide_nodes();
+      "backpressure": run_backpressure();
+      "reset_core": run_reset_core();
+      "reset_mem_cfg": run_reset_mem_cfg();
+      "collisions": run_collisions("collisions", 20, 60);
+      "axil": run_axil();
+      "partial": run_partial();
+      "model_traces": run_model_traces();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_pass();
+  end
+
+endmodule
