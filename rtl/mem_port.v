@@ -170,12 +170,17 @@ module mem_port (
   reg          mem_req_valid_register;
   reg  [23:0]  mem_req_addr_register;
   reg  [4:0]   mem_req_id_register;
+  reg          offer_stale;
   reg  [31:0]  outstanding;
   reg  [31:0]  drop;
 
   // A request whose id is still outstanding waits in the staging register.
   // Only an id in the drop set can be outstanding when the core sends it again.
-  wire pending_move = mem_running_next && pending_valid && !outstanding[pending_id] && (!mem_req_valid_register || mem_req_ready);
+  // It also waits while the offer holds the same id, because an offer taken in
+  // this cycle is not yet in the outstanding set.
+  wire offer_taken = mem_req_valid_register && mem_req_ready;
+  wire offer_same_id = mem_req_valid_register && mem_req_id_register == pending_id;
+  wire pending_move = mem_running_next && pending_valid && !outstanding[pending_id] && !offer_same_id && (!mem_req_valid_register || mem_req_ready);
   wire request_pop = mem_running_next && !request_empty && (!pending_valid || pending_move);
 
   always @(posedge mem_clk) begin
@@ -209,6 +214,18 @@ module mem_port (
     end
   end
 
+  // An offer present while the core reset is seen stays stale until taken,
+  // which may be long after the flush handshake has ended.
+  always @(posedge mem_clk) begin
+    if (!mem_reset_n) begin
+      offer_stale <= 1'b0;
+    end else if (offer_taken || !mem_req_valid_register) begin
+      offer_stale <= 1'b0;
+    end else if (core_flushing) begin
+      offer_stale <= 1'b1;
+    end
+  end
+
   always @(posedge mem_clk) begin
     if (pending_move) begin
       mem_req_addr_register <= pending_address;
@@ -239,7 +256,8 @@ module mem_port (
   assign mem_fill_ready = mem_fill_ready_register;
 
   // Outstanding ids and drop set
-  wire [31:0] taken_mask = (mem_req_valid_register && mem_req_ready) ? (32'd1 << mem_req_id_register) : 32'd0;
+  wire [31:0] taken_mask = offer_taken ? (32'd1 << mem_req_id_register) : 32'd0;
+  wire [31:0] stale_taken_mask = offer_stale ? taken_mask : 32'd0;
   wire [31:0] filled_mask = fill_accept ? (32'd1 << mem_fill_id) : 32'd0;
 
   always @(posedge mem_clk) begin
@@ -251,7 +269,7 @@ module mem_port (
       if (core_flushing) begin
         drop <= (drop | outstanding | taken_mask) & ~filled_mask;
       end else begin
-        drop <= drop & ~filled_mask;
+        drop <= (drop | stale_taken_mask) & ~filled_mask;
       end
     end
   end

@@ -752,6 +752,7 @@ module dfa_engine_tb;
   logic [23:0] req_held_address;
   logic [4:0] req_held_id;
   bit stale_offer = 1'b0;
+  bit stale_taken;
   logic [23:0] stale_address;
   logic [4:0] stale_id;
   longint requests_seen = 0;
@@ -872,6 +873,8 @@ module dfa_engine_tb;
       if (req_wait) held_requests++;
 
       // Request accepted
+      // A request offered before a core reset belongs to the old epoch, so its fill must be dropped
+      stale_taken = mem_req_valid && mem_req_ready && stale_offer && mem_req_id == stale_id && mem_req_addr == stale_address;
       if (mem_req_valid && mem_req_ready) stale_offer = 1'b0;
       if (mem_req_valid && mem_req_ready) begin
         if (int'(mem_req_id) >= miss_depth) fail($sformatf("request id %0d outside 0..%0d", mem_req_id, miss_depth - 1));
@@ -884,7 +887,7 @@ module dfa_engine_tb;
         entry.address = mem_req_addr;
         entry.data = image[mem_req_addr];
         entry.due = cycle + mem_latency_min + (mem_latency_max > mem_latency_min ? $urandom % (mem_latency_max - mem_latency_min + 1) : 0);
-        entry.epoch = epoch;
+        entry.epoch = stale_taken ? epoch - 1 : epoch;
         pending.push_back(entry);
         requests_seen++;
         requests_epoch++;
