@@ -3,7 +3,7 @@
 // loop (grant, read, hit and range, resolve, update). A miss parks its flow on a miss table
 // entry while the line is fetched over the memory port, and the other flows go on.
 module dfa_engine #(
-    parameter MISS_DEPTH = 16
+    parameter MISS_DEPTH = 8
 ) (
     input          clk,
     input          cfg_clk,
