@@ -213,7 +213,15 @@ def case_table_full():
         path = paths[context % 48]
         steer = bytes(int(digit) * 64 + rng.randint(0, 63) for digit in path)
         per_context.append(stream_words(context, steer + payload(rng, 64 - len(steer)), full_last=True))
-    return Case("table_full", layout, [Phase(round_robin(per_context))], {"match_density": 1 / 8})
+
+    # The second phase walks each context alone down its own leaf, so that every
+    # context misses on both banks with no other flow on the same lines.
+    alone = []
+    for context in range(64):
+        steer = bytes(int(digit) * 64 + rng.randint(0, 63) for digit in paths[context])
+        alone += stream_words(context, steer + payload(rng, 16 - len(steer)), full_last=True)
+    return Case("table_full", layout, [Phase(round_robin(per_context)), Phase(alone, "2")],
+                {"match_density": 1 / 8})
 
 
 def case_wide_nodes():
@@ -313,7 +321,18 @@ def case_partial():
 
     # Context 5 goes last and alone, so its streams are sent back to back.
     order = round_robin(per_context[:5]) + per_context[5]
-    return Case("partial", layout, [Phase(order)])
+
+    # The second phase ends three streams on every context, with ending lengths
+    # that step through 0 to 16 from one context to the next.
+    spread = []
+    for context in range(64):
+        words = []
+        for stream in range(3):
+            rest = (3 * context + 7 * stream) % 17
+            data = payload(rng, 16 * rng.randint(0, 2) + rest, patterns, (0, 12))
+            words += stream_words(context, data, rest == 16)
+        spread.append(words)
+    return Case("partial", layout, [Phase(order), Phase(random_order(rng, spread), "2")])
 
 
 def bad_image():

@@ -423,6 +423,9 @@ module dfa_engine_tb;
   bit beat_gaps = 1'b0;
   bit junk_idle = 1'b0;
   bit core_ready = 1'b0;
+  int word_gap = 0;
+  int gap_left = 0;
+  int solo_context = -1;
   longint sweep_rise_cycle = 0;
   int parser_word = -1;
   bit parser_beat = 1'b0;
@@ -455,6 +458,7 @@ module dfa_engine_tb;
     best = -1;
     for (int c = 0; c < 64; c++) begin
       if (ctx_queue[c].size() == 0) continue;
+      if (solo_context >= 0 && c != solo_context) continue;
       if (!early_offer && !(s_axis_room[c] && cycle >= word_done_cycle[c] + 2)) continue;
       if (best < 0 || ctx_queue[c][0] < best) best = ctx_queue[c][0];
     end
@@ -520,6 +524,7 @@ module dfa_engine_tb;
         parser_word = -1;
         parser_beat = 1'b0;
         parser_wait = 0;
+        gap_left = 0;
         offer_new = 1'b0;
         fallback_excuse = 1'b0;
       end
@@ -600,11 +605,14 @@ module dfa_engine_tb;
           parser_beat = 1'b0;
           word_is_early = 1'b0;
           word_is_fallback = 1'b0;
+          gap_left = word_gap > 0 ? $urandom % (2 * word_gap + 1) : 0;
         end
       end
 
       // Next beat
-      if (parser_word < 0 && parser_on && (core_ready || early_offer)) begin
+      if (parser_word < 0 && gap_left > 0) begin
+        gap_left--;
+      end else if (parser_word < 0 && parser_on && (core_ready || early_offer)) begin
         if (fallback_armed && !fallback_done && core_ready) begin
           parser_word = pick_fallback();
           if (parser_word >= 0) begin
@@ -753,6 +761,9 @@ module dfa_engine_tb;
   logic [4:0] req_held_id;
   bit stale_offer = 1'b0;
   bit stale_taken;
+  bit stale_seen = 1'b0;
+  bit stale_followed = 1'b0;
+  logic [4:0] stale_next_id;
   logic [23:0] stale_address;
   logic [4:0] stale_id;
   longint requests_seen = 0;
@@ -876,6 +887,11 @@ module dfa_engine_tb;
       // A request offered before a core reset belongs to the old epoch, so its fill must be dropped
       stale_taken = mem_req_valid && mem_req_ready && stale_offer && mem_req_id == stale_id && mem_req_addr == stale_address;
       if (mem_req_valid && mem_req_ready) stale_offer = 1'b0;
+      if (mem_req_valid && mem_req_ready && stale_seen && !stale_taken && !stale_followed) begin
+        stale_followed = 1'b1;
+        stale_next_id = mem_req_id;
+      end
+      if (stale_taken) stale_seen = 1'b1;
       if (mem_req_valid && mem_req_ready) begin
         if (int'(mem_req_id) >= miss_depth) fail($sformatf("request id %0d outside 0..%0d", mem_req_id, miss_depth - 1));
         if (outstanding[mem_req_id]) fail($sformatf("second request with id %0d while its fill is outstanding", mem_req_id));
@@ -1323,6 +1339,10 @@ module dfa_engine_tb;
   task automatic run_table_full();
     logic [31:0] merges;
     logic [31:0] full;
+    logic [31:0] misses;
+    logic [31:0] fills;
+    logic [31:0] bytes;
+    longint requests_before;
     run_case("table_full");
     set_latency(300, 340);
     configure();
@@ -1333,6 +1353,34 @@ module dfa_engine_tb;
     read_reg(REG_FULL, full);
     if (full == 0) fail("scenario not reached: no miss found the table full");
     if (merges == 0) fail("scenario not reached: no miss merged");
+
+    // One context at a time from a cold cache. No other flow shares a line, so every
+    // miss parks its own flow until the fill, and nothing can merge.
+    idle_core_reset();
+    phase_name = "one context at a time";
+    solo_context = 0;
+    service(LOAD_PHASE, "tests/cases/table_full", "words2.hex", "expected2.hex", 0);
+    set_latency(20, 30);
+    configure();
+    /* verilator unroll_disable */
+    for (int c = 0; c < 64; c++) begin
+      solo_context = c;
+      requests_before = requests_epoch;
+      while (ctx_queue[c].size() > 0 || parser_word >= 0) @(posedge clk);
+      do read_reg(REG_BYTES, bytes); while (bytes != 32'(bytes_sent));
+      if (requests_epoch == requests_before) fail($sformatf("scenario not reached: context %0d walked alone without a miss", c));
+    end
+    solo_context = -1;
+    wait_drained();
+    check_counters(1'b1);
+    read_reg(REG_MISSES, misses);
+    read_reg(REG_MERGES, merges);
+    read_reg(REG_FULL, full);
+    read_reg(REG_FILLS, fills);
+    if (merges != 0 || full != 0 || misses != fills)
+      fail($sformatf("one context at a time: MISSES %0d MERGES %0d FULL %0d FILLS %0d, expected no merge, no full table and a fill for each miss",
+                     misses, merges, full, fills));
+    $display("one context at a time: %0d misses, each with its own fill", misses);
   endtask
 
   // Builds a stream from the root on which every byte matches, preferring bytes that take
@@ -1472,8 +1520,11 @@ module dfa_engine_tb;
     $display("%0d pairs of fills on one set back to back", same_set_pairs);
   endtask
 
+  int partial_per_ctx [64];
+
   task automatic run_partial();
     int repeated;
+    logic [31:0] cancels;
     run_case("partial");
     repeated = 0;
     /* verilator unroll_disable */
@@ -1490,6 +1541,31 @@ module dfa_engine_tb;
     start_traffic();
     wait_drained();
     check_counters(1'b1);
+
+    // Endings of every length on all 64 contexts. Words are spaced out so that flows
+    // run dry and come back while most slots are taken, and tready is held low in bursts
+    // long enough to fill the match FIFO.
+    phase_name = "partial, all contexts";
+    write_reg(REG_CTRL, 32'h3);
+    clear_totals();
+    service(LOAD_PHASE, "tests/cases/partial", "words2.hex", "expected2.hex", 0);
+    /* verilator unroll_disable */
+    for (int c = 0; c < 64; c++) partial_per_ctx[c] = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < word_ctx.size(); i++)
+      if (word_last[i] && word_bytes[i] > 0 && word_bytes[i] < 16) partial_per_ctx[word_ctx[i]]++;
+    /* verilator unroll_disable */
+    for (int c = 0; c < 64; c++)
+      if (streams_per_ctx[c] < 2 || partial_per_ctx[c] == 0)
+        fail($sformatf("scenario not reached: context %0d has %0d streams and %0d partial endings", c, streams_per_ctx[c], partial_per_ctx[c]));
+    word_gap = 5;
+    out_low_len = 40;
+    out_high_len = 25;
+    out_ready_mode = 2;
+    wait_drained();
+    check_counters(1'b1);
+    read_reg(REG_CANCELS, cancels);
+    if (cancels == 0) fail("scenario not reached: the match FIFO never filled in the second phase");
   endtask
 
   // Core reset in mid-traffic, with requests held behind mem_req_ready and fills queued
@@ -1575,6 +1651,49 @@ module dfa_engine_tb;
     wait_drained();
     check_counters(1'b1);
     if (pending.size() != 0) fail($sformatf("%0d fills from before the reset still not taken", pending.size()));
+    stale_offer_reset();
+  endtask
+
+  // Core reset while the first request of a cold start is still offered. mem_req_ready
+  // stays low until the new traffic has queued its own first request, which gets the
+  // same id, so the stale offer is taken just as that request is ready to move up.
+  task automatic stale_offer_reset();
+    longint start;
+    idle_core_reset();
+    phase_name = "stale offer";
+    mem_ready_mode = 2;
+    set_latency(100, 150);
+    service(LOAD_PHASE, "tests/cases/resets", "words.hex", "expected.hex", 0);
+    configure();
+    start = cycle;
+    while (!mem_req_valid && cycle < start + 3000) @(posedge clk);
+    if (!mem_req_valid) fail("scenario not reached: no request offered before the core reset");
+    clk_cycles(10);
+    #(0.4);
+    lookups_possible = 1'b0;
+    rst_n = 1'b0;
+    clk_cycles(3);
+    epoch++;
+    requests_epoch = 0;
+    stale_seen = 1'b0;
+    stale_followed = 1'b0;
+    parser_on = 1'b0;
+    clear_totals();
+    service(LOAD_PHASE, "tests/cases/resets", "words.hex", "expected.hex", 0);
+    parser_on = 1'b1;
+    clk_cycles(20);
+    #(0.3);
+    rst_n = 1'b1;
+    while (!core_ready) @(posedge clk);
+    configure();
+    clk_cycles(150);
+    mem_ready_mode = 0;
+    wait_drained();
+    check_counters(1'b1);
+    if (!stale_seen) fail("scenario not reached: the request offered through the core reset was not taken");
+    if (!stale_followed || stale_next_id != stale_id)
+      fail($sformatf("scenario not reached: the request after the stale offer (id %0d) has id %0d", stale_id, stale_next_id));
+    $display("stale offer with id %0d taken, and the next request reused its id", stale_id);
   endtask
 
   // Memory-port reset in mid-traffic
