@@ -1,3 +1,4 @@
+# Bad case for scripts/check_floorplan.py: s_axis_tvalid sits on the north edge instead of the west
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,0 +1,4 @@
+# What .ci/run calls on every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh

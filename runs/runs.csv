@@ -1,0 +1,13 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,notes
+flow-1,412dbfb-dirty,synthesis,,,,,,28329.5,54161,MISS_DEPTH 16; 49273 cells without buffers; SLVT 13.9%; 55.9% utilization at floorplan
+flow-1,412dbfb-dirty,global placement (stopped),,,,,,28329.5,,timing-driven repair stalled on the 9360-load scan_en net; stopped after 15 min
+flow-2,83ee141-dirty,global placement,-55.7,-190.0,,0.0998,,29071.4,62219,MISS_DEPTH 16; 17.7 min
+flow-2,83ee141-dirty,detailed placement,-77.0,-629.2,16.1,,,29071.4,62791,repair_design only; 10148 slew misses (scan_en tree not repaired)
+flow-2,83ee141-dirty,detailed placement,-11.2,-11.2,16.1,,,29071.4,62790,variant: repair_timing before legalizing
+flow-2,83ee141-dirty,detailed placement,2.0,0.0,16.1,,,29071.4,63592,variant: scan_en tree repaired and setup repair after legalizing; 50 slew misses
+flow-2,83ee141-dirty,detailed placement,3.2,0.0,16.1,,,29071.4,64071,variant: as above with repair_design -slew_margin 15; 39 slew misses; dropped
+flow-2,83ee141-dirty,detailed placement,2.0,0.0,16.1,,,29071.4,63607,variant: final repair_design after the last setup repair; 20 slew misses on m_axis_tdata
+flow-3,e4c6540-dirty,synthesis,,,,,,27597.0,51852,MISS_DEPTH 8; 47230 cells without buffers; SLVT 16.1%; 56.4% utilization at floorplan
+flow-3,e4c6540-dirty,global placement,-11.4,-20.7,,0.100,,27597.0,58702,18 min; check-floorplan and signoff --early pass
+flow-3,e4c6540-dirty,detailed placement,-31.3,-31.3,17.2,,,27597.0,60212,repair_design after the last setup repair; 11 slew misses
+flow-3,e4c6540-dirty,detailed placement,0.7,0.0,17.2,,,27597.0,60216,setup repair last; 19 slew misses up to 94.3 ps; 60.6% utilization; SLVT 8.7%
