@@ -11,3 +11,4 @@ flow-3,e4c6540-dirty,synthesis,,,,,,27597.0,51852,MISS_DEPTH 8; 47230 cells with
 flow-3,e4c6540-dirty,global placement,-11.4,-20.7,,0.100,,27597.0,58702,18 min; check-floorplan and signoff --early pass
 flow-3,e4c6540-dirty,detailed placement,-31.3,-31.3,17.2,,,27597.0,60212,repair_design after the last setup repair; 11 slew misses
 flow-3,e4c6540-dirty,detailed placement,0.7,0.0,17.2,,,27597.0,60216,setup repair last; 19 slew misses up to 94.3 ps; 60.6% utilization; SLVT 8.7%
+flow-3,e4c6540-dirty,detailed placement,0.7,0.0,17.2,,,27597.0,60216,same flow from an empty build folder: identical netlist and results; 25.5 min

@@ -42,6 +42,7 @@ step function signoff_step --only lock,design,bench,mutants --out "$out/function
 step flow make place_global
 step early signoff_step --early build/dfa_engine/3_1_place_global.odb --out "$out/early"
 step floorplan make check-floorplan
+step flow-stops make check-flow-stops
 
 echo
 for name in "${failures[@]}"; do
