@@ -38,9 +38,10 @@ port. Records of one context leave in offset order, and none is dropped when
 the match stream is held off.
 
 The only size parameter is ``MISS_DEPTH``, the number of miss table entries.
-It is 16 as planned, and 8 to 24 are accepted. It is set after the first
+It was planned at 16, and 8 to 24 are accepted. It is set after the first
 synthesis to come nearest 50,000 placed cells. If the cell count is still off
-at 8 or 24, the planned size is corrected, and nothing is padded or cut. No
+at 8 or 24, the planned size is corrected, and nothing is padded or cut. The
+first synthesis set it to 8 (section Sizing). No
 port width depends on it. The id ports are 5 bits wide so that 24 entries
 fit.
 
@@ -289,6 +290,16 @@ bytes a cycle needs 20 to 22 entries. These figures are estimates.
 The miss run prints ``miss_bytes_per_kcycle`` and reports it against
 1.6 x ``MISS_DEPTH`` / 16 bytes a cycle (1600 per kcycle at 16 entries),
 with the entry lifetime above as the cause of the shortfall.
+
+The first synthesis set the depth. At 16 entries the design placed to 62,219
+cells, because repair adds about 7,500 buffers to hold the 70 ps transition
+limit, and each eight entries move the count by about 2,700 cells. No depth
+from 8 to 24 comes near 50,000, so ``MISS_DEPTH`` is 8 and the planned size
+is corrected to about 60,000 placed cells (the run record Sizing of
+MISS_DEPTH). At 8 entries the miss run gives 622 bytes per kcycle against
+800 from the scaling above (bench run ``test=miss``, sign-off bench check at
+commit fe0c278). Besides the entry lifetime, one fill at a time is open in
+the engine and each takes four cycles, which the model above leaves out.
 
 Throughput
 ----------
