@@ -666,6 +666,8 @@ module dfa_engine_tb;
   int spacing_checked = 0;
   int spacing_worst = 0;
 
+  longint record_at [64][8];
+
   function automatic void take_record(logic [63:0] data);
     int c;
     record_t want;
@@ -679,6 +681,7 @@ module dfa_engine_tb;
       fail($sformatf("match record for context %0d is offset %0d node %06h, expected offset %0d node %06h",
                      c, data[31:0], data[55:32], want.offset, want.node));
     records_received++;
+    if (data[31:0] < 8) record_at[c][data[2:0]] = cycle;
     if (spacing_on && c == spacing_ctx) begin
       if (spacing_last_cycle >= 0 && data[31:0] < spacing_lookups.size()) begin
         gap = cycle - spacing_last_cycle;
@@ -778,6 +781,8 @@ module dfa_engine_tb;
   longint last_fill_cycle = -100;
   longint requests_marked = 0;
   int mem_resets = 0;
+  bit hold_fills = 1'b0;
+  int requests_per_line [logic [23:0]];
 
   function automatic int pick_fill();
     int choice;
@@ -785,6 +790,7 @@ module dfa_engine_tb;
     int pick;
     bit partner_due;
     bit partner_waiting;
+    if (hold_fills) return -1;
     due_count = 0;
     for (int i = 0; i < pending.size(); i++) if (pending[i].due <= cycle) due_count++;
     if (due_count == 0) return -1;
@@ -908,6 +914,7 @@ module dfa_engine_tb;
         requests_seen++;
         requests_epoch++;
         requests_marked++;
+        requests_per_line[mem_req_addr] = requests_per_line.exists(mem_req_addr) ? requests_per_line[mem_req_addr] + 1 : 1;
       end
 
       // Fill accepted
@@ -1906,6 +1913,345 @@ module dfa_engine_tb;
     $display("open miss entries seen in STATUS: up to %0d", entries);
   endtask
 
+  // Trace image: two trees of four-way fan nodes over three levels, 64 leaves each.
+  // Tree 0 puts every leaf in its own set, tree 1 puts four leaves (tags 1 to 4) in
+  // each of 16 sets. Every leaf sends a record on the way in and another for byte 5A,
+  // whose target (the leaf minus one) is never looked up and names the line that was
+  // read. Other bytes go back to the root.
+  logic [23:0] trace_root [2] = '{24'h000010, 24'h000012};
+  logic [23:0] trace_leaf [2][64];
+
+  function automatic logic [127:0] fan_line(logic [23:0] line, logic [23:0] target [4], bit match);
+    logic [127:0] bits;
+    logic [15:0] offset;
+    bits = '0;
+    bits[126:125] = 2'd3;
+    bits[124] = match;
+    bits[123:100] = target[3];
+    for (int r = 0; r < 3; r++) begin
+      offset = 16'(target[r] - line);
+      bits[98 - 33 * r -: 33] = {8'(64 * r), 8'(64 * r + 63), match, offset};
+    end
+    return bits;
+  endfunction
+
+  function automatic void build_trace_image();
+    logic [23:0] child;
+    logic [23:0] grand;
+    logic [23:0] targets [4];
+    logic [127:0] leaf_bits;
+    image.delete();
+    for (int tree = 0; tree < 2; tree++) begin
+      for (int n = 0; n < 64; n++) begin
+        if (tree == 0) trace_leaf[tree][n] = 24'h000101 + 24'(2 * n);
+        else trace_leaf[tree][n] = 24'((n % 4 + 1) << 9) | 24'((8'hC0 + n / 4) << 1) | 24'h1;
+        leaf_bits = '0;
+        leaf_bits[126:125] = 2'd1;
+        leaf_bits[123:100] = trace_root[tree];
+        leaf_bits[98:66] = {8'h5A, 8'h5A, 1'b1, 16'hFFFF};
+        image[trace_leaf[tree][n]] = leaf_bits;
+      end
+      for (int i = 0; i < 4; i++) begin
+        child = (tree == 0 ? 24'h000021 : 24'h000031) + 24'(2 * i);
+        for (int j = 0; j < 4; j++) begin
+          grand = (tree == 0 ? 24'h000040 : 24'h000060) + 24'(2 * (4 * i + j));
+          for (int k = 0; k < 4; k++) targets[k] = trace_leaf[tree][16 * i + 4 * j + k];
+          image[grand] = fan_line(grand, targets, 1'b1);
+          targets[j] = grand;
+        end
+        for (int j = 0; j < 4; j++) targets[j] = (tree == 0 ? 24'h000040 : 24'h000060) + 24'(2 * (4 * i + j));
+        image[child] = fan_line(child, targets, 1'b0);
+      end
+      for (int i = 0; i < 4; i++) targets[i] = (tree == 0 ? 24'h000021 : 24'h000031) + 24'(2 * i);
+      image[trace_root[tree]] = fan_line(trace_root[tree], targets, 1'b0);
+    end
+  endfunction
+
+  // One ending word on context c towards a leaf. Three bytes stop on the leaf without
+  // reading it, four bytes look the leaf up.
+  function automatic void push_stream(int c, int tree, int leaf, int length);
+    logic [127:0] data;
+    data = '0;
+    data[7:0] = 8'(64 * (leaf / 16) + 17);
+    data[15:8] = 8'(64 * ((leaf / 4) % 4) + 17);
+    data[23:16] = 8'(64 * (leaf % 4) + 17);
+    data[31:24] = 8'h5A;
+    root_node = trace_root[tree];
+    add_word(c, 1'b1, length, data);
+    word_lookups[word_ctx.size() - 1] = walk_word(word_ctx.size() - 1, 1'b1);
+  endfunction
+
+  // The same leaf reached after a first pass through a warm leaf, eight lookups in all
+  function automatic void push_detour_stream(int c, int via, int leaf);
+    logic [127:0] data;
+    data = '0;
+    data[31:0] = {8'h11, 8'(64 * (via % 4) + 17), 8'(64 * ((via / 4) % 4) + 17), 8'(64 * (via / 16) + 17)};
+    data[63:32] = {8'h5A, 8'(64 * (leaf % 4) + 17), 8'(64 * ((leaf / 4) % 4) + 17), 8'(64 * (leaf / 16) + 17)};
+    root_node = trace_root[0];
+    add_word(c, 1'b1, 8, data);
+    word_lookups[word_ctx.size() - 1] = walk_word(word_ctx.size() - 1, 1'b1);
+  endfunction
+
+  function automatic int records_open();
+    int open;
+    open = 0;
+    for (int c = 0; c < 64; c++) open += expect_q[c].size();
+    return open;
+  endfunction
+
+  function automatic void clear_phase();
+    clear_words();
+    walk_reset();
+    requests_per_line.delete();
+  endfunction
+
+  task automatic wait_records(string what);
+    longint start;
+    start = cycle;
+    while ((words_left > 0 || parser_word >= 0 || records_open() > 0) && cycle < start + 4000) @(posedge clk);
+    if (records_open() > 0) fail($sformatf("%s: %0d records missing after 4000 cycles", what, records_open()));
+  endtask
+
+  // Every path down to a leaf's parent, so that only leaves miss afterwards
+  task automatic warm_tree(int tree);
+    clear_phase();
+    root_node = trace_root[tree];
+    configure();
+    /* verilator unroll_disable */
+    for (int g = 0; g < 16; g++) push_stream(g, tree, 4 * g, 3);
+    wait_drained();
+  endtask
+
+  // Leaf misses held at the fabric, one context each
+  task automatic hold_leaf_misses(int first_leaf, int count);
+    longint start;
+    hold_fills = 1'b1;
+    /* verilator unroll_disable */
+    for (int k = 0; k < count; k++) push_stream(48 + k, 0, first_leaf + k, 4);
+    start = cycle;
+    while (pending.size() < count && cycle < start + 3000) @(posedge clk);
+    if (pending.size() < count) fail($sformatf("scenario not reached: %0d of %0d leaf requests held", pending.size(), count));
+  endtask
+
+  // rst_n pulse, asserted by the caller clear of a clk edge. The caller also waits for
+  // the sweep, because a second pulse may follow.
+  task automatic pulse_core_reset(int low_cycles);
+    lookups_possible = 1'b0;
+    rst_n = 1'b0;
+    clk_cycles(3);
+    epoch++;
+    requests_epoch = 0;
+    clear_totals();
+    clear_phase();
+    clk_cycles(low_cycles - 3);
+    #(0.3);
+    rst_n = 1'b1;
+  endtask
+
+  // A lookup of a leaf on a second context, swept one cycle at a time from well before
+  // the fill write of the first context's miss to well after it. Short streams on four
+  // more contexts end around the join, so the parked flow waits for the write-back port.
+  task automatic trace_fill_window();
+    logic [31:0] merges_before;
+    logic [31:0] merges_after;
+    longint start;
+    int joined;
+    int hit;
+    int last_join;
+    logic [23:0] leaf;
+    phase_name = "join across the fill write";
+    warm_tree(0);
+    clear_phase();
+    set_latency(40, 40);
+    joined = 0;
+    hit = 0;
+    last_join = -1;
+    /* verilator unroll_disable */
+    for (int delay = 6; delay < 38; delay++) begin
+      leaf = trace_leaf[0][delay - 6];
+      read_reg(REG_MERGES, merges_before);
+      push_stream(32, 0, delay - 6, 4);
+      start = cycle;
+      while (!requests_per_line.exists(leaf) && cycle < start + 2000) @(posedge clk);
+      if (!requests_per_line.exists(leaf)) fail($sformatf("no request for leaf %06h", leaf));
+      clk_cycles(delay);
+      push_stream(33, 0, delay - 6, 4);
+      /* verilator unroll_disable */
+      for (int k = 0; k < 4; k++) push_stream(40 + k, 0, (7 * delay + 13 * k) % 64, 1 + (delay + k) % 3);
+      wait_records("join across the fill write");
+      clk_cycles(20);
+      read_reg(REG_MERGES, merges_after);
+      if (requests_per_line[leaf] != 1)
+        fail($sformatf("%0d requests for leaf %06h with the second lookup %0d cycles after the first request",
+                       requests_per_line[leaf], leaf, delay));
+      if (merges_after != merges_before) begin
+        joined++;
+        last_join = delay;
+      end else begin
+        hit++;
+      end
+    end
+    if (joined == 0 || hit == 0) fail($sformatf("scenario not reached: %0d joins and %0d hits over the sweep", joined, hit));
+    $display("fill window sweep: %0d joins, %0d hits, last join at delay %0d, one request per leaf", joined, hit, last_join);
+    wait_drained();
+  endtask
+
+  // Two flows on one cold leaf in consecutive cycles on one bank. The loader spaces
+  // loads four cycles apart, and a flow revisits a bank only every ten cycles, so the
+  // first flow takes a four-lookup detour through a warm leaf and the second flow's
+  // word is sent later by a swept delay until the leaf lookups are one cycle apart.
+  task automatic trace_back_to_back();
+    logic [31:0] misses [2];
+    logic [31:0] merges [2];
+    longint lag;
+    int lag_one;
+    int first;
+    string lags;
+    logic [23:0] leaf;
+    phase_name = "back-to-back misses";
+    lag_one = 0;
+    lags = "";
+    /* verilator unroll_disable */
+    for (int rep = 0; rep < 16; rep++) begin
+      leaf = trace_leaf[0][40 + rep];
+      first = 34 + 2 * (rep % 4);
+      clear_phase();
+      read_reg(REG_MISSES, misses[0]);
+      read_reg(REG_MERGES, merges[0]);
+      push_detour_stream(first, rep, 40 + rep);
+      while (words_left > 0 || parser_word >= 0) @(posedge clk);
+      clk_cycles(12 + rep);
+      push_stream(first + 1, 0, 40 + rep, 4);
+      wait_records("back-to-back misses");
+      read_reg(REG_MISSES, misses[1]);
+      read_reg(REG_MERGES, merges[1]);
+      lag = record_at[first + 1][2] - record_at[first][6];
+      if (lag == 1 || lag == -1) lag_one++;
+      lags = {lags, $sformatf(" %0d", lag)};
+      if (!requests_per_line.exists(leaf) || requests_per_line[leaf] != 1 || misses[1] - misses[0] != 2 || merges[1] - merges[0] != 1)
+        fail($sformatf("two flows on leaf %06h %0d cycles apart: %0d requests, MISSES up %0d, MERGES up %0d, expected 1, 2 and 1",
+                       leaf, lag, requests_per_line.exists(leaf) ? requests_per_line[leaf] : 0,
+                       misses[1] - misses[0], merges[1] - merges[0]));
+    end
+    if (lag_one == 0) fail({"scenario not reached: no pair of flows one cycle apart, lags", lags});
+    $display("back-to-back misses: lags%s, %0d pairs one cycle apart, one request and one merge each", lags, lag_one);
+    wait_drained();
+  endtask
+
+  // Two leaves fill a set, then two more miss together and their fills land back to
+  // back. A stale tag word would leave a node name over the wrong line, which shows in
+  // the records of the walk over all four.
+  task automatic trace_full_set();
+    int pairs;
+    phase_name = "two fills on a full set";
+    warm_tree(1);
+    fill_pairs = 1'b1;
+    pairs = same_set_pairs;
+    /* verilator unroll_disable */
+    for (int g = 0; g < 16; g++) begin
+      set_latency(30 + g % 4, 30 + g % 4);
+      clear_phase();
+      push_stream(36, 1, 4 * g, 4);
+      push_stream(37, 1, 4 * g + 1, 4);
+      wait_records("two fills on a full set");
+      push_stream(38, 1, 4 * g + 2, 4);
+      push_stream(39, 1, 4 * g + 3, 4);
+      wait_records("two fills on a full set");
+      /* verilator unroll_disable */
+      for (int k = 0; k < 4; k++) push_stream(36 + k, 1, 4 * g + k, 4);
+      wait_records("two fills on a full set");
+    end
+    fill_pairs = 1'b0;
+    if (same_set_pairs == pairs) fail("scenario not reached: no two fills on a full set back to back");
+    $display("full sets: %0d pairs of fills on one set back to back", same_set_pairs - pairs);
+    wait_drained();
+    check_counters(1'b0);
+  endtask
+
+  // rst_n asserted a few mem_clk cycles after a burst of fills starts, so fills are in
+  // the memory half of the fill FIFO. None may be written after the release.
+  task automatic trace_fifo_flush();
+    longint first;
+    idle_core_reset();
+    /* verilator unroll_disable */
+    for (int rep = 0; rep < 4; rep++) begin
+      phase_name = $sformatf("fills in flight at rst_n, %0d", rep);
+      warm_tree(0);
+      set_latency(10, 10);
+      hold_leaf_misses(8 * rep, 6);
+      first = fills_delivered;
+      hold_fills = 1'b0;
+      while (fills_delivered == first) @(posedge mem_clk);
+      repeat (rep + 1) @(posedge mem_clk);
+      #(0.2);
+      $display("rst_n at cycle %0d, %0d mem_clk cycles after the first fill of a burst of %0d, %0d fills still queued",
+               cycle, rep + 1, fills_delivered - first, pending.size());
+      pulse_core_reset(20);
+      while (!core_ready) @(posedge clk);
+      warm_tree(0);
+      /* verilator unroll_disable */
+      for (int k = 0; k < 6; k++) push_stream(48 + k, 0, 32 + 8 * rep + k, 4);
+      wait_drained();
+      check_counters(1'b1);
+    end
+  endtask
+
+  // A second rst_n pulse a few cycles after the first release, before the memory side
+  // can have seen it, with leaf fills still held at the fabric
+  task automatic trace_double_reset();
+    int reuses;
+    /* verilator unroll_disable */
+    for (int rep = 0; rep < 3; rep++) begin
+      phase_name = $sformatf("two rst_n pulses, %0d", rep);
+      warm_tree(0);
+      set_latency(10, 10);
+      hold_leaf_misses(8 * rep, 6);
+      #(0.4);
+      pulse_core_reset(10);
+      clk_cycles(1 + rep);
+      #(0.4);
+      if (pending.size() == 0) fail("scenario not reached: no fill outstanding at the second rst_n pulse");
+      pulse_core_reset(10);
+      while (!core_ready) @(posedge clk);
+      reuses = id_reuses;
+      root_node = trace_root[0];
+      configure();
+      /* verilator unroll_disable */
+      for (int k = 0; k < 6; k++) push_stream(48 + k, 0, 32 + 8 * rep + k, 4);
+      clk_cycles(100);
+      hold_fills = 1'b0;
+      wait_drained();
+      check_counters(1'b1);
+      if (id_reuses == reuses) fail("scenario not reached: no id held over the two pulses was used again");
+    end
+  endtask
+
+  // Drop set formed by rst_n, a new request waiting on it, then mem_rst_n. The reset
+  // fabric never returns the old fills, so the waiting request must go out regardless.
+  task automatic trace_drop_set_mem_reset();
+    logic [31:0] status;
+    phase_name = "drop set over mem_rst_n";
+    warm_tree(0);
+    set_latency(10, 10);
+    hold_leaf_misses(56, 6);
+    #(0.4);
+    pulse_core_reset(20);
+    while (!core_ready) @(posedge clk);
+    root_node = trace_root[0];
+    configure();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 6; k++) push_stream(48 + k, 0, 56 + k, 4);
+    clk_cycles(150);
+    read_reg(REG_STATUS, status);
+    if (status[12:8] == 0 || requests_epoch != 0)
+      fail($sformatf("scenario not reached: %0d entries open and %0d requests sent while the drop set held", status[12:8], requests_epoch));
+    $display("drop set: %0d entries waiting, %0d old fills held at the memory reset", status[12:8], pending.size());
+    mem_reset();
+    hold_fills = 1'b0;
+    wait_drained();
+    check_counters(1'b1);
+  endtask
+
   // Protocol corner cases: retirements around fill writes, two fills on one set, a core
   // reset whose old fills return after new requests reuse their ids, and a memory reset
   // with a request outstanding
@@ -1926,6 +2272,16 @@ module dfa_engine_tb;
     wait_drained();
     check_counters(1'b0);
     $display("%0d requests reused an id from before the core reset", id_reuses);
+
+    // Counterexamples of the cycle and message models on a built image
+    idle_core_reset();
+    build_trace_image();
+    trace_fill_window();
+    trace_back_to_back();
+    trace_full_set();
+    trace_fifo_flush();
+    trace_double_reset();
+    trace_drop_set_mem_reset();
   endtask
 
   initial begin
