@@ -780,4 +780,10 @@ bound on each lookup in all runs.
    * - ``test=partial``
      - Ending words with partial and empty ``s_axis_tkeep``.
    * - ``test=model_traces``
-     - The counterexamples of the protocol models.
+     - The counterexamples of the protocol models that the ports can reach:
+       a lookup swept across a fill write, two misses on one node a cycle
+       apart, fills back to back on a full set, a write-back racing a
+       release, resets with fills queued and held, two core resets a few
+       cycles apart, and a memory reset while traffic waits on the drop
+       set. A flow running dry while the write-back port is busy is reached
+       only by volume in ``test=partial``.
