@@ -1,0 +1,46 @@
+# Back-end settings for dfa_engine, by stage
+
+# Common
+# Recursive on purpose: SYNTH_LIBS and MACRO_LEFS are defined later, in mk/flow.mk.
+BACKEND_THREADS      ?= 4
+ROUTE_THREADS        ?= 8
+FAST_LIBS             = $(subst _SS_,_FF_,$(SYNTH_LIBS))
+TYPICAL_LIBS          = $(subst _SS_,_TT_,$(SYNTH_LIBS))
+CELL_GDS              = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+# Scan stitching
+# One clock per chain, chain 0 first.
+SCAN_CHAIN_CLOCKS    ?= clk clk clk clk clk clk cfg_clk mem_clk
+SCAN_STRIP_HEIGHT    ?= 5.4
+SCAN_PORT_BUFFER     ?= BUFx2_ASAP7_75t_L
+
+# Clock tree
+CTS_BUFFERS          ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER      ?= BUFx12_ASAP7_75t_L
+CTS_SINK_CLUSTER     ?= 16
+CTS_SINK_DIAMETER    ?= 30
+BALANCED_CLOCKS      ?= clk cfg_clk
+CLOCK_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_L
+MACRO_CLOCK_LEAD     ?= 60
+MACRO_CLOCK_BUFFER   ?= BUFx6f_ASAP7_75t_L
+SETUP_MARGIN         ?= 5
+HOLD_MARGIN          ?= 10
+HOLD_BUFFER_PERCENT  ?= 5
+HOLD_CELLS           ?= */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L
+
+# Global route
+ROUTE_ADJUSTMENTS    ?= M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2
+
+# Detailed route
+DROUTE_END_ITER      ?= 40
+
+# ECO
+# More failing endpoints than this is a placement or tree problem, not an ECO.
+ECO_MAX_ENDPOINTS    ?= 300
+
+# Final
+FILL_MASTERS         ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+RCX_RULES            ?= $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH         ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY      ?= fake.*
+VIEW_CORNERS         ?= ss tt ff

@@ -1,0 +1,89 @@
+# Slow and fast corners, functional constraints and parasitics settings, sourced after read_db
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+define_corners ss ff
+foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner ff $lib
+}
+
+# Functional constraints
+# OpenSTA only warns about a name that matches nothing, so any warning while
+# the SDC is read stops the stage. The SDC may be read twice in one session at
+# most: once before the tree and once after it.
+proc read_functional_sdc { log_name } {
+  set log_file $::env(REPORT_DIR)/$log_name
+  tee -file $log_file -quiet [list read_sdc $::env(FUNC_SDC)]
+  set channel [open $log_file]
+  set messages [read $channel]
+  close $channel
+  set warnings [regexp -all -inline -line {^.*(?:WARNING|ERROR) STA-[0-9]+.*$} $messages]
+  foreach warning $warnings {
+    puts $warning
+  }
+  if { [llength $warnings] > 0 } {
+    utl::error FLW 50 "[llength $warnings] warnings while reading $::env(FUNC_SDC)"
+  }
+}
+
+# Setup and hold repair
+# The scan inputs' hold checks stay on with scan_en held at 0, because the
+# SDFH views do not make them depend on SE, so the shift paths between
+# neighbouring flops get their hold buffers here too. Some hundred of them
+# took buffers in every pass without improving, so the hold buffers are
+# capped. The cap ends the repair with RSZ-0060, which is passed over here,
+# and what is left shows in the stage's timing report.
+proc repair_setup_and_hold {} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+  if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
+                  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose } message] } {
+    utl::warn FLW 51 "hold repair stopped: $message"
+  }
+}
+
+# Parasitics estimate
+# Clock wires are estimated on M5, where the trunks are routed, in place of
+# the platform's blanket clock figure. The clock layer range binds only the
+# nets above the leaf level, which is the trunk.
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer [lindex $::env(CLOCK_TRUNK_LAYERS) 0]
+set_routing_layers -signal $::env(SIGNAL_MIN_LAYER)-$::env(SIGNAL_MAX_LAYER) \
+  -clock [lindex $::env(CLOCK_TRUNK_LAYERS) 0]-[lindex $::env(CLOCK_TRUNK_LAYERS) end]
+set_dont_use $::env(PLACE_DONT_USE)
+
+# Hold cells
+# The placement list bars every *xp* cell, the LVT delay cells too. Hold
+# repair gets them back, because each scan path between neighbours on
+# different clock branches needs some 50 ps at FF, which takes five or six
+# plain buffers.
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+
+# Timing summary
+# Worst and total slack of each corner, and the failing endpoints, for the
+# stage's report and the run table.
+proc report_corner_timing { file_name } {
+  set report [open $::env(REPORT_DIR)/$file_name w]
+  foreach corner {ss ff} {
+    foreach side {max min} {
+      # Each find_timing_paths frees the path ends of the one before, so
+      # every figure is taken before the next call.
+      set wns 0.0
+      foreach path_end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+        set wns [expr { min($wns, [$path_end slack]) }]
+      }
+      set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]
+      set tns 0.0
+      foreach path_end $ends {
+        set tns [expr { $tns + [$path_end slack] }]
+      }
+      set check [expr { $side == "max" ? "setup" : "hold" }]
+      puts $report [format "%s %s wns_ps %.1f tns_ps %.1f failing_endpoints %d" $check $corner \
+        [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [llength $ends]]
+    }
+  }
+  close $report
+  puts [exec cat $::env(REPORT_DIR)/$file_name]
+}

@@ -1,0 +1,278 @@
+# Clock trees of clk, cfg_clk and mem_clk, the macros' early clock, then repair at SS and FF
+set_thread_count $::env(BACKEND_THREADS)
+
+read_db $::env(FLOW_DIR)/4_1_stitch.odb
+source flow/corners.tcl
+source scripts/report_clocks.tcl
+
+read_functional_sdc cts_sdc_ideal.log
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# Scan nets
+# The chains were stitched after placement repair, and a few of their nets
+# run far to the scan ports.
+repair_design
+
+# Nets from a clock port down through buffers and inverters, not through
+# clock gates
+proc tree_nets { clock_name } {
+  set nets {}
+  set pending [list [[[ord::get_db_block] findBTerm $clock_name] getNet]]
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inputs 0
+      set outputs {}
+      foreach other [[$iterm getInst] getITerms] {
+        if { [$other isInputSignal] } {
+          incr inputs
+        } elseif { [$other isOutputSignal] } {
+          lappend outputs $other
+        }
+      }
+      if { $inputs == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] != "NULL" } {
+        lappend pending [[lindex $outputs 0] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Macro clock pins
+# Left on the tree, the SRAMs get a macro tree of their own that arrives far
+# from the flops. Their pins come off here and go back on the register tree
+# once it is built.
+set macro_clocks {}
+foreach clock [all_clocks] {
+  foreach net [tree_nets [get_name $clock]] {
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        lappend macro_clocks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [get_name $clock]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+utl::info FLW 70 "[llength $macro_clocks] macro clock pins taken off the clock nets"
+if { [llength $macro_clocks] == 0 } {
+  utl::error FLW 71 "no macro clock pin found on a clock net"
+}
+
+# Trees
+# No dummy loads, because the builder picks an RVT inverter for them that
+# the kit's RVT LEF does not have (CTS-0118).
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_SINK_CLUSTER) \
+  -sink_clustering_max_diameter $::env(CTS_SINK_DIAMETER) -balance_levels -repair_clock_nets \
+  -dont_use_dummy_load
+report_cts -out_file $::env(REPORT_DIR)/cts.rpt
+detailed_placement
+
+# Propagated clocks from here on
+set ::clock_tree_built 1
+read_functional_sdc cts_sdc_propagated.log
+estimate_parasitics -placement
+
+# Balanced clock pairs
+# cfg_clk is timed with clk as one synchronous pair, but the builder makes
+# each tree on its own, and the small cfg_clk tree arrives some 300 ps before
+# the clk tree. A chain of buffers at its root brings its mean arrival to
+# that of clk. A stage's delay depends on the chain's length, so the count is
+# measured and corrected up to five times, and stages are taken off again
+# where the chain overshoots.
+proc remove_balance_stage { port } {
+  set port_net [$port getNet]
+  foreach iterm [$port_net getITerms] {
+    if { [string match *_balance_* [[$iterm getInst] getName]] } {
+      set stage [$iterm getInst]
+    }
+  }
+  set stage_net [[$stage findITerm Y] getNet]
+  [$stage findITerm A] disconnect
+  [$stage findITerm Y] disconnect
+  foreach iterm [$stage_net getITerms] {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $stage_net
+}
+
+set reference [lindex $::env(BALANCED_CLOCKS) 0]
+set reference_mean [mean [dict get [flop_clock_arrivals $reference] ss]]
+foreach clock_name [lrange $::env(BALANCED_CLOCKS) 1 end] {
+  set port [$block findBTerm $clock_name]
+  set box [$port getBBox]
+  set location [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [ord::dbu_to_microns [expr { [[$block getCoreArea] yMax] - 1000 }]]]
+  set start_mean [mean [dict get [flop_clock_arrivals $clock_name] ss]]
+  set stages 0
+  set serial 0
+  set wanted [expr { $reference_mean - $start_mean > 10.0 ? 1 : 0 }]
+  for { set step 0 } { $step < 5 && $wanted != $stages } { incr step } {
+    while { $stages < $wanted } {
+      insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net [[$port getNet] getName] -location $location \
+        -buffer_name ${clock_name}_balance_$serial -net_name ${clock_name}_balance_$serial
+      incr stages
+      incr serial
+    }
+    while { $stages > $wanted } {
+      remove_balance_stage $port
+      incr stages -1
+    }
+    if { $stages == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+    set now_mean [mean [dict get [flop_clock_arrivals $clock_name] ss]]
+    set stage_delay [expr { ($now_mean - $start_mean) / $stages }]
+    if { $stage_delay < 1.0 } {
+      utl::error FLW 75 "a balance stage on $clock_name adds [format %.1f $stage_delay] ps"
+    }
+    set wanted [expr { int(round(($reference_mean - $start_mean) / $stage_delay)) }]
+    utl::info FLW 74 [format "%s: %d balance stages of %.1f ps, mean arrival %.1f ps against %.1f ps for %s" \
+      $clock_name $stages $stage_delay $now_mean $reference_mean $reference]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Macros on the register tree
+# Each macro clock pin gets its own buffer, fed from a tree net near the pin
+# whose driver arrives about the lead plus one buffer ahead of the flops'
+# mean. The buffer stands beside that driver, so the tree sees one small
+# load. All pins are picked, measured together and picked again where the
+# lead is off by more than 15 ps, three rounds at most.
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc late_arrival { pin_name } {
+  sta::worst_slack_cmd max
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+set lead $::env(MACRO_CLOCK_LEAD)
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+
+set flop_means {}
+set candidates {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  dict set flop_means $name [mean [dict get [flop_clock_arrivals $name] ss]]
+  foreach net [tree_nets $name] {
+    set driver [driver_of $net]
+    if { $driver != "" } {
+      lassign [[$driver getInst] getLocation] x y
+      dict lappend candidates $name [list $net [late_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] $x $y]
+    }
+  }
+}
+
+# The buffer and its wire are taken as 30 ps until measured.
+set pending {}
+set index 0
+foreach entry $macro_clocks {
+  lassign $entry inst_name pin_name clock_name
+  set pin [[$block findInst $inst_name] findITerm $pin_name]
+  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
+  set buffer_net [odb::dbNet_create $block "macro_clock_$index"]
+  [$buffer findITerm Y] connect $buffer_net
+  $pin connect $buffer_net
+  lappend pending [list $entry $pin $buffer 30.0]
+  incr index
+}
+
+for { set round 0 } { $round < 3 && [llength $pending] > 0 } { incr round } {
+  set picks {}
+  foreach item $pending {
+    lassign $item entry pin buffer buffer_delay
+    lassign $entry inst_name pin_name clock_name
+    set box [$pin getBBox]
+    set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set target [expr { [dict get $flop_means $clock_name] - $lead - $buffer_delay }]
+    set best ""
+    set best_score 1e9
+    foreach candidate [dict get $candidates $clock_name] {
+      lassign $candidate net arrival x y
+      set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) }]
+      set score [expr { abs($arrival - $target) + ($distance > 40.0 ? 1.0 : 0.2) * $distance }]
+      if { $score < $best_score } {
+        set best_score $score
+        set best $candidate
+      }
+    }
+    lassign $best net arrival x y
+    if { [[$buffer findITerm A] getNet] != "NULL" } {
+      [$buffer findITerm A] disconnect
+    }
+    [$buffer findITerm A] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend picks [list $item $net $arrival]
+  }
+  estimate_parasitics -placement
+
+  set pending {}
+  foreach pick $picks {
+    lassign $pick item net arrival
+    lassign $item entry pin buffer
+    lassign $entry inst_name pin_name clock_name
+    set measured [late_arrival "$inst_name/$pin_name"]
+    set achieved [expr { [dict get $flop_means $clock_name] - $measured }]
+    utl::info FLW 72 [format "round %d: %s/%s from %s arrives %.1f ps, lead %.1f ps" $round $inst_name $pin_name \
+      [$net getName] $measured $achieved]
+    if { abs($achieved - $lead) > 15.0 } {
+      lappend pending [list $entry $pin $buffer [expr { $measured - $arrival }] $achieved]
+    }
+  }
+}
+
+# Trim
+# Where no tree net gives the lead, the buffer's size moves the edge by 10
+# to 20 ps: a small one for a pin that comes too early, a strong one for a
+# pin that comes too late.
+if { [llength $pending] > 0 } {
+  foreach item $pending {
+    lassign $item entry pin buffer - achieved
+    set size [expr { $achieved > $lead ? "BUFx2_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L" }]
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+  }
+  estimate_parasitics -placement
+  foreach item $pending {
+    lassign $item entry pin buffer
+    lassign $entry inst_name pin_name clock_name
+    set measured [late_arrival "$inst_name/$pin_name"]
+    utl::info FLW 73 [format "trim: %s/%s with %s arrives %.1f ps, lead %.1f ps" $inst_name $pin_name \
+      [[$buffer getMaster] getName] $measured [expr { [dict get $flop_means $clock_name] - $measured }]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree cts_clocks_before_repair.rpt
+
+# Repair at SS and FF
+repair_setup_and_hold
+detailed_placement
+write_db $::env(FLOW_DIR)/4_2_cts.odb
+
+# Reports
+check_placement -verbose -report_file_name $::env(REPORT_DIR)/cts_placement.rpt
+estimate_parasitics -placement
+report_corner_timing cts_timing.rpt
+report_clock_tree cts_clocks.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/cts_electrical.rpt
+report_design_area

@@ -1,0 +1,45 @@
+# Global route, then repair on the routed estimates at SS and FF
+set_thread_count $::env(BACKEND_THREADS)
+
+read_db $::env(FLOW_DIR)/4_2_cts.odb
+source flow/corners.tcl
+source scripts/report_clocks.tcl
+
+set ::clock_tree_built 1
+read_functional_sdc route_global_sdc.log
+
+# Capacity by layer
+# M2 and M3 lose more than the rest because pin access crowds them.
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route
+# Overflow stops the stage here, because detailed routing is not started on
+# an overflowing route.
+global_route -congestion_report_file $::env(REPORT_DIR)/route_global_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_timing route_global_timing_before_repair.rpt
+
+# Electrical repair
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/route_global_congestion_design.rpt
+
+# Timing repair
+estimate_parasitics -global_routing
+repair_setup_and_hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/route_global_congestion_timing.rpt
+
+# Reports
+estimate_parasitics -global_routing
+check_placement -verbose -report_file_name $::env(REPORT_DIR)/route_global_placement.rpt
+report_corner_timing route_global_timing.rpt
+report_clock_tree route_global_clocks.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/route_global_electrical.rpt
+report_design_area
+
+write_db $::env(FLOW_DIR)/5_1_route_global.odb

@@ -1,0 +1,111 @@
+# Back end: scan stitching, clock trees, routing, ECO, final layout, hand-off views and sign-off
+
+include flow/backend.mk
+
+# This file is read before mk/flow.mk, so its paths are spelt out here.
+BACKEND_DIR     := $(BUILD_DIR)/$(DESIGN)
+BACKEND_STAMPS  := $(BACKEND_DIR)/stamps
+BACKEND_LOGS    := $(BACKEND_DIR)/logs
+BACKEND_REPORTS := $(BACKEND_DIR)/reports
+VIEWS_DIR       := $(BACKEND_DIR)/views
+SIGNOFF_OUT     ?= $(BUILD_DIR)/signoff/full
+SIGNOFF_JOBS    ?= 8
+BACKEND_SDC     := $(wildcard constraints/*.sdc) $(BUILD_DIR)/grade/grade.sdc
+TIMING_SCRIPTS  := flow/corners.tcl scripts/report_clocks.tcl
+
+export BACKEND_THREADS ROUTE_THREADS FAST_LIBS TYPICAL_LIBS CELL_GDS
+export SCAN_CHAIN_CLOCKS SCAN_STRIP_HEIGHT SCAN_PORT_BUFFER
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_CLUSTER CTS_SINK_DIAMETER BALANCED_CLOCKS CLOCK_BALANCE_BUFFER
+export MACRO_CLOCK_LEAD MACRO_CLOCK_BUFFER
+export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS ROUTE_ADJUSTMENTS DROUTE_END_ITER ECO_MAX_ENDPOINTS
+export FILL_MASTERS RCX_RULES KLAYOUT_TECH GDS_ALLOW_EMPTY
+export KLAYOUT PYTHON_EXE
+
+# Each stage's log gets its run time and peak memory beside it.
+backend_openroad = mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS) && \
+  /usr/bin/time -f "$(2): %e s, %M kB peak" -o $(BACKEND_LOGS)/$(2).time \
+  $(OPENROAD) -no_init -no_splash -exit $(1) > $(BACKEND_LOGS)/$(2).log 2>&1 \
+  || { tail -n 40 $(BACKEND_LOGS)/$(2).log; echo "$(2) failed, see $(BACKEND_LOGS)/$(2).log"; exit 1; }
+
+# Stage stamps
+$(BACKEND_STAMPS)/stitch.stamp: FORCE
+	@scripts/stamp.sh $@ flow/scan_stitch.tcl -s "$(SCAN_CHAIN_CLOCKS) $(SCAN_STRIP_HEIGHT) $(SCAN_PORT_BUFFER)"
+
+$(BACKEND_STAMPS)/cts.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
+	@scripts/stamp.sh $@ flow/cts.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
+	  -s "$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_SINK_CLUSTER) $(CTS_SINK_DIAMETER)" \
+	  -s "$(BALANCED_CLOCKS) $(CLOCK_BALANCE_BUFFER) $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_BUFFER)" \
+	  -s "$(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS)" \
+	  -s "$(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(CLOCK_TRUNK_LAYERS) $(PLACE_DONT_USE)"
+
+$(BACKEND_STAMPS)/route_global.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
+	@scripts/stamp.sh $@ flow/route_global.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
+	  -s "$(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS)" \
+	  -s "$(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(CLOCK_TRUNK_LAYERS) $(PLACE_DONT_USE)"
+
+$(BACKEND_STAMPS)/route.stamp: FORCE
+	@scripts/stamp.sh $@ flow/route_detail.tcl -s "$(DROUTE_END_ITER)"
+
+$(BACKEND_STAMPS)/eco.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
+	@scripts/stamp.sh $@ flow/eco.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
+	  -s "$(ECO_MAX_ENDPOINTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS) $(DROUTE_END_ITER)"
+
+$(BACKEND_STAMPS)/final.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
+	@scripts/stamp.sh $@ flow/final.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) $(KLAYOUT_TECH) $(RCX_RULES) \
+	  -s "$(FILL_MASTERS) $(GDS_ALLOW_EMPTY)"
+
+$(BACKEND_STAMPS)/views.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
+	@scripts/stamp.sh $@ flow/views.tcl $(BACKEND_SDC) -s "$(VIEW_CORNERS)"
+
+# Stages
+$(BACKEND_DIR)/4_1_stitch.odb: $(BACKEND_DIR)/3_2_place_detail.odb $(BACKEND_STAMPS)/stitch.stamp
+	$(call backend_openroad,flow/scan_stitch.tcl,4_1_stitch)
+
+$(BACKEND_DIR)/4_2_cts.odb: $(BACKEND_DIR)/4_1_stitch.odb $(BACKEND_STAMPS)/cts.stamp
+	$(call backend_openroad,flow/cts.tcl,4_2_cts)
+
+$(BACKEND_DIR)/5_1_route_global.odb: $(BACKEND_DIR)/4_2_cts.odb $(BACKEND_STAMPS)/route_global.stamp
+	$(call backend_openroad,flow/route_global.tcl,5_1_route_global)
+
+$(BACKEND_DIR)/5_2_route.odb: $(BACKEND_DIR)/5_1_route_global.odb $(BACKEND_STAMPS)/route.stamp
+	$(call backend_openroad,flow/route_detail.tcl,5_2_route)
+
+$(BACKEND_DIR)/5_3_eco.odb: $(BACKEND_DIR)/5_2_route.odb $(BACKEND_STAMPS)/eco.stamp
+	$(call backend_openroad,flow/eco.tcl,5_3_eco)
+
+FINAL_FILES := $(addprefix $(BACKEND_DIR)/6_final.,odb def v spef gds)
+$(FINAL_FILES) &: $(BACKEND_DIR)/5_3_eco.odb $(BACKEND_STAMPS)/final.stamp
+	$(call backend_openroad,flow/final.tcl,6_final)
+
+# Liberty views are written one corner a session, because with several
+# corners loaded the fast view takes the slow corner's clock-to-output.
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+  $(addprefix $(VIEWS_DIR)/$(DESIGN).,lef v sdc)
+$(VIEW_FILES) &: $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.spef $(BACKEND_STAMPS)/views.stamp
+	@mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  export VIEW_CORNER=$$corner; \
+	  $(call backend_openroad,flow/views.tcl,6_views_$$corner); \
+	done
+	cp $(BACKEND_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+
+# Targets
+.PHONY: stitch cts route_global route eco final views signoff
+stitch: $(BACKEND_DIR)/4_1_stitch.odb
+cts: $(BACKEND_DIR)/4_2_cts.odb
+route_global: $(BACKEND_DIR)/5_1_route_global.odb
+route: $(BACKEND_DIR)/5_2_route.odb
+eco: $(BACKEND_DIR)/5_3_eco.odb
+final: $(FINAL_FILES)
+views: $(VIEW_FILES)
+
+# Sign-off runs the command and then our own checks, and fails at the end if
+# any of them failed, so that one run lists every miss.
+PROJECT_CHECKS ?= check-grade check-floorplan
+signoff: final views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
