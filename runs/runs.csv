@@ -12,3 +12,4 @@ flow-3,e4c6540-dirty,global placement,-11.4,-20.7,,0.100,,27597.0,58702,18 min; 
 flow-3,e4c6540-dirty,detailed placement,-31.3,-31.3,17.2,,,27597.0,60212,repair_design after the last setup repair; 11 slew misses
 flow-3,e4c6540-dirty,detailed placement,0.7,0.0,17.2,,,27597.0,60216,setup repair last; 19 slew misses up to 94.3 ps; 60.6% utilization; SLVT 8.7%
 flow-3,e4c6540-dirty,detailed placement,0.7,0.0,17.2,,,27597.0,60216,same flow from an empty build folder: identical netlist and results; 25.5 min
+backend-1,a941e4d-dirty,global route,-202.5,-749.0,9.7,0,,27597.0,66613,"clock tree and global route after repair; worst group is the cfg_rst_n bound (input delay counted from the mean cfg_clk arrival); hold +31.7 ps at SS and +9.7 ps at FF; setup at FF -18.5 ps; 230 slew misses; scripts committed in a75344e"
