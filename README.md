@@ -33,11 +33,20 @@ is updated at the commit that carries it.
 
 ### Open
 
-- Clock trees, scan chain stitching, routing, ECO, fill, GDS and the hand-off
-  views. The scripts exist and a first pass is under way, but no routed
-  database has been signed off.
+- Clock trees, routing, ECO, fill, GDS and the hand-off views. The scripts
+  exist, and the first back-end pass (`runs/backend-1.rst`) stitched eight
+  chains, built the three trees and routed globally with no overflow. At
+  global route setup at SS is -202.5 ps on 40 endpoints, the worst being the
+  `cfg_rst_n` bound, whose input delay counts from the mean `cfg_clk` arrival
+  and so exceeds its own 1176.5 ps maximum delay (a constraint fault). Hold
+  is met at SS and FF, and 230 transitions are over their limits, most on
+  leaf clock buffers. Detailed routing had not finished at this commit.
 - The full `signoff run`, and our own checks on routed data (clock-trunk
-  layer share, scan shift through every chain, IR drop). See `signoff/pending`.
+  layer share, IR drop, scan shift on the final netlist). The scan shift
+  simulation passes on the clock-tree database: eight chains holding all
+  9,179 scan flip-flops. See `signoff/pending`.
+- 64,062 cells after the clock tree, against the 50,000 estimate: our cell
+  check fails. No `MISS_DEPTH` in range reaches 50,000 (`runs/sizing.rst`).
 - 19 data pins over the 70 ps transition limit after placement (worst 94.3 ps).
 - RTL freeze is not declared yet.
 - Two mutants survive outside the interface's promises (the fill FIFO's read
@@ -57,7 +66,7 @@ is updated at the commit that carries it.
 | clock transition | at most 45 ps | not measured | |
 | SLVT share | at most 28% | 8.7% of placed cells | flow-3 |
 | starting utilization | 56% | 56.4% | flow-3 |
-| placed cells | about 50,000 | 60,216 (planned size corrected) | flow-3, `runs/sizing.rst` |
+| placed cells | about 50,000 | 60,216 placed, 64,062 after the clock tree (planned size corrected to about 60,000) | flow-3, backend-1, `runs/sizing.rst` |
 | static IR drop | at most 3% per rail | not measured | |
 | clock-trunk wire on M5 to M7 | at least 95% | not measured | |
 | line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage check, 8897abd |
