@@ -28,8 +28,11 @@ is updated at the commit that carries it.
   figures and the per-lookup issue-spacing assertion on in every run.
 - Coverage and mutants above their bars.
 - Constraints for both modes, the grade script and the grade check.
-- The flow through detailed placement, and CI (`make ci`, 8 steps passing at
-  commit a941e4d, about 27 minutes).
+- The flow through detailed placement, and CI (`make ci`). In a fresh clone
+  at commit a941e4d all 8 steps then in it passed in about 27 minutes, over
+  the 20-minute aim because timing-driven global placement takes 17. The
+  flow-stop cases added after it passed alone, and the function step passed
+  again at be8e262.
 
 ### Open
 
