@@ -39,7 +39,8 @@ DROUTE_END_ITER      ?= 40
 ECO_MAX_ENDPOINTS    ?= 300
 
 # Final
-FILL_MASTERS         ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Fillers of every flavour in use, since each cell's implant must be continued
+FILL_MASTERS          = $(foreach vt,$(SYNTH_VT),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 RCX_RULES            ?= $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT_TECH         ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_ALLOW_EMPTY      ?= fake.*

@@ -69,7 +69,7 @@ if { [llength $macro_clocks] == 0 } {
 # the kit's RVT LEF does not have (CTS-0118).
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_SINK_CLUSTER) \
-  -sink_clustering_max_diameter $::env(CTS_SINK_DIAMETER) -balance_levels -repair_clock_nets \
+  -sink_clustering_max_diameter $::env(CTS_SINK_DIAMETER) -repair_clock_nets \
   -dont_use_dummy_load
 report_cts -out_file $::env(REPORT_DIR)/cts.rpt
 detailed_placement
@@ -110,7 +110,7 @@ foreach clock_name [lrange $::env(BALANCED_CLOCKS) 1 end] {
   set port [$block findBTerm $clock_name]
   set box [$port getBBox]
   set location [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
-    [ord::dbu_to_microns [expr { [[$block getCoreArea] yMax] - 1000 }]]]
+    [ord::dbu_to_microns [expr { [[$block getCoreArea] yMax] - [$block getDbUnitsPerMicron] }]]]
   set start_mean [mean [dict get [flop_clock_arrivals $clock_name] ss]]
   set stages 0
   set serial 0

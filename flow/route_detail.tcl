@@ -12,3 +12,11 @@ design_is_routed -verbose
 report_design_area
 
 write_db $::env(FLOW_DIR)/5_2_route.odb
+
+# Parasitics for the ECO
+# Extraction drops the router's patches from the database in memory, so it
+# comes after the database is written, and the ECO reads the SPEF instead of
+# extracting again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(FLOW_DIR)/5_2_route.spef

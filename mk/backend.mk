@@ -44,7 +44,7 @@ $(BACKEND_STAMPS)/route_global.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
 	  -s "$(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(CLOCK_TRUNK_LAYERS) $(PLACE_DONT_USE)"
 
 $(BACKEND_STAMPS)/route.stamp: FORCE
-	@scripts/stamp.sh $@ flow/route_detail.tcl -s "$(DROUTE_END_ITER)"
+	@scripts/stamp.sh $@ flow/route_detail.tcl $(RCX_RULES) -s "$(DROUTE_END_ITER)"
 
 $(BACKEND_STAMPS)/eco.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
 	@scripts/stamp.sh $@ flow/eco.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
@@ -67,7 +67,7 @@ $(BACKEND_DIR)/4_2_cts.odb: $(BACKEND_DIR)/4_1_stitch.odb $(BACKEND_STAMPS)/cts.
 $(BACKEND_DIR)/5_1_route_global.odb: $(BACKEND_DIR)/4_2_cts.odb $(BACKEND_STAMPS)/route_global.stamp
 	$(call backend_openroad,flow/route_global.tcl,5_1_route_global)
 
-$(BACKEND_DIR)/5_2_route.odb: $(BACKEND_DIR)/5_1_route_global.odb $(BACKEND_STAMPS)/route.stamp
+$(BACKEND_DIR)/5_2_route.odb $(BACKEND_DIR)/5_2_route.spef &: $(BACKEND_DIR)/5_1_route_global.odb $(BACKEND_STAMPS)/route.stamp
 	$(call backend_openroad,flow/route_detail.tcl,5_2_route)
 
 $(BACKEND_DIR)/5_3_eco.odb: $(BACKEND_DIR)/5_2_route.odb $(BACKEND_STAMPS)/eco.stamp

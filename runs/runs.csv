@@ -12,4 +12,9 @@ flow-3,e4c6540-dirty,global placement,-11.4,-20.7,,0.100,,27597.0,58702,18 min; 
 flow-3,e4c6540-dirty,detailed placement,-31.3,-31.3,17.2,,,27597.0,60212,repair_design after the last setup repair; 11 slew misses
 flow-3,e4c6540-dirty,detailed placement,0.7,0.0,17.2,,,27597.0,60216,setup repair last; 19 slew misses up to 94.3 ps; 60.6% utilization; SLVT 8.7%
 flow-3,e4c6540-dirty,detailed placement,0.7,0.0,17.2,,,27597.0,60216,same flow from an empty build folder: identical netlist and results; 25.5 min
+backend-1,e4c6540-dirty,scan stitching,,,,,,27597.0,60216,8 chains from 9179 scan flops; 5 s
+backend-1,e4c6540-dirty,clock tree,-196.5,-546.9,-49.1,,,27597.0,,SS with placement estimates; setup misses are the cfg_rst_n bound only; 233 SS and 365 FF hold endpoints left at the 5% hold buffer cap; 11.3 min
 backend-1,a941e4d-dirty,global route,-202.5,-749.0,9.7,0,,27597.0,66613,"clock tree and global route after repair; worst group is the cfg_rst_n bound (input delay counted from the mean cfg_clk arrival); hold +31.7 ps at SS and +9.7 ps at FF; setup at FF -18.5 ps; 230 slew misses; scripts committed in a75344e"
+backend-1,a941e4d-dirty,detailed route,,,,,2,27597.0,,2 M4 spacing markers at the tag macros' lowest pin; 454778 um of wire; 2.0 h at 8 threads; 22.3 GB peak
+backend-1,a941e4d-dirty,final,-185.5,-513.4,0.0,,,27597.0,66613,extracted SPEF per corner; 3 setup endpoints at SS (cfg_rst_n bound) and 1 at FF (-9.9 ps); 5340 hold buffers; 228 slew misses; ECO kept the routed database
+backend-1,a941e4d-dirty,sign-off,-185.0,-186.6,-5.9,,2,27597.0,66613,"SIGNOFF FAIL: cfg_rst_n bound, reset recovery and removal; clock slew 106.7 ps; 228 slew misses; IR 7.69%; 114 DRC markers at power grid via stacks; crossings and structure lists; layout checks rerun after the ECO fix"

@@ -43,7 +43,12 @@ is updated at the commit that carries it.
   `cfg_rst_n` bound, whose input delay counts from the mean `cfg_clk` arrival
   and so exceeds its own 1176.5 ps maximum delay (a constraint fault). Hold
   is met at SS and FF, and 230 transitions are over their limits, most on
-  leaf clock buffers. Detailed routing had not finished at this commit.
+  leaf clock buffers. A first full pass then reached GDS and a full `signoff run`, which gave
+  SIGNOFF FAIL: setup -185 ps at SS on the same bound, reset recovery and
+  removal misses, clock-pin slew 107 ps, IR drop 7.7% on VDD, 114 DRC markers
+  at power via stacks, 2 routing markers and unlisted crossings. Hold, LVS and
+  equivalence passed. Each miss stands in `signoff/pending`; the trunk share
+  counted by hand was 91.4% against 95%.
 - The full `signoff run`, and our own checks on routed data (clock-trunk
   layer share, IR drop, scan shift on the final netlist). The scan shift
   simulation passes on the clock-tree database: eight chains holding all
@@ -74,7 +79,7 @@ is updated at the commit that carries it.
 | clock-trunk wire on M5 to M7 | at least 95% | not measured | |
 | line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage check, 8897abd |
 | mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off mutants check, fe0c278 |
-| sign-off | `SIGNOFF PASS` | not run on a routed design | |
+| sign-off | `SIGNOFF PASS` | SIGNOFF FAIL on the first full pass | `runs/backend-1.rst` |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
