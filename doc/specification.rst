@@ -370,19 +370,12 @@ stream also leaves some entries idle. Queue models therefore give 1.4
 to 1.45 bytes a cycle at 16 entries with 200 cycles at the port, and 1.6
 bytes a cycle needs 20 to 22 entries. These figures are estimates.
 
-The miss run prints ``miss_bytes_per_kcycle`` and reports it against
-1.6 x ``MISS_DEPTH`` / 16 bytes a cycle (1600 per kcycle at 16 entries),
-with the entry lifetime above as the cause of the shortfall.
-
 The first synthesis set the depth. At 16 entries the design placed to 62,219
 cells, because repair adds about 7,500 buffers to hold the 70 ps transition
 limit, and each eight entries move the count by about 2,700 cells. No depth
 from 8 to 24 comes near 50,000, so ``MISS_DEPTH`` is 8 and the planned size
 is corrected to about 60,000 placed cells (the run record Sizing of
-MISS_DEPTH). At 8 entries the miss run gives 622 bytes per kcycle against
-800 from the scaling above (bench run ``test=miss``, sign-off bench check at
-commit fe0c278). Besides the entry lifetime, one fill at a time is open in
-the engine and each takes four cycles, which the model above leaves out.
+MISS_DEPTH). The miss run at 8 entries is given under Throughput.
 
 Throughput
 ----------
@@ -409,14 +402,73 @@ back.
      - 12
      - about 1.8 (1.68 with ten flows), estimate
      - ``test=random_bank``, ``random_bytes_per_kcycle``
-   * - 5% misses, fills 200 core cycles after each request, out of order
+   * - 5% of bytes need a fill, each fill 200 core cycles after its request
      - 64 active
-     - 1.4 to 1.45 at 16 entries, estimate
-     - ``test=miss``, ``miss_bytes_per_kcycle``
+     - 0.8 bytes a cycle at 8 entries (1.6 x ``MISS_DEPTH`` / 16), not met
+     - ``test=miss``, ``miss_bytes_per_kcycle``, 698
 
 The workload figure is counted over a steady window and is the block's
 throughput goal (``bench_hit_bytes_per_kcycle`` in the sign-off limits). The
 same run gives the activity for the power and IR checks.
+
+Miss run
+~~~~~~~~
+
+The case ``miss`` sends 256 bytes on each of 64 contexts. A byte at 0xF6 or
+above takes the flow into a six-level tree, and the next six bytes walk it
+down to a leaf and back to the root. Each line of the tree is filled once and
+never evicted, because no set of a bank holds more than two of the lines that
+are walked. The fills are therefore the distinct lines walked, whatever the
+order of lookups, and the model and the engine agree on them exactly. Walks
+take the leaves in order, so the first touches of inner nodes, and with them
+the fills, are spread evenly over the run.
+
+The memory model returns every fill 188 ``mem_clk`` cycles after it takes the
+request. That is 199.75 core cycles, the ``mem_clk`` edge nearest to 200, and
+the fills come back in request order. Out-of-order returns are covered by the
+runs that draw the latency from a range, such as ``test=table_full``. The run
+fails if a fill is off this latency or a line is requested twice.
+
+The target of 1.6 x ``MISS_DEPTH`` / 16 bytes a cycle assumes that every
+entry is open all the time, for exactly the 200 cycles at the port, and that
+5% of bytes need a fill::
+
+   8 entries / (200 cycles x 0.05 fills a byte) = 0.8 bytes a cycle
+
+The run gives the following figures. The window is the one of every
+throughput figure, from 20% to 80% of the bytes.
+
+=========================== ======================================================
+Figure                      Value
+=========================== ======================================================
+fills over the run          815 in 16,384 bytes, 4.97% (``fill_rate_pct``)
+fills over the window       503 in 9,831 bytes, 5.12% (``window_fill_rate_pct``)
+throughput over the window  9,831 bytes in 14,080 cycles, 698 per kcycle
+miss entries open           7.85 of 8 on average over the window, from ``STATUS``
+entry life                  219.8 cycles (7.85 x 14,080 / 503)
+=========================== ======================================================
+
+The gap of 102 to 800 splits into three factors, applied in turn.
+
+============================================== ======== ==============
+Cause                                          Factor   Bytes a kcycle
+============================================== ======== ==============
+entry life of 219.8 cycles instead of 200      0.910    728
+7.85 of 8 entries open                         0.981    714
+5.12% of bytes in the window need a fill       0.977    698
+============================================== ======== ==============
+
+The entry life is the 199.75 cycles at the port plus 20 cycles for
+allocation, the two clock crossings, the fill write and the release wait,
+close to the 18 estimated under Sizing. Lookups per byte do not enter the
+bound. The case takes one line per byte, and the engine's 21,982 lookups for
+16,384 bytes include each missing lookup made again. ``MISSES`` counts every
+missing lookup: 815 that opened an entry, 651 that joined one and 4,132 that
+found the table full. Its 25.47% of lookups (``miss_rate_pct``) is therefore
+not the case's miss rate.
+
+The figures come from bench run ``test=miss`` on the RTL frozen at 74efb87,
+with the testbench and case of the commit that follows 6973171.
 
 Memories
 --------
@@ -661,11 +713,20 @@ Macro                 Size (um)      Count Area (um2)
 ``fakeregfile_64x64`` 8.36 x 28.00   1     234
 ===================== ============== ===== ==========
 
-At 56% utilization the core needs (8,500 + 7,960) / 0.56 = 29,400 um2. At
-1.4:1 the height is sqrt(29,400 / 1.4) = 145 um and the width 203 um, so the
-core is near 200 x 143 um. The real outline is taken from the frozen RTL's
-synthesized area. It is wider than tall so that data flows west to east
-along the long side.
+At 56% utilization the core needs (8,500 + 7,960) / 0.56 = 29,400 um2 by
+this estimate. The outline itself was fixed at RTL freeze from the frozen
+netlist after scan insertion: 7,517 um2 of cells and 7,959 um2 of macros,
+15,476 um2 in all, so the core needs 15,476 / 0.56 = 27,636 um2. Core corners
+lie on a 2.16 um grid, a common multiple of the 0.27 um row and the 0.048 um
+M4 and M5 pitch, so that rows start on the core edge and macros placed flush
+with it have their pins on track. At 1.4:1 the width is
+sqrt(27,636 x 1.4) = 196.7 um, and the nearest grid step is 91 x 2.16 =
+196.56 um. The height 196.56 / 1.4 = 140.40 um is exactly 65 steps. The core
+is therefore 196.56 x 140.40 um (27,597 um2, 56.1% utilization), and with a
+2.16 um margin on each side the die is 200.88 x 144.72 um (29,071 um2, under
+the 29,100 um2 goal). A grid step on the shorter side moves utilization by
+0.86 points, which is the floorplan check's tolerance. The block is wider
+than tall so that data flows west to east along the long side.
 
 ::
 
@@ -696,7 +757,8 @@ table and FIFOs toward the east pins.
 
 The row is about 140 um wide without halos (five 16.72 um macros, one 8.36 um
 macro and two 24 um channels). A data macro with its tag macro above stands
-126 um tall, which leaves about 19 um above the tag macros in a 145 um core.
+126 um tall, which leaves about 14 um above the tag macros in the 140.40 um
+core.
 Macros get a 2 um halo and soft blockages at the channel mouths.
 
 Power grid
@@ -853,8 +915,9 @@ bound on each lookup in all runs.
      - Twelve flows, all lookups hit, banks at random. Prints
        ``random_bytes_per_kcycle``.
    * - ``test=miss``
-     - 64 active contexts, 5% misses, fills 200 core cycles after each
-       request and out of order. Prints ``miss_bytes_per_kcycle``.
+     - 64 active contexts, 5% of bytes need a fill, each fill 188
+       ``mem_clk`` cycles (199.75 core cycles) after its request, every line
+       filled once. Prints ``miss_bytes_per_kcycle``.
    * - ``test=table_full``
      - More open misses than entries, so flows wait for a release. Then slot
        rotation: twelve contexts kept supplied while a thirteenth gets 64

@@ -28,8 +28,10 @@ foreach inst [$block getInsts] {
 # and macros placed flush with it have their M4 pins on track.
 set grid 2.16
 set core_area [expr { ($cell_area + $macro_area) / $::env(CORE_UTILIZATION) }]
-set core_width [expr { ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $grid) * $grid }]
-set core_height [expr { ceil($core_width / $::env(CORE_ASPECT) / $grid) * $grid }]
+# Each side is the grid step nearest the target (not the next one up), so the
+# starting utilization lies within about half a grid step of CORE_UTILIZATION.
+set core_width [expr { round(sqrt($core_area * $::env(CORE_ASPECT)) / $grid) * $grid }]
+set core_height [expr { round($core_width / $::env(CORE_ASPECT) / $grid) * $grid }]
 set margin $::env(CORE_MARGIN)
 set core_lx $margin
 set core_ly $margin

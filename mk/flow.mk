@@ -86,7 +86,7 @@ $(STAMP_DIR)/place.stamp: FORCE $(GRADE_SDC)
 	  -s "$(CLOCK_MIN_LAYER) $(CLOCK_TRUNK_LAYERS) $(PLACE_DONT_USE)"
 
 $(STAMP_DIR)/detail.stamp: FORCE
-	@$(STAMP) flow/place_detail.tcl flow/repair_design.tcl
+	@$(STAMP) flow/place_detail.tcl flow/repair_design.tcl -s "$(SLEW_MARGIN)"
 
 # Stages
 $(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/synth.stamp
@@ -138,7 +138,7 @@ clean::
 # at the floorplan. The bad case must fail for its wrong pin side, and a missing
 # input must fail too.
 FLOORPLAN_CHECK := $(OPENROAD) -python -exit scripts/check_floorplan.py
-FLOORPLAN_CHECK_ARGS = --limits signoff/$(DESIGN).limits.toml --utilization $(CORE_UTILIZATION) \
+FLOORPLAN_CHECK_ARGS = --limits signoff/$(DESIGN).limits.toml --utilization $(CORE_UTILIZATION) --grid 2.16 \
   --halo $(MACRO_HALO) --bank-channel $(BANK_CHANNEL) \
   --pin-layers $(PIN_LAYERS_HORIZONTAL) $(PIN_LAYERS_VERTICAL) --max-signal-layer $(SIGNAL_MAX_LAYER)
 FLOORPLAN_CASE := tests/cases/floorplan/pin_wrong_side.def

@@ -24,7 +24,8 @@ def parse_arguments():
     parser.add_argument("--lef", action="append", default=[], help="LEF files for a DEF input, technology first")
     parser.add_argument("--limits", required=True, help="the locked limits file, for the top routing layer")
     parser.add_argument("--utilization", type=float, required=True, help="target, as a fraction")
-    parser.add_argument("--utilization-tolerance", type=float, default=2.0, help="in percentage points")
+    parser.add_argument("--grid", type=float, required=True,
+                        help="core grid step in um; utilization may miss its target by one step on the shorter side")
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--bank-channel", type=float, required=True)
     parser.add_argument("--pin-layers", nargs="+", required=True)
@@ -74,9 +75,10 @@ class Checker:
     def macros(self):
         return [inst for inst in self.block.getInsts() if inst.getMaster().isBlock()]
 
-    def utilization(self, block, target, tolerance):
+    def utilization(self, block, target, grid):
         core = block.getCoreArea()
         core_area = self.um(core.dx()) * self.um(core.dy())
+        tolerance = round(100.0 * target * grid / min(self.um(core.dx()), self.um(core.dy())), 2)
         used = 0.0
         for inst in block.getInsts():
             master = inst.getMaster()
@@ -251,7 +253,7 @@ def main():
         print(f"check_floorplan: cannot read the design: {error}")
         return 2
     checker = Checker(block)
-    checker.utilization(floorplan, arguments.utilization, arguments.utilization_tolerance)
+    checker.utilization(floorplan, arguments.utilization, arguments.grid)
     checker.halos(arguments.halo)
     checker.orientation(arguments.bank_channel)
     checker.pins(arguments.pin_layers, arguments.max_signal_layer)

@@ -8,6 +8,9 @@
 #   maximum transition 70 ps on data nets (max_slew_ns) and 45 ps on clock nets (SDC, every corner)
 #   clock trunks, port to last buffer level, on M5 to M7: at least 95% of trunk wire length (our own script)
 # Other targets measured by our own scripts: SLVT at most 28% of cells, 56% starting utilization.
+# Outline at RTL freeze: cells and macros of the frozen netlist, about 15,470 um2, at 56% give a core of
+# 27,620 um2; on the flow's 2.16 um grid at 1.4:1 that is 196.56 x 140.40 um, and with the 2.16 um
+# margin a die of 200.88 x 144.72 um (29,071 um2).
 kind = "block"
 kit = "asap7"
 cells = 100000                 # ceiling: twice the estimate of about 50,000 placed cells
@@ -106,3 +109,7 @@ macro_mw.fakeregfile_64x64 = 3.0
 [[goal]]
 figure = "bench_hit_bytes_per_kcycle"   # two bytes a cycle: ten flows, every lookup a hit
 min = 2000
+
+[[goal]]
+figure = "die_area_um2"                 # the outline at 56% starting utilization, fixed at RTL freeze
+max = 29100
