@@ -45,3 +45,13 @@ bench: $(BENCH_BIN)
 	done < $(BENCH_DIR)/plusargs.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The miss run's own checks must fail on a case that asks for a line twice.
+.PHONY: check-bench-cases
+check-bench-cases: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)
+	@if timeout 300 $(BENCH_BIN) +test=miss +case=bad_miss +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/run.bad_miss.log 2>&1 \
+	    && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/run.bad_miss.log; then \
+	  tail -n 5 $(BENCH_DIR)/run.bad_miss.log; echo "check-bench-cases: the bad_miss case passed"; exit 1; fi
+	@grep -E 'BENCH FAIL: [0-9]+ requests for line' $(BENCH_DIR)/run.bad_miss.log \
+	  || { tail -n 5 $(BENCH_DIR)/run.bad_miss.log; echo "check-bench-cases: the bad_miss case failed for another reason"; exit 1; }

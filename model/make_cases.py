@@ -11,7 +11,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 from image import Image, Node, NodeLine, Range, build_image, region
-from reference import stream_words, statistics, walk
+from reference import cache_misses, interleave, stream_words, statistics, walk
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
@@ -84,16 +84,16 @@ def quarter_ranges(children):
     return [Range(index * 64, index * 64 + 63, child) for index, child in enumerate(children[:3])]
 
 
-def miss_tree(depth, hot_levels, trigger_lo, match_every):
-    """Root that scans bytes and, on a byte at or above trigger_lo, enters a 4-way tree of the given depth.
+def miss_tree(level_regions, trigger_lo, match_every):
+    """Root that scans bytes and, on a byte at or above trigger_lo, enters a 4-way tree.
 
-    The upper levels are hot and the lower ones cold, and every leaf returns
-    to the root. Every match_every-th leaf matches on its way back.
+    The tree has one level for each region name given, top first, and every
+    leaf returns to the root. Every match_every-th leaf matches on its way back.
     """
     nodes = [Node("root", [Range(trigger_lo, 0xFF, "t")], "root")]
     level = ["t"]
-    for depth_index in range(depth):
-        node_region = "hot" if depth_index < hot_levels else "cold"
+    depth = len(level_regions)
+    for depth_index, node_region in enumerate(level_regions):
         following = []
         for name in level:
             if depth_index == depth - 1:
@@ -118,6 +118,48 @@ def payload(rng, length, patterns=(), gap=(64, 160)):
             data[position:position + len(pattern)] = pattern
             position += len(pattern) + rng.randint(*gap)
     return bytes(data[:length])
+
+
+def spread_walks(rng, contexts, length, count, span, jitter=4):
+    """Start offsets of count walks into a tree, spread evenly over the offsets of the streams.
+
+    Walk n starts on a byte of parity n % 2, near the n-th of count evenly spaced places.
+    The walks are dealt to the contexts in a shuffled order, one round at a
+    time. Each context gets a list of (n, start).
+    """
+    order = rng.sample(range(contexts), contexts)
+    walks = [[] for _ in range(contexts)]
+    last = length - span
+    for index in range(count):
+        place = (2 * index + 1) * (last + 1) // (2 * count) + rng.randint(-jitter, jitter)
+        start = min(max(place, 0) & ~1 | index % 2, last)
+        walks[order[index % contexts]].append((index, start))
+    return walks
+
+
+def tree_walks(rng, length, walks, trigger_lo):
+    """Random root bytes below trigger_lo, with a walk into a miss tree at each (start, path) given.
+
+    A path holds the child to take below each level, and the leaf's own byte is random.
+    """
+    data = bytearray(rng.randrange(trigger_lo) for _ in range(length))
+    free = 0
+    for start, path in walks:
+        end = start + len(path) + 2
+        if start < free or end > length:
+            raise ValueError(f"a walk at byte {start} overlaps another or runs past byte {length - 1}")
+        data[start] = rng.randint(trigger_lo, 0xFF)
+        data[start + 1:end - 1] = bytes(64 * child + rng.randrange(64) for child in path)
+        data[end - 1] = rng.randrange(256)
+        free = end
+    return bytes(data)
+
+
+def fill_rates(image, result):
+    """Fills per lookup over the whole walk and between its 20% and 80% points, from the model's cache."""
+    flags = cache_misses(interleave(result.traces))
+    low, high = len(flags) // 5, len(flags) * 4 // 5
+    return sum(flags) / len(flags), sum(flags[low:high]) / (high - low)
 
 
 def round_robin(per_context):
@@ -174,14 +216,50 @@ def case_random_bank():
                 {"lines_per_byte": 1.0, "match_density": 1 / 8, "all_hits": True})
 
 
-def case_miss():
+MISS_LEVELS = ["hot", "hot", "hot", "third", "fourth", "leaf"]
+MISS_TRIGGER = 0xF6
+MISS_ROOT = (1 << 9) | (212 << 1)
+
+
+def miss_traffic(layout, contexts, length, count):
+    """Words of count walks down the miss tree. Walk n takes leaf n // 2 of the copy of parity n % 2."""
     rng = random.Random(1003)
-    nodes, root = miss_tree(depth=6, hot_levels=4, trigger_lo=0xF6, match_every=16)
-    regions = {"hot": region(range(1, 3), range(0, 128)), "cold": region(range(1, 13), range(128, 256))}
-    layout = build_image(nodes, root, 0x000200, regions)
-    per_context = [stream_words(context, payload(rng, 16 * 16), full_last=True) for context in range(64)]
-    return Case("miss", layout, [Phase(round_robin(per_context))],
-                {"late_miss_rate": (0.04, 0.06), "match_density": 1 / 8})
+    depth = len(MISS_LEVELS)
+    per_context = []
+    for context, walks in enumerate(spread_walks(rng, contexts, length, count, depth + 1)):
+        paths = [(start, [(index // 2 >> 2 * (depth - 2 - level)) & 3 for level in range(depth - 1)])
+                 for index, start in walks]
+        per_context.append(stream_words(context, tree_walks(rng, length, paths, MISS_TRIGGER), full_last=True))
+    return round_robin(per_context)
+
+
+def case_miss():
+    # Every line is filled once and never evicted, so the fills are the distinct
+    # lines walked, in any order of lookups. The leaves are taken in order, so
+    # each inner node is first reached once every 4, 16, 64 or 256 walks of its
+    # parity, and the fills are spread evenly over the run. Each level has its
+    # own sets, and no set of a bank holds more than two lines that are walked.
+    nodes, root = miss_tree(MISS_LEVELS, MISS_TRIGGER, match_every=8)
+    regions = {"leaf": region(range(1, 8), range(0, 160)), "fourth": region(range(1, 8), range(160, 200)),
+               "third": region(range(1, 7), range(200, 212)), "hot": region(range(1, 2), range(212, 256))}
+    layout = build_image(nodes, root, MISS_ROOT, regions)
+    contexts = 64
+    length = 16 * 16
+
+    # The bench counts fills per byte over the whole run and measures throughput
+    # over its middle, so the walk count is the one that keeps both rates nearest 5%.
+    # A walk fills about 4/3 lines.
+    target = 0.05
+    estimate = round(target * contexts * length * 3 / 4)
+    best = None
+    for count in range(estimate - 12, estimate + 5):
+        words = miss_traffic(layout, contexts, length, count)
+        rates = fill_rates(layout.image, walk(layout.image, layout.root, words))
+        error = max(abs(rate - target) for rate in rates)
+        if best is None or error < best[0]:
+            best = (error, words)
+    return Case("miss", layout, [Phase(best[1])],
+                {"lines_per_byte": 1.0, "all_hits": True, "fill_rate": (0.049, 0.051), "match_density": 1 / 8})
 
 
 def case_table_full():
@@ -304,7 +382,7 @@ def case_backpressure():
 
 def case_resets():
     rng = random.Random(1007)
-    nodes, root = miss_tree(depth=4, hot_levels=2, trigger_lo=0xE0, match_every=8)
+    nodes, root = miss_tree(["hot", "hot", "cold", "cold"], trigger_lo=0xE0, match_every=8)
     regions = {"hot": region(range(1, 2), range(0, 128)), "cold": region(range(1, 21), range(128, 136))}
     layout = build_image(nodes, root, 0x000200, regions)
     phases = []
@@ -383,6 +461,15 @@ def bad_image():
     return image, address
 
 
+def bad_miss():
+    """The miss tree with its top levels in one set of each bank, so lines are evicted and filled again."""
+    nodes, root = miss_tree(MISS_LEVELS, MISS_TRIGGER, match_every=8)
+    regions = {"leaf": region(range(1, 8), range(0, 160)), "fourth": region(range(1, 8), range(160, 200)),
+               "third": region(range(1, 7), range(200, 212)), "hot": region(range(1, 45), range(212, 213))}
+    layout = build_image(nodes, root, MISS_ROOT, regions)
+    return Case("bad_miss", layout, [Phase(miss_traffic(layout, 8, 64, 16))])
+
+
 BUILDERS = [case_workload, case_random_bank, case_miss, case_table_full, case_wide_nodes,
             case_backpressure, case_resets, case_collisions, case_partial, case_far_targets]
 
@@ -400,7 +487,7 @@ def write_lines(path, comment, lines):
             stream.write(f"{line}\n")
 
 
-def check_limits(case, result, figures):
+def check_limits(case, image, result, figures):
     limits = case.limits
     if "lines_per_byte" in limits and figures["lines_per_byte"] != limits["lines_per_byte"]:
         raise AssertionError(f"{case.name}: {figures['lines_per_byte']} lines per byte")
@@ -408,10 +495,11 @@ def check_limits(case, result, figures):
         raise AssertionError(f"{case.name}: {figures['matches']} matches in {figures['bytes']} bytes")
     if limits.get("all_hits") and figures["predicted_misses"] != figures["distinct_lines"]:
         raise AssertionError(f"{case.name}: lines are missed after their first touch")
-    if "late_miss_rate" in limits:
-        low, high = limits["late_miss_rate"]
-        if not low <= figures["predicted_late_miss_rate"] <= high:
-            raise AssertionError(f"{case.name}: predicted miss rate {figures['predicted_late_miss_rate']}")
+    if "fill_rate" in limits:
+        low, high = limits["fill_rate"]
+        for name, rate in zip(("run", "window"), fill_rates(image, result)):
+            if not low <= rate <= high:
+                raise AssertionError(f"{case.name}: predicted fill rate {rate:.4f} over the {name}")
     if limits.get("third_line"):
         if not (result.resolved[(2, "range")] and result.resolved[(1, "default")]
                 and result.resolved[(2, "default")]):
@@ -436,7 +524,7 @@ def write_case(case, folder):
     for phase in case.phases:
         result = walk(layout.image, layout.root, phase.words)
         figures = statistics(layout.image, result)
-        check_limits(case, result, figures)
+        check_limits(case, layout.image, result, figures)
         stage = f"phase {phase.suffix}, " if phase.suffix else ""
         write_lines(folder / f"words{phase.suffix}.hex",
                     header(case.name, f"{stage}words in send order, context last count data"),
@@ -462,6 +550,7 @@ def generate(root):
     for builder in BUILDERS:
         case = builder()
         summary.update(write_case(case, root / case.name))
+    write_case(bad_miss(), root / "bad_miss")
     image, address = bad_image()
     folder = root / "bad_image"
     folder.mkdir(parents=True, exist_ok=True)

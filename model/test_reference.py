@@ -10,7 +10,9 @@ from pathlib import Path
 
 from image import (BankRuleError, FarRange, Image, ImageError, LineRange, Node, NodeLine, Range,
                    build_image, region)
-from reference import Record, Word, cache_misses, read_records, read_root, read_words, stream_words, walk
+from make_cases import Case, check_limits
+from reference import (Record, Word, cache_misses, read_records, read_root, read_words, statistics,
+                       stream_words, walk)
 
 MODEL = Path(__file__).resolve().parent
 CASES = MODEL.parent / "tests" / "cases"
@@ -374,6 +376,16 @@ class CaseFiles(unittest.TestCase):
                 if (folder / words).exists():
                     result = walk(image, root, read_words(folder / words))
                     self.assertEqual(result.records, read_records(folder / expected), f"{folder.name}/{expected}")
+
+    def test_miss_limits_reject_refilled_lines(self):
+        folder = CASES / "bad_miss"
+        image = Image.read_hex(folder / "image.hex")
+        result = walk(image, read_root(folder / "config.hex"), read_words(folder / "words.hex"))
+        figures = statistics(image, result)
+        for limits, message in (({"all_hits": True}, "missed after their first touch"),
+                                ({"fill_rate": (0.049, 0.051)}, "predicted fill rate")):
+            with self.assertRaisesRegex(AssertionError, message):
+                check_limits(Case("bad_miss", None, [], limits), image, result, figures)
 
     def test_check_cases_sees_a_changed_file(self):
         scratch = Path(tempfile.mkdtemp(prefix="cases-"))

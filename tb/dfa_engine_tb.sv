@@ -904,6 +904,7 @@ module dfa_engine_tb;
     logic [23:0] address;
     logic [127:0] data;
     longint due;
+    longint taken;
     int epoch;
   } fill_t;
 
@@ -912,6 +913,9 @@ module dfa_engine_tb;
   bit dropped [32];
   int mem_latency_min = 40;
   int mem_latency_max = 40;
+  int mem_latency_edges = 0;
+  longint mem_edge = 0;
+  longint fills_off_latency = 0;
   int mem_ready_mode = 0;
   bit fill_pairs = 1'b0;
   bit fill_on = 1'b0;
@@ -965,38 +969,40 @@ module dfa_engine_tb;
     int pick;
     bit partner_due;
     bit partner_waiting;
+    longint now;
     if (hold_fills) return -1;
+    now = mem_latency_edges > 0 ? mem_edge : cycle;
     due_count = 0;
-    for (int i = 0; i < pending.size(); i++) if (pending[i].due <= cycle) due_count++;
+    for (int i = 0; i < pending.size(); i++) if (pending[i].due <= now) due_count++;
     if (due_count == 0) return -1;
 
     // Prefer a fill that has a partner on the same set, so that two land back to back
     if (fill_pairs) begin
       for (int i = 0; i < pending.size(); i++) begin
-        if (pending[i].due > cycle) continue;
+        if (pending[i].due > now) continue;
         partner_due = 1'b0;
         partner_waiting = 1'b0;
         for (int j = 0; j < pending.size(); j++) begin
           if (j == i || pending[j].address[8:0] != pending[i].address[8:0] || pending[j].address == pending[i].address) continue;
-          if (pending[j].due <= cycle) partner_due = 1'b1;
+          if (pending[j].due <= now) partner_due = 1'b1;
           else partner_waiting = 1'b1;
         end
         if (pending[i].address[8:0] == last_fill_key && pending[i].address != last_fill_address) return i;
         if (partner_due) return i;
-        if (partner_waiting && pending[i].due + 100 > cycle) continue;
+        if (partner_waiting && pending[i].due + 100 > now) continue;
       end
     end
 
     pick = $urandom % due_count;
     choice = -1;
     for (int i = 0; i < pending.size() && choice < 0; i++) begin
-      if (pending[i].due > cycle) continue;
+      if (pending[i].due > now) continue;
       if (fill_pairs) begin
         partner_waiting = 1'b0;
         for (int j = 0; j < pending.size(); j++)
-          if (j != i && pending[j].due > cycle && pending[j].address[8:0] == pending[i].address[8:0] && pending[j].address != pending[i].address)
+          if (j != i && pending[j].due > now && pending[j].address[8:0] == pending[i].address[8:0] && pending[j].address != pending[i].address)
             partner_waiting = 1'b1;
-        if (partner_waiting && pending[i].due + 100 > cycle) continue;
+        if (partner_waiting && pending[i].due + 100 > now) continue;
       end
       if (pick == 0) choice = i;
       else pick--;
@@ -1007,6 +1013,7 @@ module dfa_engine_tb;
   always @(posedge mem_clk) begin
     int index;
     fill_t entry;
+    mem_edge++;
 
     // Core reset seen from the fabric. The memory side sees it some mem_clk edges after
     // rst_n falls, and a request that it offers until then stays offered until taken.
@@ -1100,7 +1107,11 @@ module dfa_engine_tb;
         entry.id = mem_req_id;
         entry.address = mem_req_addr;
         entry.data = image[mem_req_addr];
-        entry.due = cycle + mem_latency_min + (mem_latency_max > mem_latency_min ? $urandom % (mem_latency_max - mem_latency_min + 1) : 0);
+        entry.taken = mem_edge;
+        if (mem_latency_edges > 0)
+          entry.due = mem_edge + mem_latency_edges - 1;
+        else
+          entry.due = cycle + mem_latency_min + (mem_latency_max > mem_latency_min ? $urandom % (mem_latency_max - mem_latency_min + 1) : 0);
         entry.epoch = stale_taken || !lookups_possible ? fall_epoch : epoch;
         pending.push_back(entry);
         requests_seen++;
@@ -1113,6 +1124,7 @@ module dfa_engine_tb;
       if (fill_on && mem_fill_ready) begin
         outstanding[fill_now.id] = 1'b0;
         fills_delivered++;
+        if (mem_latency_edges > 0 && mem_edge - fill_now.taken != mem_latency_edges) fills_off_latency++;
         if (fill_now.epoch == epoch) fills_epoch++;
         else dropped[fill_now.id] = 1'b1;
         if (fill_now.address[8:0] == last_fill_key && fill_now.address != last_fill_address && cycle - last_fill_cycle <= 4) same_set_pairs++;
@@ -1376,6 +1388,12 @@ module dfa_engine_tb;
   task automatic set_latency(int low, int high);
     mem_latency_min = low;
     mem_latency_max = high;
+    mem_latency_edges = 0;
+  endtask
+
+  task automatic set_fill_edges(int edges);
+    mem_latency_edges = edges;
+    fills_off_latency = 0;
   endtask
 
   task automatic configure();
@@ -1434,32 +1452,57 @@ module dfa_engine_tb;
     expect_reg(REG_STATUS, 32'h6, "STATUS when drained");
   endtask
 
+  longint window_bytes;
+  longint window_cycles;
+  longint window_fills;
+  longint window_rate;
+  bit sample_entries = 1'b0;
+  longint entry_samples;
+  longint entry_sum;
+
   // Bytes walked per 1000 cycles between 20% and 80% of the traffic, from two reads of BYTES
   task automatic measure_rate(string figure);
     logic [31:0] bytes;
+    logic [31:0] status;
     longint low_bytes;
     longint high_bytes;
     longint low_cycle;
     longint high_cycle;
+    longint low_fills;
     bit started;
     started = 1'b0;
     low_bytes = 0;
     low_cycle = 0;
+    low_fills = 0;
+    entry_samples = 0;
+    entry_sum = 0;
     forever begin
       read_reg(REG_BYTES, bytes);
       if (!started && bytes >= bytes_total / 5) begin
         started = 1'b1;
         low_bytes = bytes;
         low_cycle = last_ar_cycle;
+        low_fills = fills_delivered;
       end else if (started && bytes >= bytes_total * 4 / 5) begin
         high_bytes = bytes;
         high_cycle = last_ar_cycle;
+        window_fills = fills_delivered - low_fills;
         break;
+      end
+
+      // Open miss entries, sampled between the reads of BYTES
+      if (started && sample_entries) begin
+        read_reg(REG_STATUS, status);
+        entry_sum += status[12:8];
+        entry_samples++;
       end
     end
     if (high_cycle <= low_cycle) fail($sformatf("no window to measure %s", figure));
-    $display("%s: %0d bytes in %0d cycles", figure, high_bytes - low_bytes, high_cycle - low_cycle);
-    $display("FIGURE %s %0d", figure, (high_bytes - low_bytes) * 1000 / (high_cycle - low_cycle));
+    window_bytes = high_bytes - low_bytes;
+    window_cycles = high_cycle - low_cycle;
+    window_rate = window_bytes * 1000 / window_cycles;
+    $display("%s: %0d bytes in %0d cycles", figure, window_bytes, window_cycles);
+    $display("FIGURE %s %0d", figure, window_rate);
   endtask
 
   // Loading and walking run in their own process, because Verilator would copy them into
@@ -1524,23 +1567,58 @@ module dfa_engine_tb;
     logic [31:0] lookups;
     logic [31:0] misses;
     logic [31:0] fills;
-    run_case("miss");
-    set_latency(190, 210);
+    int edges;
+    int goal;
+    string name;
+
+    // +case=bad_miss runs the case whose lines are evicted and filled again, which must fail
+    if (!$value$plusargs("case=%s", name)) name = "miss";
+    run_case(name);
+
+    // Fills are offered on mem_clk edges only, and 200 core cycles are 188.24 mem_clk
+    // cycles, so each fill is taken at the nearest edge: 188 cycles (199.75 core cycles).
+    edges = $rtoi(200.0 * clk_period / mem_period + 0.5);
+    set_fill_edges(edges);
     configure();
     start_traffic();
+    sample_entries = 1'b1;
     measure_rate("miss_bytes_per_kcycle");
+    sample_entries = 1'b0;
     wait_drained();
     check_counters(1'b1);
     read_reg(REG_LOOKUPS, lookups);
     read_reg(REG_MISSES, misses);
     read_reg(REG_FILLS, fills);
+    if (fills_off_latency != 0)
+      fail($sformatf("%0d fills were not taken %0d mem_clk cycles after their requests", fills_off_latency, edges));
+
+    // No set of the case holds more than two walked lines, so a second request for a line
+    // would be a fill that the cache did not need
+    foreach (requests_per_line[address])
+      if (requests_per_line[address] != 1) fail($sformatf("%0d requests for line %06h", requests_per_line[address], address));
+    if (failed) return;
+    $display("fill latency: every fill taken %0d mem_clk cycles (%0.2f core cycles) after its request",
+             edges, edges * mem_period / clk_period);
+    $display("%0d lines requested, each once", requests_per_line.num());
+
+    // Little's law over the window gives each entry's life from allocation to release
+    if (entry_samples > 0 && window_fills > 0)
+      $display("miss table over the window: %0.2f of %0d entries open on average, %0d fills in %0d cycles, %0.1f cycles each",
+               1.0 * entry_sum / entry_samples, miss_depth, window_fills, window_cycles,
+               1.0 * entry_sum / entry_samples * window_cycles / window_fills);
+
+    // The goal is reported, not enforced
+    goal = 1600 * miss_depth / 16;
     $display("FIGURE miss_depth %0d", miss_depth);
-    $display("miss_bytes_per_kcycle is judged against 1600 x MISS_DEPTH / 16 = %0d", 1600 * miss_depth / 16);
+    $display("miss_bytes_per_kcycle %0d against 1.6 x MISS_DEPTH / 16 = %0d per kcycle at MISS_DEPTH %0d, %s",
+             window_rate, goal, miss_depth,
+             window_rate >= goal ? "met" : $sformatf("short by %0d", goal - window_rate));
 
     // MISSES also counts merges and lookups repeated after a full table, so the fill rate
     // per byte is the figure that compares with the case's own miss rate
     $display("FIGURE miss_rate_pct %0.2f", 100.0 * misses / (lookups == 0 ? 1 : lookups));
     $display("FIGURE fill_rate_pct %0.2f", 100.0 * fills / bytes_sent);
+    $display("FIGURE window_fill_rate_pct %0.2f", 100.0 * window_fills / (window_bytes == 0 ? 1 : window_bytes));
   endtask
 
   task automatic run_table_full();
