@@ -37,8 +37,12 @@ PDN_M6_WIDTH         ?= 0.288
 PDN_M6_PITCH         ?= 5.4
 PDN_M7_WIDTH         ?= 0.544
 PDN_M7_PITCH         ?= 10.8
+# M8 and M9 carry power only. Bumps stand 50 um apart, so the macro row's
+# current runs up to 30 um along them to a bump; straps every 6.25 um (not
+# 12.5) halve that path's resistance and put two straps of each net under a
+# 16 um pad. 1.6 um stays under the layers' 2.0 um width limit.
 PDN_TOP_WIDTH        ?= 1.6
-PDN_TOP_PITCH        ?= 12.5
+PDN_TOP_PITCH        ?= 6.25
 PDN_DENSE_MACROS     ?= fakeregfile_64x64 fakeram7_256x32
 
 # Placement
