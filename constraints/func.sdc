@@ -98,6 +98,9 @@ set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks clk]
 # register arrival, because a -reference_pin arrival would count against the
 # bound as well (cfg_rst_n started 1,353 ps late against its 1,176.5 ps).
 # mem_rst_n takes the memory port's 600 ps, which is above 40% of mem_clk.
+# Their hold is checked in scan shift, from the mean register arrival like
+# every port there; the flow repairs it with these ports timed that way while
+# it repairs hold (flow/corners.tcl, time_reset_port_hold).
 set_input_delay -clock clk -max 470.6 [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_input_delay -clock cfg_clk -max 941.2 [get_ports cfg_rst_n]

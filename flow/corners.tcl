@@ -40,9 +40,34 @@ proc repair_setup_and_hold { {estimate ""} } {
   if { $estimate != "" } {
     repair_scan_hold $estimate
   }
+  time_reset_port_hold 1
   if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
                   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose } message] } {
     utl::warn FLW 51 "hold repair stopped: $message"
+  }
+  time_reset_port_hold 0
+}
+
+# Reset port hold
+# func.sdc drops hold from the reset ports, which have no phase relation to
+# their clocks there. Scan shift times them like every other port, from the
+# mean register arrival with a minimum delay of 0, and their first
+# reset_sync stage missed hold by 43 ps at SS when only the functional
+# constraints were repaired. While hold is repaired, the reset ports are
+# timed as shift mode times them; afterwards func.sdc's checks are restored.
+set ::reset_port_clocks [dict create rst_n clk cfg_rst_n cfg_clk mem_rst_n mem_clk]
+proc time_reset_port_hold { on } {
+  set ports [get_ports [dict keys $::reset_port_clocks]]
+  if { $on } {
+    unset_path_exceptions -hold -from $ports
+    dict for {port clock} $::reset_port_clocks {
+      set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+    }
+  } else {
+    dict for {port clock} $::reset_port_clocks {
+      set_input_delay -clock $clock -min 0 [get_ports $port]
+    }
+    set_false_path -hold -from $ports
   }
 }
 
@@ -53,7 +78,7 @@ proc repair_setup_and_hold { {estimate ""} } {
 # also kept it from every other endpoint. So each SI pin that misses hold
 # first gets delay cells of its own, as many as the estimated cell delay says,
 # in up to three rounds. SI paths have most of a period of setup slack.
-proc repair_scan_hold { estimate } {
+proc repair_scan_hold { estimate { pattern */SI } } {
   set cell_delay [dict create ss 25.0 ff 15.0]
   set serial 0
   for { set round 0 } { $round < 3 } { incr round } {
@@ -64,7 +89,7 @@ proc repair_scan_hold { estimate } {
                       -endpoint_path_count 1 -slack_max 0] {
         set pin [get_property $path endpoint]
         set name [get_full_name $pin]
-        if { ![string match */SI $name] } {
+        if { ![string match $pattern $name] } {
           continue
         }
         set count [expr { int(ceil((-[get_property $path slack] + 2.0) / [dict get $cell_delay $corner])) }]
@@ -89,9 +114,11 @@ proc repair_scan_hold { estimate } {
         incr total
       }
     }
-    utl::info FLW 52 "scan hold round $round: $total delay cells on [dict size $cells] SI pins"
+    utl::info FLW 52 "hold round $round: $total delay cells on [dict size $cells] pins matching $pattern"
     detailed_placement
-    estimate_parasitics $estimate
+    if { $estimate != "" } {
+      estimate_parasitics $estimate
+    }
   }
 }
 
