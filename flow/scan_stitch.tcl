@@ -83,10 +83,66 @@ proc pin_center { bterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# Chain ends
+# scan_out follows the last flop of its chain, so each chain ends on a flop
+# with a synchronous reset (Yosys names them $_SDFF*), or scan_out is unknown
+# after reset in functional mode. Some chains hold no such flop, so each
+# chain's last flop is taken from its domain, the one nearest its scan_out
+# port, before the domain is cut. Neither a synchronizer's first stage nor a
+# flop that feeds one ends a chain, because the crossing check would find a
+# second load on the crossing.
+proc feeds_synchronizer { inst } {
+  set pending [list [[$inst findITerm QN] getNet] 2]
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending net depth]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [string match *stage_one* [$load getName]] } {
+        return 1
+      }
+      set output [$load findITerm Y]
+      if { $depth > 0 && $output != "NULL" && [$output getNet] != "NULL" } {
+        lappend pending [$output getNet] [expr { $depth - 1 }]
+      }
+    }
+  }
+  return 0
+}
+
+proc distance_to { member x y } {
+  lassign $member - - member_x member_y
+  return [expr { abs($member_x - $x) + abs($member_y - $y) }]
+}
+
 set chains [dict create]
 foreach clock [lsort -unique $chain_clocks] {
   set members [lsort -integer -index 0 [lsort -integer -index 1 [dict get $ordered $clock]]]
   set indices [lsearch -all -exact $chain_clocks $clock]
+  set ends [dict create]
+  foreach k $indices {
+    lassign [pin_center [$block findBTerm "scan_out\[$k\]"]] port_x port_y
+    set best -1
+    for { set j 0 } { $j < [llength $members] } { incr j } {
+      set name [[lindex $members $j 4] getName]
+      if { ![string match {*$_SDFF*} $name] || [string match *stage_one* $name] ||
+           [feeds_synchronizer [lindex $members $j 4]] } {
+        continue
+      }
+      if { $best < 0 || [distance_to [lindex $members $j] $port_x $port_y] <
+                        [distance_to [lindex $members $best] $port_x $port_y] } {
+        set best $j
+      }
+    }
+    if { $best < 0 } {
+      utl::error FLW 63 "no flop with a reset is left to end chain $k"
+    }
+    dict set ends $k [lindex $members $best 4]
+    set members [lreplace $members $best $best]
+  }
+
   set count [llength $indices]
   set total [llength $members]
   set start 0
@@ -105,20 +161,11 @@ foreach clock [lsort -unique $chain_clocks] {
       set chain [lreverse $chain]
     }
 
-    # A synchronizer's first stage must not drive scan_out, or the crossing
-    # check finds a second load on it. Such a flop moves one place up.
     set insts {}
     foreach member $chain {
       lappend insts [lindex $member 4]
     }
-    set last [expr { [llength $insts] - 1 }]
-    while { $last > 0 && [string match *stage_one* [[lindex $insts $last] getName]] } {
-      set insts [lreplace $insts [expr { $last - 1 }] $last [lindex $insts $last] [lindex $insts [expr { $last - 1 }]]]
-      incr last -1
-    }
-    if { [string match *stage_one* [[lindex $insts end] getName]] } {
-      utl::error FLW 63 "chain $k can only end on a synchronizer's first stage"
-    }
+    lappend insts [dict get $ends $k]
     dict set chains $k $insts
   }
 }
