@@ -3,16 +3,27 @@
 set slvt_max_pct 28.0
 set utilization_target_pct 56.0
 
-# The floorplan rounds the core to whole rows and sites, so the figure may
-# stand up to 2 points off the target.
-set utilization_tolerance_pct 2.0
-set planned_cells 50000
+# The floorplan puts each core side on the 2.16 um grid step nearest the
+# target, so the figure may miss it by one step of the shorter side.
+set grid_um 2.16
 
-# The planned size is an estimate, so only a miss by more than a fifth fails.
-# That means the plan's flip-flop count or cells per flip-flop are wrong, and
-# the core, which was sized from them, must be planned again.
-set cells_min 40000
-set cells_max 60000
+# The planned size is the corrected estimate of the sizing record (about
+# 59,000 cells after placement at MISS_DEPTH 8), and only a miss by more than
+# a fifth fails. That means the plan's cells per flip-flop or its buffer
+# share are wrong, and the core, which was sized from them, must be planned
+# again.
+set planned_cells 59000
+set cells_min 47200
+set cells_max 70800
+
+# Cells by origin, told by instance name: the repair and tree commands name
+# what they insert, and everything else comes from synthesis.
+set origins {
+  hold {^(hold[0-9]|scan_hold_)}
+  clock_tree {^(clkbuf_|clkload|delaybuf_|clock_split|gate_balance_|tap_balance_|macro_clock_buffer_|[a-z_]+_trunk_|[a-z_]+_balance_[0-9]|[a-z_]+_port_buffer)}
+  repair_buffers {^(place[0-9]|wire[0-9]|load_slew|rebuffer|split[0-9]|max_length|input[0-9]|output[0-9]|clone|fanout|scan_in_buffer|scan_out_buffer)}
+  tie {^TIE}
+}
 
 proc fail { message } {
   puts "FAIL: $message"
@@ -68,6 +79,7 @@ set errors {}
 set block [load_block $::env(PLACED_DB) $lefs]
 puts "placed database $::env(PLACED_DB)"
 set cells 0
+set by_origin [dict create synthesis 0 repair_buffers 0 clock_tree 0 hold 0 tie 0]
 set slvt 0
 set unplaced 0
 set macros 0
@@ -85,6 +97,14 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  set origin synthesis
+  foreach {name pattern} $origins {
+    if { [regexp $pattern [$inst getName]] || ($name == "tie" && [regexp $pattern [$master getName]]) } {
+      set origin $name
+      break
+    }
+  }
+  dict incr by_origin $origin
   if { [string match *_ASAP7_75t_SL [$master getName]] } {
     incr slvt
   }
@@ -105,6 +125,9 @@ if { $cells == 0 } {
   set difference_pct [expr { 100.0 * ($cells - $planned_cells) / $planned_cells }]
   puts [format "cells: %d placed, %+.1f%% against %d planned (%d macros)" $cells $difference_pct \
     $planned_cells $macros]
+  dict for {origin count} $by_origin {
+    puts [format "cells: %-15s %6d" $origin $count]
+  }
   if { $cells < $cells_min || $cells > $cells_max } {
     lappend errors "$cells placed cells are outside $cells_min to $cells_max"
   }
@@ -133,8 +156,9 @@ foreach inst [$block getInsts] {
 set utilization_pct [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
 puts [format "utilization: (%.1f cells + %.1f macros) / %.1f core um2 = %.1f%% (target %.0f%%)" \
   $cell_area $macro_area $core_area $utilization_pct $utilization_target_pct]
+set utilization_tolerance_pct [expr { $utilization_target_pct * $grid_um * $dbu / min([$core dx], [$core dy]) }]
 if { abs($utilization_pct - $utilization_target_pct) > $utilization_tolerance_pct } {
-  lappend errors [format "utilization at floorplan %.1f%% is more than %.0f points from %.0f%%" \
+  lappend errors [format "utilization at floorplan %.1f%% is more than %.2f points (one grid step) from %.0f%%" \
     $utilization_pct $utilization_tolerance_pct $utilization_target_pct]
 }
 
