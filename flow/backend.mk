@@ -21,14 +21,25 @@ CTS_SINK_CLUSTER     ?= 12
 CTS_SINK_DIAMETER    ?= 20
 # Longest wire between clock buffers, in um
 CTS_BUFFER_DISTANCE  ?= 40
+CTS_OPTIONS          ?=
+# Clocks whose trunk our own script builds, its cuts from the root down, and its buffer
+CLOCK_TRUNK_CLOCKS   ?= clk
+CLOCK_TRUNK_AXES     ?= x x y y
+CLOCK_TRUNK_BUFFER   ?= BUFx16f_ASAP7_75t_L
+# A clock gate whose registers span more (width plus height, um) is cloned
+CLOCK_GATE_SPAN      ?= 50
 # A clock net's loads above this slew at SS (ps) get a buffer of their own
 CLOCK_SPLIT_SLEW     ?= 70
 CLOCK_SPLIT_BUFFER   ?= BUFx12_ASAP7_75t_L
 BALANCED_CLOCKS      ?= clk cfg_clk
 CLOCK_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_L
+# Distance between consecutive stages of a clock's balance chain, in um
+CLOCK_BALANCE_STEP   ?= 12
 MACRO_CLOCK_LEAD     ?= 60
 MACRO_CLOCK_BUFFER   ?= BUFx12f_ASAP7_75t_L
 CLOCK_PORT_BUFFER    ?= BUFx16f_ASAP7_75t_L
+# Design repair aims this many percent under the slew and capacitance limits
+SLEW_MARGIN          ?= 15
 SETUP_MARGIN         ?= 5
 HOLD_MARGIN          ?= 10
 HOLD_BUFFER_PERCENT  ?= 5
@@ -43,9 +54,11 @@ DROUTE_END_ITER      ?= 40
 
 # ECO
 # More failing endpoints than this is a placement or tree problem, not an ECO.
-ECO_MAX_ENDPOINTS    ?= 300
-# Smaller misses (ps) are left to sign-off's list
-ECO_MIN_MISS_PS      ?= 2
+ECO_MAX_ENDPOINTS    ?= 600
+# Routing rounds, each after destroying the wires of pins the router could not reach
+ECO_ROUTE_ATTEMPTS   ?= 3
+ECO_SLEW_MARGIN      ?= 5
+ECO_HOLD_MARGIN      ?= 3
 
 # Final
 # Fillers of every flavour in use, since each cell's implant must be continued

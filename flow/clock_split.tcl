@@ -4,7 +4,8 @@
 # to 100 um on M5 and gave 134 ps at the far buffers. The loads of a clock net
 # that see more slew than the split limit get a buffer of their own at their
 # centre. Where every load is over, the half farthest from the driver is
-# split off.
+# split off. Nets of our own trunks are left alone, because a split there
+# delays one branch of a balanced pair by a whole stage.
 proc clock_net_loads { net } {
   set driver ""
   set loads {}
@@ -28,7 +29,7 @@ proc split_long_clock_nets { estimate prefix rounds } {
         continue
       }
       lassign [clock_net_loads $net] driver loads
-      if { $driver == "" || [llength $loads] < 2 } {
+      if { $driver == "" || [llength $loads] < 2 || [string match *_trunk_* [[$driver getInst] getName]] } {
         continue
       }
       set driver_pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]

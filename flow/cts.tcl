@@ -5,6 +5,7 @@ read_db $::env(FLOW_DIR)/4_1_stitch.odb
 source flow/corners.tcl
 source flow/repair_design.tcl
 source flow/clock_split.tcl
+source flow/clock_trunk.tcl
 source scripts/report_clocks.tcl
 
 read_functional_sdc cts_sdc_ideal.log
@@ -66,6 +67,41 @@ if { [llength $macro_clocks] == 0 } {
   utl::error FLW 71 "no macro clock pin found on a clock net"
 }
 
+# Own trunks
+# The builder then makes the leaf trees below each tap, the trees of the
+# other clocks and the tree behind every clock gate, each of which must be
+# named to it.
+if { [llength $::env(CLOCK_TRUNK_CLOCKS)] > 0 } {
+  clone_wide_gates $::env(CLOCK_GATE_SPAN)
+}
+set clock_nets {}
+set trunk_taps {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if { [lsearch -exact $::env(CLOCK_TRUNK_CLOCKS) $name] >= 0 } {
+    dict set trunk_taps $name [build_clock_trunk $name $::env(CLOCK_TRUNK_AXES)]
+    foreach tap [dict get $trunk_taps $name] {
+      lappend clock_nets [[[$tap findITerm Y] getNet] getName]
+    }
+  } else {
+    lappend clock_nets [[[$block findBTerm $name] getNet] getName]
+  }
+}
+set tree_options {}
+if { [dict size $trunk_taps] > 0 } {
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  # The builder splits the names at spaces itself, and a Tcl list would brace
+  # the escaped brackets in them.
+  set tree_options [list -clk_nets [join $clock_nets " "]]
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Trees
 # Left to itself the builder ran 100 um of M5 from one buffer (123 ps at the
 # next one's input), so buffers now stand at most a set distance apart. No
@@ -75,7 +111,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_SINK_CLUSTER) \
   -sink_clustering_max_diameter $::env(CTS_SINK_DIAMETER) -repair_clock_nets \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-  -dont_use_dummy_load
+  -dont_use_dummy_load {*}$::env(CTS_OPTIONS) {*}$tree_options
 report_cts -out_file $::env(REPORT_DIR)/cts.rpt
 
 # Clock port buffers
@@ -143,6 +179,10 @@ proc late_mean_ss { pins clock_name } {
     return ""
   }
   return [mean $values]
+}
+
+dict for {name taps} $trunk_taps {
+  balance_taps $taps $name
 }
 
 set gates {}
@@ -232,7 +272,9 @@ estimate_parasitics -placement
 # the clk tree. A chain of buffers at its root brings its mean arrival to
 # that of clk. A stage's delay depends on the chain's length, so the count is
 # measured and corrected up to five times, and stages are taken off again
-# where the chain overshoots.
+# where the chain overshoots. Stages stand alternately at the port and a step
+# south of it, because stages side by side were joined by pin-access wiring
+# on M2 to M4 alone (cfg_clk's trunk had 68% of its length on M5 to M7).
 proc remove_balance_stage { port } {
   set port_net [$port getNet]
   foreach iterm [$port_net getITerms] {
@@ -264,7 +306,9 @@ foreach clock_name [lrange $::env(BALANCED_CLOCKS) 1 end] {
   set wanted [expr { $reference_mean - $start_mean > 10.0 ? 1 : 0 }]
   for { set step 0 } { $step < 5 && $wanted != $stages } { incr step } {
     while { $stages < $wanted } {
-      insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net [[$port getNet] getName] -location $location \
+      lassign $location x y
+      set y [expr { $y - ($serial % 2) * $::env(CLOCK_BALANCE_STEP) }]
+      insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net [[$port getNet] getName] -location [list $x $y] \
         -buffer_name ${clock_name}_balance_$serial -net_name ${clock_name}_balance_$serial
       incr stages
       incr serial

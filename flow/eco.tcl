@@ -3,6 +3,7 @@ set_thread_count $::env(ROUTE_THREADS)
 
 read_db $::env(FLOW_DIR)/5_2_route.odb
 source flow/corners.tcl
+source flow/repair_design.tcl
 
 set ::clock_tree_built 1
 read_functional_sdc eco_sdc.log
@@ -17,38 +18,26 @@ read_spef -corner ss $::env(FLOW_DIR)/5_2_route.spef
 read_spef -corner ff $::env(FLOW_DIR)/5_2_route.spef
 report_corner_timing eco_timing_before.rpt
 
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/eco_electrical_before.rpt
+
 set failing 0
-set worst 0.0
 foreach corner {ss ff} {
   foreach side {max min} {
-    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max 0] {
-      incr failing
-      set worst [expr { min($worst, [get_property $path slack]) }]
-    }
+    incr failing [llength [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+                             -endpoint_path_count 1 -slack_max 0]]
   }
 }
+set slews [sta::max_slew_violation_count]
+utl::info FLW 84 "$failing failing endpoints and $slews slew misses before the ECO"
 
 # Nothing to do, or more than an ECO should take on
-if { $failing == 0 } {
-  utl::info FLW 80 "no failing endpoint, the routed database is kept as it is"
-  write_db $::env(FLOW_DIR)/5_3_eco.odb
-  exit
-}
-# A round reroutes every touched net and its neighbours. On the second pass
-# it took 25 minutes for five fast-corner hold misses of at most 1.4 ps, and
-# then stopped with DRT-1231 (a pin without an access point on a net it had
-# not touched). Misses this small are left to sign-off's list.
-if { $worst > -$::env(ECO_MIN_MISS_PS) } {
-  utl::warn FLW 83 [format "%d failing endpoints, worst %.1f ps, are under the ECO threshold of %s ps, the routed database is kept as it is" \
-    $failing $worst $::env(ECO_MIN_MISS_PS)]
+if { $failing == 0 && $slews == 0 } {
+  utl::info FLW 80 "no failing endpoint and no slew miss, the routed database is kept as it is"
   write_db $::env(FLOW_DIR)/5_3_eco.odb
   exit
 }
 if { $failing > $::env(ECO_MAX_ENDPOINTS) } {
-  utl::warn FLW 81 "$failing failing endpoints are over the ECO limit of $::env(ECO_MAX_ENDPOINTS), the routed database is kept as it is"
-  write_db $::env(FLOW_DIR)/5_3_eco.odb
-  exit
+  utl::error FLW 81 "$failing failing endpoints are over the ECO limit of $::env(ECO_MAX_ENDPOINTS)"
 }
 
 # Snapshot
@@ -68,8 +57,20 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# Design repair first, because routing stretched nets past the slew limit,
+# then setup and hold. The margins are small here, because every touched net
+# is routed again. repair_timing -hold can leave a few endpoints in a round
+# (RSZ-0064), so those get delay cells of their own.
 global_route -start_incremental
-repair_setup_and_hold
+repair_design_every_mode $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+time_reset_port_hold 1
+if { [catch { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+                -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose } message] } {
+  utl::warn FLW 51 "hold repair stopped: $message"
+}
+repair_scan_hold "" *
+time_reset_port_hold 0
 
 # Only new and resized cells may move.
 set locked {}
@@ -112,8 +113,51 @@ foreach net [$block getNets] {
 utl::info FLW 82 "$touched nets to route again"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
-  -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+# Route
+# The router can stop with DRT-1231 on a pin that lost its access point to a
+# new neighbour, on a net the repair did not touch. The wires of every net on
+# such a cell are destroyed and the round is run again.
+set routed 0
+for { set attempt 1 } { $attempt <= $::env(ECO_ROUTE_ATTEMPTS) } { incr attempt } {
+  set route_log $::env(REPORT_DIR)/eco_route_$attempt.log
+  if { ![catch { tee -file $route_log [list detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
+                   -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1] } message] } {
+    set routed 1
+    break
+  }
+  set channel [open $route_log]
+  set lines [read $channel]
+  close $channel
+  set stuck {}
+  foreach line [split "$lines\n$message" "\n"] {
+    if { [regexp {DRT-1231\]\s+(?:Pin\s+|No access point for\s+)?(\S+)/\S+} $line - inst_name] } {
+      lappend stuck $inst_name
+    }
+  }
+  if { [llength $stuck] == 0 } {
+    utl::error FLW 85 "detailed route stopped: $message"
+  }
+  set cleared 0
+  foreach inst_name [lsort -unique $stuck] {
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      utl::error FLW 86 "detailed route named $inst_name, which is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  utl::warn FLW 87 "route attempt $attempt stopped on [llength $stuck] pins without access, $cleared nets cleared"
+  global_route -start_incremental
+  global_route -end_incremental
+}
+if { !$routed } {
+  utl::error FLW 88 "detailed route did not finish in $::env(ECO_ROUTE_ATTEMPTS) attempts"
+}
 design_is_routed -verbose
 
 write_db $::env(FLOW_DIR)/5_3_eco.odb
@@ -125,3 +169,4 @@ write_spef $spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
 report_corner_timing eco_timing_after.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/eco_electrical_after.rpt

@@ -13,13 +13,13 @@ SIGNOFF_JOBS    ?= 8
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS   ?=
 BACKEND_SDC     := $(wildcard constraints/*.sdc) $(BUILD_DIR)/grade/grade.sdc
-TIMING_SCRIPTS  := flow/corners.tcl flow/repair_design.tcl flow/clock_split.tcl scripts/report_clocks.tcl
+TIMING_SCRIPTS  := flow/corners.tcl flow/repair_design.tcl flow/clock_split.tcl flow/clock_trunk.tcl scripts/report_clocks.tcl
 
 export BACKEND_THREADS ROUTE_THREADS FAST_LIBS TYPICAL_LIBS CELL_GDS
 export SCAN_CHAIN_CLOCKS SCAN_STRIP_HEIGHT SCAN_PORT_BUFFER
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_CLUSTER CTS_SINK_DIAMETER CTS_BUFFER_DISTANCE CLOCK_SPLIT_SLEW CLOCK_SPLIT_BUFFER BALANCED_CLOCKS CLOCK_BALANCE_BUFFER
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_CLUSTER CTS_SINK_DIAMETER CTS_BUFFER_DISTANCE CTS_OPTIONS CLOCK_TRUNK_CLOCKS CLOCK_TRUNK_AXES CLOCK_TRUNK_BUFFER CLOCK_GATE_SPAN CLOCK_SPLIT_SLEW CLOCK_SPLIT_BUFFER BALANCED_CLOCKS CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP
 export MACRO_CLOCK_LEAD MACRO_CLOCK_BUFFER CLOCK_PORT_BUFFER
-export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS SCAN_HOLD_CELL ROUTE_ADJUSTMENTS DROUTE_END_ITER ECO_MAX_ENDPOINTS ECO_MIN_MISS_PS
+export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS SCAN_HOLD_CELL ROUTE_ADJUSTMENTS DROUTE_END_ITER ECO_MAX_ENDPOINTS ECO_ROUTE_ATTEMPTS ECO_SLEW_MARGIN ECO_HOLD_MARGIN SLEW_MARGIN
 export FILL_MASTERS RCX_RULES KLAYOUT_TECH GDS_ALLOW_EMPTY
 export KLAYOUT PYTHON_EXE
 
@@ -43,14 +43,14 @@ $(BACKEND_STAMPS)/stitch.stamp: FORCE
 
 $(BACKEND_STAMPS)/cts.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
 	@scripts/stamp.sh $@ flow/cts.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
-	  -s "$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_SINK_CLUSTER) $(CTS_SINK_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CLOCK_SPLIT_SLEW) $(CLOCK_SPLIT_BUFFER)" \
-	  -s "$(BALANCED_CLOCKS) $(CLOCK_BALANCE_BUFFER) $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_BUFFER) $(CLOCK_PORT_BUFFER)" \
-	  -s "$(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS) $(SCAN_HOLD_CELL)" \
+	  -s "$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_SINK_CLUSTER) $(CTS_SINK_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CLOCK_SPLIT_SLEW) $(CLOCK_SPLIT_BUFFER)" -s "$(CTS_OPTIONS) $(CLOCK_TRUNK_CLOCKS) $(CLOCK_TRUNK_AXES) $(CLOCK_TRUNK_BUFFER) $(CLOCK_GATE_SPAN)" \
+	  -s "$(BALANCED_CLOCKS) $(CLOCK_BALANCE_BUFFER) $(CLOCK_BALANCE_STEP) $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_BUFFER) $(CLOCK_PORT_BUFFER)" \
+	  -s "$(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS) $(SCAN_HOLD_CELL) $(SLEW_MARGIN)" \
 	  -s "$(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(CLOCK_TRUNK_LAYERS) $(PLACE_DONT_USE)"
 
 $(BACKEND_STAMPS)/route_global.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
 	@scripts/stamp.sh $@ flow/route_global.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
-	  -s "$(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS)" \
+	  -s "$(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS) $(SLEW_MARGIN)" \
 	  -s "$(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(CLOCK_TRUNK_LAYERS) $(PLACE_DONT_USE)"
 
 $(BACKEND_STAMPS)/route.stamp: FORCE
@@ -58,7 +58,7 @@ $(BACKEND_STAMPS)/route.stamp: FORCE
 
 $(BACKEND_STAMPS)/eco.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
 	@scripts/stamp.sh $@ flow/eco.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
-	  -s "$(ECO_MAX_ENDPOINTS) $(ECO_MIN_MISS_PS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS) $(DROUTE_END_ITER)"
+	  -s "$(ECO_MAX_ENDPOINTS) $(ECO_ROUTE_ATTEMPTS) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(SCAN_HOLD_CELL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS) $(DROUTE_END_ITER)"
 
 $(BACKEND_STAMPS)/final.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
 	@scripts/stamp.sh $@ flow/final.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) $(KLAYOUT_TECH) $(RCX_RULES) \
@@ -99,8 +99,54 @@ $(VIEW_FILES) &: $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.spef $(BACKEN
 	done
 	cp $(BACKEND_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
 
+# Hand-off views read back
+# Each bad case must fail with every message given for it (separated by |),
+# and a missing view must fail too, before the real views are checked. The
+# views are no prerequisites here, so that a check never starts the flow.
+VIEW_CHECK       = $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl
+VIEW_CHECK_DIR  := $(BACKEND_DIR)/check_views
+VIEW_CASES      := tests/cases/views
+VIEW_LIBS       := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+LEF_CASE_FAULTS := pin s_axis_tvalid is on the north side, expected west|no obstruction on M3
+GDS_CASE_FAULTS := fakeram_256x128: 4 instances, expected 5|7 macro instances in the GDS, expected 8
+
+define expect_view_failure
+	@if env $(2) $(VIEW_CHECK) > $(VIEW_CHECK_DIR)/$(1).log 2>&1; then \
+	  cat $(VIEW_CHECK_DIR)/$(1).log; echo "check-views: the $(1) case passed"; exit 1; fi
+	@messages='$(strip $(3))'; IFS='|'; for message in $$messages; do \
+	  grep -F "$$message" $(VIEW_CHECK_DIR)/$(1).log \
+	    || { cat $(VIEW_CHECK_DIR)/$(1).log; echo "check-views: the $(1) case failed for another reason"; exit 1; }; \
+	done
+endef
+
+check-views:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(call expect_view_failure,pin_wrong_side,VIEW_PARTS=lef VIEW_LEF=$(VIEW_CASES)/pin_wrong_side.lef,$(LEF_CASE_FAULTS))
+	$(PYTHON_EXE) $(VIEW_CASES)/seven_macros.py $(VIEW_CHECK_DIR)/seven_macros.gds
+	$(call expect_view_failure,seven_macros,VIEW_PARTS=gds VIEW_GDS=$(VIEW_CHECK_DIR)/seven_macros.gds,$(GDS_CASE_FAULTS))
+	$(call expect_view_failure,missing_lib,VIEW_PARTS=lib VIEW_LIBS=$(VIEW_CHECK_DIR)/missing.lib,no such file)
+	VIEW_PARTS="lib lef netlist sdc gds" VIEW_LIBS="$(VIEW_LIBS)" VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	  VIEW_SDC=$(VIEWS_DIR)/$(DESIGN).sdc VIEW_GDS=$(VIEWS_DIR)/$(DESIGN).gds VIEW_DATABASE=$(BACKEND_DIR)/6_final.odb \
+	  $(VIEW_CHECK)
+
+# Liberty views against our own timing of the same database, into runs/views.rst
+# VIEWS_SOURCE names the run that the database comes from, for the page.
+VIEWS_SOURCE ?= the second full pass (commit 225870d)
+SPOT_DIR     := $(BACKEND_DIR)/spot_check
+
+views-table:
+	@mkdir -p $(SPOT_DIR)
+	rm -f $(SPOT_DIR)/spot_*.txt
+	for corner in $(VIEW_CORNERS); do \
+	  export VIEW_CORNER=$$corner SPOT_DIR=$(SPOT_DIR); \
+	  $(call backend_openroad,scripts/liberty_spot_check.tcl,spot_check_$$corner); \
+	  grep "^$$corner " $(BACKEND_LOGS)/spot_check_$$corner.log; \
+	done
+	VIEWS_TABLE=runs/views.rst VIEWS_SOURCE="$(VIEWS_SOURCE)" VIEW_CORNERS="$(VIEW_CORNERS)" SPOT_DIR=$(SPOT_DIR) \
+	  tclsh scripts/liberty_spot_check.tcl
+
 # Targets
-.PHONY: stitch cts route_global route eco final views signoff
+.PHONY: stitch cts route_global route eco final views signoff check-views views-table
 stitch: $(BACKEND_DIR)/4_1_stitch.odb
 cts: $(BACKEND_DIR)/4_2_cts.odb
 route_global: $(BACKEND_DIR)/5_1_route_global.odb
@@ -111,7 +157,7 @@ views: $(VIEW_FILES)
 
 # Sign-off runs the command and then our own checks, and fails at the end if
 # any of them failed, so that one run lists every miss.
-PROJECT_CHECKS ?= check-grade check-floorplan check-own
+PROJECT_CHECKS ?= check-grade check-floorplan check-own check-views
 signoff: final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
