@@ -191,15 +191,24 @@ until ``mem_req_ready`` is seen high on a rising edge of ``mem_clk``.
 
 The fabric answers every request with exactly one fill carrying the same id,
 in any order. ``mem_fill_data`` is the 128-bit node line at the requested
-address. ``mem_fill_ready`` is registered and drops only when the fill FIFO is
-full, the port is in reset, or the FIFO halves are being flushed after either
-reset. The flush ends within eight ``mem_clk`` cycles of the release. A fill with an id that has no request
-outstanding is an error of the fabric and its outcome is undefined.
+address. ``mem_fill_ready`` is registered and drops only when the fill FIFO
+(eight fills) is full, the port is in reset, or the FIFO halves are being
+flushed after either reset. The flush ends within eight ``mem_clk`` cycles of
+the release. A fill with an id that has no request outstanding is an error of
+the fabric and its outcome is undefined.
 
-The victim way of a fill is the engine's choice, so verification must not
-depend on which line a fill evicts. The ``node`` of a match record is the line
-address of the target, so a node stored at an even and an odd line shows up
-under either address.
+A fill is written into its line's bank and set (address bit 0 and bits 8:1).
+It takes way 0 when that way is invalid, else way 1 when that way is invalid,
+and otherwise evicts the bank's victim way. Each bank has one victim bit for
+all of its sets. The core reset sets it to way 0, and every fill that evicts a
+line flips it, so the evictions in a bank alternate between the two ways in
+whatever sets they fall. ``mem_rst_n`` leaves it as it is. For example, after a
+core reset, lines 0x0002A0, 0x0004A0 and 0x0006A0 (bank 0, set 0x50) filled in
+that order leave 0x0006A0 in way 0 and 0x0004A0 in way 1. A lookup of 0x0004A0
+then hits, and one of 0x0002A0 misses and evicts 0x0004A0.
+
+The ``node`` of a match record is the line address of the target, so a node
+stored at an even and an odd line shows up under either address.
 
 When the fill is written into the cache, every context parked on the entry
 goes on, and the entry is released for reuse after the loop depth. At most one
@@ -346,5 +355,10 @@ Scan
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and every clock runs at
 100 MHz. Eight chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0
-to 5 on ``clk``, chain 6 on ``cfg_clk`` and chain 7 on ``mem_clk``. Until the chains are
-stitched the outputs are held at 0.
+to 5 on ``clk``, chain 6 on ``cfg_clk`` and chain 7 on ``mem_clk``. The
+RTL holds ``scan_out`` at 0, and the chains are stitched in the layout. Each
+chain ends on a register with a synchronous reset, so in functional mode
+every ``scan_out`` bit has a known value from the first reset of its domain
+on. That value is not specified and may change with any reset or traffic.
+The order of the registers on each chain is written by the stitching step
+for the test program.

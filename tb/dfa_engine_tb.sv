@@ -962,6 +962,9 @@ module dfa_engine_tb;
   logic [4:0] hold_id;
   bit id_watch = 1'b0;
   int requests_per_line [logic [23:0]];
+  bit fill_ready_watch = 1'b0;
+  int fill_run = 0;
+  int fill_run_longest = 0;
 
   function automatic int pick_fill();
     int choice;
@@ -1119,6 +1122,13 @@ module dfa_engine_tb;
         requests_marked++;
         requests_per_line[mem_req_addr] = requests_per_line.exists(mem_req_addr) ? requests_per_line[mem_req_addr] + 1 : 1;
       end
+
+      // Fewer fills outstanding than the fill FIFO holds, so mem_fill_ready must stay high
+      if (fill_ready_watch && !mem_fill_ready)
+        fail($sformatf("mem_fill_ready low in a burst of fills that cannot fill the FIFO, after %0d back to back", fill_run));
+      if (fill_on && mem_fill_ready) fill_run++;
+      else fill_run = 0;
+      if (fill_run > fill_run_longest) fill_run_longest = fill_run;
 
       // Fill accepted
       if (fill_on && mem_fill_ready) begin
@@ -1974,6 +1984,7 @@ module dfa_engine_tb;
     if (pending.size() != 0) fail($sformatf("%0d fills from before the reset still not taken", pending.size()));
     stale_offer_reset();
     stale_offer_other_node();
+    victim_order();
   endtask
 
   // Core reset while the first request of a cold start is still offered. mem_req_ready
@@ -2604,6 +2615,32 @@ module dfa_engine_tb;
     trace_fifo_flush();
     trace_double_reset();
     trace_drop_set_mem_reset();
+    fill_bursts();
+  endtask
+
+  // Seven leaf fills held at the fabric and returned on consecutive mem_clk edges, eight
+  // times over. The core writes a fill every four cycles, so the fill FIFO backs up, and
+  // bursts of seven start its read pointer at each of its eight places in turn.
+  task automatic fill_bursts();
+    idle_core_reset();
+    phase_name = "bursts of seven fills";
+    warm_tree(0);
+    set_latency(10, 10);
+    fill_run_longest = 0;
+    /* verilator unroll_disable */
+    for (int burst = 0; burst < 8; burst++) begin
+      clear_phase();
+      hold_leaf_misses(7 * burst, 7);
+      clk_cycles(20);
+      fill_ready_watch = 1'b1;
+      hold_fills = 1'b0;
+      wait_records("bursts of seven fills");
+      fill_ready_watch = 1'b0;
+    end
+    wait_drained();
+    check_counters(1'b1);
+    if (fill_run_longest < 7) fail($sformatf("scenario not reached: at most %0d fills taken back to back", fill_run_longest));
+    $display("fill bursts: 8 bursts of 7 fills, up to %0d taken back to back, mem_fill_ready high throughout", fill_run_longest);
   endtask
 
   // Core reset with a request offered and mem_req_ready low. The traffic after the reset
@@ -2672,6 +2709,75 @@ module dfa_engine_tb;
                      stale_id, stale_address, stale_next_id, stale_next_address));
     $display("request id %0d line %06h held through the core reset, its fill returned 300 cycles late, then id %0d for line %06h",
              stale_id, stale_address, stale_next_id, stale_next_address);
+  endtask
+
+  // Victim image: three lines (tags 1 to 3) in set 50 of each bank, below a root in bank 1.
+  // A stream of three bytes looks up the root, line k of bank 0 and line j of bank 1.
+  logic [23:0] victim_root = 24'h0000A3;
+  logic [23:0] victim_lines [2][3];
+
+  function automatic void build_victim_image();
+    logic [23:0] targets [4];
+    image.delete();
+    for (int bank = 0; bank < 2; bank++)
+      for (int k = 0; k < 3; k++) victim_lines[bank][k] = 24'((k + 1) << 9) | 24'h0000A0 | 24'(bank);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int k = 0; k < 3; k++) begin
+        for (int r = 0; r < 3; r++) targets[r] = victim_lines[1 - bank][r];
+        targets[3] = victim_lines[1 - bank][k];
+        image[victim_lines[bank][k]] = fan_line(victim_lines[bank][k], targets, 1'b1);
+      end
+    end
+    for (int r = 0; r < 3; r++) targets[r] = victim_lines[0][r];
+    targets[3] = victim_lines[0][0];
+    image[victim_root] = fan_line(victim_root, targets, 1'b1);
+    root_node = victim_root;
+  endfunction
+
+  function automatic int requests_for(logic [23:0] line);
+    return requests_per_line.exists(line) ? requests_per_line[line] : 0;
+  endfunction
+
+  // Victim way after a core reset. Lines 0 and 1 take ways 0 and 1, line 2 evicts way 0,
+  // and each later eviction takes the other way, so line 1 hits, line 0 is fetched again
+  // into way 1, and so on. Each stream takes the same line in both banks, and a line must
+  // be requested exactly when the rule has evicted it. Three evictions leave the victim at
+  // way 1, so the second pass shows that the core reset clears it.
+  int victim_order_lines [8] = '{0, 1, 2, 1, 0, 2, 1, 0};
+  int victim_order_fetches [8] = '{1, 1, 1, 0, 1, 0, 1, 0};
+
+  task automatic victim_order();
+    int k;
+    int earlier [2];
+    int fetched;
+    logic [127:0] data;
+    /* verilator unroll_disable */
+    for (int pass = 0; pass < 2; pass++) begin
+      idle_core_reset();
+      phase_name = $sformatf("victim way after a core reset, pass %0d", pass);
+      build_victim_image();
+      clear_phase();
+      set_latency(20, 20);
+      configure();
+      /* verilator unroll_disable */
+      for (int step = 0; step < 8; step++) begin
+        k = victim_order_lines[step];
+        for (int bank = 0; bank < 2; bank++) earlier[bank] = requests_for(victim_lines[bank][k]);
+        data = '0;
+        data[23:0] = {8'hFF, 8'(64 * k + 17), 8'(64 * k + 17)};
+        push_word(0, 1'b1, 3, data);
+        wait_records("victim way");
+        for (int bank = 0; bank < 2; bank++) begin
+          fetched = requests_for(victim_lines[bank][k]) - earlier[bank];
+          if (fetched != victim_order_fetches[step])
+            fail($sformatf("line %06h of bank %0d requested %0d times at step %0d of the victim order, expected %0d",
+                           victim_lines[bank][k], bank, fetched, step, victim_order_fetches[step]));
+        end
+      end
+      wait_drained();
+      check_counters(1'b1);
+    end
+    $display("victim way: way 0 first after each core reset, then alternating, in both banks");
   endtask
 
   // Lines of one tree that random bytes may reach: the root, and every leaf below the
