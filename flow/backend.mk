@@ -55,7 +55,7 @@ DROUTE_END_ITER      ?= 40
 # ECO
 # More failing endpoints than this is a placement or tree problem, not an ECO.
 ECO_MAX_ENDPOINTS    ?= 600
-# Routing rounds, each after destroying the wires of pins the router could not reach
+# Rounds of the ECO stage, each after clearing the nets of cells the router could not reach
 ECO_ROUTE_ATTEMPTS   ?= 3
 ECO_SLEW_MARGIN      ?= 5
 ECO_HOLD_MARGIN      ?= 3

@@ -4,8 +4,11 @@
 # to 100 um on M5 and gave 134 ps at the far buffers. The loads of a clock net
 # that see more slew than the split limit get a buffer of their own at their
 # centre. Where every load is over, the half farthest from the driver is
-# split off. Nets of our own trunks are left alone, because a split there
-# delays one branch of a balanced pair by a whole stage.
+# split off. The buffers of our own trunks are never split off, because
+# that would delay one branch of a balanced pair by a whole stage, but the
+# clock gates that hang on a trunk net are. A trunk buffer whose input is
+# too slow gets a repeater of its own, and the tap balance evens out the
+# stage it adds.
 proc clock_net_loads { net } {
   set driver ""
   set loads {}
@@ -29,11 +32,35 @@ proc split_long_clock_nets { estimate prefix rounds } {
         continue
       }
       lassign [clock_net_loads $net] driver loads
-      if { $driver == "" || [llength $loads] < 2 || [string match *_trunk_* [[$driver getInst] getName]] } {
+      if { $driver == "" || [llength $loads] < 2 } {
         continue
       }
       set driver_pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
       if { $driver_pin == "" || [llength [get_property $driver_pin clocks]] == 0 } {
+        continue
+      }
+      set movable {}
+      foreach iterm $loads {
+        set name [[$iterm getInst] getName]
+        if { ![string match *_trunk_* $name] } {
+          lappend movable $iterm
+          continue
+        }
+
+        # A trunk buffer that sees too much slew gets a repeater halfway.
+        set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
+        if { [get_property $pin slew_max] > $::env(CLOCK_SPLIT_SLEW) } {
+          lassign [[$driver getInst] getLocation] driver_x driver_y
+          lassign [[$iterm getInst] getLocation] x y
+          insert_buffer -buffer_cell $::env(CLOCK_SPLIT_BUFFER) -load_pins $pin \
+            -location [list [ord::dbu_to_microns [expr { ($x + $driver_x) / 2 }]] [ord::dbu_to_microns [expr { ($y + $driver_y) / 2 }]]] \
+            -buffer_name ${prefix}_$split_serial -net_name ${prefix}_$split_serial
+          incr split_serial
+          incr splits
+        }
+      }
+      set loads $movable
+      if { [llength $loads] == 0 } {
         continue
       }
       set over {}
@@ -48,7 +75,7 @@ proc split_long_clock_nets { estimate prefix rounds } {
       if { [llength $over] == 0 } {
         continue
       }
-      if { [llength $over] == [llength $loads] } {
+      if { [llength $over] == [llength $loads] && [llength $loads] > 1 } {
         lassign [[$driver getInst] getLocation] driver_x driver_y
         set by_distance {}
         foreach iterm $loads {
@@ -68,9 +95,17 @@ proc split_long_clock_nets { estimate prefix rounds } {
         set sum_y [expr { $sum_y + $y }]
         lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
+      # A single load gets its buffer halfway, so that neither wire is long.
       set count [llength $over]
+      set x [expr { $sum_x / $count }]
+      set y [expr { $sum_y / $count }]
+      if { $count == 1 } {
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set x [expr { ($x + $driver_x) / 2 }]
+        set y [expr { ($y + $driver_y) / 2 }]
+      }
       insert_buffer -buffer_cell $::env(CLOCK_SPLIT_BUFFER) -load_pins $pins \
-        -location [list [ord::dbu_to_microns [expr { $sum_x / $count }]] [ord::dbu_to_microns [expr { $sum_y / $count }]]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name ${prefix}_$split_serial -net_name ${prefix}_$split_serial
       incr split_serial
       incr splits

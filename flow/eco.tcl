@@ -115,49 +115,31 @@ global_route -end_incremental
 
 # Route
 # The router can stop with DRT-1231 on a pin that lost its access point to a
-# new neighbour, on a net the repair did not touch. The wires of every net on
-# such a cell are destroyed and the round is run again.
-set routed 0
-for { set attempt 1 } { $attempt <= $::env(ECO_ROUTE_ATTEMPTS) } { incr attempt } {
-  set route_log $::env(REPORT_DIR)/eco_route_$attempt.log
-  if { ![catch { tee -file $route_log [list detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
-                   -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1] } message] } {
-    set routed 1
-    break
-  }
-  set channel [open $route_log]
-  set lines [read $channel]
-  close $channel
-  set stuck {}
-  foreach line [split "$lines\n$message" "\n"] {
-    if { [regexp {DRT-1231\]\s+(?:Pin\s+|No access point for\s+)?(\S+)/\S+} $line - inst_name] } {
-      lappend stuck $inst_name
+# new neighbour, on a net the repair did not touch (it did on the second
+# pass). The make rule then runs this stage again with that cell named in
+# ECO_CLEAR_INSTS, whose nets lose their wires here as well.
+if { [info exists ::env(ECO_CLEAR_INSTS)] } {
+  foreach inst_name [split [string trim $::env(ECO_CLEAR_INSTS)] " "] {
+    if { $inst_name == "" } {
+      continue
     }
-  }
-  if { [llength $stuck] == 0 } {
-    utl::error FLW 85 "detailed route stopped: $message"
-  }
-  set cleared 0
-  foreach inst_name [lsort -unique $stuck] {
     set inst [$block findInst $inst_name]
     if { $inst == "NULL" } {
-      utl::error FLW 86 "detailed route named $inst_name, which is not in the database"
+      utl::error FLW 86 "ECO_CLEAR_INSTS names $inst_name, which is not in the database"
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net != "NULL" && [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" && [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
-        incr cleared
       }
     }
+    utl::info FLW 87 "nets of $inst_name cleared for routing"
   }
-  utl::warn FLW 87 "route attempt $attempt stopped on [llength $stuck] pins without access, $cleared nets cleared"
   global_route -start_incremental
   global_route -end_incremental
 }
-if { !$routed } {
-  utl::error FLW 88 "detailed route did not finish in $::env(ECO_ROUTE_ATTEMPTS) attempts"
-}
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
+  -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 design_is_routed -verbose
 
 write_db $::env(FLOW_DIR)/5_3_eco.odb

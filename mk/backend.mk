@@ -80,24 +80,38 @@ $(BACKEND_DIR)/5_1_route_global.odb: $(BACKEND_DIR)/4_2_cts.odb $(BACKEND_STAMPS
 $(BACKEND_DIR)/5_2_route.odb $(BACKEND_DIR)/5_2_route.spef &: $(BACKEND_DIR)/5_1_route_global.odb $(BACKEND_STAMPS)/route.stamp
 	$(call backend_openroad,flow/route_detail.tcl,5_2_route)
 
+# A round that stops with DRT-1231 is run again with the stuck cells named,
+# so that their nets are routed afresh too.
 $(BACKEND_DIR)/5_3_eco.odb: $(BACKEND_DIR)/5_2_route.odb $(BACKEND_STAMPS)/eco.stamp
-	$(call backend_openroad,flow/eco.tcl,5_3_eco)
+	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS); clear=""; \
+	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	  if ECO_CLEAR_INSTS="$$clear" /usr/bin/time -f "5_3_eco: %e s, %M kB peak" -o $(BACKEND_LOGS)/5_3_eco.time \
+	      $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $(BACKEND_LOGS)/5_3_eco.log 2>&1; then exit 0; fi; \
+	  cp $(BACKEND_LOGS)/5_3_eco.log $(BACKEND_LOGS)/5_3_eco_attempt_$$attempt.log; \
+	  stuck=$$(sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/ ]* does not have access point.*/\1/p' $(BACKEND_LOGS)/5_3_eco.log); \
+	  if [ -z "$$stuck" ]; then tail -n 40 $(BACKEND_LOGS)/5_3_eco.log; echo "5_3_eco failed, see $(BACKEND_LOGS)/5_3_eco.log"; exit 1; fi; \
+	  echo "5_3_eco: attempt $$attempt stopped with DRT-1231 on $$stuck"; \
+	  clear="$$clear $$stuck"; \
+	done; \
+	echo "5_3_eco: no clean route in $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
 FINAL_FILES := $(addprefix $(BACKEND_DIR)/6_final.,odb def v spef gds)
 $(FINAL_FILES) &: $(BACKEND_DIR)/5_3_eco.odb $(BACKEND_STAMPS)/final.stamp
 	$(call backend_openroad,flow/final.tcl,6_final)
 
 # Liberty views are written one corner a session, because with several
-# corners loaded the fast view takes the slow corner's clock-to-output.
+# corners loaded the fast view takes the slow corner's clock-to-output. The
+# kit's extraction rules have one corner, so one SPEF serves every corner.
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-  $(addprefix $(VIEWS_DIR)/$(DESIGN).,lef v sdc)
+  $(addprefix $(VIEWS_DIR)/$(DESIGN).,lef v sdc) $(VIEWS_DIR)/$(DESIGN)_shift.sdc
 $(VIEW_FILES) &: $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.spef $(BACKEND_STAMPS)/views.stamp
 	@mkdir -p $(VIEWS_DIR)
-	for corner in $(VIEW_CORNERS); do \
+	for corner in $(VIEW_CORNERS) shift; do \
 	  export VIEW_CORNER=$$corner; \
 	  $(call backend_openroad,flow/views.tcl,6_views_$$corner); \
 	done
 	cp $(BACKEND_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(BACKEND_DIR)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
 
 # Hand-off views read back
 # Each bad case must fail with every message given for it (separated by |),
@@ -137,7 +151,7 @@ SPOT_DIR     := $(BACKEND_DIR)/spot_check
 views-table:
 	@mkdir -p $(SPOT_DIR)
 	rm -f $(SPOT_DIR)/spot_*.txt
-	for corner in $(VIEW_CORNERS); do \
+	for corner in $(VIEW_CORNERS) shift; do \
 	  export VIEW_CORNER=$$corner SPOT_DIR=$(SPOT_DIR); \
 	  $(call backend_openroad,scripts/liberty_spot_check.tcl,spot_check_$$corner); \
 	  grep "^$$corner " $(BACKEND_LOGS)/spot_check_$$corner.log; \
