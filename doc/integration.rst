@@ -4,30 +4,47 @@ dfa_engine integration notes
 The dfa_engine is delivered as one flat hard block on ASAP7, designed for
 850 MHz in the SS corner (0.63 V, 100 C) with the long-life grade's derates.
 It contains its eight SRAM macros, a power grid up to M9 and the clock trees
-of its three clocks. The outline is a 1.4:1 rectangle near 200 x 143 um
-(estimate), and the final size is fixed from the frozen RTL. Ports and cycle
-rules are given in the interface document (dfa_engine interface), and the
-design in the specification.
+of its three clocks. The die is 200.88 x 144.72 um, fixed at RTL freeze from
+the frozen netlist at 56% starting utilization (specification, section Area
+and floorplan). Ports and cycle rules are given in the interface document
+(dfa_engine interface), and the design in the specification.
 
 Views
 -----
 
-The Makefile builds the hand-off views from a clean checkout.
+``make views`` builds the hand-off views from the final database, and
+``make check-views`` reads every one of them back.
 
 ============ ================================================================
 View         Contents
 ============ ================================================================
-GDS          the final layout, macros included
-LEF          abstract with pins, power pins on M9 and obstructions
-Liberty      timing model at SS with the grade's derates, and at FF
-netlist      final Verilog netlist of ``dfa_engine``
-SPEF         parasitics extracted from the final layout
-SDC          constraints with the grade, by mode (``func`` and ``shift``)
+GDS          the final layout, with the kit's abstracts of the SRAM macros
+LEF          abstract with signal pins on the plan's edges, power pins on M9,
+             obstructions on M1 to M9
+Liberty      timing models at SS, TT and FF, one written per session
+netlist      final Verilog netlist of ``dfa_engine``, without physical-only
+             cells
+SPEF         parasitics of the final layout; the kit's extraction rules have
+             one corner, so one file serves every corner
+SDC          ``func`` and ``shift`` constraints with the grade's derates and
+             transition limits, without the ports' driving cells
 ============ ================================================================
+
+SS is the aged corner: its Liberty model and the SDCs are for the grade's
+end of life. ``write_timing_model`` leaves the SDC's derates out of the
+models, so the Liberty arcs are those of an unaged block with 5% OCV taken
+off as well. Our spot check (runs/views.rst) found the signed-off setup at an
+input and clock-to-output at an output up to 62 ps larger than the model
+gives. Until the models carry the grade, the chip must time the block with
+the grade's derates on its arcs (late 1.092 on data, 1.113 on gated clock
+cells, early 0.95), or flat with the netlist and SPEF. The models are written
+without the ports' driving cells, because a driver in the model counts into
+every arc from that port.
 
 The SRAM macros have typical-only abstract views. Every figure that rests on
 them is an estimate, which covers timing inside the block through the macros,
-the macro powers below and the IR drop computed from them.
+the macro powers below and the IR drop computed from them. No arc of the
+Liberty models runs through a macro, so the port arcs do not rest on them.
 
 Pins and layers
 ---------------
@@ -41,8 +58,10 @@ Ports                                                      Edge
 ========================================================== =====
 
 The south edge has no ports. Resets and test ports have no edge fixed by the
-specification, and the LEF gives their places. Inside the block signals route
-on M1 to M7, and M8 and M9 carry power. The power pins are on M9.
+specification, and the LEF gives their places (north). West and east pins are
+on M4 and M6, north pins on M5 and M7. Inside the block signals route on M1
+to M7, and M8 and M9 carry power. The power pins are M9 straps of 1.6 um
+every 6.25 um for each net, alternating VDD and VSS.
 
 Clocks
 ------
@@ -62,6 +81,25 @@ assumes the two edges are aligned at its pins. The chip must balance the two
 clocks at the block's pins, because any skew it leaves between them comes
 straight off the margin of those paths. ``mem_clk`` needs no relation to the
 others. In scan shift all three clock ports run at 100 MHz.
+
+Port budgets count from the mean arrival of each clock at the block's
+registers, so the chip balances its trees to that arrival. The insertion
+delays of the final layout are given in the README with the run that made
+them.
+
+Scan and test
+-------------
+
+``scan_en`` selects the scan inputs and holds the clock gates open, and
+``test_mode`` bypasses the reset synchronizers, so in test the reset ports
+drive the registers' synchronous resets directly. Both must be 0 in
+functional mode. There are eight chains, one clock each: chains 0 to 5 on
+``clk``, chain 6 on ``cfg_clk`` and chain 7 on ``mem_clk``, from
+``scan_in[k]`` to ``scan_out[k]``. The chains invert between neighbours,
+because the kit's scan flip-flop has only an inverted output. The build
+writes the order of every chain (``4_1_scan_chains.txt``), which the test
+program needs. Shift is timed at 100 MHz with 4 ns of each port's period
+outside the block (``shift`` SDC).
 
 Resets
 ------
@@ -114,7 +152,11 @@ Macro                           Count Power each   Total
 ``fakeregfile_64x64``           1     3 mW         3 mW
 =============================== ===== ============ =========
 
-Each rail is taken as fed at points on its M9 straps on a 50 um bump pitch.
-The chip must feed the block at least that densely, or the block's IR result
-does not hold. The block's 3% is its share of the chip's budget, and the
-chip's own drop down to the M9 pins adds to it.
+Each rail is taken as fed at points on its M9 straps under 16 um bumps on a
+50 um pitch, the two rails offset by half a pitch (signoff/power_sources.toml,
+generated from the grid by scripts/power_sources.tcl). The chip must feed
+the block at least that densely, or the block's IR result does not hold. In
+a hierarchy the drops of the levels add, so the block takes its own 3% of
+the supply out of the chip's budget, and the chip's drop down to the M9
+pins comes on top. The measured drop of the final layout is in the README
+with the run that made it.

@@ -765,8 +765,13 @@ Power grid
 ----------
 
 Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2
-rails under the rows, sparse M5 straps that reach the macros' M4 pins and
-the rails, and M8 and M9 straps. M9 carries the block's power pins. Power
+rails under the rows, sparse M5 straps (0.12 um every 5.4 um) that reach the
+macros' M4 pins and the rails, M5 straps every 1.08 um over the two narrow
+macros, M6 straps (0.288 um every 5.4 um), M7 straps (0.544 um every
+10.8 um), and M8 and M9 straps of 1.6 um every 6.25 um. M9 carries the
+block's power pins. The M8 and M9 pitch was halved from 12.5 um because the
+macro row's current ran up to 30 um along single straps to a bump (3.12% of
+VSS drop at the context table on the second pass). Power
 takes less than a tenth of the M5 to M7 tracks, because the clock trunks need
 M5 to M7 and the macro buses cross the row there.
 
@@ -782,17 +787,57 @@ share, and the chip's drop down to the M9 pins comes on top.
 Clock tree
 ----------
 
-``clk`` enters at the north centre. Its trunk runs as a spine on M6 with
-drops on M5 and M7 that keep off the macro channels. The ``cfg_clk`` and
-``mem_clk`` trunks are small and also stay on M5 to M7. At least 95% of the
-trunk wire length of each clock must lie on M5 to M7, and our trunk script
-measures it from the routed database.
+``clk`` enters at the north centre and drives 7,987 flip-flops, 29 clock
+gates and nine macro clock pins. We build its trunk ourselves rather than
+leave it to the tree builder, whose own trunk sent the latest flip-flops
+twelve buffers down a path that crossed the die three times. The trunk's
+sinks (flip-flops and clock gates) are cut in halves by count, twice across
+x and then twice across y, which gives 16 taps of about 200 sinks each. The
+first two cuts are the spine, which runs east and west on M6, and the next
+two are the drops on M5 and M7. Each tap stands at the centre of its sinks,
+and each trunk buffer halfway between its two children, so the two branches
+of every buffer are equally long. A clock gate hangs on its tap's input
+beside the tap, because the tree below the gate takes the place of the tap's
+leaf tree. A gate whose registers span more than 50 um (width plus height)
+is cloned first, one gate beside each part of its registers, because the
+builder's single tree for the 496 match records spread them over 90 ps.
 
-The macros' clock pins are taken from a branch that arrives about 60 ps ahead
-of the flip-flops. That early edge gives the read path 60 ps and meets the
-macros' 50 ps input hold without delay chains. At the FF corner the lead may
-shrink to 30 to 35 ps, so a few hold buffers may still be needed on macro
-inputs. This is measured at the first clock tree.
+The tree builder then makes only the leaf trees below the taps and the
+gates, and the ``cfg_clk`` and ``mem_clk`` trees. Taps and gates that come
+early get buffer stages ahead of them. ``cfg_clk`` is timed with ``clk`` as
+a synchronous pair, so a chain of buffers at its port brings its mean
+arrival to that of ``clk``. Its stages stand 12 um apart, so that the chain
+is routed on M5 to M7 like the rest of the trunk. Each macro clock pin gets
+a buffer of its own, fed from a branch that arrives about 60 ps before the
+flip-flops' mean. That early edge gives the read path 60 ps and meets the
+macros' 50 ps input hold without delay chains.
+
+The budgets below follow from the period and the hold margins. Skew costs
+setup on every path between branches and needs hold delay on every short
+path, so ``clk`` skew is held to about 5% of the period at SS, where the 8 ps
+hold uncertainty and the shortest scan hops (about 20 ps at FF) set the FF
+figure. The macros' lead gives the read path its margin at SS and must not
+fall under the SRAM's input hold at FF.
+
+=========================== ===================== ==========================
+Item                        Budget                Reason
+=========================== ===================== ==========================
+``clk`` flip-flop skew      60 ps at SS, 40 at FF 5% of 1,176.5 ps; hold
+                                                  cells at FF
+macro clock lead            50 to 70 ps at SS,    read path margin, SRAM
+                            at least 30 at FF     input hold
+``cfg_clk`` mean arrival    within 25 ps of       synchronous pair with
+                            ``clk``'s             ``clk``
+``mem_clk`` skew            60 ps at SS           5% of 1,250 ps
+register clock pin slew     45 ps at every corner grade (SDC)
+trunk wire on M5 to M7      at least 95%          grade, our trunk script
+=========================== ===================== ==========================
+
+Insertion delay itself is not budgeted, because port budgets count from the
+mean register arrival. Each picosecond of it below the point where two
+branches part still costs about a tenth of a picosecond of on-chip variation
+on the paths between them. The measured figures are in the
+README and the run records.
 
 Timing budget
 -------------
@@ -942,7 +987,8 @@ bound on each lookup in all runs.
    * - ``test=reset_core``
      - ``rst_n`` alone, as in section Resets, with a request held behind
        ``mem_req_ready`` low through the reset and its old fill returned
-       after a new request with the same id.
+       after a new request with the same id. Then the victim way, on three
+       lines of one set in each bank, after two core resets.
    * - ``test=reset_mem_cfg``
      - ``mem_rst_n`` and ``cfg_rst_n``, each alone, as in section Resets.
        Then ``cfg_rst_n`` at a random phase during pending register writes,
@@ -965,5 +1011,7 @@ bound on each lookup in all runs.
        apart, fills back to back on a full set, a write-back racing a
        release, resets with fills queued and held, two core resets a few
        cycles apart, and a memory reset while traffic waits on the drop
-       set. A flow running dry while the write-back port is busy is reached
-       only by volume in ``test=partial``.
+       set. Then eight bursts of seven fills back to back, with
+       ``mem_fill_ready`` high throughout. A flow running dry while the
+       write-back port is busy is reached only by volume in
+       ``test=partial``.
