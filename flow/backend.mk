@@ -58,6 +58,7 @@ ECO_MAX_ENDPOINTS    ?= 600
 # Rounds of the ECO stage, each after clearing the nets of cells the router could not reach
 ECO_ROUTE_ATTEMPTS   ?= 3
 ECO_SLEW_MARGIN      ?= 5
+ECO_CLEAR_INSTS      ?=
 ECO_HOLD_MARGIN      ?= 3
 
 # Final

@@ -119,7 +119,7 @@ global_route -end_incremental
 # pass). The make rule then runs this stage again with that cell named in
 # ECO_CLEAR_INSTS, whose nets lose their wires here as well.
 if { [info exists ::env(ECO_CLEAR_INSTS)] } {
-  foreach inst_name [split [string trim $::env(ECO_CLEAR_INSTS)] " "] {
+  foreach inst_name [regexp -all -inline {\S+} $::env(ECO_CLEAR_INSTS)] {
     if { $inst_name == "" } {
       continue
     }

@@ -81,9 +81,10 @@ $(BACKEND_DIR)/5_2_route.odb $(BACKEND_DIR)/5_2_route.spef &: $(BACKEND_DIR)/5_1
 	$(call backend_openroad,flow/route_detail.tcl,5_2_route)
 
 # A round that stops with DRT-1231 is run again with the stuck cells named,
-# so that their nets are routed afresh too.
+# so that their nets are routed afresh too. ECO_CLEAR_INSTS may name cells
+# from the start.
 $(BACKEND_DIR)/5_3_eco.odb: $(BACKEND_DIR)/5_2_route.odb $(BACKEND_STAMPS)/eco.stamp
-	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS); clear=""; \
+	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS); clear="$(ECO_CLEAR_INSTS)"; \
 	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	  if ECO_CLEAR_INSTS="$$clear" /usr/bin/time -f "5_3_eco: %e s, %M kB peak" -o $(BACKEND_LOGS)/5_3_eco.time \
 	      $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $(BACKEND_LOGS)/5_3_eco.log 2>&1; then exit 0; fi; \
@@ -91,7 +92,7 @@ $(BACKEND_DIR)/5_3_eco.odb: $(BACKEND_DIR)/5_2_route.odb $(BACKEND_STAMPS)/eco.s
 	  stuck=$$(sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/ ]* does not have access point.*/\1/p' $(BACKEND_LOGS)/5_3_eco.log); \
 	  if [ -z "$$stuck" ]; then tail -n 40 $(BACKEND_LOGS)/5_3_eco.log; echo "5_3_eco failed, see $(BACKEND_LOGS)/5_3_eco.log"; exit 1; fi; \
 	  echo "5_3_eco: attempt $$attempt stopped with DRT-1231 on $$stuck"; \
-	  clear="$$clear $$stuck"; \
+	  clear=$$(echo $$clear $$stuck); \
 	done; \
 	echo "5_3_eco: no clean route in $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
