@@ -468,7 +468,8 @@ found the table full. Its 25.47% of lookups (``miss_rate_pct``) is therefore
 not the case's miss rate.
 
 The figures come from bench run ``test=miss`` on the RTL frozen at 74efb87,
-with the testbench and case of the commit that follows 6973171.
+with the testbench and case of commit 1d147f4, and sign-off's bench at
+commit a39488f gave the same 698.
 
 Memories
 --------

@@ -26,3 +26,7 @@ backend-2,225870d,global route,0.0,0.0,0.0,0,,28329.5,,clock nets split on route
 backend-2,225870d,detailed route,,,,,0,28329.5,,1961 s at 14 threads; 25 GB
 backend-2,225870d,final,0.0,0.0,-1.4,,,28329.5,68114,ECO kept the routed database (5 FF hold misses under 2 ps); its round had stopped with DRT-1231
 backend-2,225870d,sign-off,0.0,,-43.2,,0,28329.5,68114,"SIGNOFF FAIL: gatesim (bench start-up), stale pending rows; open: ir VSS 3.12%, slack (FF -1.4 ps, shift reset ports -43.2 ps), clocks 66.1 ps at TT, electrical 262 at SS"
+backend-3,44005fd,floorplan,,,,,,27597.0,,core 196.56 x 140.40 um (56.1%); M8/M9 straps every 6.25 um
+backend-3,f9929c9,detailed placement,,,,,,27597.0,61424,704 s global placement at 4 threads
+backend-3,85f86ad,clock tree,0.0,0.0,0.0,,,27597.0,67116,own clk trunk; clk skew 71.4/38.4 ps SS/FF before repair; 1662 scan-hold cells and 2414 hold buffers; 843 s
+backend-3,85f86ad,global route,0.0,0.0,0.0,0,,27597.0,68384,102 slew misses after the last setup repair; clk skew 106.0 ps SS on routed estimates; 1778 s
