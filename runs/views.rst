@@ -1,0 +1,74 @@
+Hand-off timing views against the routed database
+=================================================
+
+The block is handed off with a Liberty timing model at each of SS, TT and
+FF. Each model is written by ``write_timing_model`` from the routed database
+and its SPEF, one corner a session. Here a few of their arcs are compared
+with our own STA of the same database, cell libraries and SPEF at the same
+corner.
+
+The figures come from the second full pass (commit 225870d), that is
+``build/dfa_engine/6_final.odb`` of 2026-12-20 12:18. This page is written
+by ``make views-table``, which runs ``scripts/liberty_spot_check.tcl`` once
+per corner and then once more for the table. The same command regenerates it
+whenever the database changes.
+
+Figures
+-------
+
+Our own STA is given under two conditions. *As modelled* is the functional
+SDC without its input driving cells and without any timing derate, the
+conditions that the model is written under. *As signed off* is the full
+functional SDC with the grade's derates and the BUFx2 input drivers.
+
+* The setup figure is the model's setup constraint from the port to the
+  ``clk`` pin, that is the data path less the capture clock latency plus the
+  register's setup time, the worse of rise and fall.
+* Clock to output is taken from the ``clk`` pin at the SDC's load, the worse
+  of rise and fall.
+* A clock pin's capacitance is the load of its port net at the corner, pin
+  and wire, in fF. All other figures are in ps.
+* Own slack is the slack at the port as signed off, against the port budgets
+  of the dfa_engine specification, section Clocks. The model's slack is what
+  a chip-level STA with the model would find against the same budget, which
+  is the own slack moved by the difference of the figures.
+
+The fakeram Liberty files have one typical corner, which is read at every
+corner. An SS or FF figure on a path through a macro therefore rests on the
+typical SRAM view and is only an estimate. No path runs from an input port
+to a macro or from a macro to an output port at any corner, so none of the
+figures below rests on the SRAM views.
+
+====== ======================================== ======== ========== ========== ======== ========
+Corner Figure                                   Model    As         As         Slack,   Slack,
+                                                         modelled   signed off model    own
+====== ======================================== ======== ========== ========== ======== ========
+SS     s_axis_tdata[0] setup to clk             -72.2    -72.2      -41.3      430.3    399.4
+SS     m_axis_tvalid clock to output, 4 fF      439.8    448.8      501.8      594.5    532.5
+SS     clk capacitance                          2.473    2.473      2.473
+SS     cfg_clk capacitance                      0.905    0.905      0.905
+SS     mem_clk capacitance                      2.417    2.417      2.417
+TT     s_axis_tdata[0] setup to clk             -73.1    -73.1      -51.5      519.4    497.8
+TT     m_axis_tvalid clock to output, 4 fF      324.9    330.9      368.8      621.2    577.3
+TT     clk capacitance                          2.655    2.655      2.655
+TT     cfg_clk capacitance                      0.935    0.935      0.935
+TT     mem_clk capacitance                      2.599    2.599      2.599
+FF     s_axis_tdata[0] setup to clk             -70.1    -70.1      -53.8      567.0    550.7
+FF     m_axis_tvalid clock to output, 4 fF      261.0    265.3      294.8      634.5    600.8
+FF     clk capacitance                          2.930    2.930      2.930
+FF     cfg_clk capacitance                      0.983    0.983      0.983
+FF     mem_clk capacitance                      2.874    2.874      2.874
+====== ======================================== ======== ========== ========== ======== ========
+
+As modelled, our own setup figures and clock pin capacitances equal the
+model's to within 0.1 ps and 0.01 fF. Our own clock to output is 4.3 to 9.0
+ps later than the model's. The model takes the load dependence of that arc
+from its driver cell's table, so the block's own wire from the driver to the
+pin drops out of the load.
+
+As signed off, our own figures are 16.3 to 62.1 ps larger than the model's.
+The difference is the grade's derates, which ``write_timing_model`` sets
+aside, and to a lesser part the BUFx2 input drivers, which the views leave
+out because the chip times its own drivers. The chip's timing must therefore
+apply the grade's derates to the model's arcs, or the block will look up to
+62.1 ps faster at its ports than it is signed off.
