@@ -58,6 +58,9 @@ ECO_MAX_ENDPOINTS    ?= 600
 # Rounds of the ECO stage, each after clearing the nets of cells the router could not reach
 ECO_ROUTE_ATTEMPTS   ?= 3
 ECO_SLEW_MARGIN      ?= 5
+# The ECO round's router went past 28 GB at 14 threads on the third pass and
+# was killed, so it runs on fewer threads than the main route.
+ECO_THREADS          ?= 8
 ECO_CLEAR_INSTS      ?=
 ECO_HOLD_MARGIN      ?= 3
 

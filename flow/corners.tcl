@@ -41,6 +41,9 @@ proc repair_setup_and_hold { {estimate ""} } {
     repair_scan_hold $estimate
   }
   time_reset_port_hold 1
+  if { $estimate != "" } {
+    repair_scan_hold $estimate *_reset.stage_one*/D
+  }
   if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
                   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose } message] } {
     utl::warn FLW 51 "hold repair stopped: $message"
@@ -55,6 +58,8 @@ proc repair_setup_and_hold { {estimate ""} } {
 # reset_sync stage missed hold by 43 ps at SS when only the functional
 # constraints were repaired. While hold is repaired, the reset ports are
 # timed as shift mode times them; afterwards func.sdc's checks are restored.
+# repair_timing -hold left cfg_rst_n's first stage at -48 ps at SS on the
+# third pass, so those D pins get delay cells first, like the SI pins.
 set ::reset_port_clocks [dict create rst_n clk cfg_rst_n cfg_clk mem_rst_n mem_clk]
 proc time_reset_port_hold { on } {
   set ports [get_ports [dict keys $::reset_port_clocks]]

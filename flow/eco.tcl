@@ -1,5 +1,5 @@
 # Last timing fixes on the routed database, judged with extracted parasitics
-set_thread_count $::env(ROUTE_THREADS)
+set_thread_count $::env(ECO_THREADS)
 
 read_db $::env(FLOW_DIR)/5_2_route.odb
 source flow/corners.tcl
