@@ -193,3 +193,65 @@ names to the stage as one word with a newline inside. That was fixed (names
 are split at any white space, and the rule takes ``ECO_CLEAR_INSTS`` as a
 starting list), and the stage was run again by hand with both cells named,
 which is what the rule's second round does.
+
+That rerun passed pin access and its first optimization pass (1,793 and then
+894 violations, as in the first round), and was killed by the kernel in the
+second pass at 28.7 GB (``Out of memory: Killed process ... anon-rss:29342512kB``).
+There was not time for another round of about 45 minutes and a sign-off run
+after it in this session. The sign-off run below is therefore on the routed
+database without the ECO round: the stage's output was made a copy of
+``5_2_route.odb`` by hand, which the flow never does. Its misses are the ones
+that the ECO round would have repaired.
+
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` at d863e31, on the routed database
+without the ECO round::
+
+    SIGNOFF FAIL dfa_engine (not signed off): 23 passed; failed: gatesim, ir; open: slack, clocks, electrical
+
+Gatesim and ir failed only on their pending rows ("nothing fails under the
+pending row ...: remove the row"): gate simulation passed inside the full run,
+and the worst rail dropped 2.22% (15.5 mV) with the 50 um bumps. Both rows are
+removed. Equivalence passed with the cloned clock gates, crossings with the
+new chain ends, and DRC, LVS and routing with the 6.25 um M8/M9 grid.
+
+==================================== ===================== =====================
+Figure                               second pass (225870d) third pass (d863e31)
+==================================== ===================== =====================
+die area                             29,810 um2            29,071 um2
+setup, func SS                       met                   -4.5 ps on 2
+hold, func FF                        -1.4 ps on 5          -2.5 ps on 2
+hold, shift SS (reset port)          -43.2 ps              -47.9 ps (cfg_rst_n)
+data slews over 70 ps at SS          262                   115
+register clock pins over 45 ps (TT)  26 (66.1 ps)          18 (60.8 ps)
+clk skew, sign-off                   not read              87.8 ps
+clk skew at flip-flops, SS / FF      143.9 / 92.7 ps       96.0 / 61.6 ps
+IR drop, worst rail                  3.12%                 2.22%
+placed cells                         68,114                68,384
+hold and scan-hold cells             about 4,600           4,291
+clock-trunk share on M5 to M7        94.0%                 88.9%
+four-state on the final netlist      fails                 fails
+==================================== ===================== =====================
+
+Our own checks after the run: cells, SLVT and utilization, floorplan, scan
+shift on the final netlist (eight chains, 9,303 flip-flops) and the views'
+read-back passed. Two failed:
+
+* Trunk share 88.9% (clk 88.1%). Of clk's 3,221.7 um of trunk, 384.5 um
+  lies on M2 to M4. The trunk now includes the tap and gate balance chains,
+  whose stages stand side by side, so the nets between them are pin access
+  alone. The ``cfg_clk`` chain, whose stages stand 12 um apart, rose from
+  68.2% to 92.6%. The same spacing is the fix for the tap and gate chains.
+* Four-state on the final netlist: ``scan_out`` is X after the resets. The
+  chain ends were chosen by the ``$_SDFF`` name that Yosys gives a
+  flip-flop with a synchronous clear, but some of those (``u_stream_in.held``)
+  are cleared by data and not by a reset, so they stay unknown.
+
+The hold repair at global route left ``cfg_rst_n``'s first stage at -48 ps in
+shift: ``repair_timing -hold`` did not buffer that port path, which the ECO
+trial had fixed with delay cells of its own. The flow now gives those D pins
+delay cells in the clock-stage and global-route repairs too, and the ECO
+stage runs on 8 threads. Neither change has been run.

@@ -30,3 +30,6 @@ backend-3,44005fd,floorplan,,,,,,27597.0,,core 196.56 x 140.40 um (56.1%); M8/M9
 backend-3,f9929c9,detailed placement,,,,,,27597.0,61424,704 s global placement at 4 threads
 backend-3,85f86ad,clock tree,0.0,0.0,0.0,,,27597.0,67116,own clk trunk; clk skew 71.4/38.4 ps SS/FF before repair; 1662 scan-hold cells and 2414 hold buffers; 843 s
 backend-3,85f86ad,global route,0.0,0.0,0.0,0,,27597.0,68384,102 slew misses after the last setup repair; clk skew 106.0 ps SS on routed estimates; 1778 s
+backend-3,85f86ad,detailed route,-4.5,-5.0,-2.6,,0,27597.0,68384,2995 s at 14 threads; 26 GB; 115 slew misses at SS after extraction
+backend-3,d863e31,ECO (stopped),,,,,,27597.0,,first round DRT-1231 on two pins in the second optimization pass; rerun with both cells cleared killed by the kernel at 28.7 GB
+backend-3,d863e31,final (routed database without ECO),-4.5,-5.0,-2.6,,,27597.0,68384,clk skew 96.0/61.6 ps SS/FF; the ECO stage's output was a hand copy of 5_2_route.odb

@@ -12,37 +12,41 @@ long-life grade's derates, with eight SRAM macros, on a 200.88 x 144.72 um die.
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
 The block is **not signed off**. The RTL is frozen at commit 74efb87
-(`runs/freeze.rst`). The third full pass (`runs/backend-3.rst`) has run on
-the new 56% outline from floorplan through detailed routing with the flow of
-commit 85f86ad, and its ECO round is still running; its final database, views
-and sign-off run have not been made yet, so every sign-off figure in the table
-below still comes from the second pass's run at commit 225870d
-(`runs/backend-2.rst`, `runs/signoff.csv`) unless the row names the third
-pass. The rows of `signoff/pending` are those of that run. This README is
-current at the commit that carries it.
+(`runs/freeze.rst`). The third full pass (`runs/backend-3.rst`) ran on the
+56% outline through detailed routing with the flow of commit 85f86ad, and its
+full sign-off run (`make signoff`, figures in `runs/signoff.csv`) was made at
+commit d863e31 on the routed database *without* its ECO round, because that
+round was killed by the kernel at 28.7 GB. The verdict is SIGNOFF FAIL: 23
+checks pass; gatesim and ir fail only on rows of `signoff/pending` that no
+longer fail (both pass, and the rows are removed since); slack, clocks and
+electrical are open with the figures in `signoff/pending`. Our own checks:
+cells, SLVT, utilization, floorplan, scan shift and the views pass; the
+clock-trunk share and the four-state simulation of the final netlist fail.
+This README is current at the commit that carries it.
 
 ## Targets and measured results
 
 | target | goal | measured | where |
 |---|---|---|---|
-| throughput, all hits (`bench_hit_bytes_per_kcycle`) | at least 2000 | 2000 | sign-off bench in CI, a39488f |
-| throughput, random banks | reported | 1977 | sign-off bench in CI, a39488f |
-| throughput, 5% fills, 200-cycle fills | 1.6 x 8 / 16 = 800 | 698 (fill rate 4.97%) | sign-off bench in CI, a39488f |
-| issue spacing per lookup | at most 5 cycles | assertion on in all 12 runs, never fired | CI, a39488f |
-| die area | at most 29,100 um2 | 29,071 um2 (200.88 x 144.72 um) | third pass floorplan, 44005fd |
-| starting utilization | 56% (within one grid step, 0.86 points) | 56.1% | `check-floorplan`, third pass |
-| setup at SS with the grade | 0 at sign-off | third pass after routing: -4.5 ps on 2 endpoints (ECO running); second pass: met in both modes at every corner | extracted, 85f86ad; sign-off, 225870d |
-| hold at SS and FF | 0 | third pass after routing: -2.6 ps at FF on 2 endpoints (ECO running); second pass: -1.4 ps at FF on 5, shift -43.2 ps on the reset ports | extracted, 85f86ad; sign-off, 225870d |
-| data transition | at most 70 ps | third pass after routing: 115 pins over at SS (ECO running); second pass: 262 | extracted, 85f86ad; sign-off, 225870d |
-| `clk` skew at SS / FF | 60 / 40 ps (specification) | third pass: 71.4 / 38.4 ps at the clock stage, 106.0 / 69.7 ps on global-route estimates; second pass final: 143.9 ps at SS | `cts_clocks.rpt` and `route_global_clocks.rpt`, 85f86ad; 225870d |
-| clock transition at register pins | at most 45 ps | second pass: 66.1 ps at TT on 26 pins | sign-off, 225870d |
-| SLVT share | at most 28% | 5.2% at global route | `check_cells.tcl`, third pass |
-| placed cells | corrected plan 59,000, within a fifth | 68,384 at global route (48,054 synthesis, 14,511 repair buffers, 1,397 clock tree, 4,291 hold) | `check_cells.tcl`, third pass |
-| static IR drop | at most 3% per rail | second pass: VSS 3.12%; grid strengthened since, not yet measured | sign-off, 225870d |
-| clock-trunk wire on M5 to M7 | at least 95% | second pass: 94.0%; not yet measured on the third | `make check-own-trunk`, 225870d |
-| line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage in CI, a39488f |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants in CI, a39488f |
-| sign-off | `SIGNOFF PASS` | second pass: SIGNOFF FAIL; third pass not yet run | sign-off, 225870d |
+| throughput, all hits (`bench_hit_bytes_per_kcycle`) | at least 2000 | 2000 | sign-off bench, d863e31 |
+| throughput, random banks | reported | 1977 | sign-off bench, d863e31 |
+| throughput, 5% fills, 200-cycle fills | 1.6 x 8 / 16 = 800 | 698 (fill rate 4.97%) | sign-off bench, d863e31 |
+| issue spacing per lookup | at most 5 cycles | assertion on in all 12 runs, never fired | sign-off bench, d863e31 |
+| die area | at most 29,100 um2 | 29,071 um2 (200.88 x 144.72 um) | sign-off goals, d863e31 |
+| starting utilization | 56% (within one grid step, 0.86 points) | 56.1% | `check-floorplan` and `check_cells.tcl`, third pass |
+| setup at SS with the grade | 0 | -4.5 ps on 2 endpoints (func SS); met in shift and at TT and FF | sign-off, d863e31, routed database without ECO |
+| hold at SS and FF | 0 | func: -2.5 ps at FF on 2 endpoints; shift: -47.9 ps at SS from `cfg_rst_n` to its first synchronizer stage | sign-off, d863e31 |
+| data transition | at most 70 ps | 115 pins over at SS (worst 156.6 ps) | sign-off, d863e31 |
+| clock transition at register pins | at most 45 ps | 60.8 ps at TT on 18 of 9,303 pins | sign-off, d863e31 |
+| `clk` skew at SS / FF | 60 / 40 ps (specification) | 87.8 ps (sign-off); 96.0 / 61.6 ps at the flip-flops (our clock report); second pass 143.9 ps | sign-off and `final_clocks.rpt`, d863e31 |
+| SLVT share | at most 28% | 5.2% | `make check-own-cells`, d863e31 |
+| placed cells | corrected plan 59,000, within a fifth | 68,384 (48,054 synthesis, 14,511 repair buffers, 1,449 clock tree, 4,291 hold, 79 ties) | `make check-own-cells`, d863e31 |
+| static IR drop | at most 3% per rail | 2.22% (15.5 mV), worst rail, 50 um bumps | sign-off ir, d863e31 |
+| clock-trunk wire on M5 to M7 | at least 95% | 88.9% (clk 88.1%, cfg_clk 92.6%, mem_clk 94.3%) | `make check-own-trunk`, d863e31 |
+| scan shift and four-state reset | pass | scan shift passes on the final netlist; four-state fails (`scan_out` X) | `make check-own-scan`, `check-own-four-state`, d863e31 |
+| line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage, d863e31 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants, d863e31 |
+| sign-off | `SIGNOFF PASS` | SIGNOFF FAIL (stale pending rows; slack, clocks, electrical open) | sign-off, d863e31 |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
@@ -55,15 +59,13 @@ views are abstract and typical-only.
 - Clock tree of our own for `clk` (16 taps cut by sink count, wide clock
   gates cloned beside their registers, taps and gates balanced): 71.4 ps of
   skew at SS before repair on the third pass, against 134.1 ps for the
-  builder's tree on the same placement (`runs/backend-3.rst`). A skew, lead
+  builder's tree on the same placement, and 96.0 ps at the flip-flops in the
+  final database against 143.9 ps on the second pass (`runs/backend-3.rst`). A skew, lead
   and slew budget is in the specification (section Clock tree).
-- Shift-mode hold on the reset ports: the flow repairs hold with those ports
-  timed as shift mode times them (reason in `constraints/func.sdc`).
-- Scan chains end on flip-flops with a reset, so `scan_out` is known after
-  reset (interface, section Scan).
-- The ECO stage repairs slews, setup and hold on extracted parasitics with
-  no lower threshold, and reruns itself with the cells named in `DRT-1231`
-  cleared.
+- Static IR drop 2.22% on the worst rail with 50 um bumps (3.12% on the
+  second pass), after the M8 and M9 straps went to a 6.25 um pitch.
+- Gate simulation passes inside the full run; equivalence, crossings, LVS,
+  DRC, routing, structure and the die area goal pass on the third pass.
 - The miss run measures at a 4.97% fill rate with 200-cycle fills (188
   `mem_clk` edges); 698 bytes per kcycle against 800, with the causes in the
   specification (section Throughput).
@@ -78,18 +80,24 @@ views are abstract and typical-only.
 
 ## Open
 
-- The third pass's ECO round, final database, views and full sign-off run
-  (`make signoff SIGNOFF_FLAGS=--record`), and with them `signoff/pending`,
-  `runs/signoff.csv` and the routed picture. The picture in `runs/` is still
-  the second pass's layout drawn by the new script.
-- Release 1.0 (a clean checkout, an empty build folder, `make signoff` and
-  `signoff run --release`): not made. A full run takes about four hours,
-  and the third pass was run stage by stage as its fixes came in.
-- `clk` skew over its 60 ps budget on routed estimates (106 ps at SS). One
-  trunk buffer stood in the congested mouth of bank 0's channel and was
-  moved 18 um by legalizing, so its tap came 100 ps late and the other
-  fifteen taps were delayed to meet it. Placing trunk buffers on free sites
-  is not yet done.
+Each sign-off item stands in `signoff/pending` with its figure.
+
+- The ECO round of the third pass: its first round stopped with `DRT-1231`,
+  and its rerun was killed at 28.7 GB. The stage now runs on 8 threads, and
+  the flow now gives the reset synchronizers' first stages delay cells in the
+  hold repair (commit after d863e31); neither has been run yet. The ECO
+  round would take the setup (-4.5 ps), hold (-2.5 ps at FF, and the reset
+  port) and 115 slew misses.
+- Clock transition: 18 slot-word register clock pins at 60.8 ps at TT.
+- `clk` skew 87.8 ps against its 60 ps budget. One trunk buffer stood in the
+  congested mouth of bank 0's channel and was moved 18 um by legalizing, so
+  its tap came 100 ps late and the other fifteen were delayed to meet it.
+- Clock-trunk share 88.9%: the balance stages ahead of the taps and the
+  clock gates stand side by side, so the nets between them are pin access
+  on M2 to M4. They should stand apart as the `cfg_clk` chain does.
+- Four-state on the final netlist: the chain ends were picked by the
+  synchronous-reset name that Yosys gives, and some of those flip-flops are
+  cleared by data and not by a reset.
 - About 4,300 hold and scan-hold cells, most of them on scan hops between
   leaf clusters; stitching again after the tree is not yet done.
 - Miss throughput 698 bytes per kcycle against 800 at `MISS_DEPTH` 8, from
@@ -98,11 +106,14 @@ views are abstract and typical-only.
 - The Liberty models carry no derates (`write_timing_model` leaves them
   out), so at the ports they read up to 62 ps faster than the signed-off
   timing (`runs/views.rst`, on the second pass's database); the integration
-  notes tell the chip team what to apply.
-- The mutant that survives (control mutant 96) is redundant logic and no
+  notes say what the chip team must apply.
+- Release 1.0 (a clean checkout, an empty build folder, `make signoff` and
+  `signoff run --release`): not made. A full run takes about four hours.
+- The mutant that survives (control mutant 96) is redundant logic, and no
   input can catch it (`runs/backend-3.rst`).
 - CI (`make ci`): in a fresh clone at commit a39488f all 9 steps passed in
-  1,791 s with four jobs.
+  1,791 s with four jobs. Later commits change the flow's back end, documents
+  and records only.
 
 ## Documents
 
