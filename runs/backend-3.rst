@@ -255,3 +255,23 @@ shift: ``repair_timing -hold`` did not buffer that port path, which the ECO
 trial had fixed with delay cells of its own. The flow now gives those D pins
 delay cells in the clock-stage and global-route repairs too, and the ECO
 stage runs on 8 threads. Neither change has been run.
+
+ECO round on 8 threads
+----------------------
+
+After the sign-off run the ECO stage was run again by hand at 8 threads with
+both cells of the first ``DRT-1231`` cleared. Memory stayed at 26 GB, so
+fewer threads did not lower it much, and this time the second optimization
+pass went through to 90% (882 violations) before the router stopped on a
+third cell::
+
+    [ERROR DRT-1231] Pin u_bank0.read_byte\[3\]$_DFF_P_/SE does not have access point
+
+Each round costs about 55 minutes, so clearing one stuck cell a round does
+not converge in a session. All three stuck pins are scan pins (SI or SE) of
+flip-flops beside cells that the repair inserted or moved. What is left to
+try is to clear the scan nets of every flip-flop next to a changed cell
+before the first round, or to leave the routed database with no misses at
+all, by repairing at global route with larger slew and hold margins so that
+no ECO round is needed. Neither was tried. The routed database without the
+ECO round stays the third pass's final database.

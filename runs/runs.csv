@@ -33,3 +33,4 @@ backend-3,85f86ad,global route,0.0,0.0,0.0,0,,27597.0,68384,102 slew misses afte
 backend-3,85f86ad,detailed route,-4.5,-5.0,-2.6,,0,27597.0,68384,2995 s at 14 threads; 26 GB; 115 slew misses at SS after extraction
 backend-3,d863e31,ECO (stopped),,,,,,27597.0,,first round DRT-1231 on two pins in the second optimization pass; rerun with both cells cleared killed by the kernel at 28.7 GB
 backend-3,d863e31,final (routed database without ECO),-4.5,-5.0,-2.6,,,27597.0,68384,clk skew 96.0/61.6 ps SS/FF; the ECO stage's output was a hand copy of 5_2_route.odb
+backend-3,ca46a2e,ECO (8 threads),,,,,,27597.0,,rerun with both cells cleared; stopped with DRT-1231 on u_bank0.read_byte[3] SE in the second optimization pass after 55 min; 26 GB

@@ -83,11 +83,15 @@ views are abstract and typical-only.
 Each sign-off item stands in `signoff/pending` with its figure.
 
 - The ECO round of the third pass: its first round stopped with `DRT-1231`,
-  and its rerun was killed at 28.7 GB. The stage now runs on 8 threads, and
-  the flow now gives the reset synchronizers' first stages delay cells in the
-  hold repair (commit after d863e31); neither has been run yet. The ECO
-  round would take the setup (-4.5 ps), hold (-2.5 ps at FF, and the reset
-  port) and 115 slew misses.
+  its rerun was killed at 28.7 GB, and a third round on 8 threads (commit
+  ca46a2e) stopped with `DRT-1231` on yet another scan pin after 55 minutes.
+  Clearing one stuck cell a round does not converge; clearing the scan nets
+  beside every changed cell first, or repairing at global route with larger
+  margins so that no ECO is needed, is not yet tried (`runs/backend-3.rst`).
+  The ECO would take the setup (-4.5 ps), hold (-2.5 ps at FF) and 115 slew
+  misses. The flow now also gives the reset synchronizers' first stages
+  delay cells in the clock-stage and global-route hold repairs (ca46a2e,
+  not yet run) for the -47.9 ps shift-mode miss.
 - Clock transition: 18 slot-word register clock pins at 60.8 ps at TT.
 - `clk` skew 87.8 ps against its 60 ps budget. One trunk buffer stood in the
   congested mouth of bank 0's channel and was moved 18 um by legalizing, so
