@@ -96,7 +96,8 @@ drive the registers' synchronous resets directly. Both must be 0 in
 functional mode. There are eight chains, one clock each: chains 0 to 5 on
 ``clk``, chain 6 on ``cfg_clk`` and chain 7 on ``mem_clk``, from
 ``scan_in[k]`` to ``scan_out[k]``. The chains invert between neighbours,
-because the kit's scan flip-flop has only an inverted output. The build
+because the kit's scan flip-flop has only an inverted output. While
+``scan_en`` is 0 every ``scan_out`` bit is 0. The build
 writes the order of every chain (``4_1_scan_chains.txt``), which the test
 program needs. Shift is timed at 100 MHz with 4 ns of each port's period
 outside the block (``shift`` SDC).

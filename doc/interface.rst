@@ -357,8 +357,8 @@ In shift mode ``scan_en`` and ``test_mode`` are 1 and every clock runs at
 100 MHz. Eight chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0
 to 5 on ``clk``, chain 6 on ``cfg_clk`` and chain 7 on ``mem_clk``. The
 RTL holds ``scan_out`` at 0, and the chains are stitched in the layout. Each
-chain ends on a register with a synchronous reset, so in functional mode
-every ``scan_out`` bit has a known value from the first reset of its domain
-on. That value is not specified and may change with any reset or traffic.
+chain ends on a register that its domain's reset clears, and reaches its
+``scan_out`` through an AND with ``scan_en``, so while ``scan_en`` is 0 every
+``scan_out`` bit is 0, as in the RTL, whatever the registers hold.
 The order of the registers on each chain is written by the stitching step
 for the test program.

@@ -615,7 +615,15 @@ Domain      Chains  Contents
 
 The chains are stitched by our placement-aware script. ASAP7's ``SDFH``
 flip-flops have only a QN output, so a chain inverts at each stage, and the
-scan shift simulation must expect the inversions.
+scan shift simulation must expect the inversions. Each chain ends on a
+flip-flop whose synchronous clear comes from its domain's reset synchronizer
+(one or two cells before its D pin), never on a synchronizer or a flip-flop
+that feeds one, and the last QN reaches the ``scan_out`` buffer through an
+AND2 with ``scan_en``. A reset alone does not keep ``scan_out`` known in
+functional mode: on the third pass the chain ends were cleared by reset, but
+after the release they loaded data that the gate netlist does not know, and
+the four-state simulation found ``scan_out`` X four cycles after it. With the
+AND, ``scan_out`` is 0 in functional mode, as the RTL holds it.
 
 Clock gates are written in the RTL through the ``clock_gate`` wrapper, which
 maps to ``ICGx*`` with its test enable on ``scan_en``, so gated

@@ -13,6 +13,8 @@ CELL_GDS              = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t
 SCAN_CHAIN_CLOCKS    ?= clk clk clk clk clk clk cfg_clk mem_clk
 SCAN_STRIP_HEIGHT    ?= 5.4
 SCAN_PORT_BUFFER     ?= BUFx2_ASAP7_75t_L
+# scan_out is the chain's last output ANDed with scan_en
+SCAN_OUT_GATE        ?= AND2x2_ASAP7_75t_L
 
 # Clock tree
 CTS_BUFFERS          ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -26,6 +28,8 @@ CTS_OPTIONS          ?=
 CLOCK_TRUNK_CLOCKS   ?= clk
 CLOCK_TRUNK_AXES     ?= x x y y
 CLOCK_TRUNK_BUFFER   ?= BUFx16f_ASAP7_75t_L
+# Flip-flops further than this from the middle of their tap's share get a tap of their own (um, 0: none)
+CLOCK_TAP_RADIUS     ?= 40
 # A clock gate whose registers span more (width plus height, um) is cloned
 CLOCK_GATE_SPAN      ?= 50
 # A clock net's loads above this slew at SS (ps) get a buffer of their own
@@ -35,6 +39,8 @@ BALANCED_CLOCKS      ?= clk cfg_clk
 CLOCK_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_L
 # Distance between consecutive stages of a clock's balance chain, in um
 CLOCK_BALANCE_STEP   ?= 12
+# A leaf clock buffer further than this from the middle of its registers moves there (um)
+CLOCK_LEAF_OFFSET    ?= 5
 MACRO_CLOCK_LEAD     ?= 60
 MACRO_CLOCK_BUFFER   ?= BUFx12f_ASAP7_75t_L
 CLOCK_PORT_BUFFER    ?= BUFx16f_ASAP7_75t_L
@@ -55,14 +61,11 @@ DROUTE_END_ITER      ?= 40
 # ECO
 # More failing endpoints than this is a placement or tree problem, not an ECO.
 ECO_MAX_ENDPOINTS    ?= 600
-# Rounds of the ECO stage, each after clearing the nets of cells the router could not reach
-ECO_ROUTE_ATTEMPTS   ?= 3
-ECO_SLEW_MARGIN      ?= 5
-# The ECO round's router went past 28 GB at 14 threads on the third pass and
-# was killed, so it runs on fewer threads than the main route.
+ECO_SLEW_MARGIN      ?= 10
+# Threads of the ECO stage's repair session; its route runs on ROUTE_THREADS
+# in a session of its own, as the first route does.
 ECO_THREADS          ?= 8
-ECO_CLEAR_INSTS      ?=
-ECO_HOLD_MARGIN      ?= 3
+ECO_HOLD_MARGIN      ?= 5
 
 # Final
 # Fillers of every flavour in use, since each cell's implant must be continued

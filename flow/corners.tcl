@@ -85,6 +85,7 @@ proc time_reset_port_hold { on } {
 # in up to three rounds. SI paths have most of a period of setup slack.
 proc repair_scan_hold { estimate { pattern */SI } } {
   set cell_delay [dict create ss 25.0 ff 15.0]
+  set block [ord::get_db_block]
   set serial 0
   for { set round 0 } { $round < 3 } { incr round } {
     set cells [dict create]
@@ -112,6 +113,10 @@ proc repair_scan_hold { estimate { pattern */SI } } {
       set pin [dict get $pins $name]
       lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
       for { set k 0 } { $k < $count } { incr k } {
+        # Names stay unique across calls and stages.
+        while { [$block findInst scan_hold_$serial] != "NULL" || [$block findNet scan_hold_$serial] != "NULL" } {
+          incr serial
+        }
         insert_buffer -buffer_cell $::env(SCAN_HOLD_CELL) -load_pins $pin \
           -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
           -buffer_name scan_hold_$serial -net_name scan_hold_$serial

@@ -1,4 +1,6 @@
 # Last timing fixes on the routed database, judged with extracted parasitics
+# This stage repairs and places; the route stage then routes its output afresh
+# along the global route's guides, in a session of its own.
 set_thread_count $::env(ECO_THREADS)
 
 read_db $::env(FLOW_DIR)/5_2_route.odb
@@ -32,8 +34,8 @@ utl::info FLW 84 "$failing failing endpoints and $slews slew misses before the E
 
 # Nothing to do, or more than an ECO should take on
 if { $failing == 0 && $slews == 0 } {
-  utl::info FLW 80 "no failing endpoint and no slew miss, the routed database is kept as it is"
-  write_db $::env(FLOW_DIR)/5_3_eco.odb
+  utl::info FLW 80 "no failing endpoint and no slew miss, the routed database goes on as it is"
+  write_db $::env(FLOW_DIR)/5_3_eco_place.odb
   exit
 }
 if { $failing > $::env(ECO_MAX_ENDPOINTS) } {
@@ -86,7 +88,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Stale wires
+# Guides for the changed nets
+# Nets whose pins changed or moved get new guides; every other net keeps the
+# guides of the global route stage.
 set touched 0
 foreach net [$block getNets] {
   if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
@@ -110,45 +114,25 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-utl::info FLW 82 "$touched nets to route again"
+utl::info FLW 82 "$touched nets changed"
 global_route -end_incremental
 
-# Route
-# The router can stop with DRT-1231 on a pin that lost its access point to a
-# new neighbour, on a net the repair did not touch (it did on the second
-# pass). The make rule then runs this stage again with that cell named in
-# ECO_CLEAR_INSTS, whose nets lose their wires here as well.
-if { [info exists ::env(ECO_CLEAR_INSTS)] } {
-  foreach inst_name [regexp -all -inline {\S+} $::env(ECO_CLEAR_INSTS)] {
-    if { $inst_name == "" } {
-      continue
-    }
-    set inst [$block findInst $inst_name]
-    if { $inst == "NULL" } {
-      utl::error FLW 86 "ECO_CLEAR_INSTS names $inst_name, which is not in the database"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    utl::info FLW 87 "nets of $inst_name cleared for routing"
+# Every wire goes
+# Routing only the changed nets again stopped three times on the third pass
+# with DRT-1231, each time on a scan pin of a flop beside a changed cell, on a
+# net that the repair had not touched, and each round took as long as a full
+# route. So every signal and clock wire is removed here, the guides stay, and
+# the route stage routes the whole block again as it did the first time.
+set cleared 0
+foreach net [$block getNets] {
+  if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
+    continue
   }
-  global_route -start_incremental
-  global_route -end_incremental
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
 }
-detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
-  -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-design_is_routed -verbose
+utl::info FLW 85 "wires of $cleared nets removed, guides kept"
 
-write_db $::env(FLOW_DIR)/5_3_eco.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(FLOW_DIR)/5_3_eco.spef
-write_spef $spef
-read_spef -corner ss $spef
-read_spef -corner ff $spef
-report_corner_timing eco_timing_after.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/eco_electrical_after.rpt
+write_db $::env(FLOW_DIR)/5_3_eco_place.odb

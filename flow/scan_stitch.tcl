@@ -85,7 +85,9 @@ proc pin_center { bterm } {
 
 # Chain ends
 # scan_out follows the last flop of its chain, so each chain ends on a flop
-# with a synchronous reset (Yosys names them $_SDFF*), or scan_out is unknown
+# with a synchronous reset (Yosys names them $_SDFF_ or, with an enable that
+# the reset overrides, $_SDFFE_) whose clear comes from a reset
+# synchronizer, or scan_out is unknown
 # after reset in functional mode. Some chains hold no such flop, so each
 # chain's last flop is taken from its domain, the one nearest its scan_out
 # port, before the domain is cut. Neither a synchronizer's first stage nor a
@@ -112,6 +114,90 @@ proc feeds_synchronizer { inst } {
   return 0
 }
 
+# Reset nets: the outputs of the reset synchronizers' last stages, through
+# the test-mode bypass and every buffer and inverter after it. A chain may end
+# only on a flop whose D comes from a gate, one or two cells back, that reads
+# one of these nets; a flop that Yosys maps with a synchronous clear taken from
+# data (u_stream_in.held on the third pass) stays unknown after reset.
+proc single_input { inst } {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr inputs
+    }
+  }
+  return [expr { $inputs == 1 }]
+}
+
+set reset_nets [dict create]
+set pending {}
+foreach inst [$block getInsts] {
+  if { [string match *_reset.stage_two* [$inst getName]] } {
+    set q [$inst findITerm QN]
+    if { $q != "NULL" && [$q getNet] != "NULL" } {
+      lappend pending [$q getNet] 2
+    }
+  }
+}
+while { [llength $pending] > 0 } {
+  set pending [lassign $pending net depth]
+  if { [dict exists $reset_nets [$net getName]] } {
+    continue
+  }
+  dict set reset_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set load [$iterm getInst]
+    if { [string match SDF* [[$load getMaster] getName]] || [string match ICG* [[$load getMaster] getName]] } {
+      continue
+    }
+    set output [$load findITerm Y]
+    if { $output == "NULL" || [$output getNet] == "NULL" } {
+      continue
+    }
+    # The bypass mux and any inverter before it are seeds too, then only
+    # single-input cells carry the reset on.
+    if { [single_input $load] } {
+      lappend pending [$output getNet] $depth
+    } elseif { $depth > 0 } {
+      lappend pending [$output getNet] [expr { $depth - 1 }]
+    }
+  }
+}
+utl::info FLW 100 "[dict size $reset_nets] reset nets after the synchronizers"
+if { [dict size $reset_nets] == 0 } {
+  utl::error FLW 101 "no reset synchronizer output found"
+}
+
+proc cleared_by_reset { inst } {
+  set pending [list [[$inst findITerm D] getNet] 2]
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending net depth]
+    if { $net == "NULL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set cell [$driver getInst]
+    foreach iterm [$cell getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      if { [dict exists $::reset_nets [[$iterm getNet] getName]] } {
+        return 1
+      }
+      if { $depth > 0 && ![string match SDF* [[$cell getMaster] getName]] } {
+        lappend pending [$iterm getNet] [expr { $depth - 1 }]
+      }
+    }
+  }
+  return 0
+}
+
 proc distance_to { member x y } {
   lassign $member - - member_x member_y
   return [expr { abs($member_x - $x) + abs($member_y - $y) }]
@@ -127,8 +213,8 @@ foreach clock [lsort -unique $chain_clocks] {
     set best -1
     for { set j 0 } { $j < [llength $members] } { incr j } {
       set name [[lindex $members $j 4] getName]
-      if { ![string match {*$_SDFF*} $name] || [string match *stage_one* $name] ||
-           [feeds_synchronizer [lindex $members $j 4]] } {
+      if { ![regexp {\$_SDFFE?_} $name] || [string match *stage_one* $name] ||
+           [feeds_synchronizer [lindex $members $j 4]] || ![cleared_by_reset [lindex $members $j 4]] } {
         continue
       }
       if { $best < 0 || [distance_to [lindex $members $j] $port_x $port_y] <
@@ -140,6 +226,7 @@ foreach clock [lsort -unique $chain_clocks] {
       utl::error FLW 63 "no flop with a reset is left to end chain $k"
     }
     dict set ends $k [lindex $members $best 4]
+    utl::info FLW 102 "chain $k ends on [[lindex $members $best 4] getName]"
     set members [lreplace $members $best $best]
   }
 
@@ -183,6 +270,16 @@ set buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
 if { $buffer_master == "NULL" } {
   utl::error FLW 64 "no buffer master $::env(SCAN_PORT_BUFFER)"
 }
+
+set gate_master [$db findMaster $::env(SCAN_OUT_GATE)]
+if { $gate_master == "NULL" } {
+  utl::error FLW 103 "no gate master $::env(SCAN_OUT_GATE)"
+}
+set scan_enable_port [$block findBTerm scan_en]
+if { $scan_enable_port == "NULL" || [$scan_enable_port getNet] == "NULL" } {
+  utl::error FLW 104 "no scan_en port"
+}
+set scan_enable_net [$scan_enable_port getNet]
 
 # Stitching
 set report [open $::env(REPORT_DIR)/scan_chains.rpt w]
@@ -260,7 +357,18 @@ foreach k [lsort -integer [dict keys $chains]] {
   } else {
     utl::error FLW 67 "scan_out\[$k\] is driven by [[$driver getMaster] getName], expected a buffer or a tie cell"
   }
-  [$output_buffer findITerm A] connect $previous
+  # The chain's last output reaches the buffer through an AND with scan_en, so
+  # that scan_out is 0 in functional mode as in the RTL. A reset alone did not
+  # make it known: after the release the last flop loads data that the gate
+  # netlist does not know (third pass, four-state check on the final netlist).
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$k"]
+  lassign [$output_buffer getLocation] x y
+  place_near $gate $x $y
+  set gated [odb::dbNet_create $block "scan_chain_${k}_out"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable_net
+  [$gate findITerm Y] connect $gated
+  [$output_buffer findITerm A] connect $gated
 
   # The constant and its tie cell go once nothing else reads them.
   if { $constant_net != "NULL" && $constant_net != $port_net } {

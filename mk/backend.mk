@@ -16,10 +16,10 @@ BACKEND_SDC     := $(wildcard constraints/*.sdc) $(BUILD_DIR)/grade/grade.sdc
 TIMING_SCRIPTS  := flow/corners.tcl flow/repair_design.tcl flow/clock_split.tcl flow/clock_trunk.tcl scripts/report_clocks.tcl
 
 export BACKEND_THREADS ROUTE_THREADS FAST_LIBS TYPICAL_LIBS CELL_GDS
-export SCAN_CHAIN_CLOCKS SCAN_STRIP_HEIGHT SCAN_PORT_BUFFER
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_CLUSTER CTS_SINK_DIAMETER CTS_BUFFER_DISTANCE CTS_OPTIONS CLOCK_TRUNK_CLOCKS CLOCK_TRUNK_AXES CLOCK_TRUNK_BUFFER CLOCK_GATE_SPAN CLOCK_SPLIT_SLEW CLOCK_SPLIT_BUFFER BALANCED_CLOCKS CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP
+export SCAN_CHAIN_CLOCKS SCAN_STRIP_HEIGHT SCAN_PORT_BUFFER SCAN_OUT_GATE
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_CLUSTER CTS_SINK_DIAMETER CTS_BUFFER_DISTANCE CTS_OPTIONS CLOCK_TRUNK_CLOCKS CLOCK_TRUNK_AXES CLOCK_TRUNK_BUFFER CLOCK_TAP_RADIUS CLOCK_GATE_SPAN CLOCK_SPLIT_SLEW CLOCK_SPLIT_BUFFER BALANCED_CLOCKS CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP CLOCK_LEAF_OFFSET
 export MACRO_CLOCK_LEAD MACRO_CLOCK_BUFFER CLOCK_PORT_BUFFER
-export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS SCAN_HOLD_CELL ROUTE_ADJUSTMENTS DROUTE_END_ITER ECO_MAX_ENDPOINTS ECO_ROUTE_ATTEMPTS ECO_THREADS ECO_SLEW_MARGIN ECO_HOLD_MARGIN SLEW_MARGIN
+export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS SCAN_HOLD_CELL ROUTE_ADJUSTMENTS DROUTE_END_ITER ECO_MAX_ENDPOINTS ECO_THREADS ECO_SLEW_MARGIN ECO_HOLD_MARGIN SLEW_MARGIN
 export FILL_MASTERS RCX_RULES KLAYOUT_TECH GDS_ALLOW_EMPTY
 export KLAYOUT PYTHON_EXE
 
@@ -39,12 +39,12 @@ run-tcl:
 
 # Stage stamps
 $(BACKEND_STAMPS)/stitch.stamp: FORCE
-	@scripts/stamp.sh $@ flow/scan_stitch.tcl -s "$(SCAN_CHAIN_CLOCKS) $(SCAN_STRIP_HEIGHT) $(SCAN_PORT_BUFFER)"
+	@scripts/stamp.sh $@ flow/scan_stitch.tcl -s "$(SCAN_CHAIN_CLOCKS) $(SCAN_STRIP_HEIGHT) $(SCAN_PORT_BUFFER) $(SCAN_OUT_GATE)"
 
 $(BACKEND_STAMPS)/cts.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
 	@scripts/stamp.sh $@ flow/cts.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
-	  -s "$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_SINK_CLUSTER) $(CTS_SINK_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CLOCK_SPLIT_SLEW) $(CLOCK_SPLIT_BUFFER)" -s "$(CTS_OPTIONS) $(CLOCK_TRUNK_CLOCKS) $(CLOCK_TRUNK_AXES) $(CLOCK_TRUNK_BUFFER) $(CLOCK_GATE_SPAN)" \
-	  -s "$(BALANCED_CLOCKS) $(CLOCK_BALANCE_BUFFER) $(CLOCK_BALANCE_STEP) $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_BUFFER) $(CLOCK_PORT_BUFFER)" \
+	  -s "$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_SINK_CLUSTER) $(CTS_SINK_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CLOCK_SPLIT_SLEW) $(CLOCK_SPLIT_BUFFER)" -s "$(CTS_OPTIONS) $(CLOCK_TRUNK_CLOCKS) $(CLOCK_TRUNK_AXES) $(CLOCK_TRUNK_BUFFER) $(CLOCK_TAP_RADIUS) $(CLOCK_GATE_SPAN)" \
+	  -s "$(BALANCED_CLOCKS) $(CLOCK_BALANCE_BUFFER) $(CLOCK_BALANCE_STEP) $(CLOCK_LEAF_OFFSET) $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_BUFFER) $(CLOCK_PORT_BUFFER)" \
 	  -s "$(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS) $(SCAN_HOLD_CELL) $(SLEW_MARGIN)" \
 	  -s "$(SIGNAL_MIN_LAYER) $(SIGNAL_MAX_LAYER) $(CLOCK_TRUNK_LAYERS) $(PLACE_DONT_USE)"
 
@@ -58,7 +58,7 @@ $(BACKEND_STAMPS)/route.stamp: FORCE
 
 $(BACKEND_STAMPS)/eco.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
 	@scripts/stamp.sh $@ flow/eco.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
-	  -s "$(ECO_MAX_ENDPOINTS) $(ECO_ROUTE_ATTEMPTS) $(ECO_THREADS) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(SCAN_HOLD_CELL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS) $(DROUTE_END_ITER)"
+	  -s "$(ECO_MAX_ENDPOINTS) $(ECO_THREADS) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(SCAN_HOLD_CELL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS)"
 
 $(BACKEND_STAMPS)/final.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
 	@scripts/stamp.sh $@ flow/final.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) $(KLAYOUT_TECH) $(RCX_RULES) \
@@ -80,21 +80,14 @@ $(BACKEND_DIR)/5_1_route_global.odb: $(BACKEND_DIR)/4_2_cts.odb $(BACKEND_STAMPS
 $(BACKEND_DIR)/5_2_route.odb $(BACKEND_DIR)/5_2_route.spef &: $(BACKEND_DIR)/5_1_route_global.odb $(BACKEND_STAMPS)/route.stamp
 	$(call backend_openroad,flow/route_detail.tcl,5_2_route)
 
-# A round that stops with DRT-1231 is run again with the stuck cells named,
-# so that their nets are routed afresh too. ECO_CLEAR_INSTS may name cells
-# from the start.
-$(BACKEND_DIR)/5_3_eco.odb: $(BACKEND_DIR)/5_2_route.odb $(BACKEND_STAMPS)/eco.stamp
-	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS); clear="$(ECO_CLEAR_INSTS)"; \
-	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-	  if ECO_CLEAR_INSTS="$$clear" /usr/bin/time -f "5_3_eco: %e s, %M kB peak" -o $(BACKEND_LOGS)/5_3_eco.time \
-	      $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $(BACKEND_LOGS)/5_3_eco.log 2>&1; then exit 0; fi; \
-	  cp $(BACKEND_LOGS)/5_3_eco.log $(BACKEND_LOGS)/5_3_eco_attempt_$$attempt.log; \
-	  stuck=$$(sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/ ]* does not have access point.*/\1/p' $(BACKEND_LOGS)/5_3_eco.log); \
-	  if [ -z "$$stuck" ]; then tail -n 40 $(BACKEND_LOGS)/5_3_eco.log; echo "5_3_eco failed, see $(BACKEND_LOGS)/5_3_eco.log"; exit 1; fi; \
-	  echo "5_3_eco: attempt $$attempt stopped with DRT-1231 on $$stuck"; \
-	  clear=$$(echo $$clear $$stuck); \
-	done; \
-	echo "5_3_eco: no clean route in $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
+# The ECO stage repairs on extracted parasitics and leaves a placed database
+# with guides and no wires, which the route stage's script then routes whole.
+$(BACKEND_DIR)/5_3_eco_place.odb: $(BACKEND_DIR)/5_2_route.odb $(BACKEND_DIR)/5_2_route.spef $(BACKEND_STAMPS)/eco.stamp
+	$(call backend_openroad,flow/eco.tcl,5_3_eco_place)
+
+$(BACKEND_DIR)/5_3_eco.odb $(BACKEND_DIR)/5_3_eco.spef &: $(BACKEND_DIR)/5_3_eco_place.odb $(BACKEND_STAMPS)/route.stamp
+	export ROUTE_INPUT=5_3_eco_place ROUTE_OUTPUT=5_3_eco; \
+	$(call backend_openroad,flow/route_detail.tcl,5_3_eco)
 
 FINAL_FILES := $(addprefix $(BACKEND_DIR)/6_final.,odb def v spef gds)
 $(FINAL_FILES) &: $(BACKEND_DIR)/5_3_eco.odb $(BACKEND_STAMPS)/final.stamp
