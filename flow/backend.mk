@@ -28,8 +28,9 @@ CTS_OPTIONS          ?=
 CLOCK_TRUNK_CLOCKS   ?= clk
 CLOCK_TRUNK_AXES     ?= x x y y
 CLOCK_TRUNK_BUFFER   ?= BUFx16f_ASAP7_75t_L
-# Flip-flops further than this from the middle of their tap's share get a tap of their own (um, 0: none)
-CLOCK_TAP_RADIUS     ?= 40
+# Flip-flops further than this from the middle of their tap's share get a tap of their own (um, 0: none;
+# see split_far_sinks in flow/clock_trunk.tcl for why it is off)
+CLOCK_TAP_RADIUS     ?= 0
 # A clock gate whose registers span more (width plus height, um) is cloned
 CLOCK_GATE_SPAN      ?= 50
 # A clock net's loads above this slew at SS (ps) get a buffer of their own

@@ -35,6 +35,47 @@ proc trunk_buffer { name input_net } {
   return [list $inst $output_net]
 }
 
+# Far sinks
+# A tap's share, cut by count, can reach into a channel between macros: on the
+# third pass the tap over bank 0 had 185 flip-flops, nine in ten of them in a
+# band 10 um tall above the macros and a few at the foot of the channel,
+# and its tree came 100 ps after every other tap's, which the tap balance then
+# added to all of them. The builder balances the branches of its tree, so a
+# handful of far flip-flops (fewer than ten at 88 um from that tap) slow
+# every register of the tap. Flip-flops further than CLOCK_TAP_RADIUS um
+# (Manhattan) from the median of the tap's share get a tap of their own,
+# however few they are, and the tap balance treats it as any tap.
+# In a clock-stage trial on the third pass's placement (radius 40 um) the bank
+# 0 tap came 35 ps before the latest instead of 100 ps after all others, but
+# then the slowest gated branches, behind the repeaters that split the taps'
+# input nets, arrived up to 100 ps after the taps (skew 133 ps at SS). Bringing
+# the taps to them gave 74.5 ps at 459 ps of mean insertion, against 74.8 ps
+# at 408 ps without far taps, so CLOCK_TAP_RADIUS is 0 (off) until the gated
+# branches are faster.
+proc split_far_sinks { sinks } {
+  set radius [expr { $::env(CLOCK_TAP_RADIUS) * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  if { $radius <= 0 || [llength $sinks] < 16 } {
+    return [list $sinks {}]
+  }
+  set xs [lsort -integer [lmap sink $sinks { lindex $sink 0 }]]
+  set ys [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+  set middle_x [lindex $xs [expr { [llength $xs] / 2 }]]
+  set middle_y [lindex $ys [expr { [llength $ys] / 2 }]]
+  set near {}
+  set far {}
+  foreach sink $sinks {
+    if { abs([lindex $sink 0] - $middle_x) + abs([lindex $sink 1] - $middle_y) > $radius } {
+      lappend far $sink
+    } else {
+      lappend near $sink
+    }
+  }
+  if { [llength $far] == 0 } {
+    return [list $sinks {}]
+  }
+  return [list $near $far]
+}
+
 # Builds the node for a list of {x y iterm} sinks below input_net and returns
 # its location. Tap nets are collected in ::clock_trunk_taps.
 proc trunk_node { name input_net sinks axes } {
@@ -47,12 +88,26 @@ proc trunk_node { name input_net sinks axes } {
       if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
         $iterm connect $input_net
       } else {
-        $iterm connect $output_net
         lappend flops $sink
       }
     }
-    lassign [trunk_centre [expr { [llength $flops] > 0 ? $flops : $sinks }]] x y
+    lassign [split_far_sinks $flops] near far
+    foreach sink $near {
+      [lindex $sink 2] connect $output_net
+    }
+    lassign [trunk_centre [expr { [llength $near] > 0 ? $near : $sinks }]] x y
     lappend ::clock_trunk_taps $inst
+    if { [llength $far] > 0 } {
+      lassign [trunk_buffer ${name}f $input_net] far_inst far_net
+      foreach sink $far {
+        [lindex $sink 2] connect $far_net
+      }
+      lassign [trunk_centre $far] far_x far_y
+      $far_inst setLocation $far_x $far_y
+      $far_inst setPlacementStatus PLACED
+      lappend ::clock_trunk_taps $far_inst
+      utl::info FLW 106 "tap $name: [llength $far] of [llength $flops] flip-flops lie over $::env(CLOCK_TAP_RADIUS) um from the middle of the rest and get a tap of their own"
+    }
   } else {
     set index [expr { [lindex $axes 0] == "x" ? 0 : 1 }]
     set sorted [lsort -integer -index $index $sinks]
@@ -90,9 +145,11 @@ proc build_clock_trunk { clock_name axes } {
 # The leaf trees below the taps differ by a level where their sinks spread
 # differently, and a trunk buffer that legalizing moved off its midpoint
 # makes one branch longer. Each tap whose flip-flops come more than 10 ps
-# before the latest tap's gets the nearest whole number of buffer stages
-# ahead of it, measured and corrected in up to three rounds against the
-# first round's latest tap.
+# before the latest tap's gets buffer stages ahead of it, measured and
+# corrected in up to three rounds against the first round's latest tap. A
+# stage 12 um from the next one is taken as 32 ps until measured (25 ps
+# side by side), and the first round takes only whole stages: with 25 ps
+# and rounding, spaced stages overshot by up to 47 ps in a trial.
 proc tap_flop_pins { tap } {
   set pins {}
   set pending [list [[$tap findITerm Y] getNet]]
@@ -115,8 +172,26 @@ proc tap_flop_pins { tap } {
   return $pins
 }
 
+# Balance stages stand alternately at their cell and a step towards the core's
+# middle, because stages side by side are joined by pin-access wiring on M2 to
+# M4 alone: on the third pass the tap and gate chains put 384 um of clk's
+# trunk there (88.1% on M5 to M7), while the cfg_clk chain, spaced so, had
+# 92.6%.
+proc balance_location { x y serial } {
+  set core [[ord::get_db_block] getCoreArea]
+  set step [expr { ($serial % 2) * $::env(CLOCK_BALANCE_STEP) }]
+  set middle [ord::dbu_to_microns [expr { ([$core yMin] + [$core yMax]) / 2 }]]
+  set y [ord::dbu_to_microns $y]
+  if { $y > $middle } {
+    set y [expr { $y - $step }]
+  } else {
+    set y [expr { $y + $step }]
+  }
+  return [list [ord::dbu_to_microns $x] $y]
+}
+
 proc balance_taps { taps clock_name } {
-  set stage_delay 25.0
+  set stage_delay 32.0
   set serial 0
   for { set round 0 } { $round < 3 } { incr round } {
     estimate_parasitics -placement
@@ -139,14 +214,16 @@ proc balance_taps { taps clock_name } {
       set early [expr { $latest - [dict get $means [$tap getName]] }]
       utl::info FLW 93 [format "round %d: tap %s arrives %.1f ps, %.1f ps before the latest" \
         $round [$tap getName] [dict get $means [$tap getName]] $early]
-      set stages [expr { int(round($early / $stage_delay)) }]
+      # The first round takes whole stages only, so that it falls short
+      # rather than over; the later ones round to the measured stage.
+      set stages [expr { $round == 0 ? int(floor($early / $stage_delay)) : int(round($early / $stage_delay)) }]
       if { $early <= 10.0 || $stages < 1 } {
         continue
       }
       lassign [$tap getLocation] x y
       for { set stage 0 } { $stage < $stages } { incr stage } {
         insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -load_pins [get_pins "[$tap getName]/A"] \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -location [balance_location $x $y $serial] \
           -buffer_name tap_balance_$serial -net_name tap_balance_$serial
         incr serial
       }
@@ -248,4 +325,58 @@ proc clone_wide_gates { max_span } {
     }
   }
   utl::info FLW 96 "$clones clones of $cloned_gates clock gates"
+}
+
+# Leaf buffers
+# The builder stands a leaf buffer at its branch point, which can be at one
+# end of its cluster: below a slot word clock gate on the third pass a BUFx12
+# drove 12 registers up to 24 um to one side, and their clock pins reached
+# 60.8 ps at TT against 45 ps. Each buffer that drives only register clock
+# pins moves to the middle of their box when it stands more than
+# CLOCK_LEAF_OFFSET um from it.
+proc centre_leaf_buffers {} {
+  set block [ord::get_db_block]
+  set limit [expr { $::env(CLOCK_LEAF_OFFSET) * [$block getDbUnitsPerMicron] }]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if { $output == "NULL" || [$output getNet] == "NULL" } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [[$output getNet] getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [[$iterm getMTerm] getName] != "CLK" || [[$load getMaster] isBlock] ||
+           [string match ICG* [[$load getMaster] getName]] } {
+        set leaf 0
+        break
+      }
+      set box [$load getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    if { !$leaf || [llength $xs] < 2 } {
+      continue
+    }
+    set box [$inst getBBox]
+    set half_width [expr { ([$box xMax] - [$box xMin]) / 2 }]
+    set half_height [expr { ([$box yMax] - [$box yMin]) / 2 }]
+    set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+    set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+    set old_x [expr { [$box xMin] + $half_width }]
+    set old_y [expr { [$box yMin] + $half_height }]
+    if { abs($x - $old_x) + abs($y - $old_y) > $limit } {
+      $inst setLocation [expr { $x - $half_width }] [expr { $y - $half_height }]
+      incr moved
+    }
+  }
+  utl::info FLW 105 "$moved leaf clock buffers moved to the middle of their registers"
 }

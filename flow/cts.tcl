@@ -128,6 +128,7 @@ foreach clock [all_clocks] {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name [get_name $clock]_port_buffer -net_name [get_name $clock]_port
 }
+centre_leaf_buffers
 detailed_placement
 
 # Propagated clocks from here on
@@ -144,8 +145,9 @@ split_long_clock_nets -placement clock_split 2
 # came about 110 ps before the free tree. That cost the gates' enables some
 # 250 ps and made scan shift hold repair stall. Each gate whose registers come
 # more than 10 ps early gets buffer stages ahead of its clock pin. A stage is
-# taken as 25 ps until measured, so the first round falls short rather than
-# over, and two more rounds top it up.
+# taken as 30 ps until measured (stages stand 12 um apart, see
+# balance_location), so the first round falls short rather than over, and two
+# more rounds top it up.
 proc gated_flop_pins { gate } {
   set pins {}
   set pending [list [[$gate findITerm GCLK] getNet]]
@@ -200,7 +202,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set stage_delay 25.0
+set stage_delay 30.0
 set gate_serial 0
 for { set round 0 } { $round < 3 } { incr round } {
   sta::worst_slack_cmd max
@@ -244,7 +246,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     lassign [$inst getLocation] x y
     for { set stage 0 } { $stage < $stages } { incr stage } {
       insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -load_pins [get_pins "[$inst getName]/CLK"] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -location [balance_location $x $y $gate_serial] \
         -buffer_name gate_balance_$gate_serial -net_name gate_balance_$gate_serial
       incr gate_serial
     }
