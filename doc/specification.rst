@@ -812,11 +812,29 @@ is cloned first, one gate beside each part of its registers, because the
 builder's single tree for the 496 match records spread them over 90 ps.
 
 The tree builder then makes only the leaf trees below the taps and the
-gates, and the ``cfg_clk`` and ``mem_clk`` trees. Taps and gates that come
-early get buffer stages ahead of them. ``cfg_clk`` is timed with ``clk`` as
-a synchronous pair, so a chain of buffers at its port brings its mean
-arrival to that of ``clk``. Its stages stand 12 um apart, so that the chain
-is routed on M5 to M7 like the rest of the trunk. Each macro clock pin gets
+gates, and the ``cfg_clk`` and ``mem_clk`` trees. The builder stands a leaf
+buffer at its branch point, which can be at one end of its registers, so
+each leaf buffer that stands more than 5 um from the middle of its registers
+moves there (130 of them on the third pass's placement). Taps and gates
+that come early get buffer stages ahead of them. ``cfg_clk`` is timed with
+``clk`` as a synchronous pair, so a chain of buffers at its port brings its
+mean arrival to that of ``clk``. Every balance stage stands 12 um from the
+next, alternately at its cell and a step towards the core's middle, so that
+the chains are routed on M5 to M7 like the rest of the trunk; side by side
+they were joined on M2 to M4 alone. A spaced stage adds about 32 ps, and the
+first round takes only whole stages, so that it falls short rather than
+over.
+
+One tap is the limit on ``clk`` skew today. The tap over bank 0 draws its
+share from a band 10 um tall above the macros and a few flip-flops at the
+foot of the channel between them, and because the builder balances the
+branches of its tree, those few make every register of the tap about 100 ps
+later than the other taps', which the tap balance then adds to all of them.
+Giving far flip-flops a tap of their own cures that tap, but then the
+slowest gated branches, whose gates hang behind the repeaters on the taps'
+input nets, come up to 100 ps after the taps; so that step is written but
+off until the gated branches are faster (clock-stage trials in
+``runs/backend-4.rst``). Each macro clock pin gets
 a buffer of its own, fed from a branch that arrives about 60 ps before the
 flip-flops' mean. That early edge gives the read path 60 ps and meets the
 macros' 50 ps input hold without delay chains.

@@ -37,6 +37,7 @@ proc read_functional_sdc { log_name } {
 # and what is left shows in the stage's timing report.
 proc repair_setup_and_hold { {estimate ""} } {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+  allow_hold_cells 1
   if { $estimate != "" } {
     repair_scan_hold $estimate
   }
@@ -49,6 +50,7 @@ proc repair_setup_and_hold { {estimate ""} } {
     utl::warn FLW 51 "hold repair stopped: $message"
   }
   time_reset_port_hold 0
+  allow_hold_cells 0
 }
 
 # Reset port hold
@@ -84,7 +86,10 @@ proc time_reset_port_hold { on } {
 # first gets delay cells of its own, as many as the estimated cell delay says,
 # in up to three rounds. SI paths have most of a period of setup slack.
 proc repair_scan_hold { estimate { pattern */SI } } {
-  set cell_delay [dict create ss 25.0 ff 15.0]
+  # HB3xp67 measured about 62 ps at SS on routed nets; 25 ps taken here gave
+  # cfg_rst_n's first stage three cells and missed its maximum delay by
+  # 2.2 ps in an ECO trial. Falling short is safe, since the rounds repeat.
+  set cell_delay [dict create ss 55.0 ff 30.0]
   set block [ord::get_db_block]
   set serial 0
   for { set round 0 } { $round < 3 } { incr round } {
@@ -146,8 +151,17 @@ set_dont_use $::env(PLACE_DONT_USE)
 # The placement list bars every *xp* cell, the LVT delay cells too. Hold
 # repair gets them back, because each scan path between neighbours on
 # different clock branches needs some 50 ps at FF, which takes five or six
-# plain buffers.
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+# plain buffers. Only hold repair gets them: left free, repair_design took
+# HB1xp67 as its wire buffer (188 of them on the third pass's routed
+# database, and in an ECO trial a chain of three before an SRAM pin with
+# 167 ps of slew and -222 ps of setup).
+proc allow_hold_cells { on } {
+  if { $on } {
+    unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  } else {
+    set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  }
+}
 
 # Timing summary
 # Worst and total slack of each corner, and the failing endpoints, for the

@@ -66,6 +66,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design_every_mode $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+allow_hold_cells 1
 time_reset_port_hold 1
 if { [catch { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
                 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose } message] } {
@@ -73,6 +74,7 @@ if { [catch { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
 }
 repair_scan_hold "" *
 time_reset_port_hold 0
+allow_hold_cells 0
 
 # Only new and resized cells may move.
 set locked {}
