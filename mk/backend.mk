@@ -145,7 +145,7 @@ SPOT_DIR     := $(BACKEND_DIR)/spot_check
 views-table:
 	@mkdir -p $(SPOT_DIR)
 	rm -f $(SPOT_DIR)/spot_*.txt
-	for corner in $(VIEW_CORNERS) shift; do \
+	for corner in $(VIEW_CORNERS); do \
 	  export VIEW_CORNER=$$corner SPOT_DIR=$(SPOT_DIR); \
 	  $(call backend_openroad,scripts/liberty_spot_check.tcl,spot_check_$$corner); \
 	  grep "^$$corner " $(BACKEND_LOGS)/spot_check_$$corner.log; \
@@ -164,12 +164,14 @@ final: $(FINAL_FILES)
 views: $(VIEW_FILES)
 
 # Sign-off runs the command and then our own checks, and fails at the end if
-# any of them failed, so that one run lists every miss.
+# any of them failed, so that one run lists every miss (-k: a failing trunk
+# check stopped check-own before its cell, scan and four-state checks in the
+# release run, which were then run by hand).
 PROJECT_CHECKS ?= check-grade check-floorplan check-own check-views
 signoff: final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory -k $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

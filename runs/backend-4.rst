@@ -110,4 +110,87 @@ gated branch
 Fourth pass
 -----------
 
-FOURTH_PASS
+The fourth pass ran from a clean checkout of b2a8508 with an empty build
+folder (``make final views``, 10,083 s from synthesis to the views), then
+``make signoff SIGNOFF_FLAGS=--record`` and ``signoff run --release`` at
+579f28a, which changed only ``signoff/pending`` and this record, so nothing
+was built again.
+
+===================================== =====================================
+Stage                                 Figure
+===================================== =====================================
+synthesis, scan, floorplan, grid      137, 13, 3 and 55 s
+global and detailed placement         760 s (4 threads) and 161 s
+scan chains                           eight, 9,303 flip-flops, the same
+                                      ends as the stitch trial
+clock stage                           1,071 s; clk skew 73.5 ps SS /
+                                      39.9 ps FF before repair; 1,374
+                                      scan-hold cells on 1,372 SI pins,
+                                      4 on the two reset-synchronizer
+                                      pins, 2,626 hold buffers (third
+                                      pass: 1,662 and 2,414); setup
+                                      -9.8 ps on 24 endpoints at SS left
+global route                          1,469 s; setup and hold met at SS
+                                      and FF; 49 slew misses after the
+                                      last setup repair (third pass: 102)
+detailed route                        2,767 s at 14 threads, 26.0 GB,
+                                      0 violations; timing met at SS and
+                                      FF, 45 slew misses
+ECO repair                            187 s: 67 buffers on 60 nets for
+                                      slews, 9 hold buffers, 247 nets
+                                      changed
+ECO route (whole block)               2,993 s at 14 threads, 25.8 GB,
+                                      0 violations
+final and views                       187 s; 258 s for four view
+                                      sessions
+===================================== =====================================
+
+Own clock report on the final database: ``clk`` skew at the flip-flops
+113.3 ps at SS and 58.1 ps at FF (insertion 357 to 471 ps at SS), against
+96.0 and 61.6 on the third pass; ``cfg_clk`` mean 409.0 ps against ``clk``'s
+411.3 ps; ``mem_clk`` 20.9 ps. Macro clock leads 22.0 to 75.9 ps at SS and
+8.5 to 45.8 ps at FF, against the specification's 50 to 70 and at least 30;
+hold at the macro pins is met all the same.
+
+The ECO round made the first route's setup worse in one place. Its slew
+repair split the long net from the read-enable logic to the context table's
+``ren_in`` with four ``BUFx2``/``BUFx3`` (190 ps), and the following setup
+repair judged those new nets without parasitics (``EST-0027``), so they
+looked free; routed, nine endpoints into ``ren_in`` miss by up to 87.5 ps at
+SS. The next round should estimate the new nets from the incremental
+global route before repairing setup, and should not buffer a net into a
+macro pin whose path has no slack to spare.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` at 579f28a::
+
+    SIGNOFF OPEN dfa_engine (not signed off): 26 passed; open: slack, electrical
+
+======================================= ===================== =====================
+Figure                                  third pass (d863e31)  fourth pass (579f28a)
+======================================= ===================== =====================
+setup, func SS                          -4.5 ps on 2          -87.5 ps on 9
+hold, both modes, every corner          -47.9 ps (shift SS)   met (+5.1 ps)
+data slews over 70 ps, SS / TT / FF     115 / 36 / 32         17 / 2 / 2
+register clock pins over 45 ps (TT)     18 (60.8 ps)          none
+clk skew at the flip-flops, SS / FF     96.0 / 61.6 ps        113.3 / 58.1 ps
+IR drop, worst rail                     2.22%                 2.22% (VSS)
+placed cells                            68,384                68,491
+hold and scan-hold cells                4,291                 4,309
+clock-trunk share on M5 to M7           88.9% (clk 88.1%)     95.0% (clk 95.1%,
+                                                              cfg_clk 93.2%)
+four-state on the final netlist         fails                 passes
+======================================= ===================== =====================
+
+Bench, coverage (99.1% of lines, 98.3% of branches), mutants (30 of 30 and
+19 of 20), gate simulation of the synthesized and the final netlists,
+equivalence, crossings, DRC, LVS, routing, IR, power, clocks and the die
+area goal pass. Our own checks: SLVT share, utilization and cells, scan
+shift and four-state on the final netlist, the views' read-back (49 checks)
+and the floorplan pass; the trunk check fails for ``cfg_clk`` alone (93.2%).
+In the run, the failing trunk check stopped ``make check-own`` before its
+other checks, which were run by hand on the same build; ``make signoff`` now
+runs each project check with ``-k``.
+

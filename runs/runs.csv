@@ -17,7 +17,7 @@ backend-1,e4c6540-dirty,clock tree,-196.5,-546.9,-49.1,,,27597.0,,SS with placem
 backend-1,a941e4d-dirty,global route,-202.5,-749.0,9.7,0,,27597.0,66613,"clock tree and global route after repair; worst group is the cfg_rst_n bound (input delay counted from the mean cfg_clk arrival); hold +31.7 ps at SS and +9.7 ps at FF; setup at FF -18.5 ps; 230 slew misses; scripts committed in a75344e"
 backend-1,a941e4d-dirty,detailed route,,,,,2,27597.0,,2 M4 spacing markers at the tag macros' lowest pin; 454778 um of wire; 2.0 h at 8 threads; 22.3 GB peak
 backend-1,a941e4d-dirty,final,-185.5,-513.4,0.0,,,27597.0,66613,extracted SPEF per corner; 3 setup endpoints at SS (cfg_rst_n bound) and 1 at FF (-9.9 ps); 5340 hold buffers; 228 slew misses; ECO kept the routed database
-backend-1,a941e4d-dirty,sign-off,-185.0,-186.6,-5.9,,2,27597.0,66613,"SIGNOFF FAIL: cfg_rst_n bound, reset recovery and removal; clock slew 106.7 ps; 228 slew misses; IR 7.69%; 114 DRC markers at power grid via stacks; crossings and structure lists; layout checks rerun after the ECO fix"
+backend-1,a941e4d-dirty,sign-off,-185.0,-186.6,-5.9,,2,27597.0,66613,"SIGNOFF FAIL: cfg_rst_n bound; reset recovery and removal; clock slew 106.7 ps; 228 slew misses; IR 7.69%; 114 DRC markers at power grid via stacks; crossings and structure lists; layout checks rerun after the ECO fix"
 backend-2,77ee87f-dirty,clock tree (trial placement),,,-25.8,,,28329.5,,stock builder; clk skew 108.5 ps at SS; gated branches 28 ps late to 64 ps early; macro clock pin slew 202 ps
 backend-2,77ee87f-dirty,clock tree (trial placement),,,-0.9,,,28329.5,,gated branches balanced by buffer stages; clock port and macro buffers; clk skew 67.3 ps; leaf buffer inputs up to 123 ps
 backend-2,74efb87,synthesis and placement,3.9,0.0,18.4,,,28329.5,52246,RTL with slot rotation and far-target lines; SLVT 10.8% after synthesis; 54.6% utilization at floorplan
@@ -25,7 +25,7 @@ backend-2,c7ad415,clock tree,0.0,0.0,0.0,,,28329.5,66479,1759 scan-hold delay ce
 backend-2,225870d,global route,0.0,0.0,0.0,0,,28329.5,,clock nets split on routed lengths; slew misses 220 -> 4 -> 122 after the last setup repair; 1111 s
 backend-2,225870d,detailed route,,,,,0,28329.5,,1961 s at 14 threads; 25 GB
 backend-2,225870d,final,0.0,0.0,-1.4,,,28329.5,68114,ECO kept the routed database (5 FF hold misses under 2 ps); its round had stopped with DRT-1231
-backend-2,225870d,sign-off,0.0,,-43.2,,0,28329.5,68114,"SIGNOFF FAIL: gatesim (bench start-up), stale pending rows; open: ir VSS 3.12%, slack (FF -1.4 ps, shift reset ports -43.2 ps), clocks 66.1 ps at TT, electrical 262 at SS"
+backend-2,225870d,sign-off,0.0,,-43.2,,0,28329.5,68114,"SIGNOFF FAIL: gatesim (bench start-up); stale pending rows; open: ir VSS 3.12%; slack (FF -1.4 ps; shift reset ports -43.2 ps); clocks 66.1 ps at TT; electrical 262 at SS"
 backend-3,44005fd,floorplan,,,,,,27597.0,,core 196.56 x 140.40 um (56.1%); M8/M9 straps every 6.25 um
 backend-3,f9929c9,detailed placement,,,,,,27597.0,61424,704 s global placement at 4 threads
 backend-3,85f86ad,clock tree,0.0,0.0,0.0,,,27597.0,67116,own clk trunk; clk skew 71.4/38.4 ps SS/FF before repair; 1662 scan-hold cells and 2414 hold buffers; 843 s
@@ -34,3 +34,9 @@ backend-3,85f86ad,detailed route,-4.5,-5.0,-2.6,,0,27597.0,68384,2995 s at 14 th
 backend-3,d863e31,ECO (stopped),,,,,,27597.0,,first round DRT-1231 on two pins in the second optimization pass; rerun with both cells cleared killed by the kernel at 28.7 GB
 backend-3,d863e31,final (routed database without ECO),-4.5,-5.0,-2.6,,,27597.0,68384,clk skew 96.0/61.6 ps SS/FF; the ECO stage's output was a hand copy of 5_2_route.odb
 backend-3,ca46a2e,ECO (8 threads),,,,,,27597.0,,rerun with both cells cleared; stopped with DRT-1231 on u_bank0.read_byte[3] SE in the second optimization pass after 55 min; 26 GB
+trial-eco,d68015f,ECO (whole block routed again),-222.1,-2393.5,0.0,,0,27597.0,,on the third pass's routed database; route 0 violations in 3548 s at 10 threads and 24.6 GB; HB1xp67 wire buffers from repair_design; 194 slew misses
+trial-cts,6f91995,clock tree (trial),,,,,,27597.0,,leaf buffers moved and balance stages 12 um apart; clk skew 74.8/37.8 ps SS/FF before repair; far-tap variant 133.4 ps
+backend-4,b2a8508,clock tree,-9.8,-75.7,0.0,,,27597.0,,clean build; clk skew 73.5/39.9 ps SS/FF before repair; 1374 scan-hold cells and 2626 hold buffers; 1071 s
+backend-4,b2a8508,global route,0.0,0.0,0.0,0,,27597.0,,49 slew misses after the last setup repair; 1469 s
+backend-4,b2a8508,detailed route,0.0,0.0,0.0,,0,27597.0,,2767 s at 14 threads; 26.0 GB; 45 slew misses
+backend-4,b2a8508,ECO (whole block routed again),-87.5,-282.4,0.0,,0,27597.0,68491,67 slew buffers and 9 hold buffers; route 2993 s at 14 threads; setup miss into the context table's ren_in through four ECO wire buffers

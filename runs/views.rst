@@ -7,11 +7,11 @@ and its SPEF, one corner a session. Here a few of their arcs are compared
 with our own STA of the same database, cell libraries and SPEF at the same
 corner.
 
-The figures come from the second full pass (commit 225870d), that is
-``build/dfa_engine/6_final.odb`` of 2026-12-20 12:18. This page is written
-by ``make views-table``, which runs ``scripts/liberty_spot_check.tcl`` once
-per corner and then once more for the table. The same command regenerates it
-whenever the database changes.
+The figures come from the fourth full pass (release run at commit b2a8508),
+that is ``build/dfa_engine/6_final.odb`` of 2026-12-21 01:23. This page is
+written by ``make views-table``, which runs
+``scripts/liberty_spot_check.tcl`` once per corner and then once more for
+the table. The same command regenerates it whenever the database changes.
 
 Figures
 -------
@@ -43,32 +43,32 @@ figures below rests on the SRAM views.
 Corner Figure                                   Model    As         As         Slack,   Slack,
                                                          modelled   signed off model    own
 ====== ======================================== ======== ========== ========== ======== ========
-SS     s_axis_tdata[0] setup to clk             -72.2    -72.2      -41.3      430.3    399.4
-SS     m_axis_tvalid clock to output, 4 fF      439.8    448.8      501.8      594.5    532.5
-SS     clk capacitance                          2.473    2.473      2.473
-SS     cfg_clk capacitance                      0.905    0.905      0.905
-SS     mem_clk capacitance                      2.417    2.417      2.417
-TT     s_axis_tdata[0] setup to clk             -73.1    -73.1      -51.5      519.4    497.8
-TT     m_axis_tvalid clock to output, 4 fF      324.9    330.9      368.8      621.2    577.3
-TT     clk capacitance                          2.655    2.655      2.655
-TT     cfg_clk capacitance                      0.935    0.935      0.935
-TT     mem_clk capacitance                      2.599    2.599      2.599
-FF     s_axis_tdata[0] setup to clk             -70.1    -70.1      -53.8      567.0    550.7
-FF     m_axis_tvalid clock to output, 4 fF      261.0    265.3      294.8      634.5    600.8
-FF     clk capacitance                          2.930    2.930      2.930
-FF     cfg_clk capacitance                      0.983    0.983      0.983
-FF     mem_clk capacitance                      2.874    2.874      2.874
+SS     s_axis_tdata[0] setup to clk             -156.7   -156.7     -126.9     464.7    435.0
+SS     m_axis_tvalid clock to output, 4 fF      514.8    531.2      591.0      569.6    493.4
+SS     clk capacitance                          2.453    2.453      2.453
+SS     cfg_clk capacitance                      2.661    2.661      2.661
+SS     mem_clk capacitance                      2.443    2.443      2.443
+TT     s_axis_tdata[0] setup to clk             -130.6   -130.6     -109.4     545.2    523.9
+TT     m_axis_tvalid clock to output, 4 fF      384.8    395.6      438.6      593.1    539.3
+TT     clk capacitance                          2.635    2.635      2.635
+TT     cfg_clk capacitance                      2.690    2.690      2.690
+TT     mem_clk capacitance                      2.625    2.625      2.625
+FF     s_axis_tdata[0] setup to clk             -113.1   -113.1     -97.1      586.8    570.8
+FF     m_axis_tvalid clock to output, 4 fF      311.4    319.1      352.7      607.4    566.0
+FF     clk capacitance                          2.910    2.910      2.910
+FF     cfg_clk capacitance                      2.738    2.738      2.738
+FF     mem_clk capacitance                      2.900    2.900      2.900
 ====== ======================================== ======== ========== ========== ======== ========
 
 As modelled, our own setup figures and clock pin capacitances equal the
-model's to within 0.1 ps and 0.01 fF. Our own clock to output is 4.3 to 9.0
+model's to within 0.1 ps and 0.01 fF. Our own clock to output is 7.7 to 16.4
 ps later than the model's. The model takes the load dependence of that arc
 from its driver cell's table, so the block's own wire from the driver to the
 pin drops out of the load.
 
-As signed off, our own figures are 16.3 to 62.1 ps larger than the model's.
+As signed off, our own figures are 16.0 to 76.2 ps larger than the model's.
 The difference is the grade's derates, which ``write_timing_model`` sets
 aside, and to a lesser part the BUFx2 input drivers, which the views leave
 out because the chip times its own drivers. The chip's timing must therefore
 apply the grade's derates to the model's arcs, or the block will look up to
-62.1 ps faster at its ports than it is signed off.
+76.2 ps faster at its ports than it is signed off.

@@ -11,113 +11,115 @@ long-life grade's derates, with eight SRAM macros, on a 200.88 x 144.72 um die.
 
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
-The block is **not signed off**. The RTL is frozen at commit 74efb87
-(`runs/freeze.rst`). The third full pass (`runs/backend-3.rst`) ran on the
-56% outline through detailed routing with the flow of commit 85f86ad, and its
-full sign-off run (`make signoff`, figures in `runs/signoff.csv`) was made at
-commit d863e31 on the routed database *without* its ECO round, because that
-round was killed by the kernel at 28.7 GB. The verdict is SIGNOFF FAIL: 23
-checks pass; gatesim and ir fail only on rows of `signoff/pending` that no
-longer fail (both pass, and the rows are removed since); slack, clocks and
-electrical are open with the figures in `signoff/pending`. Our own checks:
-cells, SLVT, utilization, floorplan, scan shift and the views pass; the
-clock-trunk share and the four-state simulation of the final netlist fail.
-This README is current at the commit that carries it.
+The block is **not signed off**. Version 1.0 is commit 579f28a: from a clean
+checkout of b2a8508 with an empty build folder, `make final views` ran the
+flow from synthesis to the hand-off views (10,083 s), and then
+`make signoff SIGNOFF_FLAGS=--record` and
+`signoff run signoff/dfa_engine.toml --release` ran at 579f28a, which
+changed only `signoff/pending` and a run record, so nothing was built again.
+The record is `runs/release-1.0.rst`, the pass `runs/backend-4.rst`, the
+figures `runs/signoff.csv`. The sign-off verdict is SIGNOFF OPEN (26 checks pass; slack and electrical are open); the
+release run's is RELEASE_VERDICT, since a release allows nothing open. The
+RTL is frozen at commit 74efb87 (`runs/freeze.rst`). This README is current
+at the commit that carries it.
 
 ## Targets and measured results
 
+All figures are from the release run (fourth pass, flow at b2a8508, sign-off
+at 579f28a) unless a row names another run.
+
 | target | goal | measured | where |
 |---|---|---|---|
-| throughput, all hits (`bench_hit_bytes_per_kcycle`) | at least 2000 | 2000 | sign-off bench, d863e31 |
-| throughput, random banks | reported | 1977 | sign-off bench, d863e31 |
-| throughput, 5% fills, 200-cycle fills | 1.6 x 8 / 16 = 800 | 698 (fill rate 4.97%) | sign-off bench, d863e31 |
-| issue spacing per lookup | at most 5 cycles | assertion on in all 12 runs, never fired | sign-off bench, d863e31 |
-| die area | at most 29,100 um2 | 29,071 um2 (200.88 x 144.72 um) | sign-off goals, d863e31 |
-| starting utilization | 56% (within one grid step, 0.86 points) | 56.1% | `check-floorplan` and `check_cells.tcl`, third pass |
-| setup at SS with the grade | 0 | -4.5 ps on 2 endpoints (func SS); met in shift and at TT and FF | sign-off, d863e31, routed database without ECO |
-| hold at SS and FF | 0 | func: -2.5 ps at FF on 2 endpoints; shift: -47.9 ps at SS from `cfg_rst_n` to its first synchronizer stage | sign-off, d863e31 |
-| data transition | at most 70 ps | 115 pins over at SS (worst 156.6 ps) | sign-off, d863e31 |
-| clock transition at register pins | at most 45 ps | 60.8 ps at TT on 18 of 9,303 pins | sign-off, d863e31 |
-| `clk` skew at SS / FF | 60 / 40 ps (specification) | 87.8 ps (sign-off); 96.0 / 61.6 ps at the flip-flops (our clock report); second pass 143.9 ps | sign-off and `final_clocks.rpt`, d863e31 |
-| SLVT share | at most 28% | 5.2% | `make check-own-cells`, d863e31 |
-| placed cells | corrected plan 59,000, within a fifth | 68,384 (48,054 synthesis, 14,511 repair buffers, 1,449 clock tree, 4,291 hold, 79 ties) | `make check-own-cells`, d863e31 |
-| static IR drop | at most 3% per rail | 2.22% (15.5 mV), worst rail, 50 um bumps | sign-off ir, d863e31 |
-| clock-trunk wire on M5 to M7 | at least 95% | 88.9% (clk 88.1%, cfg_clk 92.6%, mem_clk 94.3%) | `make check-own-trunk`, d863e31 |
-| scan shift and four-state reset | pass | scan shift passes on the final netlist; four-state fails (`scan_out` X) | `make check-own-scan`, `check-own-four-state`, d863e31 |
-| line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage, d863e31 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants, d863e31 |
-| sign-off | `SIGNOFF PASS` | SIGNOFF FAIL (stale pending rows; slack, clocks, electrical open) | sign-off, d863e31 |
+| throughput, all hits (`bench_hit_bytes_per_kcycle`) | at least 2000 | 2000 | sign-off bench |
+| throughput, random banks | reported | 1977 | sign-off bench |
+| throughput, 5% fills, 200-cycle fills | 1.6 x 8 / 16 = 800 | 698 (fill rate 4.97%) | sign-off bench |
+| issue spacing per lookup | at most 5 cycles | assertion on in all 12 runs, never fired | sign-off bench |
+| die area | at most 29,100 um2 | 29,071 um2 (200.88 x 144.72 um) | sign-off goals |
+| starting utilization | 56% (within one grid step, 0.86 points) | 56.1% | `make check-own-cells`, `check-floorplan` |
+| setup at SS with the grade | 0 | -87.5 ps on 9 of 19,541 endpoints, all into the context table's read enable (func SS); met in shift and at TT and FF | sign-off slack |
+| hold at SS, TT and FF | 0 | met in both modes at every corner (worst +5.1 ps) | sign-off slack |
+| data transition | at most 70 ps | 17 pins over at SS (worst 140.8 ps), 2 at TT, 2 at FF | sign-off electrical |
+| clock transition at register pins | at most 45 ps | met at every corner | sign-off clocks |
+| `clk` skew at SS / FF | 60 / 40 ps (specification) | 113.3 / 58.1 ps at the flip-flops | `final_clocks.rpt` (our clock report) |
+| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 22.0 to 75.9 ps at SS, 8.5 to 45.8 ps at FF; hold at the macros met | `final_clocks.rpt` |
+| SLVT share | at most 28% | 5.6% | `make check-own-cells` |
+| placed cells | corrected plan 59,000, within a fifth | 68,491 (48,062 synthesis, 14,639 repair buffers, 1,402 clock tree, 4,309 hold, 79 ties) | `make check-own-cells` |
+| static IR drop | at most 3% per rail | 2.22% on VSS, 1.91% on VDD (15.5 mV at the context table), 50 um bumps | sign-off ir |
+| clock-trunk wire on M5 to M7 | at least 95% for each clock | clk 95.1%, mem_clk 95.3%, cfg_clk 93.2%; 95.0% in all | `make check-own-trunk` |
+| scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
+| line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
+| sign-off | `SIGNOFF PASS` | SIGNOFF OPEN (26 checks pass; slack and electrical are open); our trunk check fails for `cfg_clk`, all other own checks pass | `make signoff` |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
 
 ## Closed
 
+- Clock transition at the register pins: every leaf clock buffer more than
+  5 um from the middle of its registers moves there (the slot word
+  registers had 60.8 ps at TT on the third pass). Sign-off clocks passes.
+- Hold in both modes at every corner, the shift-mode reset ports included:
+  the reset synchronizers' first stages get delay cells during hold repair
+  (the third pass had -47.9 ps from `cfg_rst_n`).
+- Four-state reset on the final netlist: each chain ends on a flip-flop
+  cleared by its reset synchronizer and reaches `scan_out` through an AND
+  with `scan_en`, so `scan_out` is 0 in functional mode as in the RTL. Scan
+  shift of all eight chains passes too.
+- The ECO stage is a scripted round that ends clean: it repairs on the routed
+  SPEF, keeps the guides, removes every wire, and the route script routes
+  the block again in its own session (0 violations; the third pass's
+  incremental routes stopped three times with `DRT-1231`).
+- Delay cells no longer serve as wire buffers: `repair_design` had put 188
+  `HB1xp67` on long nets; they are barred outside hold repair.
 - Outline at 56% starting utilization: core 196.56 x 140.40 um (56.1%), die
   200.88 x 144.72 um (29,071 um2 against the 29,100 um2 goal), derived in the
   specification (section Area and floorplan).
-- Clock tree of our own for `clk` (16 taps cut by sink count, wide clock
-  gates cloned beside their registers, taps and gates balanced): 71.4 ps of
-  skew at SS before repair on the third pass, against 134.1 ps for the
-  builder's tree on the same placement, and 96.0 ps at the flip-flops in the
-  final database against 143.9 ps on the second pass (`runs/backend-3.rst`). A skew, lead
-  and slew budget is in the specification (section Clock tree).
-- Static IR drop 2.22% on the worst rail with 50 um bumps (3.12% on the
-  second pass), after the M8 and M9 straps went to a 6.25 um pitch.
-- Gate simulation passes inside the full run; equivalence, crossings, LVS,
-  DRC, routing, structure and the die area goal pass on the third pass.
-- The miss run measures at a 4.97% fill rate with 200-cycle fills (188
-  `mem_clk` edges); 698 bytes per kcycle against 800, with the causes in the
-  specification (section Throughput).
-- Mutants: 30 of 30 caught and 19 of 20 control mutants (the survivor is
-  redundant logic, `runs/backend-3.rst`); two earlier survivors now fail new
-  bench checks. Coverage 99.1% of lines and 98.3% of branches.
-- Hand-off views built by `make views` and read back by `make check-views`,
-  with three bad views that must fail; Liberty spot check in `runs/views.rst`.
-- Specification, interface, review table and integration notes (`doc/`); the
-  RTL frozen at 74efb87 (`runs/freeze.rst`); two Murphi models of the miss
-  protocol (`make model`); reference model and bench cases.
+- Static IR drop under 3% on both rails with 50 um bumps, after the M8 and M9
+  straps went to a 6.25 um pitch.
+- Equivalence, crossings, LVS, DRC, routing, structure, gate simulation and
+  the die area goal pass.
+- Hand-off views built by `make views` in the release run and read back by
+  `make check-views` (49 checks, three bad views that must fail); Liberty
+  spot check of the release database in `runs/views.rst`.
+- Specification, interface, review table and integration notes (`doc/`); two
+  Murphi models of the miss protocol (`make model`); reference model and
+  bench cases.
 
 ## Open
 
 Each sign-off item stands in `signoff/pending` with its figure.
 
-- The ECO round of the third pass: its first round stopped with `DRT-1231`,
-  its rerun was killed at 28.7 GB, and a third round on 8 threads (commit
-  ca46a2e) stopped with `DRT-1231` on yet another scan pin after 55 minutes.
-  Clearing one stuck cell a round does not converge; clearing the scan nets
-  beside every changed cell first, or repairing at global route with larger
-  margins so that no ECO is needed, is not yet tried (`runs/backend-3.rst`).
-  The ECO would take the setup (-4.5 ps), hold (-2.5 ps at FF) and 115 slew
-  misses. The flow now also gives the reset synchronizers' first stages
-  delay cells in the clock-stage and global-route hold repairs (ca46a2e,
-  not yet run) for the -47.9 ps shift-mode miss.
-- Clock transition: 18 slot-word register clock pins at 60.8 ps at TT.
-- `clk` skew 87.8 ps against its 60 ps budget. One trunk buffer stood in the
-  congested mouth of bank 0's channel and was moved 18 um by legalizing, so
-  its tap came 100 ps late and the other fifteen were delayed to meet it.
-- Clock-trunk share 88.9%: the balance stages ahead of the taps and the
-  clock gates stand side by side, so the nets between them are pin access
-  on M2 to M4. They should stand apart as the `cfg_clk` chain does.
-- Four-state on the final netlist: the chain ends were picked by the
-  synchronous-reset name that Yosys gives, and some of those flip-flops are
-  cleared by data and not by a reset.
-- About 4,300 hold and scan-hold cells, most of them on scan hops between
+- Setup at SS: -87.5 ps on 9 endpoints into the context table's `ren_in`.
+  The ECO's slew repair split that long net with four buffers (190 ps),
+  judged without parasitics for the new nets. The next round should
+  estimate them from the incremental global route before its setup repair.
+- Data transition: 17 pins over 70 ps at SS (115 on the third pass), worst
+  140.8 ps at `slot_byte[73]`'s D pin and 107.5 ps at the `m_axis_tvalid`
+  port.
+- Clock-trunk share for `cfg_clk`: 93.2% of 166.4 um on M5 to M7, against
+  95% per clock (`clk` rose from 88.1% to 95.1% with the balance stages
+  12 um apart).
+- `clk` skew 113.3 ps at SS against the specification's 60 ps, and the
+  macros' clock lead outside its 50 to 70 ps window. The tap over bank 0
+  comes 100 ps after the others because a few of its flip-flops sit at the
+  foot of the channel between the macros; a tap of their own cures it (a
+  clock-stage trial), but then the gated branches behind the repeaters on
+  the taps' input nets are up to 100 ps late, so that step is off
+  (`runs/backend-4.rst`).
+- About 4,000 hold and scan-hold cells, most of them on scan hops between
   leaf clusters; stitching again after the tree is not yet done.
-- Miss throughput 698 bytes per kcycle against 800 at `MISS_DEPTH` 8, from
-  the entry life (220 against 200 cycles) and occupancy, as the
-  specification's throughput section gives.
+- Miss throughput below 800 bytes per kcycle at `MISS_DEPTH` 8, from the
+  entry life (220 against 200 cycles) and occupancy, as the specification's
+  throughput section gives.
 - The Liberty models carry no derates (`write_timing_model` leaves them
-  out), so at the ports they read up to 62 ps faster than the signed-off
-  timing (`runs/views.rst`, on the second pass's database); the integration
-  notes say what the chip team must apply.
-- Release 1.0 (a clean checkout, an empty build folder, `make signoff` and
-  `signoff run --release`): not made. A full run takes about four hours.
+  out), so at the ports they read faster than the signed-off timing
+  (`runs/views.rst`); the integration notes say what the chip team must
+  apply.
 - The mutant that survives (control mutant 96) is redundant logic, and no
   input can catch it (`runs/backend-3.rst`).
-- CI (`make ci`): in a fresh clone at commit a39488f all 9 steps passed in
-  1,791 s with four jobs. Later commits change the flow's back end, documents
-  and records only.
+- CI (`make ci`): in a fresh clone at commit 6f91995 all 9 steps passed.
+  Later commits change the flow's back end, documents and records only.
 
 ## Documents
 
