@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Version 1.0 of ``dfa_engine`` is the commit named in the README. It is
+Version 1.0 of ``dfa_engine`` is commit 674f372. It is
 **not signed off**: two sign-off items are open (slack and electrical), and
 a release allows nothing open.
 
@@ -15,7 +15,12 @@ How it was made
    input changed), pulled into the same checkout, then
    ``make signoff SIGNOFF_FLAGS=--record``: nothing was built again, sign-off
    ran and then our own checks.
-3. ``signoff run signoff/dfa_engine.toml --release`` in the same checkout.
+3. ``signoff run signoff/dfa_engine.toml --release`` in the same checkout,
+   once at 579f28a and again at 674f372, which committed the run's figures
+   (``runs/signoff.csv``), the records and documents, and two make-rule
+   fixes that no flow stage reads (``views-table`` looped over a shift
+   corner that the spot check does not have; project checks now run with
+   ``-k``).
 
 Verdicts
 --------
@@ -32,7 +37,12 @@ the previous pass's ``runs/signoff.csv``::
 Its ``record`` item failed because the committed figures were still the
 third pass's (``setup_slack_ns: -0.087463, recorded as -0.004526``).
 
-RELEASE_RUN_2
+``signoff run --release`` at 674f372, the release run of version 1.0::
+
+    SIGNOFF FAIL dfa_engine (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under ``--release`` the two open items fail; ``record`` now passes against
+the committed figures.
 
 Targets
 -------

@@ -11,17 +11,19 @@ long-life grade's derates, with eight SRAM macros, on a 200.88 x 144.72 um die.
 
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
-The block is **not signed off**. Version 1.0 is commit 579f28a: from a clean
+The block is **not signed off**. Version 1.0 is commit 674f372: from a clean
 checkout of b2a8508 with an empty build folder, `make final views` ran the
-flow from synthesis to the hand-off views (10,083 s), and then
-`make signoff SIGNOFF_FLAGS=--record` and
-`signoff run signoff/dfa_engine.toml --release` ran at 579f28a, which
-changed only `signoff/pending` and a run record, so nothing was built again.
-The record is `runs/release-1.0.rst`, the pass `runs/backend-4.rst`, the
-figures `runs/signoff.csv`. The sign-off verdict is SIGNOFF OPEN (26 checks pass; slack and electrical are open); the
-release run's is RELEASE_VERDICT, since a release allows nothing open. The
-RTL is frozen at commit 74efb87 (`runs/freeze.rst`). This README is current
-at the commit that carries it.
+flow from synthesis to the hand-off views (10,083 s); `signoff/pending` was
+then brought to that build (579f28a), and `make signoff
+SIGNOFF_FLAGS=--record` and `signoff run signoff/dfa_engine.toml --release`
+ran in the same checkout. Neither rebuilt anything: the later commits change
+only records, documents, pending rows and make rules that no stage reads.
+`make signoff` gave SIGNOFF OPEN (26 checks pass; slack and electrical open),
+and the release run at 674f372 gave SIGNOFF FAIL on the same two items,
+since a release allows nothing open (`runs/release-1.0.rst`, the pass in
+`runs/backend-4.rst`, figures in `runs/signoff.csv`). The RTL is frozen at
+commit 74efb87 (`runs/freeze.rst`). This README is current at the commit
+that carries it.
 
 ## Targets and measured results
 
@@ -49,7 +51,7 @@ at 579f28a) unless a row names another run.
 | scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
 | line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| sign-off | `SIGNOFF PASS` | SIGNOFF OPEN (26 checks pass; slack and electrical are open); our trunk check fails for `cfg_clk`, all other own checks pass | `make signoff` |
+| sign-off | `SIGNOFF PASS` | SIGNOFF OPEN (26 checks pass; slack and electrical open); release run SIGNOFF FAIL on the same two; our trunk check fails for `cfg_clk`, all other own checks pass | `make signoff` at 579f28a, `--release` at 674f372 |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
