@@ -62,7 +62,12 @@ DROUTE_END_ITER      ?= 40
 # ECO
 # More failing endpoints than this is a placement or tree problem, not an ECO.
 ECO_MAX_ENDPOINTS    ?= 600
-ECO_SLEW_MARGIN      ?= 10
+# The fourth pass's ECO repaired to 63 ps (a margin of 10), and the route
+# afterwards brought pins that had been under the limit to 71.6 ps
+# (_50369_/A2 and five like it): 20 leaves room for that.
+ECO_SLEW_MARGIN      ?= 20
+# Repeater for a net whose routed slew repair_design leaves (see eco.tcl)
+ECO_REPEATER_CELL    ?= BUFx4f_ASAP7_75t_L
 # Threads of the ECO stage's repair session; its route runs on ROUTE_THREADS
 # in a session of its own, as the first route does.
 ECO_THREADS          ?= 8

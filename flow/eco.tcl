@@ -16,6 +16,16 @@ set block [ord::get_db_block]
 # The routed stage's SPEF is read for each corner. Extracting here would drop
 # the router's patches from the database that this stage writes, and one
 # extraction for both corners left the fast corner's hold 60 to 95 ps off.
+# Placement estimates come first: the SPEF then overrides them on every net
+# that it holds, and a net that the repair changes or adds is estimated again
+# from placement. With the SPEF alone, new nets had no parasitics at all
+# (EST-0027): on the fourth pass the slew repair split the context table's
+# read enable with four BUFx2 judged without wire, and the endpoint came out
+# of the route at -87.5 ps. Estimates from the stored global-route guides
+# stop the repair (RSZ-0074), since detailed routing leaves some pins outside
+# them (EST-0026).
+global_route -start_incremental
+estimate_parasitics -placement
 read_spef -corner ss $::env(FLOW_DIR)/5_2_route.spef
 read_spef -corner ff $::env(FLOW_DIR)/5_2_route.spef
 report_corner_timing eco_timing_before.rpt
@@ -42,6 +52,91 @@ if { $failing > $::env(ECO_MAX_ENDPOINTS) } {
   utl::error FLW 81 "$failing failing endpoints are over the ECO limit of $::env(ECO_MAX_ENDPOINTS)"
 }
 
+# Slews that repair_design leaves
+# repair_design buffers a net by its Steiner estimate, so a net whose route
+# runs far longer than that keeps its slew: slot_byte[73]'s D net, 42 um from
+# driver to flop and 24.5 fF routed, stayed at 146 ps through the fourth
+# pass's ECO, and the m_axis_tvalid port net at 110 ps. Each net that still
+# misses gets a repeater halfway between its driver and the missing loads.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc pin_location { pin } {
+  set block [ord::get_db_block]
+  if { [get_ports -quiet $pin] != "" } {
+    set bbox [[$block findBTerm $pin] getBBox]
+    return [list [expr { ([$bbox xMin] + [$bbox xMax]) / 2 }] [expr { ([$bbox yMin] + [$bbox yMax]) / 2 }]]
+  }
+  return [lrange [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] 1 2]
+}
+
+proc repair_routed_slews {} {
+  set loads [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      set pin [get_ports -quiet $name]
+      set net [get_nets -quiet $name]
+    } else {
+      if { [get_property $pin direction] != "input" } {
+        utl::warn FLW 108 "slew miss on the driver $name is left to the next repair"
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+    }
+    if { $net == "" } {
+      utl::warn FLW 108 "slew miss on $name has no net and is left"
+      continue
+    }
+    dict lappend loads [get_full_name $net] $name
+  }
+  set count 0
+  dict for {net pins} $loads {
+    if { [[sta::sta_to_db_net [get_nets $net]] getSigType] == "CLOCK" } {
+      utl::warn FLW 111 "clock net $net is left to the clock stage"
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if { [llength $drivers] != 1 } {
+      utl::warn FLW 109 "net $net has [llength $drivers] cell drivers, its slew miss is left"
+      continue
+    }
+    set driver [lindex [pin_location [get_full_name $drivers]] 0]
+    set driver_y [lindex [pin_location [get_full_name $drivers]] 1]
+    set xs 0
+    set ys 0
+    foreach pin $pins {
+      lassign [pin_location $pin] x y
+      incr xs $x
+      incr ys $y
+    }
+    set x [expr { ($driver + $xs / [llength $pins]) / 2 }]
+    set y [expr { ($driver_y + $ys / [llength $pins]) / 2 }]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set load_args {}
+    if { [llength $pins] != [llength [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]] + \
+                              [llength [get_ports -quiet -of_objects [get_nets $net]]] } {
+      set load_args [list -load_pins [get_pins -quiet $pins]]
+    }
+    insert_buffer -net [get_nets $net] {*}$load_args -buffer_cell $::env(ECO_REPEATER_CELL) \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    utl::info FLW 107 "repeater eco_slew_$count on $net for [join $pins { }] at ([expr { $x / $dbu }], [expr { $y / $dbu }]) um"
+    incr count
+  }
+  utl::info FLW 110 "$count repeaters for slews that the repair left; [sta::max_slew_violation_count] slew misses remain"
+}
+
 # Snapshot
 # Every net's pins and every cell's master and place, to find the nets whose
 # wires the repair makes stale.
@@ -63,9 +158,11 @@ foreach inst [$block getInsts] {
 # then setup and hold. The margins are small here, because every touched net
 # is routed again. repair_timing -hold can leave a few endpoints in a round
 # (RSZ-0064), so those get delay cells of their own.
-global_route -start_incremental
 repair_design_every_mode $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+repair_routed_slews
+# Buffer removal merges two routed nets, and incremental global routing then
+# stops on the merged net (GRT-0703).
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -verbose
 allow_hold_cells 1
 time_reset_port_hold 1
 if { [catch { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
