@@ -72,6 +72,9 @@ ECO_REPEATER_CELL    ?= BUFx4f_ASAP7_75t_L
 # in a session of its own, as the first route does.
 ECO_THREADS          ?= 8
 ECO_HOLD_MARGIN      ?= 5
+# The route after the ECO moved endpoints repaired to +5 ps down to -3.0 ps
+# (u_stream_in.words[28].room, fifth pass), so the ECO repairs setup to 15.
+ECO_SETUP_MARGIN     ?= 15
 
 # Final
 # Fillers of every flavour in use, since each cell's implant must be continued

@@ -64,8 +64,9 @@ proc slew_violators {} {
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {
-    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+    if { [regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit] } {
       lappend pins $name
+      set ::slew_limit($name) $limit
     }
   }
   return $pins
@@ -78,6 +79,47 @@ proc pin_location { pin } {
     return [list [expr { ([$bbox xMin] + [$bbox xMax]) / 2 }] [expr { ([$bbox yMin] + [$bbox yMax]) / 2 }]]
   }
   return [lrange [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] 1 2]
+}
+
+# A clock net keeps its tree: its driver is sized up instead, step by step,
+# until its loads are half the slew margin under the limit or the largest
+# buffer is reached. The fourth pass's ECO round left
+# clknet_0_clk_trunk_0100_out, a BUFx12 driving 16 trunk buffers (32 fF),
+# at 71.7 ps on three of their inputs; its wire holds the slew up, so
+# BUFx12f gave 69.8 ps on the routed SPEF, BUFx16f 65.3 and BUFx24 63.0.
+set ::buffer_drives {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc worst_load_slew { net } {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  return $worst
+}
+
+proc upsize_clock_driver { net drivers limit } {
+  if { [llength $drivers] != 1 } {
+    utl::warn FLW 111 "clock net $net has [llength $drivers] drivers, its slew miss is left"
+    return
+  }
+  set inst [get_cells -of_objects $drivers]
+  set master [get_property $inst ref_name]
+  if { ![regexp {^(BUFx[0-9]+f?)_(ASAP7_.*)$} $master -> drive flavour] || [lsearch $::buffer_drives $drive] < 0 } {
+    utl::warn FLW 111 "clock net $net is driven by $master, which is no buffer to size; its slew miss is left"
+    return
+  }
+  set target [expr { $limit - $::env(ECO_SLEW_MARGIN) / 2.0 }]
+  foreach bigger [lrange $::buffer_drives [expr { [lsearch $::buffer_drives $drive] + 1 }] end] {
+    if { [get_lib_cells -quiet */${bigger}_$flavour] == "" } {
+      continue
+    }
+    replace_cell $inst [lindex [get_lib_cells */${bigger}_$flavour] 0]
+    set worst [worst_load_slew $net]
+    utl::info FLW 112 [format "clock net %s: driver %s sized from %s to %s, worst load slew %.1f ps" \
+                         $net [get_full_name $inst] $master ${bigger}_$flavour $worst]
+    if { $worst <= $target } {
+      return
+    }
+  }
 }
 
 proc repair_routed_slews {} {
@@ -102,11 +144,11 @@ proc repair_routed_slews {} {
   }
   set count 0
   dict for {net pins} $loads {
+    set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
     if { [[sta::sta_to_db_net [get_nets $net]] getSigType] == "CLOCK" } {
-      utl::warn FLW 111 "clock net $net is left to the clock stage"
+      upsize_clock_driver $net $drivers $::slew_limit([lindex $pins 0])
       continue
     }
-    set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
     if { [llength $drivers] != 1 } {
       utl::warn FLW 109 "net $net has [llength $drivers] cell drivers, its slew miss is left"
       continue
@@ -162,7 +204,7 @@ repair_design_every_mode $::env(ECO_SLEW_MARGIN)
 repair_routed_slews
 # Buffer removal merges two routed nets, and incremental global routing then
 # stops on the merged net (GRT-0703).
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 allow_hold_cells 1
 time_reset_port_hold 1
 if { [catch { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \

@@ -21,7 +21,7 @@ set cells_max 70800
 set origins {
   hold {^(hold[0-9]|scan_hold_)}
   clock_tree {^(clkbuf_|clkload|delaybuf_|clock_split|gate_balance_|tap_balance_|macro_clock_buffer_|[a-z_]+_trunk_|[a-z_]+_balance_[0-9]|[a-z_]+_port_buffer)|_clone_[0-9]+$}
-  repair_buffers {^(place[0-9]|wire[0-9]|load_slew|rebuffer|split[0-9]|max_length|input[0-9]|output[0-9]|clone|fanout|scan_in_buffer|scan_out_buffer)}
+  repair_buffers {^(place[0-9]|wire[0-9]|eco_slew_|load_slew|rebuffer|split[0-9]|max_length|input[0-9]|output[0-9]|clone|fanout|scan_in_buffer|scan_out_buffer)}
   tie {^TIE}
 }
 
