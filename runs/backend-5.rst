@@ -1,0 +1,110 @@
+Fifth pass: the ECO stage judges its new nets
+=============================================
+
+Release 1.0 (``runs/release-1.0.rst``) left two sign-off classes open, both
+made by its ECO round: setup at SS -87.5 ps into the context table's read
+enable, and 17 data slews at SS. This record covers the ECO changes, a trial
+of them on the fourth pass's routed database, and the fifth pass.
+
+Causes
+------
+
+Read on the fourth pass's databases (``5_2_route.odb`` with its SPEF, and
+the release run's ``5_3_eco.odb``):
+
+* **Setup into ``ren_in``.** The ECO session read the routed SPEF and
+  nothing else, so a net that the repair changed or added had no parasitics
+  (``EST-0027``, wire load models, that is no wire). The slew repair split
+  the net into the context table's ``ren_in`` with four ``BUFx2``/``BUFx3``;
+  the setup repair saw them as free, and routed they took 190 ps.
+* **``slot_byte[73]``'s D pin (146 ps before the ECO, 140.8 ps after).**
+  Its net runs 42 um from a ``BUFx8`` at x = 80 um to the flip-flop at
+  x = 122 um, and is 24.5 fF routed (25.6 fF on the global-route guides).
+  ``repair_design`` buffers by its Steiner estimate, which shows no miss on
+  42 um, so the net kept its slew through the ECO. Where the placer put the
+  flip-flop and why, against its other pins, was not read.
+* **The ``m_axis_tvalid`` port (110 ps, then 107.5 ps).** The same: a
+  ``BUFx6f`` at (85, 115) um drives 108 um of wire to the west-side pin
+  at (0, 92) um.
+* Five pins under the limit before the ECO came out of its route at up to
+  71.6 ps (``_50369_/A2`` and five like it), after a repair to 63 ps.
+
+ECO changes
+-----------
+
+All in ``flow/eco.tcl`` and the ECO settings of ``flow/backend.mk``:
+
+* Placement estimates come first and the routed SPEF then overrides them,
+  so every net that the repair changes or adds is estimated again from
+  placement. Estimates from the stored global-route guides stopped the
+  repair (``RSZ-0074``: detailed routing leaves some pins outside the
+  guides, ``EST-0026``).
+* ``repair_timing -skip_buffer_removal``: removing a buffer merges two
+  routed nets, and incremental global routing then stopped on the merged
+  net (``GRT-0703``).
+* A net that still misses after ``repair_design`` gets a repeater
+  (``BUFx4f``) halfway between its driver and its missing loads. A clock
+  net gets its driver sized up instead, until its loads are half the
+  margin under the limit or the largest buffer is reached.
+* Slew margin 20 ps (was 10), for the route's drift above; setup margin
+  15 ps in the ECO (was 5), for the trial below.
+
+Trial on the fourth pass's route (8d8709f)
+------------------------------------------
+
+In the release build folder of the fourth pass, ``make signoff`` at 8d8709f
+ran the ECO stage and everything after it again; the stages before it were
+unchanged by content. On the routed database: 0 failing endpoints and 45
+slew misses before the ECO. The repair found 441 nets under the margin,
+resized 119 cells and put 416 buffers on 329 nets; repeaters went on
+``slot_byte[73]``'s D net at (101, 53) um and on ``m_axis_tvalid`` at
+(42, 103) um; setup repair took 27 endpoints (4 buffers, 95 resized), hold
+repair 10 buffers; 1,448 nets changed. In the session, setup into ``ren_in``
+read -63.2 ps before its repair and +12.5 ps after it in an earlier
+repair-only session on the same database (slew margin 10, stopped before
+placement). The route of the whole block
+took 2,809 s at 14 threads (26.1 GB), 0 violations.
+
+Sign-off of that build (``make signoff``, not recorded)::
+
+    SIGNOFF FAIL dfa_engine (not signed off): 26 passed; failed: record; open: slack, electrical
+
+``record`` failed because the run was not recorded, so its figures differ
+from ``runs/signoff.csv``. What was left:
+
+* setup at func SS -3.0 ps on 4 endpoints (from ``result_next_line1`` to
+  ``u_stream_in.words[28].room``, through two of the new wire buffers);
+  TT +118.5 ps, FF +147.0 ps; hold met in both modes at every corner
+  (+4.7 ps at FF);
+* data slews: 3 pins at SS, 70.3 to 71.7 ps, all inputs of trunk buffers on
+  ``clknet_0_clk_trunk_0100_out`` (a ``BUFx12`` driving 16 trunk buffers,
+  32 fF), which the trial left to the clock stage; none at TT or FF;
+* cells 68,847 (48,065 synthesis, 14,991 repair buffers, 1,402 clock tree,
+  4,310 hold, 79 ties), SLVT 5.7%; IR drop 2.22%;
+* clock-trunk share 94.8% (``clk`` 94.9%, ``cfg_clk`` 92.7%, ``mem_clk``
+  94.6%), against 95.0% (95.1%, 93.2%, 95.3%) before: the ECO route lays the
+  clock nets again too, and their pin access on M2 to M4 moves with it.
+
+Setup missed by 3 ps after a repair to +5 ps, so the ECO now repairs setup
+to 15 ps. On the routed SPEF, sizing the trunk net's driver gave 69.8 ps
+(``BUFx12f``), 65.3 ps (``BUFx16f``) and 63.0 ps (``BUFx24``) at its worst
+load, so the clock-net step sizes until half the margin is left. Both went
+into ed6d597; a repair-only session at ed6d597 on the same database sized
+the driver to ``BUFx24`` and left no slew miss before placement.
+
+``cfg_clk`` trunk
+-----------------
+
+Per net on the release database, ``cfg_clk``'s 11.4 um on M2 to M4 is
+3.2 um on ``clknet_0_cfg_clk`` (the tree builder's root, from
+``clkbuf_0_cfg_clk`` to eight ``BUFx12`` within 15 um), 0.5 um on the
+hop from the last balance stage to the port buffer, which stand 0.6 um
+apart, and 0.2 to 1.8 um of pin access on each of the 14 ``BUFx4``
+balance stages, which run 12 um apart in a zigzag and delay ``cfg_clk`` to
+``clk``'s insertion. Fewer, stronger stages and a root net routed from the
+trunk layers down are the next attempts; neither was run in this pass.
+
+Fifth pass
+----------
+
+Not yet run to the end when this record was written.
