@@ -107,4 +107,90 @@ trunk layers down are the next attempts; neither was run in this pass.
 Fifth pass
 ----------
 
-Not yet run to the end when this record was written.
+A clean checkout of 8d8709f with ``build/`` a link to an empty folder, then
+``make signoff``. Synthesis to global route ran at 8d8709f. The first
+detailed route was stopped eight minutes in by our own script that was to
+hand the run over to ed6d597 once that route ended: it took the stage's
+time file, which ``/usr/bin/time`` opens at the start, for the end. The
+checkout was moved to ed6d597, whose changes reach only the ECO stage's
+inputs and the cell check, and ``make signoff`` went on from there: the
+stamps kept every stage up to global route, and the detailed route ran
+again from its start. The routed database then had the same 45 slew misses
+and no failing endpoint, as the fourth pass's had, and the ECO repair
+matched the repair-only session at ed6d597 line for line. Sign-off ran at
+3d23322, which removes the slack and electrical rows from
+``signoff/pending`` and changes nothing else, with ``--record``; nothing was
+built again.
+
+===================================== =====================================
+Stage                                 Figure
+===================================== =====================================
+synthesis, scan, floorplan, grid      129, 11, 3 and 59 s
+global and detailed placement         881 s (4 threads) and 176 s
+clock stage                           1,355 s; setup -9.8 ps on 24
+                                      endpoints at SS left, as on the
+                                      fourth pass
+global route                          1,540 s; setup and hold met at SS
+                                      and FF after repair
+detailed route                        2,537 s at 14 threads, 26.3 GB,
+                                      0 violations; 45 slew misses
+ECO repair                            212 s: 441 nets under the margin,
+                                      416 buffers on 329 nets, 119
+                                      resized; repeaters on
+                                      ``slot_byte[73]``'s D net and on
+                                      ``m_axis_tvalid``;
+                                      ``clkbuf_0_clk_trunk_0100_out`` sized
+                                      from ``BUFx12`` to ``BUFx24`` (63.0
+                                      ps at its loads); setup repair on 55
+                                      endpoints (5 buffers, 122 resized);
+                                      10 hold buffers; 1,505 nets changed
+ECO route (whole block)               2,311 s at 14 threads, 26.3 GB,
+                                      0 violations
+final and views                       122 s; 206 s for four view sessions
+===================================== =====================================
+
+The flow took 9,547 s from synthesis to the views, not counting the stopped
+route; the clock and global-route stages shared the machine with the
+fourth pass's sign-off and CI, and ran 15 to 25% longer than on the fourth
+pass.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` at 3d23322::
+
+    SIGNOFF PASS dfa_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+======================================= ===================== =====================
+Figure                                  fourth pass (579f28a) fifth pass (3d23322)
+======================================= ===================== =====================
+setup, func SS                          -87.5 ps on 9         +1.5 ps (TT +118.4,
+                                                              FF +146.9)
+hold, both modes, worst corner          +5.1 ps               +4.3 ps (FF)
+data slews over 70 ps, SS / TT / FF     17 / 2 / 2            0 / 0 / 0
+register clock pins, worst slew         within 45 ps          37.2 ps
+clk skew at the flip-flops, SS / FF     113.3 / 58.1 ps       118.6 / 58.2 ps
+macro clock lead, SS                    22.0 to 75.9 ps       21.6 to 76.6 ps
+IR drop, worst rail                     2.22%                 2.22%
+placed cells                            68,491                68,848
+repair buffers                          14,639                14,994
+hold and scan-hold cells                4,309                 4,310
+SLVT share                              5.6%                  5.7%
+clock-trunk share on M5 to M7           95.0% (clk 95.1%,     94.9% (clk 94.99%,
+                                        cfg_clk 93.2%,        cfg_clk 92.8%,
+                                        mem_clk 95.3%)        mem_clk 93.9%)
+======================================= ===================== =====================
+
+Bench (2000, 1977 and 698 bytes per kcycle, 4.97% fills), coverage (99.1%
+of lines, 98.3% of branches), mutants (30 of 30 and 19 of 20), gate
+simulation, equivalence, crossings, DRC, LVS, routing, IR, power, clocks,
+sdc, exceptions and the die area goal pass. Our own checks: grade,
+floorplan, SLVT share, utilization and cells, scan shift and four-state on
+the final netlist, and the views' read-back (49 checks, after the three bad
+views failed for their reasons) pass; the trunk check fails for all three
+clocks, each just under 95%. Its failure makes ``make signoff`` exit 2
+after the sign-off's PASS.
+
+The margins are thin: setup +1.5 ps at SS (the ECO repaired to 15 ps on
+its estimates; routed, 1.5 ps was left) and hold +4.3 ps at FF (repaired
+to 5 ps).

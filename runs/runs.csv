@@ -40,3 +40,8 @@ backend-4,b2a8508,clock tree,-9.8,-75.7,0.0,,,27597.0,,clean build; clk skew 73.
 backend-4,b2a8508,global route,0.0,0.0,0.0,0,,27597.0,,49 slew misses after the last setup repair; 1469 s
 backend-4,b2a8508,detailed route,0.0,0.0,0.0,,0,27597.0,,2767 s at 14 threads; 26.0 GB; 45 slew misses
 backend-4,b2a8508,ECO (whole block routed again),-87.5,-282.4,0.0,,0,27597.0,68491,67 slew buffers and 9 hold buffers; route 2993 s at 14 threads; setup miss into the context table's ren_in through four ECO wire buffers
+eco-trial-5,8d8709f,ECO on the fourth pass's route (whole block routed again),-3.0,-7.5,0.0,,0,27597.0,68847,slew margin 20 and repeaters; 416 slew buffers; 3 trunk-buffer slews at 71.7 ps left; route 2809 s at 14 threads; trunk share 94.8%
+backend-5,8d8709f,clock tree,-9.8,-75.7,0.0,,,27597.0,,clean build; same figures as the fourth pass; 1355 s beside other runs
+backend-5,8d8709f,global route,0.0,0.0,0.0,0,,27597.0,,1540 s
+backend-5,ed6d597,detailed route,0.0,0.0,0.0,,0,27597.0,,2537 s at 14 threads; 26.3 GB; 45 slew misses (as the fourth pass)
+backend-5,ed6d597,ECO (whole block routed again),0.0,0.0,0.0,,0,27597.0,68848,416 slew buffers; BUFx24 on clknet_0_clk_trunk_0100_out; setup margin 15; route 2311 s; no slew over 70 ps; setup +1.5 ps and hold +4.3 ps at sign-off; sign-off PASS at 3d23322

@@ -7,9 +7,9 @@ and its SPEF, one corner a session. Here a few of their arcs are compared
 with our own STA of the same database, cell libraries and SPEF at the same
 corner.
 
-The figures come from the fourth full pass (release run at commit b2a8508),
-that is ``build/dfa_engine/6_final.odb`` of 2026-12-21 01:23. This page is
-written by ``make views-table``, which runs
+The figures come from the fifth pass (build begun empty at 8d8709f, flow
+from ed6d597), that is ``build/dfa_engine/6_final.odb`` of 2026-12-21 06:43.
+This page is written by ``make views-table``, which runs
 ``scripts/liberty_spot_check.tcl`` once per corner and then once more for
 the table. The same command regenerates it whenever the database changes.
 
@@ -43,32 +43,32 @@ figures below rests on the SRAM views.
 Corner Figure                                   Model    As         As         Slack,   Slack,
                                                          modelled   signed off model    own
 ====== ======================================== ======== ========== ========== ======== ========
-SS     s_axis_tdata[0] setup to clk             -156.7   -156.7     -126.9     464.7    435.0
-SS     m_axis_tvalid clock to output, 4 fF      514.8    531.2      591.0      569.6    493.4
-SS     clk capacitance                          2.453    2.453      2.453
-SS     cfg_clk capacitance                      2.661    2.661      2.661
+SS     s_axis_tdata[0] setup to clk             -156.8   -156.8     -127.2     467.0    437.4
+SS     m_axis_tvalid clock to output, 4 fF      541.8    547.9      609.7      540.3    472.4
+SS     clk capacitance                          2.451    2.451      2.451
+SS     cfg_clk capacitance                      2.651    2.651      2.651
 SS     mem_clk capacitance                      2.443    2.443      2.443
-TT     s_axis_tdata[0] setup to clk             -130.6   -130.6     -109.4     545.2    523.9
-TT     m_axis_tvalid clock to output, 4 fF      384.8    395.6      438.6      593.1    539.3
-TT     clk capacitance                          2.635    2.635      2.635
-TT     cfg_clk capacitance                      2.690    2.690      2.690
+TT     s_axis_tdata[0] setup to clk             -130.5   -130.5     -109.4     545.4    524.3
+TT     m_axis_tvalid clock to output, 4 fF      399.8    403.8      448.1      577.7    529.4
+TT     clk capacitance                          2.633    2.633      2.633
+TT     cfg_clk capacitance                      2.681    2.681      2.681
 TT     mem_clk capacitance                      2.625    2.625      2.625
-FF     s_axis_tdata[0] setup to clk             -113.1   -113.1     -97.1      586.8    570.8
-FF     m_axis_tvalid clock to output, 4 fF      311.4    319.1      352.7      607.4    566.0
-FF     clk capacitance                          2.910    2.910      2.910
-FF     cfg_clk capacitance                      2.738    2.738      2.738
+FF     s_axis_tdata[0] setup to clk             -113.0   -113.0     -97.1      585.9    570.0
+FF     m_axis_tvalid clock to output, 4 fF      320.2    322.9      357.4      599.3    562.0
+FF     clk capacitance                          2.908    2.908      2.908
+FF     cfg_clk capacitance                      2.729    2.729      2.729
 FF     mem_clk capacitance                      2.900    2.900      2.900
 ====== ======================================== ======== ========== ========== ======== ========
 
 As modelled, our own setup figures and clock pin capacitances equal the
-model's to within 0.1 ps and 0.01 fF. Our own clock to output is 7.7 to 16.4
+model's to within 0.1 ps and 0.01 fF. Our own clock to output is 2.7 to 6.1
 ps later than the model's. The model takes the load dependence of that arc
 from its driver cell's table, so the block's own wire from the driver to the
 pin drops out of the load.
 
-As signed off, our own figures are 16.0 to 76.2 ps larger than the model's.
+As signed off, our own figures are 15.9 to 67.9 ps larger than the model's.
 The difference is the grade's derates, which ``write_timing_model`` sets
 aside, and to a lesser part the BUFx2 input drivers, which the views leave
 out because the chip times its own drivers. The chip's timing must therefore
 apply the grade's derates to the model's arcs, or the block will look up to
-76.2 ps faster at its ports than it is signed off.
+67.9 ps faster at its ports than it is signed off.

@@ -11,24 +11,22 @@ long-life grade's derates, with eight SRAM macros, on a 200.88 x 144.72 um die.
 
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
-The block is **not signed off**. Version 1.0 is commit 674f372: from a clean
-checkout of b2a8508 with an empty build folder, `make final views` ran the
-flow from synthesis to the hand-off views (10,083 s); `signoff/pending` was
-then brought to that build (579f28a), and `make signoff
-SIGNOFF_FLAGS=--record` and `signoff run signoff/dfa_engine.toml --release`
-ran in the same checkout. Neither rebuilt anything: the later commits change
-only records, documents, pending rows and make rules that no stage reads.
-`make signoff` gave SIGNOFF OPEN (26 checks pass; slack and electrical open),
-and the release run at 674f372 gave SIGNOFF FAIL on the same two items,
-since a release allows nothing open (`runs/release-1.0.rst`, the pass in
-`runs/backend-4.rst`, figures in `runs/signoff.csv`). The RTL is frozen at
-commit 74efb87 (`runs/freeze.rst`). This README is current at the commit
-that carries it.
+`make signoff` gives **SIGNOFF PASS** (28 checks pass) on the fifth pass:
+a build folder begun empty at commit 8d8709f, continued at ed6d597 (whose
+changes reach only the ECO stage, so every stage before it was kept by
+content), with sign-off recorded at 3d23322 (`runs/backend-5.rst`, figures
+in `runs/signoff.csv`). One of our own checks still fails: the clock-trunk
+share on M5 to M7 is just under 95% for each clock (it stands in
+`signoff/pending`). The release run of version 1.1 is described in
+`runs/release-1.1.rst`. Version 1.0 was commit 674f372 (SIGNOFF FAIL on
+slack and electrical, `runs/release-1.0.rst`). The RTL is frozen at commit
+74efb87 (`runs/freeze.rst`). This README is current at the commit that
+carries it.
 
 ## Targets and measured results
 
-All figures are from the release run (fourth pass, flow at b2a8508, sign-off
-at 579f28a) unless a row names another run.
+All figures are from the fifth pass (sign-off recorded at 3d23322) unless a
+row names another run.
 
 | target | goal | measured | where |
 |---|---|---|---|
@@ -38,26 +36,36 @@ at 579f28a) unless a row names another run.
 | issue spacing per lookup | at most 5 cycles | assertion on in all 12 runs, never fired | sign-off bench |
 | die area | at most 29,100 um2 | 29,071 um2 (200.88 x 144.72 um) | sign-off goals |
 | starting utilization | 56% (within one grid step, 0.86 points) | 56.1% | `make check-own-cells`, `check-floorplan` |
-| setup at SS with the grade | 0 | -87.5 ps on 9 of 19,541 endpoints, all into the context table's read enable (func SS); met in shift and at TT and FF | sign-off slack |
-| hold at SS, TT and FF | 0 | met in both modes at every corner (worst +5.1 ps) | sign-off slack |
-| data transition | at most 70 ps | 17 pins over at SS (worst 140.8 ps), 2 at TT, 2 at FF | sign-off electrical |
-| clock transition at register pins | at most 45 ps | met at every corner | sign-off clocks |
-| `clk` skew at SS / FF | 60 / 40 ps (specification) | 113.3 / 58.1 ps at the flip-flops | `final_clocks.rpt` (our clock report) |
-| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 22.0 to 75.9 ps at SS, 8.5 to 45.8 ps at FF; hold at the macros met | `final_clocks.rpt` |
-| SLVT share | at most 28% | 5.6% | `make check-own-cells` |
-| placed cells | corrected plan 59,000, within a fifth | 68,491 (48,062 synthesis, 14,639 repair buffers, 1,402 clock tree, 4,309 hold, 79 ties) | `make check-own-cells` |
-| static IR drop | at most 3% per rail | 2.22% on VSS, 1.91% on VDD (15.5 mV at the context table), 50 um bumps | sign-off ir |
-| clock-trunk wire on M5 to M7 | at least 95% for each clock | clk 95.1%, mem_clk 95.3%, cfg_clk 93.2%; 95.0% in all | `make check-own-trunk` |
+| setup at SS with the grade | 0 | +1.5 ps (func SS); +118.4 ps at TT, +146.9 ps at FF; shift met | sign-off slack |
+| hold at SS, TT and FF | 0 | met in both modes at every corner (worst +4.3 ps, FF) | sign-off slack |
+| data transition | at most 70 ps | no pin over at any corner | sign-off electrical |
+| clock transition at register pins | at most 45 ps | met at every corner (37.2 ps) | sign-off clocks |
+| `clk` skew at SS / FF | 60 / 40 ps (specification) | 118.6 / 58.2 ps at the flip-flops | `final_clocks.rpt` (our clock report) |
+| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 21.6 to 76.6 ps at SS, 8.3 to 46.5 ps at FF; hold at the macros met | `final_clocks.rpt` |
+| SLVT share | at most 28% | 5.7% | `make check-own-cells` |
+| placed cells | corrected plan 59,000, within a fifth | 68,848 (48,063 synthesis, 14,994 repair buffers, 1,402 clock tree, 4,310 hold, 79 ties) | `make check-own-cells` |
+| static IR drop | at most 3% per rail | 2.22% on the worst rail (15.5 mV), 50 um bumps | sign-off ir |
+| clock-trunk wire on M5 to M7 | at least 95% for each clock | clk 95.0% (94.99%), mem_clk 93.9%, cfg_clk 92.8%; 94.9% in all | `make check-own-trunk` |
 | scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
 | line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| sign-off | `SIGNOFF PASS` | SIGNOFF OPEN (26 checks pass; slack and electrical open); release run SIGNOFF FAIL on the same two; our trunk check fails for `cfg_clk`, all other own checks pass | `make signoff` at 579f28a, `--release` at 674f372 |
+| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails, all other own checks pass | `make signoff` recorded at 3d23322 |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
 
 ## Closed
 
+- Sign-off: `make signoff` gives SIGNOFF PASS on the fifth pass (28 checks
+  pass), recorded at 3d23322.
+- Setup and data transition after the ECO round: the ECO stage now estimates
+  every net that it changes or adds from placement under the routed SPEF (the
+  fourth pass judged new buffers without wire and missed setup by 87.5 ps
+  into the context table), puts a repeater on a net whose routed slew
+  `repair_design` leaves (`slot_byte[73]`'s D net, the `m_axis_tvalid`
+  port), sizes up the driver of a clock net that misses, and repairs with
+  margins of 20 ps on slews and 15 ps on setup. Setup is met by +1.5 ps at
+  SS, and no pin is over 70 ps at any corner (17 at SS before).
 - Clock transition at the register pins: every leaf clock buffer more than
   5 um from the middle of its registers moves there (the slot word
   registers had 60.8 ps at TT on the third pass). Sign-off clocks passes.
@@ -81,34 +89,35 @@ views are abstract and typical-only.
   straps went to a 6.25 um pitch.
 - Equivalence, crossings, LVS, DRC, routing, structure, gate simulation and
   the die area goal pass.
-- Hand-off views built by `make views` in the release run and read back by
+- Hand-off views built by `make views` in the fifth pass and read back by
   `make check-views` (49 checks, three bad views that must fail); Liberty
-  spot check of the release database in `runs/views.rst`.
+  spot check of the fifth pass's database in `runs/views.rst`.
 - Specification, interface, review table and integration notes (`doc/`); two
   Murphi models of the miss protocol (`make model`); reference model and
   bench cases.
 
 ## Open
 
-Each sign-off item stands in `signoff/pending` with its figure.
-
-- Setup at SS: -87.5 ps on 9 endpoints into the context table's `ren_in`.
-  The ECO's slew repair split that long net with four buffers (190 ps),
-  judged without parasitics for the new nets. The next round should
-  estimate them from the incremental global route before its setup repair.
-- Data transition: 17 pins over 70 ps at SS (115 on the third pass), worst
-  140.8 ps at `slot_byte[73]`'s D pin and 107.5 ps at the `m_axis_tvalid`
-  port.
-- Clock-trunk share for `cfg_clk`: 93.2% of 166.4 um on M5 to M7, against
-  95% per clock (`clk` rose from 88.1% to 95.1% with the balance stages
-  12 um apart).
-- `clk` skew 113.3 ps at SS against the specification's 60 ps, and the
+- Clock-trunk share on M5 to M7 (our own check, in `signoff/pending`):
+  `clk` 94.99%, `mem_clk` 93.9%, `cfg_clk` 92.8%, against 95% per clock.
+  The ECO route lays the clock nets again and their pin access on M2 to M4
+  moves with it (the fourth pass had 95.1%, 95.3% and 93.2%).
+  `cfg_clk`'s M2 to M4 length is 3.2 um on its tree root and pin access at
+  its 14 balance stages (`runs/backend-5.rst`). Attempts so far: the own
+  trunk on M5 to M7 (third pass), balance stages 12 um apart (fourth pass).
+  Not yet tried: keeping the clock nets' wires through the ECO route, fewer
+  and stronger `cfg_clk` balance stages.
+- `clk` skew 118.6 ps at SS against the specification's 60 ps, and the
   macros' clock lead outside its 50 to 70 ps window. The tap over bank 0
   comes 100 ps after the others because a few of its flip-flops sit at the
   foot of the channel between the macros; a tap of their own cures it (a
   clock-stage trial), but then the gated branches behind the repeaters on
   the taps' input nets are up to 100 ps late, so that step is off
   (`runs/backend-4.rst`).
+- Thin margins at sign-off: setup +1.5 ps at SS, hold +4.3 ps at FF. The
+  sign-off tool's closing notes (section asap7, at 20,000 cells and more)
+  report hold inside a block 4 to 6 ps worse in flat chip timing than
+  alone, so the chip team should time this block's hold flat.
 - About 4,000 hold and scan-hold cells, most of them on scan hops between
   leaf clusters; stitching again after the tree is not yet done.
 - Miss throughput below 800 bytes per kcycle at `MISS_DEPTH` 8, from the
@@ -120,8 +129,8 @@ Each sign-off item stands in `signoff/pending` with its figure.
   apply.
 - The mutant that survives (control mutant 96) is redundant logic, and no
   input can catch it (`runs/backend-3.rst`).
-- CI (`make ci`): in a fresh clone at commit 6f91995 all 9 steps passed.
-  Later commits change the flow's back end, documents and records only.
+- CI (`make ci`): in a fresh clone at commit eabc155 all 9 steps passed.
+  Later commits change records, documents and `signoff/pending` only.
 
 ## Documents
 
