@@ -1,9 +1,10 @@
 Release 1.1
 ===========
 
-Version 1.1 of ``dfa_engine`` is the commit at which the release run below
-was made; the README names it. It replaces version 1.0 (674f372), which
-failed on slack and electrical.
+Version 1.1 of ``dfa_engine`` is commit efb039c, at which the release run
+below was made. The release run gives SIGNOFF PASS. It replaces version 1.0
+(674f372), which failed on slack and electrical. One of our own checks, the
+clock-trunk share, still fails (below).
 
 How it was made
 ---------------
@@ -35,7 +36,12 @@ share fails for all three clocks (``clk`` 94.99%, ``mem_clk`` 93.9%,
 ``cfg_clk`` 92.8% on M5 to M7, against 95% each), so ``make signoff`` exits
 2.
 
-The release run's verdict is added below once it has run.
+``signoff run signoff/dfa_engine.toml --release`` at efb039c, the release
+run of version 1.1 (the same checkout and build, nothing built again)::
+
+    SIGNOFF PASS dfa_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passes against the committed figures (23 of 23).
 
 Targets
 -------

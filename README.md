@@ -17,9 +17,11 @@ changes reach only the ECO stage, so every stage before it was kept by
 content), with sign-off recorded at 3d23322 (`runs/backend-5.rst`, figures
 in `runs/signoff.csv`). One of our own checks still fails: the clock-trunk
 share on M5 to M7 is just under 95% for each clock (it stands in
-`signoff/pending`). The release run of version 1.1 is described in
-`runs/release-1.1.rst`. Version 1.0 was commit 674f372 (SIGNOFF FAIL on
-slack and electrical, `runs/release-1.0.rst`). The RTL is frozen at commit
+`signoff/pending`). **Version 1.1 is commit efb039c**: its release run
+(`signoff run signoff/dfa_engine.toml --release` in the same checkout and
+build) gives SIGNOFF PASS, 29 checks (`runs/release-1.1.rst`). Version 1.0
+was commit 674f372 (SIGNOFF FAIL on slack and electrical,
+`runs/release-1.0.rst`). The RTL is frozen at commit
 74efb87 (`runs/freeze.rst`). This README is current at the commit that
 carries it.
 
@@ -49,7 +51,7 @@ row names another run.
 | scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
 | line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails, all other own checks pass | `make signoff` recorded at 3d23322 |
+| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); release run SIGNOFF PASS (29); our trunk check fails, all other own checks pass | `make signoff` recorded at 3d23322, `--release` at efb039c |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
@@ -57,7 +59,8 @@ views are abstract and typical-only.
 ## Closed
 
 - Sign-off: `make signoff` gives SIGNOFF PASS on the fifth pass (28 checks
-  pass), recorded at 3d23322.
+  pass), recorded at 3d23322, and the release run at efb039c gives SIGNOFF
+  PASS (29 checks, the record included).
 - Setup and data transition after the ECO round: the ECO stage now estimates
   every net that it changes or adds from placement under the routed SPEF (the
   fourth pass judged new buffers without wire and missed setup by 87.5 ps
