@@ -104,6 +104,23 @@ balance stages, which run 12 um apart in a zigzag and delay ``cfg_clk`` to
 ``clk``'s insertion. Fewer, stronger stages and a root net routed from the
 trunk layers down are the next attempts; neither was run in this pass.
 
+Trial: clock-tree wires kept through the ECO route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the ECO route moved each clock's share (below), a trial kept the
+wires of every clock net whose pins are all on clock buffers, inverters and
+gates (537 nets; the nets that the ECO changed lost theirs as before) and
+routed the rest. It ran on a copy of the fifth pass's routed database and
+SPEF with ed6d597's ECO stage and this one change (a scratch copy of the
+script, not in the flow), and the route script at 14 threads. The route
+had 16,332 violations after its first iteration and 2,210 after its second
+(the fifth pass's ECO route with every wire removed: 15,102 and 1,798, and
+2,311 s in all), ended with 0 in 57 min, and the trunk share fell: ``clk`` 94.5%, ``cfg_clk`` 89.8%, ``mem_clk`` 89.9%,
+94.1% in all, against 94.99%, 92.8%, 93.9% and 94.9% with every wire
+removed. Where the added length lies was not read; the router's repair
+around the kept wires is the likely place. Timing of the trial
+was not read. The change stays out of the flow.
+
 Fifth pass
 ----------
 

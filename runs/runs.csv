@@ -45,3 +45,4 @@ backend-5,8d8709f,clock tree,-9.8,-75.7,0.0,,,27597.0,,clean build; same figures
 backend-5,8d8709f,global route,0.0,0.0,0.0,0,,27597.0,,1540 s
 backend-5,ed6d597,detailed route,0.0,0.0,0.0,,0,27597.0,,2537 s at 14 threads; 26.3 GB; 45 slew misses (as the fourth pass)
 backend-5,ed6d597,ECO (whole block routed again),0.0,0.0,0.0,,0,27597.0,68848,416 slew buffers; BUFx24 on clknet_0_clk_trunk_0100_out; setup margin 15; route 2311 s; no slew over 70 ps; setup +1.5 ps and hold +4.3 ps at sign-off; sign-off PASS at 3d23322
+trunk-trial-5,ed6d597,ECO route with clock-tree wires kept (trial),,,,,0,27597.0,68848,537 clock nets kept; 16332 then 2210 violations; 0 after 57 min at 14 threads; trunk share 94.1% (clk 94.5%; cfg_clk 89.8%; mem_clk 89.9%); timing not read

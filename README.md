@@ -107,9 +107,11 @@ views are abstract and typical-only.
   moves with it (the fourth pass had 95.1%, 95.3% and 93.2%).
   `cfg_clk`'s M2 to M4 length is 3.2 um on its tree root and pin access at
   its 14 balance stages (`runs/backend-5.rst`). Attempts so far: the own
-  trunk on M5 to M7 (third pass), balance stages 12 um apart (fourth pass).
-  Not yet tried: keeping the clock nets' wires through the ECO route, fewer
-  and stronger `cfg_clk` balance stages.
+  trunk on M5 to M7 (third pass), balance stages 12 um apart (fourth pass),
+  and a trial that kept the clock-tree wires through the ECO route, which
+  lowered the share to 94.1% (fifth pass, not in the flow). Not yet tried:
+  fewer and stronger `cfg_clk` balance stages, a tree root routed from the
+  trunk layers down.
 - `clk` skew 118.6 ps at SS against the specification's 60 ps, and the
   macros' clock lead outside its 50 to 70 ps window. The tap over bank 0
   comes 100 ps after the others because a few of its flip-flops sit at the
