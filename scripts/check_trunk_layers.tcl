@@ -151,6 +151,63 @@ proc wire_lengths { net } {
   return $lengths
 }
 
+# Length off the trunk layers near pins
+# A trunk net leaves a cell pin on M1 and climbs to M5 through M2 to M4, and
+# the router jogs on each of those layers to line up its vias. This counts the
+# off-layer length whose ends lie within pin_reach um of one of the net's
+# pins, to tell pin access from trunk wire that runs low. It is reported only;
+# the share above is what passes or fails.
+set pin_reach 2.0
+proc near_pin_length { net trunk_layers reach } {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set near 0
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return [list 0 [llength $boxes]]
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while { 1 } {
+    set opcode [$decoder next]
+    if { $opcode == $odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+         || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE } {
+      set previous {}
+    } elseif { $opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT } {
+      set point [lrange [$decoder getPoint] 0 1]
+      if { [llength $previous] == 2 && [[$decoder getLayer] getName] ni $trunk_layers } {
+        set closest 1e18
+        foreach end [list $point $previous] {
+          lassign $end x y
+          foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set dx [expr { $x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0) }]
+            set dy [expr { $y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0) }]
+            set closest [expr { min($closest, $dx + $dy) }]
+          }
+        }
+        if { $closest <= $reach } {
+          incr near [expr { abs([lindex $point 0] - [lindex $previous 0])
+                            + abs([lindex $point 1] - [lindex $previous 1]) }]
+        }
+      }
+      set previous $point
+    }
+  }
+  return [list $near [llength $boxes]]
+}
+
 # Share per clock
 set errors {}
 set all_on_trunk 0
@@ -194,6 +251,16 @@ foreach port $clock_ports {
     lappend errors "$port: no routed trunk wire"
     continue
   }
+  set near 0
+  set pins 0
+  foreach net $trunk {
+    lassign [near_pin_length $net $trunk_layers [expr { round($pin_reach * $dbu) }]] net_near net_pins
+    incr near $net_near
+    incr pins $net_pins
+  }
+  puts [format "%s: %d pins on trunk nets; %.1f of %.1f um off M5 to M7 lie within %.1f um of a pin (%.2f um a pin)" \
+          $port $pins [expr { double($near) / $dbu }] [expr { double($length - $on_trunk) / $dbu }] $pin_reach \
+          [expr { $pins > 0 ? double($near) / $dbu / $pins : 0.0 }]]
   set share [expr { 100.0 * $on_trunk / $length }]
   puts [format "%s: trunk %.1f um, %.1f%% on M5 to M7" $port [expr { double($length) / $dbu }] $share]
   if { $share < $min_share_pct } {
