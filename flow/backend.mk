@@ -75,6 +75,24 @@ ECO_HOLD_MARGIN      ?= 5
 # The route after the ECO moved endpoints repaired to +5 ps down to -3.0 ps
 # (u_stream_in.words[28].room, fifth pass), so the ECO repairs setup to 15.
 ECO_SETUP_MARGIN     ?= 15
+# Clock skew trim before the ECO's repairs (see clock_trim.tcl): clock and
+# port pairs, and the window in ps at SS that the flip-flops are brought into.
+# The specification gives clk 60 ps at SS. A window of 50 gave 59.7 ps after
+# the trim and 60.1 ps after the route (trim trial on the fifth pass's route),
+# since a stage adds about 30 ps and a branch short of the window by less
+# than half a stage gets none; 45 leaves room for both. Leaf nets of
+# ECO_TRIM_LEAF_FLOPS flip-flops or more set the latest arrival; a flip-flop
+# that is late, or still early after the rounds, moves to a leaf net within
+# ECO_TRIM_MOVE_DISTANCE um that has fewer than ECO_TRIM_MAX_LEAF_FLOPS.
+ECO_TRIM_CLOCKS        ?= clk clk
+ECO_SKEW_WINDOW        ?= 45
+ECO_TRIM_LEAF_FLOPS    ?= 8
+ECO_TRIM_MAX_LEAF_FLOPS ?= 16
+ECO_TRIM_MOVE_DISTANCE ?= 25
+ECO_TRIM_ROUNDS        ?= 3
+# A macro whose clock lead is more than this over MACRO_CLOCK_LEAD gets
+# balance stages in front of its clock buffer
+ECO_MACRO_LEAD_TOLERANCE ?= 8
 
 # Final
 # Fillers of every flavour in use, since each cell's implant must be continued

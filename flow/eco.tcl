@@ -6,6 +6,8 @@ set_thread_count $::env(ECO_THREADS)
 read_db $::env(FLOW_DIR)/5_2_route.odb
 source flow/corners.tcl
 source flow/repair_design.tcl
+source scripts/report_clocks.tcl
+source flow/clock_trim.tcl
 
 set ::clock_tree_built 1
 read_functional_sdc eco_sdc.log
@@ -32,6 +34,28 @@ report_corner_timing eco_timing_before.rpt
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/eco_electrical_before.rpt
 
+# Snapshot
+# Every net's pins and every cell's master and place, to find the nets whose
+# wires the clock trim and the repair make stale.
+set before_pins {}
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict set before_pins [$net getName] [lsort $pins]
+}
+set before_cells {}
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Clock skew trim (see clock_trim.tcl)
+set trimmed 0
+foreach {clock_name port} $::env(ECO_TRIM_CLOCKS) {
+  incr trimmed [trim_clock_skew $clock_name $port $::env(ECO_SKEW_WINDOW) $::env(FLOW_DIR)/5_2_route.spef]
+}
+
 set failing 0
 foreach corner {ss ff} {
   foreach side {max min} {
@@ -43,7 +67,7 @@ set slews [sta::max_slew_violation_count]
 utl::info FLW 84 "$failing failing endpoints and $slews slew misses before the ECO"
 
 # Nothing to do, or more than an ECO should take on
-if { $failing == 0 && $slews == 0 } {
+if { $failing == 0 && $slews == 0 && $trimmed == 0 } {
   utl::info FLW 80 "no failing endpoint and no slew miss, the routed database goes on as it is"
   write_db $::env(FLOW_DIR)/5_3_eco_place.odb
   exit
@@ -179,22 +203,6 @@ proc repair_routed_slews {} {
   utl::info FLW 110 "$count repeaters for slews that the repair left; [sta::max_slew_violation_count] slew misses remain"
 }
 
-# Snapshot
-# Every net's pins and every cell's master and place, to find the nets whose
-# wires the repair makes stale.
-set before_pins {}
-foreach net [$block getNets] {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  dict set before_pins [$net getName] [lsort $pins]
-}
-set before_cells {}
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # Repair
 # Design repair first, because routing stretched nets past the slew limit,
 # then setup and hold. The margins are small here, because every touched net
@@ -214,6 +222,8 @@ if { [catch { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
 repair_scan_hold "" *
 time_reset_port_hold 0
 allow_hold_cells 0
+
+trim_remove_emptied
 
 # Only new and resized cells may move.
 set locked {}
