@@ -82,7 +82,7 @@ ECO_SETUP_MARGIN     ?= 15
 # since a stage adds about 30 ps and a branch short of the window by less
 # than half a stage gets none; 45 leaves room for both. Leaf nets of
 # ECO_TRIM_LEAF_FLOPS flip-flops or more set the latest arrival; a flip-flop
-# that is late, or still early after the rounds, moves to a leaf net within
+# that is late, or still early after the rounds (see below), moves to a leaf net within
 # ECO_TRIM_MOVE_DISTANCE um that has fewer than ECO_TRIM_MAX_LEAF_FLOPS.
 ECO_TRIM_CLOCKS        ?= clk clk
 ECO_SKEW_WINDOW        ?= 45
@@ -90,6 +90,9 @@ ECO_TRIM_LEAF_FLOPS    ?= 8
 ECO_TRIM_MAX_LEAF_FLOPS ?= 16
 ECO_TRIM_MOVE_DISTANCE ?= 25
 ECO_TRIM_ROUNDS        ?= 3
+# A flip-flop still this far before the latest after the rounds moves: between
+# the window and the specification's 60 ps
+ECO_TRIM_EARLY_LIMIT   ?= 55
 # A macro whose clock lead is more than this over MACRO_CLOCK_LEAD gets
 # balance stages in front of its clock buffer
 ECO_MACRO_LEAD_TOLERANCE ?= 8

@@ -14,7 +14,8 @@
 #   more flip-flops, on a smaller leaf net without a clock gate above it,
 #   moves to the nearest such large ungated leaf net that arrives inside the
 #   window, and a leaf buffer left without loads goes; after the rounds
-#   below, so does a flip-flop still before the window;
+#   below, so does a flip-flop still more than ECO_TRIM_EARLY_LIMIT before
+#   the latest;
 # - one balance stage comes out of a chain (of the clock stage's tap and
 #   gate balance stages) whose branch holds the latest flip-flop, where the
 #   branch's earliest one stays inside the window, up to two passes;
@@ -208,14 +209,20 @@ proc trim_late_leaves { latest window } {
 }
 
 # Early flip-flops that no stage can reach
-# A flip-flop still before the window after the rounds, on a branch that
-# cannot take a stage without passing the latest (slot_node[274] at 388.6 ps
-# in a trial, against 394 ps for the next), moves to the nearest large
-# ungated leaf net inside the window, as a late one does.
-proc trim_early_flops { latest window } {
+# A flip-flop more than ECO_TRIM_EARLY_LIMIT before the latest after the
+# rounds, on a branch that cannot take a stage without passing the latest
+# (slot_node[274] at 388.6 ps in a trial, 59.7 ps before the latest, against
+# 394 ps for the next), moves to the nearest large ungated leaf net inside the
+# window, as a late one does, and no leaf net takes more than
+# ECO_TRIM_MAX_LEAF_FLOPS. The limit lies between the window and the
+# specification's skew, so that the flip-flops that the rounds leave short of
+# the window by less than half a stage stay where they are (in a trial
+# without the limit and the load cap, 93 moved, 27 of them onto one net).
+proc trim_early_flops { latest window limit } {
   set block [ord::get_db_block]
   set low [expr { $latest - $window }]
   set targets {}
+  set loads [dict create]
   dict for {node pins} $::trim_flops {
     if { $node == "" || [dict get $::trim_gated $node] || [llength $pins] < $::env(ECO_TRIM_LEAF_FLOPS) ||
          [llength $pins] >= $::env(ECO_TRIM_MAX_LEAF_FLOPS) } {
@@ -224,6 +231,7 @@ proc trim_early_flops { latest window } {
     lassign [trim_span_flops $pins] net_low net_high
     if { $net_low >= $low && $net_high <= $latest } {
       lappend targets $node
+      dict set loads $node [llength $pins]
     }
   }
   set moved 0
@@ -232,7 +240,7 @@ proc trim_early_flops { latest window } {
       continue
     }
     foreach name $pins {
-      if { ![dict exists $::trim_arrival $name] || [dict get $::trim_arrival $name] >= $low } {
+      if { ![dict exists $::trim_arrival $name] || [dict get $::trim_arrival $name] >= $latest - $limit } {
         continue
       }
       set flop [$block findInst [file dirname $name]]
@@ -240,7 +248,7 @@ proc trim_early_flops { latest window } {
       set best ""
       set best_distance 1e12
       foreach target $targets {
-        if { $target == $node } {
+        if { $target == $node || [dict get $loads $target] >= $::env(ECO_TRIM_MAX_LEAF_FLOPS) } {
           continue
         }
         lassign [trim_location [$block findInst $target]] tx ty
@@ -260,6 +268,7 @@ proc trim_early_flops { latest window } {
       set new_name [[trim_output_net [$block findInst $best]] getName]
       disconnect_pin [get_nets $old_name] [get_pins $name]
       connect_pin [get_nets $new_name] [get_pins $name]
+      dict incr loads $best
       utl::info FLW 135 [format "early flip-flop %s (%.1f ps) moved from %s to %s, %.1f um from its driver" \
                            $name [dict get $::trim_arrival $name] $old_name $new_name \
                            [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
@@ -590,7 +599,7 @@ proc trim_clock_skew { clock_name port window spef } {
   }
   trim_tree $port
   trim_arrivals $clock_name
-  set early [trim_early_flops [trim_latest] $window]
+  set early [trim_early_flops [trim_latest] $window $::env(ECO_TRIM_EARLY_LIMIT)]
   if { $early > 0 } {
     trim_reload_parasitics $spef
     incr moved $early
