@@ -530,6 +530,28 @@ proc trim_report_macro_leads { clock_name } {
   }
 }
 
+# Hold margin for the trimmed branches
+# The ECO judges the new stages and moved pins on placement estimates under
+# the routed SPEF, and their routed delay differs: on the sixth pass's first
+# run a scan hop into a branch behind three trim stages met hold in the ECO
+# (repaired to 5 ps) and missed it by 14.0 ps at FF after the route. So during
+# the ECO's hold repair the clock pins of the flip-flops that the trim moved
+# carry ECO_TRIM_HOLD_UNCERTAINTY as their hold uncertainty (the SDC's 8 ps
+# plus the drift seen), and the SDC's value is restored after it.
+set ::trim_changed_pins {}
+proc trim_hold_uncertainty { on } {
+  if { [llength $::trim_changed_pins] == 0 } {
+    return
+  }
+  set pins [get_pins $::trim_changed_pins]
+  if { $on } {
+    set_clock_uncertainty -hold $::env(ECO_TRIM_HOLD_UNCERTAINTY) $pins
+    utl::info FLW 137 "hold uncertainty $::env(ECO_TRIM_HOLD_UNCERTAINTY) ps on [llength $pins] trimmed clock pins during the hold repair"
+  } else {
+    unset_clock_uncertainty -hold $pins
+  }
+}
+
 proc trim_clock_skew { clock_name port window spef } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -539,6 +561,7 @@ proc trim_clock_skew { clock_name port window spef } {
   set moved 0
   trim_tree $port
   trim_arrivals $clock_name
+  set first_arrival $::trim_arrival
   lassign [trim_flop_spread] first_low first_high
   utl::info FLW 124 [format "%s before the trim: flip-flops from %.1f to %.1f ps at SS (skew %.1f ps)" \
                        $clock_name $first_low $first_high [expr { $first_high - $first_low }]]
@@ -615,6 +638,13 @@ proc trim_clock_skew { clock_name port window spef } {
   lassign [trim_flop_spread] last_low last_high
   utl::info FLW 127 [format "%s after the trim: flip-flops from %.1f to %.1f ps at SS (skew %.1f ps), %d stages in (%d of them before macros), %d out, %d flip-flops moved" \
                        $clock_name $last_low $last_high [expr { $last_high - $last_low }] $serial $macro_stages $unstaged $moved]
+  # Flip-flops whose clock the trim moved, for the hold repair's margin
+  dict for {name arrival} $::trim_arrival {
+    if { ![dict exists $first_arrival $name] || abs($arrival - [dict get $first_arrival $name]) > 5.0 } {
+      lappend ::trim_changed_pins $name
+    }
+  }
+  utl::info FLW 136 "[llength $::trim_changed_pins] flip-flops of $clock_name arrive more than 5 ps away from before the trim"
   foreach {name arrival} [lrange [lsort -real -stride 2 -index 1 $::trim_arrival] 0 5] {
     utl::info FLW 133 [format "early: %s %.1f ps" $name $arrival]
   }
