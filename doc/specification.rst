@@ -825,7 +825,7 @@ they were joined on M2 to M4 alone. A spaced stage adds about 32 ps, and the
 first round takes only whole stages, so that it falls short rather than
 over.
 
-One tap is the limit on ``clk`` skew today. The tap over bank 0 draws its
+One tap is the limit on ``clk`` skew at the clock stage. The tap over bank 0 draws its
 share from a band 10 um tall above the macros and a few flip-flops at the
 foot of the channel between them, and because the builder balances the
 branches of its tree, those few make every register of the tap about 100 ps
@@ -834,7 +834,24 @@ Giving far flip-flops a tap of their own cures that tap, but then the
 slowest gated branches, whose gates hang behind the repeaters on the taps'
 input nets, come up to 100 ps after the taps; so that step is written but
 off until the gated branches are faster (clock-stage trials in
-``runs/backend-4.rst``). Each macro clock pin gets
+``runs/backend-4.rst``).
+
+The clock stage balances on placement estimates, and the route moves the
+arrivals: the global route stage's repeaters on long clock nets add a stage
+to some branches, and routed wire differs from the estimate. On the fifth
+pass the flip-flops arrived from 351.5 to 470.1 ps at SS after the route,
+against 73.5 ps of skew at the clock stage. So the ECO stage trims the tree
+on the routed SPEF before its repairs (``flow/clock_trim.tcl``): late
+flip-flops on small leaf nets move to a large leaf net nearby, branches that
+come more than 45 ps before the latest get balance stages at their inputs,
+a flip-flop still more than 55 ps early moves to a leaf net inside that
+window, and a macro whose lead is over 68 ps gets stages in front of its
+buffer. A stage adds about 30 ps, so a branch short of the window by less
+than half a stage keeps its place; the 15 ps between the window and the
+budget is for that and for the route after the ECO. The ECO's repairs then
+mend the paths whose clocks moved (``runs/backend-6.rst``).
+
+Each macro clock pin gets
 a buffer of its own, fed from a branch that arrives about 60 ps before the
 flip-flops' mean. That early edge gives the read path 60 ps and meets the
 macros' 50 ps input hold without delay chains.
