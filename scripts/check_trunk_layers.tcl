@@ -118,14 +118,14 @@ proc walk_clock { port_net } {
   return [list $trunk $leaf $gates]
 }
 
-# Routed length per layer
-# Lengths are taken between the centre-line points of each path, so vias and
-# end extensions add nothing.
-proc wire_lengths { net } {
-  set lengths [dict create]
+# Routed segments
+# Each segment is {layer x0 y0 x1 y1}, between the centre-line points of a
+# path, so vias and end extensions add nothing.
+proc wire_segments { net } {
+  set segments {}
   set wire [$net getWire]
   if { $wire == "NULL" } {
-    return $lengths
+    return $segments
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -141,12 +141,24 @@ proc wire_lengths { net } {
     } elseif { $opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT } {
       set point [lrange [$decoder getPoint] 0 1]
       if { [llength $previous] == 2 } {
-        set length [expr { abs([lindex $point 0] - [lindex $previous 0])
-                           + abs([lindex $point 1] - [lindex $previous 1]) }]
-        dict incr lengths [[$decoder getLayer] getName] $length
+        lappend segments [list [[$decoder getLayer] getName] {*}$previous {*}$point]
       }
       set previous $point
     }
+  }
+  return $segments
+}
+
+proc segment_length { segment } {
+  lassign $segment layer x0 y0 x1 y1
+  return [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+}
+
+# Routed length per layer
+proc wire_lengths { net } {
+  set lengths [dict create]
+  foreach segment [wire_segments $net] {
+    dict incr lengths [lindex $segment 0] [segment_length $segment]
   }
   return $lengths
 }
@@ -169,40 +181,22 @@ proc near_pin_length { net trunk_layers reach } {
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set near 0
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
-    return [list 0 [llength $boxes]]
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set previous {}
-  while { 1 } {
-    set opcode [$decoder next]
-    if { $opcode == $odb::dbWireDecoder_END_DECODE } {
-      break
+  foreach segment [wire_segments $net] {
+    lassign $segment layer sx0 sy0 sx1 sy1
+    if { $layer in $trunk_layers } {
+      continue
     }
-    if { $opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
-         || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE } {
-      set previous {}
-    } elseif { $opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT } {
-      set point [lrange [$decoder getPoint] 0 1]
-      if { [llength $previous] == 2 && [[$decoder getLayer] getName] ni $trunk_layers } {
-        set closest 1e18
-        foreach end [list $point $previous] {
-          lassign $end x y
-          foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            set dx [expr { $x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0) }]
-            set dy [expr { $y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0) }]
-            set closest [expr { min($closest, $dx + $dy) }]
-          }
-        }
-        if { $closest <= $reach } {
-          incr near [expr { abs([lindex $point 0] - [lindex $previous 0])
-                            + abs([lindex $point 1] - [lindex $previous 1]) }]
-        }
+    set closest 1e18
+    foreach {x y} [list $sx0 $sy0 $sx1 $sy1] {
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set dx [expr { $x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0) }]
+        set dy [expr { $y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0) }]
+        set closest [expr { min($closest, $dx + $dy) }]
       }
-      set previous $point
+    }
+    if { $closest <= $reach } {
+      incr near [segment_length $segment]
     }
   }
   return [list $near [llength $boxes]]
