@@ -93,10 +93,6 @@ ECO_TRIM_ROUNDS        ?= 3
 # A flip-flop still this far before the latest after the rounds moves: between
 # the window and the specification's 60 ps
 ECO_TRIM_EARLY_LIMIT   ?= 55
-# Hold uncertainty in ps on the clock pins that the trim moved, during the
-# ECO's hold repair: the SDC's 8 ps and 20 ps for the route's drift (a hop
-# repaired to +5 ps came out at -14.0 ps at FF, sixth pass's first run)
-ECO_TRIM_HOLD_UNCERTAINTY ?= 28
 # A macro whose clock lead is more than this over MACRO_CLOCK_LEAD gets
 # balance stages in front of its clock buffer
 ECO_MACRO_LEAD_TOLERANCE ?= 8

@@ -436,16 +436,167 @@ proc trim_pick { node low latest stage_delay stage_delay_max first_round } {
   return $picks
 }
 
+# Parasitics after the trim's edits
 # Pins moved by the timing network's own edits leave the estimator in a state
 # in which the next inserted buffer stops the session (EST-0104), so after the
-# moves every net is estimated from placement again and the routed SPEF laid
-# over it, as at the start of the ECO. The moved pins then have no wire of
-# their own on their new nets (STA-1651 on the old ones) until the route.
+# edits every net is estimated from placement again and the routed SPEF laid
+# over it, as at the start of the ECO. But the SPEF names the old pins of the
+# nets that the trim changed. Laid over a net that a trim stage split, it left
+# the stage's input without wire (STA-1651, pin not connected to net), so a
+# branch behind trim stages read early: on the sixth pass's first run a scan
+# hop behind three stages met hold in the ECO at +5 ps and missed it by
+# 14.0 ps at FF after the route. Nor does a placement estimate serve for such
+# a net: with the split trunk nets estimated, a stage moved its branch by 5 to
+# 14 ps against 22 to 30 on the SPEF, because the estimate has less wire and
+# via than the route that the ECO keeps as its guide. So the SPEF is copied
+# with each changed net's record mended: where a net lost one pin and gained
+# one (a stage beside the branch input that it now drives), the new pin takes
+# the old one's place in the wire; a net that only lost or only gained pins
+# (a moved flip-flop) keeps its record, the gained pin without wire; any
+# other changed net is left out and estimated from placement.
+proc trim_pin_set { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+# Changed nets, by name without escapes: {old_pin new_pin master} for a swap,
+# "keep" or "drop"
+proc trim_changed_nets {} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { ![dict exists $::before_pins $name] } {
+      continue
+    }
+    set old [dict get $::before_pins $name]
+    set new [trim_pin_set $net]
+    if { $new == $old } {
+      continue
+    }
+    set lost {}
+    foreach pin $old {
+      if { $pin ni $new } {
+        lappend lost $pin
+      }
+    }
+    set gained {}
+    foreach pin $new {
+      if { $pin ni $old } {
+        lappend gained $pin
+      }
+    }
+    set key [string map {\\ {}} $name]
+    if { [llength $lost] == 1 && [llength $gained] == 1 } {
+      set inst [$block findInst [file dirname [lindex $gained 0]]]
+      dict set changed $key [list [lindex $lost 0] [lindex $gained 0] [[$inst getMaster] getName]]
+    } elseif { [llength $lost] == 0 || [llength $gained] == 0 } {
+      dict set changed $key keep
+    } else {
+      dict set changed $key drop
+    }
+  }
+  return $changed
+}
+
+# SPEF reference of a pin "instance/PIN": the name map's index where it has one
+proc trim_spef_pin { pin names } {
+  set inst [string map {\\ {}} [file dirname $pin]]
+  set term [file tail $pin]
+  if { [dict exists $names $inst] } {
+    return "[dict get $names $inst]:$term"
+  }
+  return "[string map {[ \\[ ] \\]} $inst]:$term"
+}
+
+proc trim_filter_spef { spef changed out } {
+  set in [open $spef r]
+  set fo [open $out w]
+  set names [dict create]
+  set nets [dict create]
+  set mode copy
+  set counts [dict create swap 0 keep 0 drop 0]
+  while { [gets $in line] >= 0 } {
+    if { $mode == "drop" } {
+      if { [string trim $line] == "*END" } {
+        set mode copy
+      }
+      continue
+    }
+    if { $mode == "swap" } {
+      if { [string trim $line] == "*END" } {
+        if { $swapped == 0 } {
+          utl::error FLW 140 "the SPEF record of [dict get $nets $key] has no pin $from"
+        }
+        set mode copy
+      } else {
+        set words [split $line " "]
+        set index [lsearch -exact $words $from]
+        if { $index >= 0 } {
+          set words [lreplace $words $index $index $to]
+          if { [lindex $words 0] == "*I" && [lindex $words 3] == "*D" } {
+            set words [lreplace $words 4 4 $master]
+          }
+          set line [join $words " "]
+          incr swapped
+        }
+      }
+    } elseif { [string match {\*D_NET *} $line] } {
+      set key [lindex [split $line] 1]
+      set name [expr { [dict exists $nets $key] ? [dict get $nets $key] : [string map {\\ {}} $key] }]
+      if { [dict exists $changed $name] } {
+        set action [dict get $changed $name]
+        dict set changed $name done
+        if { $action == "drop" } {
+          set mode drop
+          dict incr counts drop
+          continue
+        } elseif { $action == "keep" } {
+          dict incr counts keep
+        } else {
+          lassign $action old_pin new_pin master
+          set from [trim_spef_pin $old_pin $names]
+          set to [trim_spef_pin $new_pin $names]
+          set swapped 0
+          set mode swap
+          dict incr counts swap
+        }
+      }
+    } elseif { [regexp {^(\*[0-9]+) (\S+)$} $line -> key name] } {
+      set name [string map {\\ {}} $name]
+      dict set names $name $key
+      if { [dict exists $changed $name] } {
+        dict set nets $key $name
+      }
+    }
+    puts $fo $line
+  }
+  close $in
+  close $fo
+  set missing 0
+  dict for {name action} $changed {
+    if { $action != "done" } {
+      incr missing
+    }
+  }
+  if { $missing > 0 } {
+    utl::warn FLW 138 "$missing of [dict size $changed] changed nets have no record in $spef"
+  }
+  return $counts
+}
+
 proc trim_reload_parasitics { spef } {
+  set filtered $::env(FLOW_DIR)/5_3_eco_trim.spef
+  set counts [trim_filter_spef $spef [trim_changed_nets] $filtered]
   estimate_parasitics -placement
   foreach corner {ss ff} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $filtered
   }
+  utl::info FLW 139 [format "parasitics again: of the changed nets %d with a pin swapped, %d kept, %d estimated from placement" \
+                       [dict get $counts swap] [dict get $counts keep] [dict get $counts drop]]
 }
 
 # Macro clock lead
@@ -530,28 +681,6 @@ proc trim_report_macro_leads { clock_name } {
   }
 }
 
-# Hold margin for the trimmed branches
-# The ECO judges the new stages and moved pins on placement estimates under
-# the routed SPEF, and their routed delay differs: on the sixth pass's first
-# run a scan hop into a branch behind three trim stages met hold in the ECO
-# (repaired to 5 ps) and missed it by 14.0 ps at FF after the route. So during
-# the ECO's hold repair the clock pins of the flip-flops that the trim moved
-# carry ECO_TRIM_HOLD_UNCERTAINTY as their hold uncertainty (the SDC's 8 ps
-# plus the drift seen), and the SDC's value is restored after it.
-set ::trim_changed_pins {}
-proc trim_hold_uncertainty { on } {
-  if { [llength $::trim_changed_pins] == 0 } {
-    return
-  }
-  set pins [get_pins $::trim_changed_pins]
-  if { $on } {
-    set_clock_uncertainty -hold $::env(ECO_TRIM_HOLD_UNCERTAINTY) $pins
-    utl::info FLW 137 "hold uncertainty $::env(ECO_TRIM_HOLD_UNCERTAINTY) ps on [llength $pins] trimmed clock pins during the hold repair"
-  } else {
-    unset_clock_uncertainty -hold $pins
-  }
-}
-
 proc trim_clock_skew { clock_name port window spef } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -561,7 +690,6 @@ proc trim_clock_skew { clock_name port window spef } {
   set moved 0
   trim_tree $port
   trim_arrivals $clock_name
-  set first_arrival $::trim_arrival
   lassign [trim_flop_spread] first_low first_high
   utl::info FLW 124 [format "%s before the trim: flip-flops from %.1f to %.1f ps at SS (skew %.1f ps)" \
                        $clock_name $first_low $first_high [expr { $first_high - $first_low }]]
@@ -608,6 +736,7 @@ proc trim_clock_skew { clock_name port window spef } {
       lappend before [list $node $stages $node_low]
     }
     # Stage delay as measured on the branches' earliest flip-flops
+    trim_reload_parasitics $spef
     trim_tree $port
     trim_arrivals $clock_name
     set shifts {}
@@ -632,19 +761,15 @@ proc trim_clock_skew { clock_name port window spef } {
   set macro_stages [trim_macro_stages $clock_name $::env(MACRO_CLOCK_LEAD) $::env(ECO_MACRO_LEAD_TOLERANCE) \
                       $stage_delay $serial]
   incr serial $macro_stages
+  if { $serial > 0 || $moved > 0 || $unstaged > 0 } {
+    trim_reload_parasitics $spef
+  }
   trim_tree $port
   trim_arrivals $clock_name
   trim_report_macro_leads $clock_name
   lassign [trim_flop_spread] last_low last_high
   utl::info FLW 127 [format "%s after the trim: flip-flops from %.1f to %.1f ps at SS (skew %.1f ps), %d stages in (%d of them before macros), %d out, %d flip-flops moved" \
                        $clock_name $last_low $last_high [expr { $last_high - $last_low }] $serial $macro_stages $unstaged $moved]
-  # Flip-flops whose clock the trim moved, for the hold repair's margin
-  dict for {name arrival} $::trim_arrival {
-    if { ![dict exists $first_arrival $name] || abs($arrival - [dict get $first_arrival $name]) > 5.0 } {
-      lappend ::trim_changed_pins $name
-    }
-  }
-  utl::info FLW 136 "[llength $::trim_changed_pins] flip-flops of $clock_name arrive more than 5 ps away from before the trim"
   foreach {name arrival} [lrange [lsort -real -stride 2 -index 1 $::trim_arrival] 0 5] {
     utl::info FLW 133 [format "early: %s %.1f ps" $name $arrival]
   }

@@ -215,13 +215,11 @@ repair_routed_slews
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 allow_hold_cells 1
 time_reset_port_hold 1
-trim_hold_uncertainty 1
 if { [catch { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
                 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose } message] } {
   utl::warn FLW 51 "hold repair stopped: $message"
 }
 repair_scan_hold "" *
-trim_hold_uncertainty 0
 time_reset_port_hold 0
 allow_hold_cells 0
 
