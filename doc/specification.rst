@@ -849,7 +849,11 @@ window, and a macro whose lead is over 68 ps gets stages in front of its
 buffer. A stage adds about 30 ps, so a branch short of the window by less
 than half a stage keeps its place; the 15 ps between the window and the
 budget is for that and for the route after the ECO. The ECO's repairs then
-mend the paths whose clocks moved (``runs/backend-6.rst``).
+mend the paths whose clocks moved. They judge them on the routed SPEF, in
+which a net that a stage split keeps its wire with the stage's input in the
+old load's place: with the old record as it was, branches behind stages read
+early and a hold path into one missed by 14 ps after the route
+(``runs/backend-6.rst``).
 
 Each macro clock pin gets
 a buffer of its own, fed from a branch that arrives about 60 ps before the

@@ -47,9 +47,10 @@ repairs, with its settings in ``flow/backend.mk``:
    loads goes, with any buffer above it that fed nothing else (the
    global-route repeaters). Moving pins by the timing network's own edits
    left the estimator in a state in which the next inserted buffer stopped
-   the session (``EST-0104``, inconsistent parasitics state), so after the
-   moves every net is estimated from placement again and the routed SPEF
-   laid over it; and the buffers go after the repairs.
+   the session (``EST-0104``, inconsistent parasitics state), so after
+   each edit every net is estimated from placement again and a copy of the
+   routed SPEF, mended for the nets that the trim changed, laid over it
+   (section Sixth pass); and the buffers go after the repairs.
 2. One balance stage comes out of a chain of the clock stage's tap and gate
    balance stages whose branch holds the latest flip-flop, where the
    branch's earliest one stays inside the window. (It found no such chain in
@@ -116,16 +117,58 @@ FF on 7 endpoints (4.7 ps at TT), and sign-off's slack check failed. The
 worst is a scan hop, ``u_slots.slots[9].u_slot.word_valid`` to the scan input
 of ``end_length[3]``, whose capture clock passes three of the trim's balance
 stages: the ECO's hold repair left it at +5 ps on the ECO's estimate, and
-the route after it took 19 ps more. A stage that the trim adds is placed and
-routed after the repair that judged it, so its delay is the least certain
-on the path. From 0386a52 the ECO's hold repair gives the clock pins of
-flip-flops whose arrival the trim moved by more than 5 ps a hold
-uncertainty of 28 ps (the SDC's 8 ps and 20 ps for that drift) and removes
-it afterwards. A run of that commit was under way in a copy of the same
-folder when the machine was replaced, and its folder was lost with it.
+the route after it took 19 ps more.
 
-**Clean build, at 0386a52**: ``make signoff SIGNOFF_FLAGS=--record`` from an
-empty build folder, below.
+**The cause of that miss.** The trim's edits leave the estimator in a state
+in which the next inserted buffer stops the session (``EST-0104``), so after
+each edit the trim estimated every net from placement and laid the routed
+SPEF over them again, as at the start of the ECO. But the SPEF names the
+old pins of a net that a trim stage split: laid over it, it left the
+stage's input pin outside the wire (``STA-1651``, pin not connected to net,
+which the ECO log printed for the split trunk nets), so a branch behind trim
+stages read its wire delay short and came early on the ECO's timing. A hold
+path into such a branch was repaired against an early capture clock, and
+the route put the delay back.
+
+**First fix, at 0386a52**: the ECO's hold repair gave the clock pins of
+flip-flops whose arrival the trim had moved by more than 5 ps a hold
+uncertainty of 28 ps. It rested on a wrong reading (that the new stages'
+own delay drifts), and it did not take: its pin lookup by name found 9 of
+the 4,302 clock pins (names with brackets; ``STA-0363``, pin not found, in
+the ECO log). Had it found them all, 28 ps on 4,302 flip-flops, most of them
+behind stages that launch and capture share, would have asked for hold
+cells on every scan hop below them. It is gone.
+
+**Second fix, tried and stopped**: the nets whose pins changed were left out
+of the SPEF and estimated from placement. A stage then moved its branch by
+14.3, 5.0 and 14.5 ps in the three rounds (29.7, 21.9 and 29.1 ps on the
+full SPEF), so that the third round delayed 22 branches: the placement
+estimate has less wire and via than the routed net, and the driver of a
+split trunk net sped up for every branch on it. Such a model would put the
+branches too early again. The run was stopped in the ECO stage.
+
+**Fix, at 09c1d64**: after each edit the SPEF laid over the estimates is a
+copy in which each changed net's record is mended. A net that lost one pin
+and gained one (a stage placed beside the branch input that it now drives)
+has the new pin in the old one's place in the wire; a net that only lost or
+only gained pins (the leaf nets of moved flip-flops) keeps its record, the
+gained pin without wire; any other changed net is estimated from placement
+(none was, in the run below). A pin that a record should hold and does not
+stops the ECO (``FLW-0140``).
+
+**Clean build.** ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder at 0386a52 ran from synthesis to the routed database
+(``5_2_route``), the stages before the ECO giving the fifth pass's figures
+(clock stage -9.8 ps on 24 endpoints at SS, global route met at SS). Its ECO
+trim, still on the full SPEF, measured 29.7, 21.9 and 29.1 ps a stage and put
+in 8 stages; that run was stopped in its ECO route once the cause was found.
+Its build folder up to ``5_2_route`` was copied, and the ECO stage onward ran
+at 09c1d64 (``make signoff SIGNOFF_FLAGS=--record``). ECO stage: 966 s,
+4.1 GB; the trim put in 7 stages (2 of them before the bank 0 data macros,
+leads 87.4 and 78.0 ps) and moved 34 flip-flops, and took ``clk`` from 112.6
+to 54.9 ps at SS on the ECO's timing; the repair found 29 failing endpoints
+and 42 slew misses, and put in 69 hold buffers for 64 hold endpoints; 1,762
+nets changed.
 
 Clock-trunk share
 -----------------
