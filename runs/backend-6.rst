@@ -168,7 +168,46 @@ at 09c1d64 (``make signoff SIGNOFF_FLAGS=--record``). ECO stage: 966 s,
 leads 87.4 and 78.0 ps) and moved 34 flip-flops, and took ``clk`` from 112.6
 to 54.9 ps at SS on the ECO's timing; the repair found 29 failing endpoints
 and 42 slew misses, and put in 69 hold buffers for 64 hold endpoints; 1,762
-nets changed.
+nets changed. ECO route 5,204 s at 14 threads (26.6 GB; its first seven
+minutes beside the stopped run's route).
+
+On the final database (our clock report, ``final_clocks.rpt``):
+
+=================== ==================== ====================
+Figure              SS                   FF
+=================== ==================== ====================
+``clk`` flip-flops  377.0 to 448.6 ps,   226.4 to 271.6 ps,
+                    skew 71.6 ps         skew 45.2 ps
+macro leads         27.1 to 68.1 ps      10.5 to 41.2 ps
+``cfg_clk`` skew    4.4 ps               3.7 ps
+``mem_clk`` skew    21.3 ps              15.5 ps
+=================== ==================== ====================
+
+Sign-off (``make signoff SIGNOFF_FLAGS=--record``): **SIGNOFF FAIL** on
+slack alone. Setup is met (+1.6 ps at SS, +118.3 ps at TT, +146.7 ps at FF),
+but hold misses in both modes: -4.6 ps at SS (1 endpoint,
+``u_slots.slots[7].u_slot.ahead[1]`` to the scan input of ``ahead[2]``),
+-4.6 ps at TT (2) and -4.4 ps at FF (5, worst
+``u_slots.slots[6].u_slot.tail[44]`` to the scan input of
+``slot_offset[36]``). All are scan hops. The worst at FF captures behind one
+trim stage (``clock_trim_440771``, 20.0 ps at FF, in front of
+``clk_trunk_00``); its launch comes through the slot 6 word gate's clone. The
+other 27 checks that apply passed (the verdict line: 27 passed; failed:
+slack). Our own checks: cells 68,907 (+16.8% against the planned 59,000;
+48,070 synthesis, 14,994 repair buffers, 1,395 clock tree, 4,369 hold, 79
+ties), SLVT 5.8% and starting utilization 56.1% pass; the trunk check fails
+as on the fifth pass (``clk`` 94.8%, 994 pins and 288.1 of 292.5 um off
+M5 to M7 within 2 um of a pin; ``cfg_clk`` 93.0%; ``mem_clk`` 95.6%; 94.8%
+in all).
+
+The trim read 54.9 ps on the ECO's timing, and the route gave 71.6 ps. The
+earliest flip-flops after the route are the word registers under the word
+gate clones of slots 6 to 9 and 11 (377.0 to 393 ps at SS, read in a scratch
+session on the final database), which the ECO's timing had at 393.3 ps or
+later; the latest are ``u_loader`` registers on leaf nets of tap
+``clk_trunk_1011`` (448.6 ps). Why the gated branches came 16 ps earlier
+after the route than on the ECO's timing has not been read yet. The hold
+misses are 4.4 to 4.6 ps, against 14.0 ps on the first run.
 
 Clock-trunk share
 -----------------

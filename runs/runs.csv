@@ -46,3 +46,9 @@ backend-5,8d8709f,global route,0.0,0.0,0.0,0,,27597.0,,1540 s
 backend-5,ed6d597,detailed route,0.0,0.0,0.0,,0,27597.0,,2537 s at 14 threads; 26.3 GB; 45 slew misses (as the fourth pass)
 backend-5,ed6d597,ECO (whole block routed again),0.0,0.0,0.0,,0,27597.0,68848,416 slew buffers; BUFx24 on clknet_0_clk_trunk_0100_out; setup margin 15; route 2311 s; no slew over 70 ps; setup +1.5 ps and hold +4.3 ps at sign-off; sign-off PASS at 3d23322
 trunk-trial-5,ed6d597,ECO route with clock-tree wires kept (trial),,,,,0,27597.0,68848,537 clock nets kept; 16332 then 2210 violations; 0 after 57 min at 14 threads; trunk share 94.1% (clk 94.5%; cfg_clk 89.8%; mem_clk 89.9%); timing not read
+backend-6,0386a52,clock tree,-9.8,-75.7,0.0,,,27597.0,,clean build from an empty folder; same figures as the fifth pass; 1502 s
+backend-6,0386a52,global route,0.0,0.0,0.0,0,,27597.0,,2003 s; setup and hold met at SS and FF after repair (hold -6.0 ps at FF before it)
+backend-6,0386a52,detailed route,,,,,0,27597.0,,5208 s at 14 threads; 26.0 GB
+backend-6,0386a52,ECO (stopped),,,,,,27597.0,,trim on the full SPEF: 29.7/21.9/29.1 ps a stage; 8 stages; 9 of 4302 clock pins found for the hold uncertainty; stopped in the ECO route once the cause was found
+backend-6,09c1d64,ECO (whole block routed again),,,,,0,27597.0,,ECO onward in a copy of the 0386a52 folder; mended SPEF: 27.0/29.0 ps a stage; 7 stages; 34 flip-flops moved; 69 hold buffers; route 5204 s at 14 threads
+backend-6,09c1d64,final and sign-off,1.6,0.0,-4.6,,0,27597.0,68907,clk skew 71.6 ps SS / 45.2 FF (54.9 on the ECO's timing); hold -4.6 SS (1 endpoint) / -4.4 FF (5); SIGNOFF FAIL on slack

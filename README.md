@@ -22,8 +22,15 @@ share on M5 to M7 is just under 95% for each clock (it stands in
 build) gives SIGNOFF PASS, 29 checks (`runs/release-1.1.rst`). Version 1.0
 was commit 674f372 (SIGNOFF FAIL on slack and electrical,
 `runs/release-1.0.rst`). The RTL is frozen at commit
-74efb87 (`runs/freeze.rst`). This README is current at the commit that
-carries it.
+74efb87 (`runs/freeze.rst`).
+
+The flow at the head of the repository adds a clock-skew trim to the ECO
+stage (the sixth pass, `runs/backend-6.rst`): a build begun empty at
+0386a52, its ECO stage onward run at 09c1d64, whose flow is the head's. It
+takes `clk` skew from 118.6 to 71.6 ps at SS, but `make signoff` gives
+**SIGNOFF FAIL** on hold alone (-4.4 ps at FF on 5 scan hops, -4.6 ps at SS
+on 1), so the signed-off state is still the fifth pass and version 1.1.
+This README is current at the commit that carries it.
 
 ## Targets and measured results
 
@@ -39,11 +46,11 @@ row names another run.
 | die area | at most 29,100 um2 | 29,071 um2 (200.88 x 144.72 um) | sign-off goals |
 | starting utilization | 56% (within one grid step, 0.86 points) | 56.1% | `make check-own-cells`, `check-floorplan` |
 | setup at SS with the grade | 0 | +1.5 ps (func SS); +118.4 ps at TT, +146.9 ps at FF; shift met | sign-off slack |
-| hold at SS, TT and FF | 0 | met in both modes at every corner (worst +4.3 ps, FF) | sign-off slack |
+| hold at SS, TT and FF | 0 | met in both modes at every corner (worst +4.3 ps, FF); sixth pass: -4.6 ps at SS, -4.6 at TT, -4.4 at FF, scan hops | sign-off slack |
 | data transition | at most 70 ps | no pin over at any corner | sign-off electrical |
 | clock transition at register pins | at most 45 ps | met at every corner (37.2 ps) | sign-off clocks |
-| `clk` skew at SS / FF | 60 / 40 ps (specification) | 118.6 / 58.2 ps at the flip-flops | `final_clocks.rpt` (our clock report) |
-| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 21.6 to 76.6 ps at SS, 8.3 to 46.5 ps at FF; hold at the macros met | `final_clocks.rpt` |
+| `clk` skew at SS / FF | 60 / 40 ps (specification) | 118.6 / 58.2 ps at the flip-flops; sixth pass (09c1d64, SIGNOFF FAIL on hold): 71.6 / 45.2 ps | `final_clocks.rpt` (our clock report) |
+| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 21.6 to 76.6 ps at SS, 8.3 to 46.5 ps at FF; hold at the macros met; sixth pass: 27.1 to 68.1 ps at SS, 10.5 to 41.2 ps at FF | `final_clocks.rpt` |
 | SLVT share | at most 28% | 5.7% | `make check-own-cells` |
 | placed cells | corrected plan 59,000, within a fifth | 68,848 (48,063 synthesis, 14,994 repair buffers, 1,402 clock tree, 4,310 hold, 79 ties) | `make check-own-cells` |
 | static IR drop | at most 3% per rail | 2.22% on the worst rail (15.5 mV), 50 um bumps | sign-off ir |
@@ -102,7 +109,10 @@ views are abstract and typical-only.
 ## Open
 
 - Clock-trunk share on M5 to M7 (our own check, in `signoff/pending`):
-  `clk` 94.99%, `mem_clk` 93.9%, `cfg_clk` 92.8%, against 95% per clock.
+  `clk` 94.99%, `mem_clk` 93.9%, `cfg_clk` 92.8%, against 95% per clock
+  (sixth pass: 94.8%, 95.6% and 93.0%). About 0.3 um of M2 to M4 a pin is
+  pin access (`runs/backend-6.rst`), so 95% needs some 6 um of trunk wire a
+  pin.
   The ECO route lays the clock nets again and their pin access on M2 to M4
   moves with it (the fourth pass had 95.1%, 95.3% and 93.2%).
   `cfg_clk`'s M2 to M4 length is 3.2 um on its tree root and pin access at
@@ -112,13 +122,25 @@ views are abstract and typical-only.
   lowered the share to 94.1% (fifth pass, not in the flow). Not yet tried:
   fewer and stronger `cfg_clk` balance stages, a tree root routed from the
   trunk layers down.
-- `clk` skew 118.6 ps at SS against the specification's 60 ps, and the
-  macros' clock lead outside its 50 to 70 ps window. The tap over bank 0
-  comes 100 ps after the others because a few of its flip-flops sit at the
-  foot of the channel between the macros; a tap of their own cures it (a
-  clock-stage trial), but then the gated branches behind the repeaters on
-  the taps' input nets are up to 100 ps late, so that step is off
-  (`runs/backend-4.rst`).
+- `clk` skew 118.6 ps at SS against the specification's 60 ps (fifth
+  pass), and the macros' clock lead outside its 50 to 70 ps window. The
+  clock stage balances on placement estimates and the route moves the
+  arrivals. Attempts: a tap of their own for the far flip-flops of the tap
+  over bank 0 (a clock-stage trial, off because the gated branches then come
+  up to 100 ps late, `runs/backend-4.rst`); macros fed from other tree nets
+  (ECO trials, leads 44.8 to 72.2 ps); and the ECO trim of the sixth pass
+  (`runs/backend-6.rst`), which reached 54.9 ps on the ECO's timing and
+  71.6 ps after the route: the slot word registers under the word gate
+  clones came 16 ps earlier after the route than on the ECO's timing, which
+  is not yet explained. Bank 1's macros stay late (leads 27.1 to 41.1 ps at
+  SS, 10.5 to 25.3 ps at FF); the trim delays only early macros.
+- Hold at the head's flow: the sixth pass misses hold by 4.4 to 4.6 ps on
+  scan hops (SIGNOFF FAIL on slack; the other 27 sign-off checks that apply pass).
+  Its first run missed by 14.0 ps because the routed SPEF, laid over the
+  nets that trim stages split, left the stage inputs without wire; that is
+  mended, and what is left is the route's drift after the ECO's hold repair
+  at a 5 ps margin. Not yet tried: a hold-only ECO round on the routed
+  database after the ECO route, as a scripted stage.
 - Thin margins at sign-off: setup +1.5 ps at SS, hold +4.3 ps at FF. The
   sign-off tool's closing notes (section asap7, at 20,000 cells and more)
   report hold inside a block 4 to 6 ps worse in flat chip timing than
@@ -134,8 +156,8 @@ views are abstract and typical-only.
   apply.
 - The mutant that survives (control mutant 96) is redundant logic, and no
   input can catch it (`runs/backend-3.rst`).
-- CI (`make ci`): in a fresh clone at commit eabc155 all 9 steps passed.
-  Later commits change records, documents and `signoff/pending` only.
+- CI (`make ci`): in a fresh clone at commit 09c1d64 all 9 steps passed.
+  Later commits change records and documents only.
 
 ## Documents
 
