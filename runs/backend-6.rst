@@ -198,7 +198,9 @@ slack). Our own checks: cells 68,907 (+16.8% against the planned 59,000;
 ties), SLVT 5.8% and starting utilization 56.1% pass; the trunk check fails
 as on the fifth pass (``clk`` 94.8%, 994 pins and 288.1 of 292.5 um off
 M5 to M7 within 2 um of a pin; ``cfg_clk`` 93.0%; ``mem_clk`` 95.6%; 94.8%
-in all).
+in all). Scan shift (eight chains, 9,303 flip-flops) and four-state reset
+pass on the final netlist, and the grade, floorplan and views checks pass
+(``check_views``: 49 passed).
 
 The trim read 54.9 ps on the ECO's timing, and the route gave 71.6 ps. The
 earliest flip-flops after the route are the word registers under the word
