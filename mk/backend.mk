@@ -19,7 +19,7 @@ export BACKEND_THREADS ROUTE_THREADS FAST_LIBS TYPICAL_LIBS CELL_GDS
 export SCAN_CHAIN_CLOCKS SCAN_STRIP_HEIGHT SCAN_PORT_BUFFER SCAN_OUT_GATE
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_CLUSTER CTS_SINK_DIAMETER CTS_BUFFER_DISTANCE CTS_OPTIONS CLOCK_TRUNK_CLOCKS CLOCK_TRUNK_AXES CLOCK_TRUNK_BUFFER CLOCK_TAP_RADIUS CLOCK_GATE_SPAN CLOCK_SPLIT_SLEW CLOCK_SPLIT_BUFFER BALANCED_CLOCKS CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP CLOCK_LEAF_OFFSET
 export MACRO_CLOCK_LEAD MACRO_CLOCK_BUFFER CLOCK_PORT_BUFFER
-export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS SCAN_HOLD_CELL ROUTE_ADJUSTMENTS DROUTE_END_ITER ECO_MAX_ENDPOINTS ECO_THREADS ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_REPEATER_CELL ECO_SETUP_MARGIN SLEW_MARGIN
+export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS SCAN_HOLD_CELL ROUTE_ADJUSTMENTS DROUTE_END_ITER ECO_MAX_ENDPOINTS ECO_THREADS ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_REPEATER_CELL ECO_SETUP_MARGIN SLEW_MARGIN ECO_NEIGHBOUR_DISTANCE
 export ECO_TRIM_EARLY_LIMIT ECO_MACRO_LEAD_TOLERANCE ECO_TRIM_CLOCKS ECO_SKEW_WINDOW ECO_TRIM_LEAF_FLOPS ECO_TRIM_MAX_LEAF_FLOPS ECO_TRIM_MOVE_DISTANCE ECO_TRIM_ROUNDS CLOCK_BALANCE_BUFFER
 export FILL_MASTERS RCX_RULES KLAYOUT_TECH GDS_ALLOW_EMPTY
 export KLAYOUT PYTHON_EXE
@@ -62,6 +62,10 @@ $(BACKEND_STAMPS)/eco.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
 	  -s "$(ECO_TRIM_CLOCKS) $(ECO_SKEW_WINDOW) $(ECO_TRIM_LEAF_FLOPS) $(ECO_TRIM_MAX_LEAF_FLOPS) $(ECO_TRIM_MOVE_DISTANCE) $(ECO_TRIM_ROUNDS) $(CLOCK_BALANCE_BUFFER) $(ECO_MACRO_LEAD_TOLERANCE) $(MACRO_CLOCK_LEAD) $(ECO_TRIM_EARLY_LIMIT)" \
 	  -s "$(ECO_MAX_ENDPOINTS) $(ECO_THREADS) $(ECO_SLEW_MARGIN) $(ECO_REPEATER_CELL) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SCAN_HOLD_CELL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS)"
 
+$(BACKEND_STAMPS)/hold_eco.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
+	@scripts/stamp.sh $@ flow/hold_eco.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
+	  -s "$(ECO_MAX_ENDPOINTS) $(ECO_THREADS) $(ECO_HOLD_MARGIN) $(ECO_NEIGHBOUR_DISTANCE) $(SCAN_HOLD_CELL) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS)"
+
 $(BACKEND_STAMPS)/final.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
 	@scripts/stamp.sh $@ flow/final.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) $(KLAYOUT_TECH) $(RCX_RULES) \
 	  -s "$(FILL_MASTERS) $(GDS_ALLOW_EMPTY)"
@@ -91,8 +95,18 @@ $(BACKEND_DIR)/5_3_eco.odb $(BACKEND_DIR)/5_3_eco.spef &: $(BACKEND_DIR)/5_3_eco
 	export ROUTE_INPUT=5_3_eco_place ROUTE_OUTPUT=5_3_eco; \
 	$(call backend_openroad,flow/route_detail.tcl,5_3_eco)
 
+# The hold ECO mends the hold misses that the ECO route leaves, on its
+# extracted parasitics, and the route stage's script routes the nets it
+# cleared; every other wire stays.
+$(BACKEND_DIR)/5_4_hold_place.odb: $(BACKEND_DIR)/5_3_eco.odb $(BACKEND_DIR)/5_3_eco.spef $(BACKEND_STAMPS)/hold_eco.stamp
+	$(call backend_openroad,flow/hold_eco.tcl,5_4_hold_place)
+
+$(BACKEND_DIR)/5_4_hold.odb $(BACKEND_DIR)/5_4_hold.spef &: $(BACKEND_DIR)/5_4_hold_place.odb $(BACKEND_STAMPS)/route.stamp
+	export ROUTE_INPUT=5_4_hold_place ROUTE_OUTPUT=5_4_hold; \
+	$(call backend_openroad,flow/route_detail.tcl,5_4_hold)
+
 FINAL_FILES := $(addprefix $(BACKEND_DIR)/6_final.,odb def v spef gds)
-$(FINAL_FILES) &: $(BACKEND_DIR)/5_3_eco.odb $(BACKEND_STAMPS)/final.stamp
+$(FINAL_FILES) &: $(BACKEND_DIR)/5_4_hold.odb $(BACKEND_STAMPS)/final.stamp
 	$(call backend_openroad,flow/final.tcl,6_final)
 
 # Liberty views are written one corner a session, because with several
@@ -156,12 +170,13 @@ views-table:
 	  tclsh scripts/liberty_spot_check.tcl
 
 # Targets
-.PHONY: stitch cts route_global route eco final views signoff check-views views-table
+.PHONY: stitch cts route_global route eco hold-eco final views signoff check-views views-table
 stitch: $(BACKEND_DIR)/4_1_stitch.odb
 cts: $(BACKEND_DIR)/4_2_cts.odb
 route_global: $(BACKEND_DIR)/5_1_route_global.odb
 route: $(BACKEND_DIR)/5_2_route.odb
 eco: $(BACKEND_DIR)/5_3_eco.odb
+hold-eco: $(BACKEND_DIR)/5_4_hold.odb
 final: $(FINAL_FILES)
 views: $(VIEW_FILES)
 
