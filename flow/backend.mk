@@ -99,9 +99,6 @@ ECO_TRIM_EARLY_LIMIT   ?= 55
 # A macro whose clock lead is more than this over MACRO_CLOCK_LEAD gets
 # balance stages in front of its clock buffer
 ECO_MACRO_LEAD_TOLERANCE ?= 8
-# How the trim models the nets whose pins it changes: estimate or mend (see
-# "Parasitics after the trim's edits" in clock_trim.tcl)
-ECO_TRIM_CHANGED_NETS  ?= estimate
 
 # Final
 # Fillers of every flavour in use, since each cell's implant must be continued

@@ -445,25 +445,15 @@ proc trim_pick { node low latest stage_delay stage_delay_max first_round } {
 # the stage's input without wire (STA-1651, pin not connected to net), so a
 # branch behind trim stages read early: on the sixth pass's first run a scan
 # hop behind three stages met hold in the ECO at +5 ps and missed it by
-# 14.0 ps at FF after the route.
-#
-# Nor does the old wire serve: every net whose pins change gets new guides in
-# the ECO stage, and the ECO route lays it along them, not along the old wire.
-# On the sixth pass the first route had laid the trunk net clk_trunk_0_out
-# over 103.7 um (15.8 fF) for a span of about 52 um; once a trim stage had
-# split it, the ECO route laid it over 54.0 um (8.6 fF). With the old wire
-# mended in (a stage's input in its branch's place), the ECO read 10.7 ps of
-# wire to clk_trunk_01 where the route gave 3.7, and the branches below came
-# 12 to 20 ps earlier after the route than on the ECO's timing; the skew read
-# 54.9 ps at SS on the ECO's timing and 71.6 ps after the route.
-#
-# ECO_TRIM_CHANGED_NETS says how a changed net is modelled: "estimate" (every
-# net whose pins the trim changed is left out of the SPEF and estimated from
-# placement, as the ECO route lays it along new guides) or "mend" (a net that
-# lost one pin and gained one, a stage beside the branch input that it now
-# drives, has the new pin in the old one's place in the wire; a net that only
-# lost or only gained pins keeps its record, the gained pin without wire; any
-# other changed net is estimated).
+# 14.0 ps at FF after the route. Nor does a placement estimate serve for such
+# a net: with the split trunk nets estimated, a stage moved its branch by 5 to
+# 14 ps against 22 to 30 on the SPEF, because the estimate has less wire and
+# via than the route that the ECO keeps as its guide. So the SPEF is copied
+# with each changed net's record mended: where a net lost one pin and gained
+# one (a stage beside the branch input that it now drives), the new pin takes
+# the old one's place in the wire; a net that only lost or only gained pins
+# (a moved flip-flop) keeps its record, the gained pin without wire; any
+# other changed net is left out and estimated from placement.
 proc trim_pin_set { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -500,9 +490,7 @@ proc trim_changed_nets {} {
       }
     }
     set key [string map {\\ {}} $name]
-    if { $::env(ECO_TRIM_CHANGED_NETS) == "estimate" } {
-      dict set changed $key drop
-    } elseif { [llength $lost] == 1 && [llength $gained] == 1 } {
+    if { [llength $lost] == 1 && [llength $gained] == 1 } {
       set inst [$block findInst [file dirname [lindex $gained 0]]]
       dict set changed $key [list [lindex $lost 0] [lindex $gained 0] [[$inst getMaster] getName]]
     } elseif { [llength $lost] == 0 || [llength $gained] == 0 } {
