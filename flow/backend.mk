@@ -72,9 +72,6 @@ ECO_REPEATER_CELL    ?= BUFx4f_ASAP7_75t_L
 # in a session of its own, as the first route does.
 ECO_THREADS          ?= 8
 ECO_HOLD_MARGIN      ?= 5
-# The hold ECO on the ECO route (flow/hold_eco.tcl) clears the wires of every
-# net of a cell this close to a changed one (um): two rows and a few sites.
-ECO_NEIGHBOUR_DISTANCE ?= 0.5
 # The route after the ECO moved endpoints repaired to +5 ps down to -3.0 ps
 # (u_stream_in.words[28].room, fifth pass), so the ECO repairs setup to 15.
 ECO_SETUP_MARGIN     ?= 15

@@ -1,17 +1,17 @@
 # Hold ECO on the routed database: the hold misses that the ECO route leaves,
-# judged on that route's extracted parasitics, mended with delay cells. Only
-# the changed nets and their neighbours' nets lose their wires; the route
-# stage's script then routes them in a session of its own, and every other
-# wire stays as the ECO route laid it.
+# judged on that route's extracted parasitics, mended with delay cells. The
+# nets it changes get new guides, every other net keeps its guide, every wire
+# goes, and the route stage's script routes the block again in a session of
+# its own, as after the ECO stage.
 #
-# Why a stage of its own: the ECO stage repairs hold on the routed SPEF of the
-# first route, mended where the clock trim moved pins, with estimates for the
-# nets it adds. Its route then lays every wire again, so the clock arrivals
-# move: on the sixth pass the slot word registers under the word gates' clones
-# came out of it 16 ps earlier than the ECO had them, and scan hops launched
-# there missed hold by up to 4.6 ps at SS and FF. Here the parasitics are the
-# ones that sign-off extracts from, and the route after this stage touches only
-# the new cells' nets.
+# Why a stage of its own: the ECO stage repairs hold on the first route's
+# SPEF, with its own model of the nets that the clock trim changes, and its
+# route then lays every wire again, so the clock arrivals move: on the sixth
+# pass the branches below tap clk_trunk_0100 came out of it 12 to 20 ps
+# earlier than the ECO had them, and scan hops launched there missed hold by
+# up to 4.6 ps at SS and FF. Here the parasitics are those of the route that
+# the block keeps, apart from the cleared wires laid again along the same
+# guides.
 set_thread_count $::env(ECO_THREADS)
 
 read_db $::env(FLOW_DIR)/5_3_eco.odb
@@ -111,64 +111,61 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Changed cells: new, resized or moved
-set changed {}
+# Guides for the changed nets
+# Nets whose pins changed or whose cells moved get new guides; every other
+# net keeps the guide that the ECO route followed.
+set changed_cells 0
 foreach inst [$block getInsts] {
   if { ![dict exists $before_cells [$inst getName]] ||
        [dict get $before_cells [$inst getName]] != [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    lappend changed $inst
+    incr changed_cells
   }
 }
-
-# Wires that go
-# A net whose pins changed or whose cells moved loses its wire. So does every
-# net of a cell beside a changed one: an ECO route on the third pass stopped
-# with DRT-1231 on scan pins of flops beside changed cells, on nets that the
-# repair had not touched, whose old wires blocked the pins' new access.
-# ECO_NEIGHBOUR_DISTANCE um around each changed cell counts as beside it.
-set reach [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_DISTANCE)]
-set neighbours [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach other [$block getInsts] {
-    # The search is over every cell for each changed one, which is quick at a
-    # few dozen changed cells.
-    set other_box [$other getBBox]
-    if { [$other_box xMax] + $reach >= [$box xMin] && [$other_box xMin] - $reach <= [$box xMax] &&
-         [$other_box yMax] + $reach >= [$box yMin] && [$other_box yMin] - $reach <= [$box yMax] } {
-      dict set neighbours [$other getName] 1
-    }
-  }
-}
-
-set cleared 0
 set touched 0
 foreach net [$block getNets] {
   if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
     continue
   }
   set pins {}
-  set near 0
+  set moved 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-    if { [dict exists $neighbours [$inst getName]] } {
-      set near 1
+    if { ![dict exists $before_cells [$inst getName]] ||
+         [dict get $before_cells [$inst getName]] != [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      set moved 1
     }
   }
   set name [$net getName]
-  set stale [expr { ![dict exists $before_pins $name] || [dict get $before_pins $name] != [lsort $pins] }]
-  if { $stale || $near } {
-    if { $stale } {
-      incr touched
-    }
+  if { $moved || ![dict exists $before_pins $name] || [dict get $before_pins $name] != [lsort $pins] } {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
-      incr cleared
     }
+    incr touched
   }
 }
-utl::info FLW 145 "[llength $changed] cells new or changed, $touched nets changed, wires of $cleared nets removed (changed nets and the nets of [dict size $neighbours] cells within $::env(ECO_NEIGHBOUR_DISTANCE) um)"
+utl::info FLW 145 "$changed_cells cells new or changed, $touched nets changed"
 global_route -end_incremental
+
+# Every wire goes
+# Routing only the changed nets stopped on the sixth pass's ECO route, as on
+# the third pass's: with the wires of the 48 changed nets and of every net of
+# the 314 cells within 0.5 um of a changed one cleared, detailed_route ran an
+# hour and stopped in its third iteration with DRT-1231 on the scan enable
+# pins of two flip-flops (u_bank1.resolve_use_absolute and a fill FIFO word
+# of u_mem_port), still with 974 violations, most of them M1 and M2 spacing.
+# Laid again along the same guides, the block routed clean after the ECO
+# stage on every pass.
+set cleared 0
+foreach net [$block getNets] {
+  if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
+    continue
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 146 "wires of $cleared nets removed, guides kept"
 
 write_db $::env(FLOW_DIR)/5_4_hold_place.odb
