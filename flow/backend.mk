@@ -75,6 +75,10 @@ ECO_HOLD_MARGIN      ?= 5
 # The route after the ECO moved endpoints repaired to +5 ps down to -3.0 ps
 # (u_stream_in.words[28].room, fifth pass), so the ECO repairs setup to 15.
 ECO_SETUP_MARGIN     ?= 15
+# The hold ECO after the ECO route (flow/hold_eco.tcl) repairs setup to this
+# margin and keeps it in its hold repair: that stage's own route took the
+# worst endpoint from +1.6 to -0.7 ps at SS on the sixth pass's build.
+ECO_LAST_SETUP_MARGIN ?= 5
 # Clock skew trim before the ECO's repairs (see clock_trim.tcl): clock and
 # port pairs, and the window in ps at SS that the flip-flops are brought into.
 # The specification gives clk 60 ps at SS. A window of 50 gave 59.7 ps after

@@ -1,5 +1,6 @@
 # Hold ECO on the routed database: the hold misses that the ECO route leaves,
-# judged on that route's extracted parasitics, mended with delay cells. The
+# judged on that route's extracted parasitics, mended with delay cells, and
+# the endpoints that the route left under a small setup margin. The
 # nets it changes get new guides, every other net keeps its guide, every wire
 # goes, and the route stage's script routes the block again in a session of
 # its own, as after the ECO stage.
@@ -32,12 +33,11 @@ read_spef -corner ss $::env(FLOW_DIR)/5_3_eco.spef
 read_spef -corner ff $::env(FLOW_DIR)/5_3_eco.spef
 report_corner_timing hold_eco_before.rpt
 
-# Hold is repaired with the reset ports timed as scan shift times them (see
-# time_reset_port_hold), like every other hold repair of the flow.
-proc hold_misses { margin } {
+# Endpoints under a slack margin at SS or FF, with their worst slack
+proc slack_ends { side margin } {
   set ends [dict create]
   foreach corner {ss ff} {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max $margin] {
       set name [get_full_name [get_property $path endpoint]]
       set slack [get_property $path slack]
@@ -48,19 +48,12 @@ proc hold_misses { margin } {
   }
   return $ends
 }
-
-allow_hold_cells 1
-time_reset_port_hold 1
-# Endpoints under the ECO's hold margin at SS or FF are repaired, misses or
-# not, since TT is not loaded here and sign-off times it too.
-set misses [hold_misses $::env(ECO_HOLD_MARGIN)]
-utl::info FLW 141 "[dict size $misses] endpoints under the hold margin of $::env(ECO_HOLD_MARGIN) ps on the routed parasitics"
-dict for {name slack} $misses {
-  utl::info FLW 142 [format "hold slack %.1f ps at %s" $slack $name]
+proc hold_misses { margin } {
+  return [slack_ends min $margin]
 }
 
 # Snapshot of every net's pins and every cell's master and place, to find the
-# nets whose wires go.
+# nets that get new guides.
 set before_pins {}
 foreach net [$block getNets] {
   set pins {}
@@ -74,6 +67,39 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Setup
+# Each route moves the endpoints by a few ps: the ECO repairs setup to 15 ps,
+# its route left the worst endpoint at +1.6 ps at SS on the sixth pass, and
+# this stage's route, with only hold cells added, took it to -0.7 ps. So the
+# endpoints under ECO_LAST_SETUP_MARGIN are repaired here too, and the hold
+# repair below keeps that margin.
+set setup_ends [slack_ends max $::env(ECO_LAST_SETUP_MARGIN)]
+utl::info FLW 147 "[dict size $setup_ends] endpoints under the setup margin of $::env(ECO_LAST_SETUP_MARGIN) ps on the routed parasitics"
+dict for {name slack} $setup_ends {
+  utl::info FLW 148 [format "setup slack %.1f ps at %s" $slack $name]
+}
+set setup_misses [dict size [dict filter $setup_ends value -*]]
+if { $setup_misses > $::env(ECO_MAX_ENDPOINTS) } {
+  utl::error FLW 149 "$setup_misses setup misses are over the ECO limit of $::env(ECO_MAX_ENDPOINTS)"
+}
+if { [dict size $setup_ends] > 0 } {
+  # Buffer removal merges two routed nets, and incremental global routing then
+  # stops on the merged net (GRT-0703).
+  repair_timing -setup -setup_margin $::env(ECO_LAST_SETUP_MARGIN) -skip_buffer_removal -verbose
+}
+
+# Hold is repaired with the reset ports timed as scan shift times them (see
+# time_reset_port_hold), like every other hold repair of the flow.
+allow_hold_cells 1
+time_reset_port_hold 1
+# Endpoints under the ECO's hold margin at SS or FF are repaired, misses or
+# not, since TT is not loaded here and sign-off times it too.
+set misses [hold_misses $::env(ECO_HOLD_MARGIN)]
+utl::info FLW 141 "[dict size $misses] endpoints under the hold margin of $::env(ECO_HOLD_MARGIN) ps on the routed parasitics"
+dict for {name slack} $misses {
+  utl::info FLW 142 [format "hold slack %.1f ps at %s" $slack $name]
+}
+
 if { [dict size $misses] > $::env(ECO_MAX_ENDPOINTS) } {
   utl::error FLW 143 "[dict size $misses] endpoints under the hold margin are over the ECO limit of $::env(ECO_MAX_ENDPOINTS)"
 }
@@ -82,7 +108,7 @@ if { [dict size $misses] > 0 } {
   # repair_timing keeps setup: it inserts no delay where the setup slack
   # would fall under its margin.
   if { [catch { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-                  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose } message] } {
+                  -setup_margin $::env(ECO_LAST_SETUP_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose } message] } {
     utl::warn FLW 51 "hold repair stopped: $message"
   }
   # What repair_timing leaves (RSZ-0064): scan inputs get delay cells of their
@@ -92,6 +118,9 @@ if { [dict size $misses] > 0 } {
 set left [hold_misses 0.0]
 dict for {name slack} $left {
   utl::warn FLW 144 [format "hold miss %.1f ps at %s is left" $slack $name]
+}
+dict for {name slack} [slack_ends max 0.0] {
+  utl::warn FLW 150 [format "setup miss %.1f ps at %s is left" $slack $name]
 }
 time_reset_port_hold 0
 allow_hold_cells 0
