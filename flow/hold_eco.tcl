@@ -119,11 +119,12 @@ set left [hold_misses 0.0]
 dict for {name slack} $left {
   utl::warn FLW 144 [format "hold miss %.1f ps at %s is left" $slack $name]
 }
+time_reset_port_hold 0
+allow_hold_cells 0
+# Setup is read with the reset ports timed as func.sdc times them again.
 dict for {name slack} [slack_ends max 0.0] {
   utl::warn FLW 150 [format "setup miss %.1f ps at %s is left" $slack $name]
 }
-time_reset_port_hold 0
-allow_hold_cells 0
 report_corner_timing hold_eco_after.rpt
 
 # Only new and resized cells may move.
