@@ -853,7 +853,16 @@ mend the paths whose clocks moved. They judge them on the routed SPEF, in
 which a net that a stage split keeps its wire with the stage's input in the
 old load's place: with the old record as it was, branches behind stages read
 early and a hold path into one missed by 14 ps after the route
-(``runs/backend-6.rst``).
+(``runs/backend-6.rst``). That model still reads some branches late: the ECO
+route lays each split net along new guides, and on the sixth pass the first
+route's wire of one split trunk net was twice its span, so the branches
+below it came 12 to 20 ps earlier after the route than on the ECO's timing.
+Estimating the split nets instead made the trim chase its own edits (83.3 ps
+of skew on its own timing, against 54.9), since each split sped up every
+branch on the estimated driver net (``runs/backend-7.rst``). So a last hold
+ECO on the ECO route's extracted parasitics (``flow/hold_eco.tcl``) repairs
+every endpoint under 5 ps of hold slack, and the block is routed again along
+the same guides.
 
 Each macro clock pin gets
 a buffer of its own, fed from a branch that arrives about 60 ps before the

@@ -52,3 +52,8 @@ backend-6,0386a52,detailed route,,,,,0,27597.0,,5208 s at 14 threads; 26.0 GB
 backend-6,0386a52,ECO (stopped),,,,,,27597.0,,trim on the full SPEF: 29.7/21.9/29.1 ps a stage; 8 stages; 9 of 4302 clock pins found for the hold uncertainty; stopped in the ECO route once the cause was found
 backend-6,09c1d64,ECO (whole block routed again),,,,,0,27597.0,,ECO onward in a copy of the 0386a52 folder; mended SPEF: 27.0/29.0 ps a stage; 7 stages; 34 flip-flops moved; 69 hold buffers; route 5204 s at 14 threads
 backend-6,09c1d64,final and sign-off,1.6,0.0,-4.6,,0,27597.0,68907,clk skew 71.6 ps SS / 45.2 FF (54.9 on the ECO's timing); hold -4.6 SS (1 endpoint) / -4.4 FF (5); SIGNOFF FAIL on slack
+backend-7,fbe18b8,ECO (stopped),,,,,,27597.0,,trim with every changed net estimated from placement in a copy of the sixth pass's folder up to the first route: 14.3/5.0/14.5 ps a stage; 36 stages; 102 flip-flops moved; skew 83.3 ps on its own timing (54.9 with the mended SPEF); 125 failing endpoints before repair; stopped and reverted at aef4a09
+backend-7,56ad509,hold ECO (local route stopped),,,,,974,27597.0,,on the sixth pass's ECO route: 25 endpoints under 5 ps hold; 24 hold buffers; wires of 629 nets cleared; route stopped with DRT-1231 in its third iteration after 3602 s
+backend-7,48bd660,hold ECO (whole block routed again),,,,,0,27597.0,,24 hold buffers; route 4620 s at 14 threads; 26.3 GB
+backend-7,48bd660,final and sign-off (stopped after the verdict),-0.7,-0.7,4.8,,,27597.0,,clk skew 71.2 ps SS / 45.1 FF; SIGNOFF FAIL on setup -0.73 ps at SS (result_slot1[1] to u_stream_in.held[79]); hold met (+4.8 FF); stopped after power
+backend-7,3a1451e,hold ECO with setup (whole block routed again),,,,,0,27597.0,,3 setup endpoints under 5 ps (4 cells resized); 24 hold buffers; route 5179 s at 14 threads; 26.6 GB

@@ -7,11 +7,12 @@ and its SPEF, one corner a session. Here a few of their arcs are compared
 with our own STA of the same database, cell libraries and SPEF at the same
 corner.
 
-The figures come from the fifth pass (build begun empty at 8d8709f, flow
-from ed6d597), that is ``build/dfa_engine/6_final.odb`` of 2026-12-21 06:43.
-This page is written by ``make views-table``, which runs
-``scripts/liberty_spot_check.tcl`` once per corner and then once more for
-the table. The same command regenerates it whenever the database changes.
+The figures come from the seventh pass (build begun empty at 0386a52, ECO
+stage at 09c1d64, hold ECO onward at 3a1451e), that is
+``build/dfa_engine/6_final.odb`` of 2026-12-21 23:57. This page is written
+by ``make views-table``, which runs ``scripts/liberty_spot_check.tcl`` once
+per corner and then once more for the table. The same command regenerates it
+whenever the database changes.
 
 Figures
 -------
@@ -43,32 +44,32 @@ figures below rests on the SRAM views.
 Corner Figure                                   Model    As         As         Slack,   Slack,
                                                          modelled   signed off model    own
 ====== ======================================== ======== ========== ========== ======== ========
-SS     s_axis_tdata[0] setup to clk             -156.8   -156.8     -127.2     467.0    437.4
-SS     m_axis_tvalid clock to output, 4 fF      541.8    547.9      609.7      540.3    472.4
-SS     clk capacitance                          2.451    2.451      2.451
-SS     cfg_clk capacitance                      2.651    2.651      2.651
+SS     s_axis_tdata[0] setup to clk             -178.0   -178.0     -147.4     483.3    452.7
+SS     m_axis_tvalid clock to output, 4 fF      553.1    559.0      622.3      534.0    464.8
+SS     clk capacitance                          2.470    2.470      2.470
+SS     cfg_clk capacitance                      2.653    2.653      2.653
 SS     mem_clk capacitance                      2.443    2.443      2.443
-TT     s_axis_tdata[0] setup to clk             -130.5   -130.5     -109.4     545.4    524.3
-TT     m_axis_tvalid clock to output, 4 fF      399.8    403.8      448.1      577.7    529.4
-TT     clk capacitance                          2.633    2.633      2.633
-TT     cfg_clk capacitance                      2.681    2.681      2.681
+TT     s_axis_tdata[0] setup to clk             -146.3   -146.3     -124.4     557.4    535.4
+TT     m_axis_tvalid clock to output, 4 fF      405.9    409.8      455.0      575.4    526.3
+TT     clk capacitance                          2.652    2.652      2.652
+TT     cfg_clk capacitance                      2.683    2.683      2.683
 TT     mem_clk capacitance                      2.625    2.625      2.625
-FF     s_axis_tdata[0] setup to clk             -113.0   -113.0     -97.1      585.9    570.0
-FF     m_axis_tvalid clock to output, 4 fF      320.2    322.9      357.4      599.3    562.0
-FF     clk capacitance                          2.908    2.908      2.908
-FF     cfg_clk capacitance                      2.729    2.729      2.729
+FF     s_axis_tdata[0] setup to clk             -125.5   -125.5     -108.9     597.0    580.4
+FF     m_axis_tvalid clock to output, 4 fF      323.3    326.0      361.2      597.6    559.7
+FF     clk capacitance                          2.927    2.927      2.927
+FF     cfg_clk capacitance                      2.731    2.731      2.731
 FF     mem_clk capacitance                      2.900    2.900      2.900
 ====== ======================================== ======== ========== ========== ======== ========
 
 As modelled, our own setup figures and clock pin capacitances equal the
-model's to within 0.1 ps and 0.01 fF. Our own clock to output is 2.7 to 6.1
+model's to within 0.1 ps and 0.01 fF. Our own clock to output is 2.7 to 5.9
 ps later than the model's. The model takes the load dependence of that arc
 from its driver cell's table, so the block's own wire from the driver to the
 pin drops out of the load.
 
-As signed off, our own figures are 15.9 to 67.9 ps larger than the model's.
+As signed off, our own figures are 16.6 to 69.2 ps larger than the model's.
 The difference is the grade's derates, which ``write_timing_model`` sets
 aside, and to a lesser part the BUFx2 input drivers, which the views leave
 out because the chip times its own drivers. The chip's timing must therefore
 apply the grade's derates to the model's arcs, or the block will look up to
-67.9 ps faster at its ports than it is signed off.
+69.2 ps faster at its ports than it is signed off.

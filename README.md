@@ -11,31 +11,26 @@ long-life grade's derates, with eight SRAM macros, on a 200.88 x 144.72 um die.
 
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
-`make signoff` gives **SIGNOFF PASS** (28 checks pass) on the fifth pass:
-a build folder begun empty at commit 8d8709f, continued at ed6d597 (whose
-changes reach only the ECO stage, so every stage before it was kept by
-content), with sign-off recorded at 3d23322 (`runs/backend-5.rst`, figures
-in `runs/signoff.csv`). One of our own checks still fails: the clock-trunk
-share on M5 to M7 is just under 95% for each clock (it stands in
-`signoff/pending`). **Version 1.1 is commit efb039c**: its release run
-(`signoff run signoff/dfa_engine.toml --release` in the same checkout and
-build) gives SIGNOFF PASS, 29 checks (`runs/release-1.1.rst`). Version 1.0
-was commit 674f372 (SIGNOFF FAIL on slack and electrical,
-`runs/release-1.0.rst`). The RTL is frozen at commit
-74efb87 (`runs/freeze.rst`).
-
-The flow at the head of the repository adds a clock-skew trim to the ECO
-stage (the sixth pass, `runs/backend-6.rst`): a build begun empty at
-0386a52, its ECO stage onward run at 09c1d64, whose flow is the head's. It
-takes `clk` skew from 118.6 to 71.6 ps at SS, but `make signoff` gives
-**SIGNOFF FAIL** on hold alone (-4.4 ps at FF on 5 scan hops, -4.6 ps at SS
-on 1), so the signed-off state is still the fifth pass and version 1.1.
-This README is current at the commit that carries it.
+`make signoff` gives **SIGNOFF PASS** (28 checks pass) on the seventh pass
+at commit 3a1451e, whose flow is the head's (`runs/backend-7.rst`, figures
+in `runs/signoff.csv`): a build folder begun empty at 0386a52, its ECO stage
+run at 09c1d64 and its hold ECO onward at 3a1451e, where the content stamps
+kept every stage before the hold ECO. The flow now ends with a hold ECO on
+the ECO route's extracted parasitics, which mended the sixth pass's hold
+misses (-4.6 ps) and the setup that its own route moved. One of our own
+checks still fails: the clock-trunk share on M5 to M7 is just under 95% for
+each clock (it stands in `signoff/pending`); the others pass.
+**Version 1.1 is commit efb039c** (the fifth pass, SIGNOFF PASS, 29 checks,
+`runs/release-1.1.rst`); no release run has been made on the seventh pass
+yet. Version 1.0 was commit 674f372 (SIGNOFF FAIL on slack and electrical,
+`runs/release-1.0.rst`). The RTL is frozen at commit 74efb87
+(`runs/freeze.rst`). This README is current at the commit that carries it.
 
 ## Targets and measured results
 
-All figures are from the fifth pass (sign-off recorded at 3d23322) unless a
-row names another run.
+All figures are from the seventh pass (`make signoff` at 3a1451e,
+`runs/backend-7.rst`, sign-off figures in `runs/signoff.csv`) unless a row
+names another run.
 
 | target | goal | measured | where |
 |---|---|---|---|
@@ -45,37 +40,47 @@ row names another run.
 | issue spacing per lookup | at most 5 cycles | assertion on in all 12 runs, never fired | sign-off bench |
 | die area | at most 29,100 um2 | 29,071 um2 (200.88 x 144.72 um) | sign-off goals |
 | starting utilization | 56% (within one grid step, 0.86 points) | 56.1% | `make check-own-cells`, `check-floorplan` |
-| setup at SS with the grade | 0 | +1.5 ps (func SS); +118.4 ps at TT, +146.9 ps at FF; shift met | sign-off slack |
-| hold at SS, TT and FF | 0 | met in both modes at every corner (worst +4.3 ps, FF); sixth pass: -4.6 ps at SS, -4.6 at TT, -4.4 at FF, scan hops | sign-off slack |
+| setup at SS with the grade | 0 | +6.8 ps (func SS); +118.3 ps at TT, +146.8 ps at FF; shift met (+4.94 ns at SS) | sign-off slack |
+| hold at SS, TT and FF | 0 | met in both modes at every corner: +4.4 ps at FF, +9.9 ps at TT, +18.5 ps at SS (sixth pass: -4.6, -4.6 and -4.4 ps on scan hops) | sign-off slack |
 | data transition | at most 70 ps | no pin over at any corner | sign-off electrical |
-| clock transition at register pins | at most 45 ps | met at every corner (37.2 ps) | sign-off clocks |
-| `clk` skew at SS / FF | 60 / 40 ps (specification) | 118.6 / 58.2 ps at the flip-flops; sixth pass (09c1d64, SIGNOFF FAIL on hold): 71.6 / 45.2 ps | `final_clocks.rpt` (our clock report) |
-| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 21.6 to 76.6 ps at SS, 8.3 to 46.5 ps at FF; hold at the macros met; sixth pass: 27.1 to 68.1 ps at SS, 10.5 to 41.2 ps at FF | `final_clocks.rpt` |
-| SLVT share | at most 28% | 5.7% | `make check-own-cells` |
-| placed cells | corrected plan 59,000, within a fifth | 68,848 (48,063 synthesis, 14,994 repair buffers, 1,402 clock tree, 4,310 hold, 79 ties) | `make check-own-cells` |
+| clock transition at register pins | at most 45 ps | met at every corner | sign-off clocks |
+| `clk` skew at SS / FF | 60 / 40 ps (specification) | 69.7 / 44.3 ps at the flip-flops (fifth pass: 118.6 / 58.2) | `final_clocks.rpt` (our clock report) |
+| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 27.2 to 67.5 ps at SS, 10.6 to 40.9 ps at FF (bank 1's three macros late); hold at the macros met | `final_clocks.rpt` |
+| SLVT share | at most 28% | 5.8% | `make check-own-cells` |
+| placed cells | corrected plan 59,000, within a fifth | 68,931, +16.8% (48,070 synthesis, 14,994 repair buffers, 1,395 clock tree, 4,393 hold, 79 ties) | `make check-own-cells` |
 | static IR drop | at most 3% per rail | 2.22% on the worst rail (15.5 mV), 50 um bumps | sign-off ir |
-| clock-trunk wire on M5 to M7 | at least 95% for each clock | clk 95.0% (94.99%), mem_clk 93.9%, cfg_clk 92.8%; 94.9% in all | `make check-own-trunk` |
+| clock-trunk wire on M5 to M7 | at least 95% for each clock | clk 94.9%, mem_clk 94.6%, cfg_clk 92.7%; 94.8% in all (fails) | `make check-own-trunk` |
 | scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
 | line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); release run SIGNOFF PASS (29); our trunk check fails, all other own checks pass | `make signoff` recorded at 3d23322, `--release` at efb039c |
+| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails; cells, SLVT, utilization, scan shift, four-state, grade, floorplan and views pass | `make signoff` at 3a1451e; fifth pass's release run at efb039c: SIGNOFF PASS (29) |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
 
 ## Closed
 
-- Sign-off: `make signoff` gives SIGNOFF PASS on the fifth pass (28 checks
-  pass), recorded at 3d23322, and the release run at efb039c gives SIGNOFF
-  PASS (29 checks, the record included).
+- Sign-off: `make signoff` gives SIGNOFF PASS on the seventh pass (28 checks
+  pass) at 3a1451e, the head's flow (`runs/backend-7.rst`). The fifth pass
+  gave SIGNOFF PASS too (recorded at 3d23322), and its release run at
+  efb039c is version 1.1.
+- Hold after the ECO route: the flow ends with a hold ECO on the ECO route's
+  extracted parasitics (`flow/hold_eco.tcl`), which repairs every endpoint
+  under 5 ps of hold slack and under 5 ps of setup slack at SS or FF, and
+  the block is routed again along the kept guides. On the seventh pass it
+  took the sixth pass's hold misses (-4.6 ps at SS, -4.4 ps at FF, scan
+  hops) to +18.5 and +4.4 ps. Its first version routed only the changed nets
+  and their neighbours' and stopped with `DRT-1231`; its second missed setup
+  by 0.73 ps because its own route moved an endpoint.
 - Setup and data transition after the ECO round: the ECO stage now estimates
   every net that it changes or adds from placement under the routed SPEF (the
   fourth pass judged new buffers without wire and missed setup by 87.5 ps
   into the context table), puts a repeater on a net whose routed slew
   `repair_design` leaves (`slot_byte[73]`'s D net, the `m_axis_tvalid`
   port), sizes up the driver of a clock net that misses, and repairs with
-  margins of 20 ps on slews and 15 ps on setup. Setup is met by +1.5 ps at
-  SS, and no pin is over 70 ps at any corner (17 at SS before).
+  margins of 20 ps on slews and 15 ps on setup; the hold ECO after its route
+  repairs setup to 5 ps again. Setup is met by +6.8 ps at SS on the seventh
+  pass, and no pin is over 70 ps at any corner (17 at SS before).
 - Clock transition at the register pins: every leaf clock buffer more than
   5 um from the middle of its registers moves there (the slot word
   registers had 60.8 ps at TT on the third pass). Sign-off clocks passes.
@@ -99,9 +104,9 @@ views are abstract and typical-only.
   straps went to a 6.25 um pitch.
 - Equivalence, crossings, LVS, DRC, routing, structure, gate simulation and
   the die area goal pass.
-- Hand-off views built by `make views` in the fifth pass and read back by
+- Hand-off views built by `make views` in the seventh pass and read back by
   `make check-views` (49 checks, three bad views that must fail); Liberty
-  spot check of the fifth pass's database in `runs/views.rst`.
+  spot check of the seventh pass's database in `runs/views.rst`.
 - Specification, interface, review table and integration notes (`doc/`); two
   Murphi models of the miss protocol (`make model`); reference model and
   bench cases.
@@ -109,8 +114,9 @@ views are abstract and typical-only.
 ## Open
 
 - Clock-trunk share on M5 to M7 (our own check, in `signoff/pending`):
-  `clk` 94.99%, `mem_clk` 93.9%, `cfg_clk` 92.8%, against 95% per clock
-  (sixth pass: 94.8%, 95.6% and 93.0%). About 0.3 um of M2 to M4 a pin is
+  `clk` 94.9%, `mem_clk` 94.6%, `cfg_clk` 92.7%, against 95% per clock
+  (seventh pass; fifth pass 94.99%, 93.9% and 92.8%, sixth 94.8%, 95.6%
+  and 93.0%). About 0.3 um of M2 to M4 a pin is
   pin access (`runs/backend-6.rst`), so 95% needs some 6 um of trunk wire a
   pin.
   The ECO route lays the clock nets again and their pin access on M2 to M4
@@ -122,26 +128,23 @@ views are abstract and typical-only.
   lowered the share to 94.1% (fifth pass, not in the flow). Not yet tried:
   fewer and stronger `cfg_clk` balance stages, a tree root routed from the
   trunk layers down.
-- `clk` skew 118.6 ps at SS against the specification's 60 ps (fifth
-  pass), and the macros' clock lead outside its 50 to 70 ps window. The
-  clock stage balances on placement estimates and the route moves the
-  arrivals. Attempts: a tap of their own for the far flip-flops of the tap
-  over bank 0 (a clock-stage trial, off because the gated branches then come
-  up to 100 ps late, `runs/backend-4.rst`); macros fed from other tree nets
-  (ECO trials, leads 44.8 to 72.2 ps); and the ECO trim of the sixth pass
-  (`runs/backend-6.rst`), which reached 54.9 ps on the ECO's timing and
-  71.6 ps after the route: the slot word registers under the word gate
-  clones came 16 ps earlier after the route than on the ECO's timing, which
-  is not yet explained. Bank 1's macros stay late (leads 27.1 to 41.1 ps at
-  SS, 10.5 to 25.3 ps at FF); the trim delays only early macros.
-- Hold at the head's flow: the sixth pass misses hold by 4.4 to 4.6 ps on
-  scan hops (SIGNOFF FAIL on slack; the other 27 sign-off checks that apply pass).
-  Its first run missed by 14.0 ps because the routed SPEF, laid over the
-  nets that trim stages split, left the stage inputs without wire; that is
-  mended, and what is left is the route's drift after the ECO's hold repair
-  at a 5 ps margin. Not yet tried: a hold-only ECO round on the routed
-  database after the ECO route, as a scripted stage.
-- Thin margins at sign-off: setup +1.5 ps at SS, hold +4.3 ps at FF. The
+- `clk` skew 69.7 ps at SS and 44.3 ps at FF against the specification's 60
+  and 40 ps (118.6 and 58.2 ps on the fifth pass), and the macros' clock
+  lead outside its 50 to 70 ps window for bank 1 (27.2 to 41.4 ps at SS,
+  10.6 to 25.5 ps at FF). The clock stage balances on placement estimates
+  and the route moves the arrivals. Attempts: a tap of their own for the
+  far flip-flops of the tap over bank 0 (a clock-stage trial, off because
+  the gated branches then come up to 100 ps late, `runs/backend-4.rst`);
+  macros fed from other tree nets (ECO trials, leads 44.8 to 72.2 ps); the
+  ECO trim of the sixth pass (`runs/backend-6.rst`), which reaches 54.9 ps
+  on the ECO's timing; and, once the cause of the rest was read (the first
+  route had laid split trunk nets up to twice their span, and the ECO route
+  lays them along new guides, so the branches below came 12 to 20 ps
+  earlier), a trim that estimates the nets it changes, which chased its own
+  edits to 83.3 ps and was reverted (`runs/backend-7.rst`). Not yet tried:
+  every trunk net re-guided and estimated from the start of the ECO; and
+  for bank 1, macros fed from other tree nets before the trim's rounds.
+- Thin margins at sign-off: setup +6.8 ps at SS, hold +4.4 ps at FF. The
   sign-off tool's closing notes (section asap7, at 20,000 cells and more)
   report hold inside a block 4 to 6 ps worse in flat chip timing than
   alone, so the chip team should time this block's hold flat.
@@ -156,7 +159,7 @@ views are abstract and typical-only.
   apply.
 - The mutant that survives (control mutant 96) is redundant logic, and no
   input can catch it (`runs/backend-3.rst`).
-- CI (`make ci`): in a fresh clone at commit 09c1d64 all 9 steps passed.
+- CI (`make ci`): in a fresh clone at commit 3a1451e all 9 steps passed.
   Later commits change records and documents only.
 
 ## Documents
@@ -195,7 +198,7 @@ Other targets:
 | `make model` | the two Murphi models of the miss protocol (outside CI) |
 | `make cases`, `make check-cases`, `make check-bench-cases` | regenerate and compare the bench cases in `tests/cases/`; see the bench fail the bad miss case |
 | `make synth floorplan pdn place_global place` | the flow stage by stage; each stage is redone only when its inputs' content changes |
-| `make stitch cts route_global route eco final` | the back-end stages |
+| `make stitch cts route_global route eco hold-eco final` | the back-end stages |
 | `make views` | the hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
 | `make check-views` | reads every view back and sees three bad views fail |
 | `make views-table` | the Liberty spot check against our own timing (`runs/views.rst`) |
