@@ -20,9 +20,11 @@ the ECO route's extracted parasitics, which mended the sixth pass's hold
 misses (-4.6 ps) and the setup that its own route moved. One of our own
 checks still fails: the clock-trunk share on M5 to M7 is just under 95% for
 each clock (it stands in `signoff/pending`); the others pass.
-**Version 1.1 is commit efb039c** (the fifth pass, SIGNOFF PASS, 29 checks,
-`runs/release-1.1.rst`); no release run has been made on the seventh pass
-yet. Version 1.0 was commit 674f372 (SIGNOFF FAIL on slack and electrical,
+**Version 1.2 is commit 1f51b45**: its release run (`signoff run
+signoff/dfa_engine.toml --release` in the same checkout and build) gives
+SIGNOFF PASS, 29 checks (`runs/release-1.2.rst`). Version 1.1 was commit
+efb039c (the fifth pass, SIGNOFF PASS, `runs/release-1.1.rst`), and version
+1.0 was commit 674f372 (SIGNOFF FAIL on slack and electrical,
 `runs/release-1.0.rst`). The RTL is frozen at commit 74efb87
 (`runs/freeze.rst`). This README is current at the commit that carries it.
 
@@ -53,7 +55,7 @@ names another run.
 | scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
 | line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails; cells, SLVT, utilization, scan shift, four-state, grade, floorplan and views pass | `make signoff` at 3a1451e; fifth pass's release run at efb039c: SIGNOFF PASS (29) |
+| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails; cells, SLVT, utilization, scan shift, four-state, grade, floorplan and views pass | `make signoff` at 3a1451e; release run of version 1.2 at 1f51b45: SIGNOFF PASS (29) |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
@@ -61,9 +63,10 @@ views are abstract and typical-only.
 ## Closed
 
 - Sign-off: `make signoff` gives SIGNOFF PASS on the seventh pass (28 checks
-  pass) at 3a1451e, the head's flow (`runs/backend-7.rst`). The fifth pass
-  gave SIGNOFF PASS too (recorded at 3d23322), and its release run at
-  efb039c is version 1.1.
+  pass) at 3a1451e, the head's flow (`runs/backend-7.rst`), and the release
+  run at 1f51b45 gives SIGNOFF PASS (29 checks, the record included):
+  version 1.2. The fifth pass gave SIGNOFF PASS too, and its release run at
+  efb039c was version 1.1.
 - Hold after the ECO route: the flow ends with a hold ECO on the ECO route's
   extracted parasitics (`flow/hold_eco.tcl`), which repairs every endpoint
   under 5 ps of hold slack and under 5 ps of setup slack at SS or FF, and
