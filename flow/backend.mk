@@ -100,6 +100,9 @@ ECO_TRIM_EARLY_LIMIT   ?= 55
 # A macro whose clock lead is more than this over MACRO_CLOCK_LEAD gets
 # balance stages in front of its clock buffer
 ECO_MACRO_LEAD_TOLERANCE ?= 8
+# The hold ECO trims the clk tree once more, with the same settings, on the
+# ECO route's parasitics (1) or leaves it as that route has it (0)
+HOLD_ECO_TRIM          ?= 1
 
 # Final
 # Fillers of every flavour in use, since each cell's implant must be continued

@@ -67,6 +67,50 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Clock skew trim on the ECO route's parasitics
+# The ECO stage trims the clk tree on the first route's SPEF, with its own
+# model of the nets that the trim splits, and the ECO route then lays those
+# nets along new guides: on the seventh pass the branches below tap
+# clk_trunk_0100 came 12 to 20 ps earlier than that model had them, and the
+# skew read 54.9 ps on the ECO's timing and 69.7 ps after the route. Here the
+# same trim runs again on the ECO route's own SPEF, which this stage's route
+# keeps: laid again along the same guides, the seventh pass's flip-flops
+# moved by -3.4 to +2.4 ps from the ECO route to the final database. Only the
+# nets that this trim changes are modelled, mended as in the ECO stage (see
+# trim_changed_nets). HOLD_ECO_TRIM = 0 leaves the tree as the ECO route has
+# it.
+source scripts/report_clocks.tcl
+source flow/clock_trim.tcl
+# The trim's parasitics, as in clock_trim.tcl, in a SPEF of this stage's own
+proc trim_reload_parasitics { spef } {
+  set filtered $::env(FLOW_DIR)/5_4_hold_trim.spef
+  set counts [trim_filter_spef $spef [trim_changed_nets] $filtered]
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $filtered
+  }
+  utl::info FLW 139 [format "parasitics again: of the changed nets %d with a pin swapped, %d kept, %d estimated from placement" \
+                       [dict get $counts swap] [dict get $counts keep] [dict get $counts drop]]
+}
+# Every round takes the nearest whole number of stages. The ECO stage's first
+# round takes whole stages only (trim_pick), which suits the first route's
+# spread; after the ECO route the earliest branches lie less than one stage
+# short of the window (26.6 ps on the seventh pass's ECO route, for 30 ps a
+# stage), so that round picked nothing and the rounds ended there. The room
+# to the latest flip-flop still bounds every branch's stages.
+rename trim_pick trim_pick_whole
+proc trim_pick { node low latest stage_delay stage_delay_max first_round } {
+  return [trim_pick_whole $node $low $latest $stage_delay $stage_delay_max 0]
+}
+set trimmed 0
+if { $::env(HOLD_ECO_TRIM) } {
+  foreach {clock_name port} $::env(ECO_TRIM_CLOCKS) {
+    incr trimmed [trim_clock_skew $clock_name $port $::env(ECO_SKEW_WINDOW) $::env(FLOW_DIR)/5_3_eco.spef]
+  }
+}
+utl::info FLW 151 "$trimmed clock tree edits by the trim"
+report_corner_timing hold_eco_trimmed.rpt
+
 # Setup
 # Each route moves the endpoints by a few ps: the ECO repairs setup to 15 ps,
 # its route left the worst endpoint at +1.6 ps at SS on the sixth pass, and
@@ -121,6 +165,9 @@ dict for {name slack} $left {
 }
 time_reset_port_hold 0
 allow_hold_cells 0
+# Clock buffers that the trim left without loads go before placement, as in
+# the ECO stage.
+trim_remove_emptied
 # Setup is read with the reset ports timed as func.sdc times them again.
 dict for {name slack} [slack_ends max 0.0] {
   utl::warn FLW 150 [format "setup miss %.1f ps at %s is left" $slack $name]
