@@ -103,6 +103,12 @@ ECO_MACRO_LEAD_TOLERANCE ?= 8
 # The hold ECO trims the clk tree once more, with the same settings, on the
 # ECO route's parasitics (1) or leaves it as that route has it (0)
 HOLD_ECO_TRIM          ?= 1
+# A macro whose lead is more than MACRO_CLOCK_WINDOW under MACRO_CLOCK_LEAD
+# (the specification's 50 to 70 ps at SS) is fed one tree level up in the
+# hold ECO, unless the branch below its old driver comes within
+# MACRO_LATE_ROOM ps of the latest flip-flop
+MACRO_CLOCK_WINDOW     ?= 10
+MACRO_LATE_ROOM        ?= 2
 
 # Final
 # Fillers of every flavour in use, since each cell's implant must be continued

@@ -102,10 +102,115 @@ rename trim_pick trim_pick_whole
 proc trim_pick { node low latest stage_delay stage_delay_max first_round } {
   return [trim_pick_whole $node $low $latest $stage_delay $stage_delay_max 0]
 }
+
+# Late macros
+# A macro whose clock lead is under the specification's window (MACRO_CLOCK_LEAD
+# less MACRO_CLOCK_WINDOW) has its clock buffer fed one level up the tree,
+# from the input net of the buffer that now drives it, where that keeps the
+# lead at most ECO_MACRO_LEAD_TOLERANCE over MACRO_CLOCK_LEAD, the bound over
+# which the trim puts stages before a macro. Bank 1's macros came 27.2
+# (way 1), 31.9 (way 0) and 41.4 ps (tag) ahead of the flip-flops' mean on
+# the seventh pass, against 50 to 70 ps; their buffers hang one balance stage
+# or leaf buffer (27 to 42 ps at SS) below such a net. The branch below the
+# old driver gets the buffer's pin and wire on its input net, so a macro
+# whose old driver's branch holds a flip-flop within MACRO_LATE_ROOM ps of
+# the latest keeps its feed: a later branch there would set the skew (bank
+# 1's tag, whose tap holds the latest flip-flop, on the seventh pass).
+# This runs after the trim, whose rounds move the flip-flops' mean (by 4.5 ps
+# in a trial), and the two nets of each moved buffer are estimated from
+# placement: the trim's model keeps a net that only gained a pin without
+# wire to that pin, and the buffer lies 1 to 7 um from the old wire. Run
+# before the trim in that trial, the move put way 1 at 75.7 ps on that
+# model, and the trim's macro step then put a stage back before it.
+set ::hold_macro_nets {}
+rename trim_changed_nets trim_changed_nets_mended
+proc trim_changed_nets {} {
+  set changed [trim_changed_nets_mended]
+  foreach name $::hold_macro_nets {
+    dict set changed [string map {\\ {}} $name] drop
+  }
+  return $changed
+}
+proc advance_late_macros { clock_name port } {
+  set block [ord::get_db_block]
+  trim_tree $port
+  trim_arrivals $clock_name
+  set latest [tcl::mathfunc::max {*}[dict values $::trim_arrival]]
+  set mean [expr { [tcl::mathop::+ {*}[dict values $::trim_arrival]] / double([dict size $::trim_arrival]) }]
+  set low [expr { $::env(MACRO_CLOCK_LEAD) - $::env(MACRO_CLOCK_WINDOW) }]
+  set high [expr { $::env(MACRO_CLOCK_LEAD) + $::env(ECO_MACRO_LEAD_TOLERANCE) }]
+  set moved 0
+  foreach buffer [$block getInsts] {
+    if { ![string match macro_clock_buffer* [$buffer getName]] } {
+      continue
+    }
+    set macro_pins {}
+    foreach iterm [[trim_output_net $buffer] getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        lappend macro_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set leads {}
+    foreach name $macro_pins {
+      set arrival [trim_pin_arrival $name $clock_name]
+      if { $arrival != "" } {
+        lappend leads [expr { $mean - $arrival }]
+      }
+    }
+    if { [llength $leads] == 0 || [tcl::mathfunc::max {*}$leads] >= $low } {
+      continue
+    }
+    set lead [tcl::mathfunc::max {*}$leads]
+    set input_net [[$buffer findITerm A] getNet]
+    set driver [trim_driver $input_net]
+    if { $driver == "" } {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set driver_name [$driver_inst getName]
+    if { ![regexp {^BUF} [[$driver_inst getMaster] getName]] || [[$driver_inst findITerm A] getNet] == "NULL" } {
+      utl::warn FLW 153 [format "macro %s: lead %.1f ps, driver %s is no buffer, its feed stays" \
+                           [join $macro_pins] $lead $driver_name]
+      continue
+    }
+    set upper_net [[$driver_inst findITerm A] getNet]
+    set gain [expr { [trim_pin_arrival "$driver_name/Y" $clock_name] - [trim_pin_arrival "$driver_name/A" $clock_name] }]
+    lassign [trim_span $driver_name] branch_low branch_high
+    if { $lead + $gain > $high } {
+      utl::warn FLW 153 [format "macro %s: lead %.1f ps, %.1f ps from one level up would pass %.0f ps, its feed stays" \
+                           [join $macro_pins] $lead $gain $high]
+      continue
+    }
+    if { $branch_high > $latest - $::env(MACRO_LATE_ROOM) } {
+      utl::warn FLW 153 [format "macro %s: lead %.1f ps, the branch below %s reaches %.1f ps against the latest %.1f ps, its feed stays" \
+                           [join $macro_pins] $lead $driver_name $branch_high $latest]
+      continue
+    }
+    disconnect_pin [get_nets [$input_net getName]] [get_pins "[$buffer getName]/A"]
+    connect_pin [get_nets [$upper_net getName]] [get_pins "[$buffer getName]/A"]
+    lappend ::hold_macro_nets [$input_net getName] [$upper_net getName]
+    utl::info FLW 152 [format "macro %s: lead %.1f ps, buffer %s moved from %s to %s (%.1f ps earlier at SS before wire)" \
+                         [join $macro_pins] $lead [$buffer getName] [$input_net getName] [$upper_net getName] $gain]
+    incr moved
+  }
+  return $moved
+}
+
 set trimmed 0
 if { $::env(HOLD_ECO_TRIM) } {
   foreach {clock_name port} $::env(ECO_TRIM_CLOCKS) {
     incr trimmed [trim_clock_skew $clock_name $port $::env(ECO_SKEW_WINDOW) $::env(FLOW_DIR)/5_3_eco.spef]
+    set advanced [advance_late_macros $clock_name $port]
+    if { $advanced > 0 } {
+      trim_reload_parasitics $::env(FLOW_DIR)/5_3_eco.spef
+      trim_tree $port
+      trim_arrivals $clock_name
+      trim_report_macro_leads $clock_name
+      lassign [trim_flop_spread] low high
+      utl::info FLW 154 [format "%s after %d macro feeds moved: flip-flops from %.1f to %.1f ps at SS (skew %.1f ps)" \
+                           $clock_name $advanced $low $high [expr { $high - $low }]]
+      incr trimmed $advanced
+    }
   }
 }
 utl::info FLW 151 "$trimmed clock tree edits by the trim"
