@@ -57,3 +57,7 @@ backend-7,56ad509,hold ECO (local route stopped),,,,,974,27597.0,,on the sixth p
 backend-7,48bd660,hold ECO (whole block routed again),,,,,0,27597.0,,24 hold buffers; route 4620 s at 14 threads; 26.3 GB
 backend-7,48bd660,final and sign-off (stopped after the verdict),-0.7,-0.7,4.8,,,27597.0,,clk skew 71.2 ps SS / 45.1 FF; SIGNOFF FAIL on setup -0.73 ps at SS (result_slot1[1] to u_stream_in.held[79]); hold met (+4.8 FF); stopped after power
 backend-7,3a1451e,hold ECO with setup (whole block routed again),,,,,0,27597.0,,3 setup endpoints under 5 ps (4 cells resized); 24 hold buffers; route 5179 s at 14 threads; 26.6 GB
+backend-7,3a1451e,final and sign-off,6.8,0.0,4.4,,0,27597.0,68931,SIGNOFF PASS (28); clk skew 69.7 ps SS / 44.3 FF; macro leads 27.2-67.5 SS; trunk share 94.8% (own check fails); hold +4.4 FF +9.9 TT +18.5 SS
+backend-8,06b967d,hold ECO with clock trim (route stopped),,,,,,27597.0,,on the seventh pass's ECO route: trim 1 stage out and 1 in; skew on the trim's model 71.6 -> 54.6 ps; route stopped after 30 min for dd4502a
+backend-8,dd4502a,hold ECO with clock trim and macro feed (whole block routed again),,,,,0,27597.0,,trim as at 06b967d; bank 1 way 0 fed one level up (lead 35.0 -> 64.2 ps on the model); 3 setup endpoints under 5 ps; 29 hold buffers; stage 679 s 4.0 GB; route 4692 s at 14 threads; 26.2 GB
+backend-8,dd4502a,final and sign-off,8.8,0.0,0.4,,0,27597.0,68936,SIGNOFF PASS (28); clk skew 54.2 ps SS / 35.5 FF; macro leads 31.1-72.3 SS; trunk share 94.7% (own check fails); hold +0.4 FF +6.2 TT +16.4 SS

@@ -7,9 +7,9 @@ and its SPEF, one corner a session. Here a few of their arcs are compared
 with our own STA of the same database, cell libraries and SPEF at the same
 corner.
 
-The figures come from the seventh pass (build begun empty at 0386a52, ECO
-stage at 09c1d64, hold ECO onward at 3a1451e), that is
-``build/dfa_engine/6_final.odb`` of 2026-12-21 23:57. This page is written
+The figures come from the eighth pass (build begun empty at 0386a52, ECO
+stage at 09c1d64, hold ECO onward at dd4502a), that is
+``build/dfa_engine/6_final.odb`` of 2026-12-22 04:03. This page is written
 by ``make views-table``, which runs ``scripts/liberty_spot_check.tcl`` once
 per corner and then once more for the table. The same command regenerates it
 whenever the database changes.
@@ -44,32 +44,32 @@ figures below rests on the SRAM views.
 Corner Figure                                   Model    As         As         Slack,   Slack,
                                                          modelled   signed off model    own
 ====== ======================================== ======== ========== ========== ======== ========
-SS     s_axis_tdata[0] setup to clk             -178.0   -178.0     -147.4     483.3    452.7
-SS     m_axis_tvalid clock to output, 4 fF      553.1    559.0      622.3      534.0    464.8
-SS     clk capacitance                          2.470    2.470      2.470
-SS     cfg_clk capacitance                      2.653    2.653      2.653
+SS     s_axis_tdata[0] setup to clk             -179.6   -179.6     -149.1     479.3    448.7
+SS     m_axis_tvalid clock to output, 4 fF      554.0    560.8      624.2      538.7    468.5
+SS     clk capacitance                          2.450    2.450      2.450
+SS     cfg_clk capacitance                      2.702    2.702      2.702
 SS     mem_clk capacitance                      2.443    2.443      2.443
-TT     s_axis_tdata[0] setup to clk             -146.3   -146.3     -124.4     557.4    535.4
-TT     m_axis_tvalid clock to output, 4 fF      405.9    409.8      455.0      575.4    526.3
-TT     clk capacitance                          2.652    2.652      2.652
-TT     cfg_clk capacitance                      2.683    2.683      2.683
+TT     s_axis_tdata[0] setup to clk             -147.0   -147.0     -125.1     554.6    532.8
+TT     m_axis_tvalid clock to output, 4 fF      406.9    411.3      456.6      577.8    528.1
+TT     clk capacitance                          2.632    2.632      2.632
+TT     cfg_clk capacitance                      2.731    2.731      2.731
 TT     mem_clk capacitance                      2.625    2.625      2.625
-FF     s_axis_tdata[0] setup to clk             -125.5   -125.5     -108.9     597.0    580.4
-FF     m_axis_tvalid clock to output, 4 fF      323.3    326.0      361.2      597.6    559.7
-FF     clk capacitance                          2.927    2.927      2.927
-FF     cfg_clk capacitance                      2.731    2.731      2.731
+FF     s_axis_tdata[0] setup to clk             -125.9   -125.9     -109.4     594.7    578.2
+FF     m_axis_tvalid clock to output, 4 fF      324.3    327.4      362.6      599.3    561.0
+FF     clk capacitance                          2.907    2.907      2.907
+FF     cfg_clk capacitance                      2.779    2.779      2.779
 FF     mem_clk capacitance                      2.900    2.900      2.900
 ====== ======================================== ======== ========== ========== ======== ========
 
 As modelled, our own setup figures and clock pin capacitances equal the
-model's to within 0.1 ps and 0.01 fF. Our own clock to output is 2.7 to 5.9
+model's to within 0.1 ps and 0.01 fF. Our own clock to output is 3.1 to 6.8
 ps later than the model's. The model takes the load dependence of that arc
 from its driver cell's table, so the block's own wire from the driver to the
 pin drops out of the load.
 
-As signed off, our own figures are 16.6 to 69.2 ps larger than the model's.
+As signed off, our own figures are 16.5 to 70.2 ps larger than the model's.
 The difference is the grade's derates, which ``write_timing_model`` sets
 aside, and to a lesser part the BUFx2 input drivers, which the views leave
 out because the chip times its own drivers. The chip's timing must therefore
 apply the grade's derates to the model's arcs, or the block will look up to
-69.2 ps faster at its ports than it is signed off.
+70.2 ps faster at its ports than it is signed off.

@@ -11,15 +11,17 @@ long-life grade's derates, with eight SRAM macros, on a 200.88 x 144.72 um die.
 
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
-`make signoff` gives **SIGNOFF PASS** (28 checks pass) on the seventh pass
-at commit 3a1451e, whose flow is the head's (`runs/backend-7.rst`, figures
+`make signoff` gives **SIGNOFF PASS** (28 checks pass) on the eighth pass
+at commit dd4502a, whose flow is the head's (`runs/backend-8.rst`, figures
 in `runs/signoff.csv`): a build folder begun empty at 0386a52, its ECO stage
-run at 09c1d64 and its hold ECO onward at 3a1451e, where the content stamps
-kept every stage before the hold ECO. The flow now ends with a hold ECO on
-the ECO route's extracted parasitics, which mended the sixth pass's hold
-misses (-4.6 ps) and the setup that its own route moved. One of our own
-checks still fails: the clock-trunk share on M5 to M7 is just under 95% for
-each clock (it stands in `signoff/pending`); the others pass.
+run at 09c1d64 and its hold ECO onward at dd4502a, where the content stamps
+kept every stage before the hold ECO. The flow ends with a hold ECO on the
+ECO route's extracted parasitics, which now also trims the clock tree on
+that SPEF: `clk` skew is 54.2 ps at SS and 35.5 ps at FF, inside the
+specification's 60 and 40 ps (69.7 and 44.3 on the seventh pass). One of our
+own checks still fails: the clock-trunk share on M5 to M7 is just under 95%
+for each clock, and four macro clock leads lie outside their window; both
+stand in `signoff/pending`. The other own checks pass.
 **Version 1.2 is commit 1f51b45**: its release run (`signoff run
 signoff/dfa_engine.toml --release` in the same checkout and build) gives
 SIGNOFF PASS, 29 checks (`runs/release-1.2.rst`). Version 1.1 was commit
@@ -30,8 +32,8 @@ efb039c (the fifth pass, SIGNOFF PASS, `runs/release-1.1.rst`), and version
 
 ## Targets and measured results
 
-All figures are from the seventh pass (`make signoff` at 3a1451e,
-`runs/backend-7.rst`, sign-off figures in `runs/signoff.csv`) unless a row
+All figures are from the eighth pass (`make signoff` at dd4502a,
+`runs/backend-8.rst`, sign-off figures in `runs/signoff.csv`) unless a row
 names another run.
 
 | target | goal | measured | where |
@@ -42,31 +44,38 @@ names another run.
 | issue spacing per lookup | at most 5 cycles | assertion on in all 12 runs, never fired | sign-off bench |
 | die area | at most 29,100 um2 | 29,071 um2 (200.88 x 144.72 um) | sign-off goals |
 | starting utilization | 56% (within one grid step, 0.86 points) | 56.1% | `make check-own-cells`, `check-floorplan` |
-| setup at SS with the grade | 0 | +6.8 ps (func SS); +118.3 ps at TT, +146.8 ps at FF; shift met (+4.94 ns at SS) | sign-off slack |
-| hold at SS, TT and FF | 0 | met in both modes at every corner: +4.4 ps at FF, +9.9 ps at TT, +18.5 ps at SS (sixth pass: -4.6, -4.6 and -4.4 ps on scan hops) | sign-off slack |
+| setup at SS with the grade | 0 | +8.8 ps (func SS); +118.3 ps at TT, +146.8 ps at FF; shift met (+4.94 ns at SS) | sign-off slack |
+| hold at SS, TT and FF | 0 | met in both modes at every corner: +0.4 ps at FF, +6.2 ps at TT, +16.4 ps at SS (seventh pass: +4.4, +9.9 and +18.5 ps) | sign-off slack |
 | data transition | at most 70 ps | no pin over at any corner | sign-off electrical |
 | clock transition at register pins | at most 45 ps | met at every corner | sign-off clocks |
-| `clk` skew at SS / FF | 60 / 40 ps (specification) | 69.7 / 44.3 ps at the flip-flops (fifth pass: 118.6 / 58.2) | `final_clocks.rpt` (our clock report) |
-| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 27.2 to 67.5 ps at SS, 10.6 to 40.9 ps at FF (bank 1's three macros late); hold at the macros met | `final_clocks.rpt` |
+| `clk` skew at SS / FF | 60 / 40 ps (specification) | 54.2 / 35.5 ps at the flip-flops (seventh pass: 69.7 / 44.3) | `final_clocks.rpt` (our clock report) |
+| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 31.1 to 72.3 ps at SS, 12.9 to 43.6 ps at FF: five of nine pins inside; bank 1's way 1 (31.1) and tag (45.2) under, bank 0's way 1 (72.3) and tag (71.5) over; timing at the macros met (open) | `final_clocks.rpt` |
 | SLVT share | at most 28% | 5.8% | `make check-own-cells` |
-| placed cells | corrected plan 59,000, within a fifth | 68,931, +16.8% (48,070 synthesis, 14,994 repair buffers, 1,395 clock tree, 4,393 hold, 79 ties) | `make check-own-cells` |
+| placed cells | corrected plan 59,000, within a fifth | 68,936, +16.8% (48,071 synthesis, 14,994 repair buffers, 1,394 clock tree, 4,398 hold, 79 ties) | `make check-own-cells` |
 | static IR drop | at most 3% per rail | 2.22% on the worst rail (15.5 mV), 50 um bumps | sign-off ir |
-| clock-trunk wire on M5 to M7 | at least 95% for each clock | clk 94.9%, mem_clk 94.6%, cfg_clk 92.7%; 94.8% in all (fails) | `make check-own-trunk` |
+| clock-trunk wire on M5 to M7 | at least 95% for each clock | clk 94.8%, mem_clk 94.5%, cfg_clk 93.2%; 94.7% in all (fails) | `make check-own-trunk` |
 | scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
 | line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails; cells, SLVT, utilization, scan shift, four-state, grade, floorplan and views pass | `make signoff` at 3a1451e; release run of version 1.2 at 1f51b45: SIGNOFF PASS (29) |
+| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails; cells, SLVT, utilization, scan shift, four-state, grade, floorplan and views pass | `make signoff` at dd4502a; release run of version 1.2 at 1f51b45 (seventh pass): SIGNOFF PASS (29) |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
 
 ## Closed
 
-- Sign-off: `make signoff` gives SIGNOFF PASS on the seventh pass (28 checks
-  pass) at 3a1451e, the head's flow (`runs/backend-7.rst`), and the release
-  run at 1f51b45 gives SIGNOFF PASS (29 checks, the record included):
-  version 1.2. The fifth pass gave SIGNOFF PASS too, and its release run at
-  efb039c was version 1.1.
+- Sign-off: `make signoff` gives SIGNOFF PASS on the eighth pass (28 checks
+  pass) at dd4502a, the head's flow (`runs/backend-8.rst`). The seventh
+  pass (3a1451e) gave SIGNOFF PASS, and its release run at 1f51b45 (29
+  checks, the record included) is version 1.2; the fifth pass's release run
+  at efb039c was version 1.1.
+- `clk` skew within the specification's budget: 54.2 ps at SS and 35.5 ps at
+  FF against 60 and 40 (`final_clocks.rpt`, eighth pass). The hold ECO runs
+  the ECO stage's trim once more on the ECO route's own SPEF, which its
+  route keeps (the seventh pass's arrivals moved by -3.4 to +2.4 ps through
+  that route): one balance stage out of a late branch and one stage before
+  an early one took the skew from 71.6 to 54.6 ps on the trim's model, and
+  the route gave 54.2 (`runs/backend-8.rst`).
 - Hold after the ECO route: the flow ends with a hold ECO on the ECO route's
   extracted parasitics (`flow/hold_eco.tcl`), which repairs every endpoint
   under 5 ps of hold slack and under 5 ps of setup slack at SS or FF, and
@@ -82,7 +91,7 @@ views are abstract and typical-only.
   `repair_design` leaves (`slot_byte[73]`'s D net, the `m_axis_tvalid`
   port), sizes up the driver of a clock net that misses, and repairs with
   margins of 20 ps on slews and 15 ps on setup; the hold ECO after its route
-  repairs setup to 5 ps again. Setup is met by +6.8 ps at SS on the seventh
+  repairs setup to 5 ps again. Setup is met by +8.8 ps at SS on the eighth
   pass, and no pin is over 70 ps at any corner (17 at SS before).
 - Clock transition at the register pins: every leaf clock buffer more than
   5 um from the middle of its registers moves there (the slot word
@@ -107,9 +116,9 @@ views are abstract and typical-only.
   straps went to a 6.25 um pitch.
 - Equivalence, crossings, LVS, DRC, routing, structure, gate simulation and
   the die area goal pass.
-- Hand-off views built by `make views` in the seventh pass and read back by
+- Hand-off views built by `make views` in the eighth pass and read back by
   `make check-views` (49 checks, three bad views that must fail); Liberty
-  spot check of the seventh pass's database in `runs/views.rst`.
+  spot check of the eighth pass's database in `runs/views.rst`.
 - Specification, interface, review table and integration notes (`doc/`); two
   Murphi models of the miss protocol (`make model`); reference model and
   bench cases.
@@ -117,41 +126,38 @@ views are abstract and typical-only.
 ## Open
 
 - Clock-trunk share on M5 to M7 (our own check, in `signoff/pending`):
-  `clk` 94.9%, `mem_clk` 94.6%, `cfg_clk` 92.7%, against 95% per clock
-  (seventh pass; fifth pass 94.99%, 93.9% and 92.8%, sixth 94.8%, 95.6%
-  and 93.0%). About 0.3 um of M2 to M4 a pin is
-  pin access (`runs/backend-6.rst`), so 95% needs some 6 um of trunk wire a
-  pin.
-  The ECO route lays the clock nets again and their pin access on M2 to M4
-  moves with it (the fourth pass had 95.1%, 95.3% and 93.2%).
+  `clk` 94.8%, `mem_clk` 94.5%, `cfg_clk` 93.2%, against 95% per clock
+  (eighth pass; seventh 94.9%, 94.6% and 92.7%; fifth 94.99%, 93.9% and
+  92.8%). About 0.3 um of M2 to M4 a pin is pin access, at every distance
+  from the M5 power straps, so the share follows the trunk pins per micron
+  of trunk that the clock stage sets (`runs/backend-8.rst`); BUFx12 inputs
+  and clock gate pins take about 0.55 um, BUFx16f inputs 0.29. Each route
+  lays the clock nets again and the share moves by a few tenths.
   `cfg_clk`'s M2 to M4 length is 3.2 um on its tree root and pin access at
-  its 14 balance stages (`runs/backend-5.rst`). Attempts so far: the own
-  trunk on M5 to M7 (third pass), balance stages 12 um apart (fourth pass),
-  and a trial that kept the clock-tree wires through the ECO route, which
-  lowered the share to 94.1% (fifth pass, not in the flow). Not yet tried:
-  fewer and stronger `cfg_clk` balance stages, a tree root routed from the
-  trunk layers down.
-- `clk` skew 69.7 ps at SS and 44.3 ps at FF against the specification's 60
-  and 40 ps (118.6 and 58.2 ps on the fifth pass), and the macros' clock
-  lead outside its 50 to 70 ps window for bank 1 (27.2 to 41.4 ps at SS,
-  10.6 to 25.5 ps at FF). The clock stage balances on placement estimates
-  and the route moves the arrivals. Attempts: a tap of their own for the
-  far flip-flops of the tap over bank 0 (a clock-stage trial, off because
-  the gated branches then come up to 100 ps late, `runs/backend-4.rst`);
-  macros fed from other tree nets (ECO trials, leads 44.8 to 72.2 ps); the
-  ECO trim of the sixth pass (`runs/backend-6.rst`), which reaches 54.9 ps
-  on the ECO's timing; and, once the cause of the rest was read (the first
-  route had laid split trunk nets up to twice their span, and the ECO route
-  lays them along new guides, so the branches below came 12 to 20 ps
-  earlier), a trim that estimates the nets it changes, which chased its own
-  edits to 83.3 ps and was reverted (`runs/backend-7.rst`). Not yet tried:
-  every trunk net re-guided and estimated from the start of the ECO; and
-  for bank 1, macros fed from other tree nets before the trim's rounds.
-- Thin margins at sign-off: setup +6.8 ps at SS, hold +4.4 ps at FF. The
-  sign-off tool's closing notes (section asap7, at 20,000 cells and more)
-  report hold inside a block 4 to 6 ps worse in flat chip timing than
-  alone, so the chip team should time this block's hold flat.
-- About 4,000 hold and scan-hold cells, most of them on scan hops between
+  its balance stages (`runs/backend-5.rst`). Attempts so far: the own trunk
+  on M5 to M7 (third pass), balance stages 12 um apart (fourth pass), and a
+  trial that kept the clock-tree wires through the ECO route, which lowered
+  the share to 94.1% (fifth pass, not in the flow). Not yet tried, since
+  each needs a run from the clock stage on: fewer and longer `cfg_clk`
+  balance stages, BUFx16f in place of BUFx12 at the tree's lower levels, a
+  tree root routed from the trunk layers down.
+- Macro clock lead (in `signoff/pending`): 31.1 to 72.3 ps at SS against 50
+  to 70, and 12.9 ps at FF against at least 30 (eighth pass). Bank 1's way 0
+  now lies inside (63.7 ps, fed one tree level up by the hold ECO); bank 1's
+  way 1 (31.1 ps) would reach 71 ps one level up, and its tag (45.2 ps)
+  hangs on the tap that holds the latest flip-flop; bank 0's way 1 and tag
+  passed 70 ps by 2.3 and 1.5 ps when the hold ECO's trim raised the
+  flip-flops' mean. Setup and hold at the macros are met at every corner.
+  Attempts: macros fed from other tree nets (ECO trials, leads 44.8 to
+  72.2 ps), the ECO trim's stages before early macros (`runs/backend-6.rst`),
+  and the hold ECO's feed one level up before and after its trim
+  (`runs/backend-8.rst`). Not yet tried: a balance stage of half the delay
+  for bank 1's way 1, and the macros' feeds chosen at the clock stage.
+- Thin margins at sign-off: hold +0.4 ps at FF on one scan hop, setup +8.8
+  ps at SS. The sign-off tool's closing notes (section asap7, at 20,000
+  cells and more) report hold inside a block 4 to 6 ps worse in flat chip
+  timing than alone, so the chip team should time this block's hold flat.
+- About 4,400 hold and scan-hold cells, most of them on scan hops between
   leaf clusters; stitching again after the tree is not yet done.
 - Miss throughput below 800 bytes per kcycle at `MISS_DEPTH` 8, from the
   entry life (220 against 200 cycles) and occupancy, as the specification's
@@ -162,7 +168,7 @@ views are abstract and typical-only.
   apply.
 - The mutant that survives (control mutant 96) is redundant logic, and no
   input can catch it (`runs/backend-3.rst`).
-- CI (`make ci`): in a fresh clone at commit 3a1451e all 9 steps passed.
+- CI (`make ci`): in a fresh clone at commit dd4502a all 9 steps passed.
   Later commits change records and documents only.
 
 ## Documents
