@@ -20,11 +20,13 @@ ECO route's extracted parasitics, which now also trims the clock tree on
 that SPEF: `clk` skew is 54.2 ps at SS and 35.5 ps at FF, inside the
 specification's 60 and 40 ps (69.7 and 44.3 on the seventh pass). One of our
 own checks still fails: the clock-trunk share on M5 to M7 is just under 95%
-for each clock, and four macro clock leads lie outside their window; both
-stand in `signoff/pending`. The other own checks pass.
-**Version 1.2 is commit 1f51b45**: its release run (`signoff run
+for each clock. Four of the nine macro clock pins lead the flip-flops by
+less or more than the specification's 50 to 70 ps. Both stand in
+`signoff/pending`; the other own checks pass.
+**Version 1.3 is commit 9c502e2**: its release run (`signoff run
 signoff/dfa_engine.toml --release` in the same checkout and build) gives
-SIGNOFF PASS, 29 checks (`runs/release-1.2.rst`). Version 1.1 was commit
+SIGNOFF PASS, 29 checks (`runs/release-1.3.rst`). Version 1.2 was commit
+1f51b45 (the seventh pass, SIGNOFF PASS, `runs/release-1.2.rst`), version 1.1 was commit
 efb039c (the fifth pass, SIGNOFF PASS, `runs/release-1.1.rst`), and version
 1.0 was commit 674f372 (SIGNOFF FAIL on slack and electrical,
 `runs/release-1.0.rst`). The RTL is frozen at commit 74efb87
@@ -57,7 +59,7 @@ names another run.
 | scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
 | line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails; cells, SLVT, utilization, scan shift, four-state, grade, floorplan and views pass | `make signoff` at dd4502a; release run of version 1.2 at 1f51b45 (seventh pass): SIGNOFF PASS (29) |
+| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails; cells, SLVT, utilization, scan shift, four-state, grade, floorplan and views pass | `make signoff` at dd4502a; release run of version 1.3 at 9c502e2: SIGNOFF PASS (29) |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
@@ -65,10 +67,10 @@ views are abstract and typical-only.
 ## Closed
 
 - Sign-off: `make signoff` gives SIGNOFF PASS on the eighth pass (28 checks
-  pass) at dd4502a, the head's flow (`runs/backend-8.rst`). The seventh
-  pass (3a1451e) gave SIGNOFF PASS, and its release run at 1f51b45 (29
-  checks, the record included) is version 1.2; the fifth pass's release run
-  at efb039c was version 1.1.
+  pass) at dd4502a, the head's flow (`runs/backend-8.rst`), and the release
+  run at 9c502e2 gives SIGNOFF PASS (29 checks, the record included):
+  version 1.3. The seventh pass's release run at 1f51b45 was version 1.2,
+  and the fifth pass's at efb039c version 1.1.
 - `clk` skew within the specification's budget: 54.2 ps at SS and 35.5 ps at
   FF against 60 and 40 (`final_clocks.rpt`, eighth pass). The hold ECO runs
   the ECO stage's trim once more on the ECO route's own SPEF, which its
