@@ -109,6 +109,16 @@ HOLD_ECO_TRIM          ?= 1
 # MACRO_LATE_ROOM ps of the latest flip-flop
 MACRO_CLOCK_WINDOW     ?= 10
 MACRO_LATE_ROOM        ?= 2
+# A macro still outside that window after the move gets one buffer of its
+# own, of the cell here that brings its lead nearest MACRO_CLOCK_LEAD (see
+# macro_half_stages in hold_eco.tcl), fastest first.
+MACRO_HALF_STAGE_CELLS ?= BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
+# The hold ECO repairs hold at SS and FF to this margin, over the SDC's 8 ps
+# of hold uncertainty. With 5, its route took the eighth pass's worst FF
+# endpoint from +5 to +0.4 ps; and the sign-off tool's closing notes (asap7,
+# at 20,000 cells and more) found hold inside a block 4 to 6 ps worse in
+# flat timing at its top than alone, so the block keeps 6 ps after its route.
+HOLD_ECO_MARGIN        ?= 11
 
 # Final
 # Fillers of every flavour in use, since each cell's implant must be continued

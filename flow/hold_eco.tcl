@@ -196,6 +196,172 @@ proc advance_late_macros { clock_name port } {
   return $moved
 }
 
+# Macro half stages
+# What the steps above leave outside the specification's window
+# (MACRO_CLOCK_LEAD +/- MACRO_CLOCK_WINDOW at SS) lies less than a balance
+# stage from it: on the eighth pass bank 1's way 1 came 30.6 ps ahead of the
+# flip-flops' mean and its tag 44.7 ps, with one level up 40.5 and 25.0 ps
+# earlier (71.1 and 69.7 ps), and bank 0's way 1 and tag 72.1 and 71.5 ps,
+# against about 27 ps a balance stage. Such a macro gets one buffer of its
+# own whose delay lies under a stage's:
+# - ahead of the window: the buffer goes in front of its clock buffer,
+#   beside it;
+# - behind it: its clock buffer is fed one level up through the buffer,
+#   which stands beside the old driver, so that the net one level up gains
+#   only an input pin beside the old driver's and its branch keeps its
+#   arrivals.
+# The buffer's cell is the one of MACRO_HALF_STAGE_CELLS that brings the
+# lead nearest MACRO_CLOCK_LEAD on the trim's model, inside the window and
+# with the clock buffer's input under the clock transition limit less
+# SLEW_MARGIN; a macro that no cell brings into the window keeps its feed.
+proc macro_buffer_leads { clock_name } {
+  set block [ord::get_db_block]
+  set mean [expr { [tcl::mathop::+ {*}[dict values $::trim_arrival]] / double([dict size $::trim_arrival]) }]
+  set leads [dict create]
+  foreach buffer [$block getInsts] {
+    if { ![string match macro_clock_buffer* [$buffer getName]] } {
+      continue
+    }
+    set values {}
+    set names {}
+    foreach iterm [[trim_output_net $buffer] getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set arrival [trim_pin_arrival $name $clock_name]
+        if { $arrival != "" } {
+          lappend values [expr { $mean - $arrival }]
+          lappend names $name
+        }
+      }
+    }
+    if { [llength $values] > 0 } {
+      dict set leads [$buffer getName] [list [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values] [join $names]]
+    }
+  }
+  return $leads
+}
+proc macro_half_stages { clock_name port } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set low [expr { $::env(MACRO_CLOCK_LEAD) - $::env(MACRO_CLOCK_WINDOW) }]
+  set high [expr { $::env(MACRO_CLOCK_LEAD) + $::env(MACRO_CLOCK_WINDOW) }]
+  set slew_limit [expr { $::env(MAX_TRANSITION_CLOCK_PS) * (1.0 - $::env(SLEW_MARGIN) / 100.0) }]
+  set cells $::env(MACRO_HALF_STAGE_CELLS)
+  trim_tree $port
+  trim_arrivals $clock_name
+  set staged {}
+  set serial 0
+  dict for {buffer_name item} [macro_buffer_leads $clock_name] {
+    lassign $item lead lead_min names
+    set buffer [$block findInst $buffer_name]
+    set load_pin [get_pins "$buffer_name/A"]
+    if { $lead > $high && $lead_min > $low } {
+      set old_name [[[$buffer findITerm A] getNet] getName]
+      lassign [trim_location $buffer] x y
+      set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu + 0.27 }]]
+      insert_buffer -buffer_cell [lindex $cells 0] -load_pins $load_pin -location $location \
+        -buffer_name macro_half_stage_$serial -net_name macro_half_stage_$serial
+      # insert_buffer may append a number to the names given
+      set half_name [[[trim_driver [[$buffer findITerm A] getNet]] getInst] getName]
+      lappend staged [list $half_name $buffer_name $names $lead ahead $old_name]
+      incr serial
+    } elseif { $lead < $low } {
+      set input_net [[$buffer findITerm A] getNet]
+      set driver [trim_driver $input_net]
+      if { $driver == "" } {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      set driver_name [$driver_inst getName]
+      if { ![regexp {^BUF} [[$driver_inst getMaster] getName]] || [[$driver_inst findITerm A] getNet] == "NULL" } {
+        utl::warn FLW 156 [format "macro %s: lead %.1f ps, driver %s is no buffer, its feed stays" $names $lead $driver_name]
+        continue
+      }
+      set upper_net [[$driver_inst findITerm A] getNet]
+      set gain [expr { [trim_pin_arrival "$driver_name/Y" $clock_name] - [trim_pin_arrival "$driver_name/A" $clock_name] }]
+      if { $lead + $gain < $low } {
+        utl::warn FLW 156 [format "macro %s: lead %.1f ps, %.1f ps one level up stays under the window, its feed stays" $names $lead $gain]
+        continue
+      }
+      lassign [trim_location $driver_inst] x y
+      set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu + 0.27 }]]
+      insert_buffer -buffer_cell [lindex $cells 0] -load_pins $load_pin -location $location \
+        -buffer_name macro_half_stage_$serial -net_name macro_half_stage_$serial
+      set half_name [[[trim_driver [[$buffer findITerm A] getNet]] getInst] getName]
+      disconnect_pin [get_nets [$input_net getName]] [get_pins "$half_name/A"]
+      connect_pin [get_nets [$upper_net getName]] [get_pins "$half_name/A"]
+      # The old net lost its load and is estimated from placement; the net
+      # one level up gains a pin beside its old load and keeps its record.
+      lappend ::hold_macro_nets [$input_net getName]
+      lappend staged [list $half_name $buffer_name $names $lead behind [$input_net getName]]
+      incr serial
+    }
+  }
+  if { [llength $staged] == 0 } {
+    return 0
+  }
+  # Each cell in turn on every new buffer: a buffer's cell moves only its
+  # own macro's lead.
+  set tried [dict create]
+  foreach cell $cells {
+    foreach item $staged {
+      set inst [$block findInst [lindex $item 0]]
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
+    trim_reload_parasitics $::env(FLOW_DIR)/5_3_eco.spef
+    trim_tree $port
+    trim_arrivals $clock_name
+    set leads [macro_buffer_leads $clock_name]
+    foreach item $staged {
+      lassign $item name buffer_name names
+      lassign [dict get $leads $buffer_name] lead lead_min
+      set slew [get_property [get_pins "$buffer_name/A"] slew_max]
+      dict set tried $name $cell [list $lead $lead_min $slew]
+      utl::info FLW 157 [format "macro %s with %s as %s: lead %.1f to %.1f ps, %.1f ps of slew at its clock buffer" \
+                           $names $cell $name $lead_min $lead $slew]
+    }
+  }
+  set kept 0
+  foreach item $staged {
+    lassign $item name buffer_name names first_lead side old_net
+    set best ""
+    set best_distance 1e9
+    dict for {cell figures} [dict get $tried $name] {
+      lassign $figures lead lead_min slew
+      if { $lead > $high || $lead_min < $low || $slew > $slew_limit } {
+        continue
+      }
+      set distance [expr { abs(($lead + $lead_min) / 2.0 - $::env(MACRO_CLOCK_LEAD)) }]
+      if { $distance < $best_distance } {
+        set best $cell
+        set best_distance $distance
+      }
+    }
+    set inst [$block findInst $name]
+    if { $best == "" } {
+      # No cell serves: the buffer goes and the clock buffer has its old feed.
+      set out_net [[$inst findITerm Y] getNet]
+      set in_net [[$inst findITerm A] getNet]
+      disconnect_pin [get_nets [$out_net getName]] [get_pins "$buffer_name/A"]
+      disconnect_pin [get_nets [$in_net getName]] [get_pins "$name/A"]
+      connect_pin [get_nets $old_net] [get_pins "$buffer_name/A"]
+      delete_instance [get_cells $name]
+      delete_net [get_nets [$out_net getName]]
+      utl::warn FLW 158 [format "macro %s: lead %.1f ps, no cell of MACRO_HALF_STAGE_CELLS brings it into %.0f to %.0f ps, its feed stays" \
+                           $names $first_lead $low $high]
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    lassign [dict get $tried $name $best] lead lead_min slew
+    utl::info FLW 155 [format "macro %s: lead %.1f ps, %s %s (%s), lead %.1f to %.1f ps on the model" \
+                         $names $first_lead $name [expr { $side == "ahead" ? "in front of its clock buffer" : "feeds its clock buffer one level up" }] \
+                         $best $lead_min $lead]
+    incr kept
+  }
+  trim_reload_parasitics $::env(FLOW_DIR)/5_3_eco.spef
+  return $kept
+}
+
 set trimmed 0
 if { $::env(HOLD_ECO_TRIM) } {
   foreach {clock_name port} $::env(ECO_TRIM_CLOCKS) {
@@ -210,6 +376,16 @@ if { $::env(HOLD_ECO_TRIM) } {
       utl::info FLW 154 [format "%s after %d macro feeds moved: flip-flops from %.1f to %.1f ps at SS (skew %.1f ps)" \
                            $clock_name $advanced $low $high [expr { $high - $low }]]
       incr trimmed $advanced
+    }
+    set half [macro_half_stages $clock_name $port]
+    if { $half > 0 } {
+      trim_tree $port
+      trim_arrivals $clock_name
+      trim_report_macro_leads $clock_name
+      lassign [trim_flop_spread] low high
+      utl::info FLW 159 [format "%s after %d macro half stages: flip-flops from %.1f to %.1f ps at SS (skew %.1f ps)" \
+                           $clock_name $half $low $high [expr { $high - $low }]]
+      incr trimmed $half
     }
   }
 }
@@ -237,14 +413,61 @@ if { [dict size $setup_ends] > 0 } {
   repair_timing -setup -setup_margin $::env(ECO_LAST_SETUP_MARGIN) -skip_buffer_removal -verbose
 }
 
+# Scan inputs under the margin after repair_timing, as repair_scan_hold in
+# corners.tcl does for misses (same cell and cell delays), up to a margin.
+proc repair_scan_hold_margin { margin } {
+  set cell_delay [dict create ss 55.0 ff 30.0]
+  set block [ord::get_db_block]
+  set serial 0
+  for { set round 0 } { $round < 3 } { incr round } {
+    set cells [dict create]
+    set pins [dict create]
+    foreach corner {ss ff} {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        if { ![string match */SI $name] } {
+          continue
+        }
+        set count [expr { int(ceil(($margin - [get_property $path slack] + 2.0) / [dict get $cell_delay $corner])) }]
+        if { ![dict exists $cells $name] || [dict get $cells $name] < $count } {
+          dict set cells $name $count
+          dict set pins $name $pin
+        }
+      }
+    }
+    if { [dict size $cells] == 0 } {
+      break
+    }
+    set total 0
+    dict for {name count} $cells {
+      set pin [dict get $pins $name]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      for { set k 0 } { $k < $count } { incr k } {
+        while { [$block findInst scan_hold_$serial] != "NULL" || [$block findNet scan_hold_$serial] != "NULL" } {
+          incr serial
+        }
+        insert_buffer -buffer_cell $::env(SCAN_HOLD_CELL) -load_pins $pin \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name scan_hold_$serial -net_name scan_hold_$serial
+        incr serial
+        incr total
+      }
+    }
+    # The new nets take the placement estimate, as after repair_timing.
+    utl::info FLW 52 "hold round $round: $total delay cells on [dict size $cells] scan inputs under $margin ps"
+  }
+}
+
 # Hold is repaired with the reset ports timed as scan shift times them (see
 # time_reset_port_hold), like every other hold repair of the flow.
 allow_hold_cells 1
 time_reset_port_hold 1
 # Endpoints under the ECO's hold margin at SS or FF are repaired, misses or
 # not, since TT is not loaded here and sign-off times it too.
-set misses [hold_misses $::env(ECO_HOLD_MARGIN)]
-utl::info FLW 141 "[dict size $misses] endpoints under the hold margin of $::env(ECO_HOLD_MARGIN) ps on the routed parasitics"
+set misses [hold_misses $::env(HOLD_ECO_MARGIN)]
+utl::info FLW 141 "[dict size $misses] endpoints under the hold margin of $::env(HOLD_ECO_MARGIN) ps on the routed parasitics"
 dict for {name slack} $misses {
   utl::info FLW 142 [format "hold slack %.1f ps at %s" $slack $name]
 }
@@ -256,13 +479,13 @@ if { [dict size $misses] > $::env(ECO_MAX_ENDPOINTS) } {
 if { [dict size $misses] > 0 } {
   # repair_timing keeps setup: it inserts no delay where the setup slack
   # would fall under its margin.
-  if { [catch { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  if { [catch { repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) \
                   -setup_margin $::env(ECO_LAST_SETUP_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose } message] } {
     utl::warn FLW 51 "hold repair stopped: $message"
   }
   # What repair_timing leaves (RSZ-0064): scan inputs get delay cells of their
-  # own, as in every stage.
-  repair_scan_hold "" */SI
+  # own, as in every stage, here up to the stage's margin.
+  repair_scan_hold_margin $::env(HOLD_ECO_MARGIN)
 }
 set left [hold_misses 0.0]
 dict for {name slack} $left {
