@@ -61,3 +61,6 @@ backend-7,3a1451e,final and sign-off,6.8,0.0,4.4,,0,27597.0,68931,SIGNOFF PASS (
 backend-8,06b967d,hold ECO with clock trim (route stopped),,,,,,27597.0,,on the seventh pass's ECO route: trim 1 stage out and 1 in; skew on the trim's model 71.6 -> 54.6 ps; route stopped after 30 min for dd4502a
 backend-8,dd4502a,hold ECO with clock trim and macro feed (whole block routed again),,,,,0,27597.0,,trim as at 06b967d; bank 1 way 0 fed one level up (lead 35.0 -> 64.2 ps on the model); 3 setup endpoints under 5 ps; 29 hold buffers; stage 679 s 4.0 GB; route 4692 s at 14 threads; 26.2 GB
 backend-8,dd4502a,final and sign-off,8.8,0.0,0.4,,0,27597.0,68936,SIGNOFF PASS (28); clk skew 54.2 ps SS / 35.5 FF; macro leads 31.1-72.3 SS; trunk share 94.7% (own check fails); hold +0.4 FF +6.2 TT +16.4 SS
+backend-9,7b47c88,clock stage trial CLOCK_BALANCE_STEP 16 (not in the flow),,,,,,27597.0,,clk skew at CTS 83.1 ps SS (73.5 at step 12); 2774 hold cells (2626); trunk share estimated clk 95.5% cfg_clk 93.8% mem_clk unchanged; global route stopped
+backend-9,42ae8e6,hold ECO with macro half stages and 11 ps hold margin (whole block routed again),,,,,0,27597.0,,4 macro half stages (leads 50.5-58.2 ps on the model); 414 endpoints under 11 ps; 420 hold buffers; stage 1307 s 4.9 GB; route 5050 s at 14 threads; 26.4 GB
+backend-9,42ae8e6,final and sign-off,7.6,0.0,3.5,,0,27597.0,69331,SIGNOFF PASS (28); clk skew 59.5 ps SS / 36.6 FF; macro leads 42.0-63.8 SS 21.2-39.8 FF; trunk share 94.6% (own check fails); hold +3.5 FF +14.8 TT +24.8 SS

@@ -32,6 +32,8 @@ efb039c (the fifth pass, SIGNOFF PASS, `runs/release-1.1.rst`), and version
 `runs/release-1.0.rst`). The RTL is frozen at commit 74efb87
 (`runs/freeze.rst`). This README is current at the commit that carries it.
 
+**Ninth pass (42ae8e6, `runs/backend-9.rst`):** `make signoff` gives SIGNOFF PASS (28 checks) with the hold ECO's macro half stages and 11 ps hold margin: hold +3.5 ps at FF (+0.4 before), setup +7.6 ps at SS, `clk` skew 59.5 / 36.6 ps at SS / FF, macro leads 42.0 to 63.8 ps at SS (seven of nine inside 50 to 70) and 21.2 to 39.8 ps at FF, trunk share 94.6% (own check fails). The targets table below still gives the eighth pass; no release run was made of the ninth pass, so version 1.3 stands.
+
 ## Targets and measured results
 
 All figures are from the eighth pass (`make signoff` at dd4502a,
