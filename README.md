@@ -11,33 +11,34 @@ long-life grade's derates, with eight SRAM macros, on a 200.88 x 144.72 um die.
 
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
-`make signoff` gives **SIGNOFF PASS** (28 checks pass) on the eighth pass
-at commit dd4502a, whose flow is the head's (`runs/backend-8.rst`, figures
-in `runs/signoff.csv`): a build folder begun empty at 0386a52, its ECO stage
-run at 09c1d64 and its hold ECO onward at dd4502a, where the content stamps
-kept every stage before the hold ECO. The flow ends with a hold ECO on the
-ECO route's extracted parasitics, which now also trims the clock tree on
-that SPEF: `clk` skew is 54.2 ps at SS and 35.5 ps at FF, inside the
-specification's 60 and 40 ps (69.7 and 44.3 on the seventh pass). One of our
-own checks still fails: the clock-trunk share on M5 to M7 is just under 95%
-for each clock. Four of the nine macro clock pins lead the flip-flops by
-less or more than the specification's 50 to 70 ps. Both stand in
-`signoff/pending`; the other own checks pass.
+`make signoff` gives **SIGNOFF PASS** (28 checks pass) on the ninth pass
+at commit 42ae8e6, whose flow is the head's (`runs/backend-9.rst`, figures
+in `runs/signoff.csv`): a copy of the eighth pass's build folder, where the
+content stamps kept every stage up to the ECO route, with the hold ECO and
+everything after it run at 42ae8e6. The flow ends with a hold ECO on the
+ECO route's extracted parasitics, which trims the clock tree, gives a macro
+outside its lead window a half stage of its own, and repairs hold to 11 ps.
+`clk` skew is 59.5 ps at SS and 36.6 ps at FF, inside the specification's
+60 and 40 ps. One of our own checks still fails: the clock-trunk share on
+M5 to M7 is just under 95% for each clock. Two of the nine macro clock pins
+lead the flip-flops by less than the specification's 50 ps at SS, and four
+by less than 30 ps at FF. Both stand in `signoff/pending`; the other own
+checks pass. Hold is met by 3.5 ps at FF, under the 6 ps that a block
+should keep for flat timing at its top (Open).
 **Version 1.3 is commit 9c502e2**: its release run (`signoff run
-signoff/dfa_engine.toml --release` in the same checkout and build) gives
-SIGNOFF PASS, 29 checks (`runs/release-1.3.rst`). Version 1.2 was commit
-1f51b45 (the seventh pass, SIGNOFF PASS, `runs/release-1.2.rst`), version 1.1 was commit
-efb039c (the fifth pass, SIGNOFF PASS, `runs/release-1.1.rst`), and version
-1.0 was commit 674f372 (SIGNOFF FAIL on slack and electrical,
+signoff/dfa_engine.toml --release` in the eighth pass's checkout and build)
+gives SIGNOFF PASS, 29 checks (`runs/release-1.3.rst`). No release run was
+made of the ninth pass. Version 1.2 was commit 1f51b45 (the seventh pass,
+SIGNOFF PASS, `runs/release-1.2.rst`), version 1.1 was commit efb039c (the
+fifth pass, SIGNOFF PASS, `runs/release-1.1.rst`), and version 1.0 was
+commit 674f372 (SIGNOFF FAIL on slack and electrical,
 `runs/release-1.0.rst`). The RTL is frozen at commit 74efb87
 (`runs/freeze.rst`). This README is current at the commit that carries it.
 
-**Ninth pass (42ae8e6, `runs/backend-9.rst`):** `make signoff` gives SIGNOFF PASS (28 checks) with the hold ECO's macro half stages and 11 ps hold margin: hold +3.5 ps at FF (+0.4 before), setup +7.6 ps at SS, `clk` skew 59.5 / 36.6 ps at SS / FF, macro leads 42.0 to 63.8 ps at SS (seven of nine inside 50 to 70) and 21.2 to 39.8 ps at FF, trunk share 94.6% (own check fails). The targets table below still gives the eighth pass; no release run was made of the ninth pass, so version 1.3 stands.
-
 ## Targets and measured results
 
-All figures are from the eighth pass (`make signoff` at dd4502a,
-`runs/backend-8.rst`, sign-off figures in `runs/signoff.csv`) unless a row
+All figures are from the ninth pass (`make signoff` at 42ae8e6,
+`runs/backend-9.rst`, sign-off figures in `runs/signoff.csv`) unless a row
 names another run.
 
 | target | goal | measured | where |
@@ -48,46 +49,47 @@ names another run.
 | issue spacing per lookup | at most 5 cycles | assertion on in all 12 runs, never fired | sign-off bench |
 | die area | at most 29,100 um2 | 29,071 um2 (200.88 x 144.72 um) | sign-off goals |
 | starting utilization | 56% (within one grid step, 0.86 points) | 56.1% | `make check-own-cells`, `check-floorplan` |
-| setup at SS with the grade | 0 | +8.8 ps (func SS); +118.3 ps at TT, +146.8 ps at FF; shift met (+4.94 ns at SS) | sign-off slack |
-| hold at SS, TT and FF | 0 | met in both modes at every corner: +0.4 ps at FF, +6.2 ps at TT, +16.4 ps at SS (seventh pass: +4.4, +9.9 and +18.5 ps) | sign-off slack |
+| setup at SS with the grade | 0 | +7.6 ps (func SS); +118.5 ps at TT, +146.9 ps at FF; shift met (+4.93 ns at SS) | sign-off slack |
+| hold at SS, TT and FF | 0 | met in both modes at every corner: +3.5 ps at FF, +14.8 ps at TT, +24.8 ps at SS (eighth pass: +0.4, +6.2 and +16.4 ps) | sign-off slack |
 | data transition | at most 70 ps | no pin over at any corner | sign-off electrical |
 | clock transition at register pins | at most 45 ps | met at every corner | sign-off clocks |
-| `clk` skew at SS / FF | 60 / 40 ps (specification) | 54.2 / 35.5 ps at the flip-flops (seventh pass: 69.7 / 44.3) | `final_clocks.rpt` (our clock report) |
-| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 31.1 to 72.3 ps at SS, 12.9 to 43.6 ps at FF: five of nine pins inside; bank 1's way 1 (31.1) and tag (45.2) under, bank 0's way 1 (72.3) and tag (71.5) over; timing at the macros met (open) | `final_clocks.rpt` |
-| SLVT share | at most 28% | 5.8% | `make check-own-cells` |
-| placed cells | corrected plan 59,000, within a fifth | 68,936, +16.8% (48,071 synthesis, 14,994 repair buffers, 1,394 clock tree, 4,398 hold, 79 ties) | `make check-own-cells` |
-| static IR drop | at most 3% per rail | 2.22% on the worst rail (15.5 mV), 50 um bumps | sign-off ir |
-| clock-trunk wire on M5 to M7 | at least 95% for each clock | clk 94.8%, mem_clk 94.5%, cfg_clk 93.2%; 94.7% in all (fails) | `make check-own-trunk` |
+| `clk` skew at SS / FF | 60 / 40 ps (specification) | 59.5 / 36.6 ps at the flip-flops (eighth pass: 54.2 / 35.5) | `final_clocks.rpt` (our clock report) |
+| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 42.0 to 63.8 ps at SS, 21.2 to 39.8 ps at FF: seven of nine pins inside at SS; bank 1's tag (42.0) and way 1 (48.9) under; four pins under 30 ps at FF; timing at the macros met (open) | `final_clocks.rpt` |
+| SLVT share | at most 28% | 5.7% | `make check-own-cells` |
+| placed cells | corrected plan 59,000, within a fifth | 69,331, +17.5% (48,075 synthesis, 14,994 repair buffers, 1,394 clock tree, 4,789 hold, 79 ties) | `make check-own-cells` |
+| static IR drop | at most 3% per rail | 2.22% on the worst rail (15.5 mV), 50 um bumps (eighth pass; the ninth pass's sign-off ir passed, its figure not recorded) | sign-off ir |
+| clock-trunk wire on M5 to M7 | at least 95% for each clock | clk 94.7%, mem_clk 94.1%, cfg_clk 92.4%; 94.6% in all (fails) | `make check-own-trunk` |
 | scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
 | line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails; cells, SLVT, utilization, scan shift, four-state, grade, floorplan and views pass | `make signoff` at dd4502a; release run of version 1.3 at 9c502e2: SIGNOFF PASS (29) |
+| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails; cells, SLVT, utilization, scan shift, four-state, grade, floorplan and views pass | `make signoff` at 42ae8e6; release run of version 1.3 at 9c502e2: SIGNOFF PASS (29) |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
 
 ## Closed
 
-- Sign-off: `make signoff` gives SIGNOFF PASS on the eighth pass (28 checks
-  pass) at dd4502a, the head's flow (`runs/backend-8.rst`), and the release
-  run at 9c502e2 gives SIGNOFF PASS (29 checks, the record included):
-  version 1.3. The seventh pass's release run at 1f51b45 was version 1.2,
-  and the fifth pass's at efb039c version 1.1.
-- `clk` skew within the specification's budget: 54.2 ps at SS and 35.5 ps at
-  FF against 60 and 40 (`final_clocks.rpt`, eighth pass). The hold ECO runs
-  the ECO stage's trim once more on the ECO route's own SPEF, which its
-  route keeps (the seventh pass's arrivals moved by -3.4 to +2.4 ps through
-  that route): one balance stage out of a late branch and one stage before
-  an early one took the skew from 71.6 to 54.6 ps on the trim's model, and
-  the route gave 54.2 (`runs/backend-8.rst`).
+- Sign-off: `make signoff` gives SIGNOFF PASS on the ninth pass (28 checks
+  pass) at 42ae8e6, the head's flow (`runs/backend-9.rst`). The eighth
+  pass's release run at 9c502e2 gave SIGNOFF PASS (29 checks, the record
+  included): version 1.3. The seventh pass's release run at 1f51b45 was
+  version 1.2, and the fifth pass's at efb039c version 1.1.
+- `clk` skew within the specification's budget: 59.5 ps at SS and 36.6 ps at
+  FF against 60 and 40 (`final_clocks.rpt`, ninth pass; 54.2 and 35.5 on the
+  eighth). The hold ECO runs the ECO stage's trim once more on the ECO
+  route's own SPEF: one balance stage out of a late branch and one stage
+  before an early one took the skew to 51.6 ps on the trim's model, and its
+  route made the latest flip-flop 7.4 ps later than the model
+  (`runs/backend-9.rst`).
 - Hold after the ECO route: the flow ends with a hold ECO on the ECO route's
   extracted parasitics (`flow/hold_eco.tcl`), which repairs every endpoint
-  under 5 ps of hold slack and under 5 ps of setup slack at SS or FF, and
-  the block is routed again along the kept guides. On the seventh pass it
-  took the sixth pass's hold misses (-4.6 ps at SS, -4.4 ps at FF, scan
-  hops) to +18.5 and +4.4 ps. Its first version routed only the changed nets
-  and their neighbours' and stopped with `DRT-1231`; its second missed setup
-  by 0.73 ps because its own route moved an endpoint.
+  under 11 ps of hold slack and under 5 ps of setup slack at SS or FF, and
+  the block is routed again along the kept guides. On the ninth pass it put
+  in 420 hold buffers for 414 endpoints, and hold is met by +24.8, +14.8 and
+  +3.5 ps at SS, TT and FF (+16.4, +6.2 and +0.4 ps with the 5 ps margin of
+  the eighth pass). Its first version routed only the changed nets and
+  their neighbours' and stopped with `DRT-1231`; its second missed setup by
+  0.73 ps because its own route moved an endpoint.
 - Setup and data transition after the ECO round: the ECO stage now estimates
   every net that it changes or adds from placement under the routed SPEF (the
   fourth pass judged new buffers without wire and missed setup by 87.5 ps
@@ -95,8 +97,8 @@ views are abstract and typical-only.
   `repair_design` leaves (`slot_byte[73]`'s D net, the `m_axis_tvalid`
   port), sizes up the driver of a clock net that misses, and repairs with
   margins of 20 ps on slews and 15 ps on setup; the hold ECO after its route
-  repairs setup to 5 ps again. Setup is met by +8.8 ps at SS on the eighth
-  pass, and no pin is over 70 ps at any corner (17 at SS before).
+  repairs setup to 5 ps again. Setup is met by +7.6 ps at SS on the ninth
+  pass, and no pin is over 70 ps at any corner (17 at SS on the fourth).
 - Clock transition at the register pins: every leaf clock buffer more than
   5 um from the middle of its registers moves there (the slot word
   registers had 60.8 ps at TT on the third pass). Sign-off clocks passes.
@@ -120,9 +122,10 @@ views are abstract and typical-only.
   straps went to a 6.25 um pitch.
 - Equivalence, crossings, LVS, DRC, routing, structure, gate simulation and
   the die area goal pass.
-- Hand-off views built by `make views` in the eighth pass and read back by
-  `make check-views` (49 checks, three bad views that must fail); Liberty
-  spot check of the eighth pass's database in `runs/views.rst`.
+- Hand-off views built by `make views` in the ninth pass and read back by
+  `make check-views` (49 checks, three bad views that must fail); the
+  Liberty spot check in `runs/views.rst` and the routed picture are still
+  the eighth pass's.
 - Specification, interface, review table and integration notes (`doc/`); two
   Murphi models of the miss protocol (`make model`); reference model and
   bench cases.
@@ -130,38 +133,42 @@ views are abstract and typical-only.
 ## Open
 
 - Clock-trunk share on M5 to M7 (our own check, in `signoff/pending`):
-  `clk` 94.8%, `mem_clk` 94.5%, `cfg_clk` 93.2%, against 95% per clock
-  (eighth pass; seventh 94.9%, 94.6% and 92.7%; fifth 94.99%, 93.9% and
-  92.8%). About 0.3 um of M2 to M4 a pin is pin access, at every distance
-  from the M5 power straps, so the share follows the trunk pins per micron
-  of trunk that the clock stage sets (`runs/backend-8.rst`); BUFx12 inputs
-  and clock gate pins take about 0.55 um, BUFx16f inputs 0.29. Each route
-  lays the clock nets again and the share moves by a few tenths.
-  `cfg_clk`'s M2 to M4 length is 3.2 um on its tree root and pin access at
-  its balance stages (`runs/backend-5.rst`). Attempts so far: the own trunk
-  on M5 to M7 (third pass), balance stages 12 um apart (fourth pass), and a
-  trial that kept the clock-tree wires through the ECO route, which lowered
-  the share to 94.1% (fifth pass, not in the flow). Not yet tried, since
-  each needs a run from the clock stage on: fewer and longer `cfg_clk`
-  balance stages, BUFx16f in place of BUFx12 at the tree's lower levels, a
-  tree root routed from the trunk layers down.
-- Macro clock lead (in `signoff/pending`): 31.1 to 72.3 ps at SS against 50
-  to 70, and 12.9 ps at FF against at least 30 (eighth pass). Bank 1's way 0
-  now lies inside (63.7 ps, fed one tree level up by the hold ECO); bank 1's
-  way 1 (31.1 ps) would reach 71 ps one level up, and its tag (45.2 ps)
-  hangs on the tap that holds the latest flip-flop; bank 0's way 1 and tag
-  passed 70 ps by 2.3 and 1.5 ps when the hold ECO's trim raised the
-  flip-flops' mean. Setup and hold at the macros are met at every corner.
-  Attempts: macros fed from other tree nets (ECO trials, leads 44.8 to
-  72.2 ps), the ECO trim's stages before early macros (`runs/backend-6.rst`),
-  and the hold ECO's feed one level up before and after its trim
-  (`runs/backend-8.rst`). Not yet tried: a balance stage of half the delay
-  for bank 1's way 1, and the macros' feeds chosen at the clock stage.
-- Thin margins at sign-off: hold +0.4 ps at FF on one scan hop, setup +8.8
-  ps at SS. The sign-off tool's closing notes (section asap7, at 20,000
+  `clk` 94.7%, `mem_clk` 94.1%, `cfg_clk` 92.4%, 94.6% in all, against 95%
+  per clock (ninth pass; eighth 94.8%, 94.5% and 93.2%). About 0.3 um of M2
+  to M4 a pin is pin access, at every distance from the M5 power straps, so
+  the share follows the trunk pins per micron of trunk that the clock stage
+  sets (`runs/backend-8.rst`). Short trunk nets whose pins lie within a few
+  microns run on M2 to M4 from end to end (`mem_clk`'s
+  `clknet_leaf_2_mem_clk`, 5.56 of 5.6 um), and `cfg_clk`'s tree root has
+  3.1 of 27.0 um there (`runs/backend-9.rst`). Each route lays the clock
+  nets again and the share moves by a few tenths. Attempts so far: the own
+  trunk on M5 to M7 (third pass), balance stages 12 um apart (fourth pass),
+  a trial that kept the clock-tree wires through the ECO route (94.1%, fifth
+  pass), and a clock-stage trial with balance stages 16 um apart, which
+  estimated `clk` at 95.5% but left `cfg_clk` and `mem_clk` under 95% and
+  added 9.6 ps of skew (ninth pass, not in the flow). Not yet tried, since
+  each needs a run from the clock stage on: clock gates and buffers of the
+  short trunk nets placed further apart, fewer and longer `cfg_clk` balance
+  stages, a tree root routed from the trunk layers down.
+- Macro clock lead (in `signoff/pending`): 42.0 to 63.8 ps at SS against 50
+  to 70, and 21.2 ps at FF against at least 30 (ninth pass). The hold ECO's
+  half stages put all four misses of the eighth pass inside the window on
+  its model (50.5 to 58.2 ps); its route made the latest flip-flop 7.4 ps
+  later than the model, which lowered every lead, and left bank 1's tag
+  (42.0 ps) and way 1 (48.9 ps) under 50 ps. Setup and hold at the macros
+  are met at every corner. Attempts: macros fed from other tree nets (ECO
+  trials), the ECO trim's stages before early macros (`runs/backend-6.rst`),
+  the hold ECO's feed one level up (`runs/backend-8.rst`) and its half
+  stages (`runs/backend-9.rst`). Not yet read: where the latest branch
+  gained its 7.4 ps in the route. Not yet tried: the macros' feeds chosen at
+  the clock stage.
+- Hold margin for flat timing: hold is met by +3.5 ps at FF, two endpoints
+  under 6 ps. The sign-off tool's closing notes (section asap7, at 20,000
   cells and more) report hold inside a block 4 to 6 ps worse in flat chip
-  timing than alone, so the chip team should time this block's hold flat.
-- About 4,400 hold and scan-hold cells, most of them on scan hops between
+  timing than alone and tell a block to keep that margin. The hold ECO's
+  11 ps on its model lost up to 7.5 ps in its own route. The chip team
+  should time this block's hold flat.
+- About 4,800 hold and scan-hold cells, most of them on scan hops between
   leaf clusters; stitching again after the tree is not yet done.
 - Miss throughput below 800 bytes per kcycle at `MISS_DEPTH` 8, from the
   entry life (220 against 200 cycles) and occupancy, as the specification's
@@ -172,7 +179,7 @@ views are abstract and typical-only.
   apply.
 - The mutant that survives (control mutant 96) is redundant logic, and no
   input can catch it (`runs/backend-3.rst`).
-- CI (`make ci`): in a fresh clone at commit dd4502a all 9 steps passed.
+- CI (`make ci`): in a fresh clone at commit 42ae8e6 all 9 steps passed.
   Later commits change records and documents only.
 
 ## Documents
