@@ -861,21 +861,29 @@ Estimating the split nets instead made the trim chase its own edits (83.3 ps
 of skew on its own timing, against 54.9), since each split sped up every
 branch on the estimated driver net (``runs/backend-7.rst``). So a last hold
 ECO on the ECO route's extracted parasitics (``flow/hold_eco.tcl``) repairs
-every endpoint under 5 ps of hold slack, and the block is routed again along
-the same guides. That route keeps the ECO route's wires closely (the
+every endpoint under 11 ps of hold slack at SS and FF, and the block is
+routed again along the same guides. The 11 ps leave the 6 ps that a block
+should keep for flat timing at its top, plus about 5 ps that its own route
+takes away (4.6 ps on the eighth pass, 7.5 ps on the ninth). That route keeps the ECO route's wires closely (the
 arrivals moved by -3.4 to +2.4 ps on the seventh pass), so the hold ECO
 first runs the same trim once more on the ECO route's SPEF, each round to
 the nearest whole stage, and only the few nets that this second trim
-changes are modelled. On the eighth pass it took one stage out of a late
-branch and put one before an early one: 54.6 ps on its model and 54.2 ps
-at SS (35.5 ps at FF) after its route (``runs/backend-8.rst``).
+changes are modelled. On the ninth pass it took one stage out of a late
+branch and put one before an early one: 51.6 ps on its model and 59.5 ps
+at SS (36.6 ps at FF) after its route, which made the latest flip-flop
+7.4 ps later than the model (``runs/backend-9.rst``).
 
 Each macro clock pin gets
 a buffer of its own, fed from a branch that arrives about 60 ps before the
 flip-flops' mean. After its trim, the hold ECO feeds a buffer whose macro
 leads by less than 50 ps from the net one tree level up, where the lead
-then stays at most 68 ps and the branch it leaves is not the latest. That early edge gives the read path 60 ps and meets the
-macros' 50 ps input hold without delay chains.
+then stays at most 68 ps and the branch it leaves is not the latest. A macro
+still outside 50 to 70 ps then gets a half stage, a single buffer of less
+delay than a balance stage: in front of its clock buffer when it is early,
+and between the net one level up and its clock buffer when it is late. The
+buffer size whose lead on the model lies nearest 60 ps is kept. That early
+edge gives the read path 60 ps and meets the macros' 50 ps input hold
+without delay chains.
 
 The budgets below follow from the period and the hold margins. Skew costs
 setup on every path between branches and needs hold delay on every short
