@@ -117,13 +117,25 @@ report_cts -out_file $::env(REPORT_DIR)/cts.rpt
 # Tree buffers
 # Reaching a BUFx12 input takes about 0.58 um of M2 to M4 and a BUFx16f input
 # 0.29 um, and those pins decide the trunk's share on M5 to M7, so the
-# builder's buffers of the first kind become the second.
+# builder's buffers of the first kind become the second. A buffer at a clock
+# gate's output keeps its size: its input is no trunk pin, and the gate drove
+# a BUFx16f input at 79 ps at global route, over the 70 ps limit.
+proc driven_by_gate { iterm } {
+  foreach other [[$iterm getNet] getITerms] {
+    if { [$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 lassign $::env(CLOCK_TREE_SWAP) narrow_name wide_name
 if { $narrow_name != "" } {
   set wide_master [[ord::get_db] findMaster $wide_name]
   set swapped 0
   foreach inst [$block getInsts] {
-    if { [string match clkbuf_* [$inst getName]] && [[$inst getMaster] getName] == $narrow_name } {
+    if { [string match clkbuf_* [$inst getName]] && [[$inst getMaster] getName] == $narrow_name
+         && ![driven_by_gate [$inst findITerm A]] } {
       $inst swapMaster $wide_master
       incr swapped
     }
