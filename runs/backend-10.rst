@@ -1,0 +1,131 @@
+Tenth pass: spaced balance chains and BUFx16f tree buffers for the trunk share
+==============================================================================
+
+Every pass since the third has signed off with our trunk check failing: the
+clock-trunk wire on M5 to M7 stayed between 94.5% and 94.9% in all, with
+``cfg_clk`` at 92.4% to 93.2% (``runs/backend-8.rst``,
+``runs/backend-9.rst``). The eighth pass's reading put most of the M2 to M4
+length at pin access, by cell and pin, and the ninth pass's at short trunk
+nets routed low from end to end. This pass acts on both at the clock stage
+and runs the whole flow again from there.
+
+Where the short trunk nets come from
+------------------------------------
+
+The clock stage's database of this pass, before the change (the build folder
+was begun empty at b335baf, whose flow is 42ae8e6's, and stopped at global
+route), was read by an odb script in a scratch session: trunk nets as our
+trunk check walks them, each net's half perimeter, and the trunk pins by
+cell and pin.
+
+=============================== ============ ============
+Figure at the clock stage       before       after
+=============================== ============ ============
+``clk`` trunk nets              324          300
+``clk`` trunk nets under 6 um   57           13
+``clk`` half perimeter          4,963.0 um   5,273.1 um
+``clk`` BUFx12 inputs           108          0
+``clk`` BUFx4 stages            234          205
+``cfg_clk`` balance stages      10           7
+``cfg_clk`` half perimeter      158.9 um     226.8 um
+``cfg_clk`` BUFx12 inputs       9            0
+=============================== ============ ============
+
+44 of the 57 short ``clk`` nets joined a balance stage to the tap or clock
+gate that it delays, or to the next stage, 0.1 to 1.4 um apart. Stages stood
+alternately at their sink and a step (12 um) towards the core's middle by a
+serial number that ran on across chains, so every other chain had its last
+stage beside its sink. The other 13 join a tap to the builder's root buffer
+below it and are not changed here.
+
+Change (9582ffb, 09dd581)
+-------------------------
+
+``flow/cts.tcl`` and ``flow/clock_trunk.tcl``:
+
+* Balance chains from the sink up. After each round of stages, every chain
+  below a tap, a clock gate or ``cfg_clk``'s port buffer is placed again
+  from its sink: the stage next to the sink a step towards the core's
+  middle, the one before it beside the sink, and so on, so that every net of
+  the chain spans a step (``space_balance_chain``). The rounds measure the
+  stage delay with the chains in their final places.
+* ``cfg_clk``'s port chain takes 24 um steps (``CLOCK_PORT_CHAIN_STEP``; 12
+  before): seven stages of 41.4 ps in place of ten of 32.5 ps.
+* Tree buffers. The eighth pass's reading gave about 0.58 um of M2 to M4 to
+  reach a BUFx12 input and 0.29 um for a BUFx16f input. Once the tree is
+  built, the builder's BUFx12 become BUFx16f (``CLOCK_TREE_SWAP``; 666 of
+  them), and the clock nets' split buffers are BUFx16f
+  (``CLOCK_SPLIT_BUFFER``). A buffer at a clock gate's output keeps BUFx12:
+  its input is a leaf net's, and in a first trial that swapped every one, a
+  gate drove a BUFx16f input at 79 ps at global route, over the 70 ps limit,
+  where the ECO stage cannot size a clock gate. That trial was stopped at the
+  start of its detailed route and the clock stage run again.
+
+``flow/backend.mk``: ``HOLD_ECO_MARGIN`` 14 ps (11): on the ninth pass the
+hold ECO's route took up to 7.5 ps from its 11 ps, so 6 ps were not kept.
+
+At the clock stage, against the same placement (figures from
+``cts_clocks.rpt`` and the stage's timing report):
+
+=============================== ================= =================
+Figure at the clock stage       before            after
+=============================== ================= =================
+``clk`` skew at SS / FF         73.5 / 39.9 ps    74.9 / 41.6 ps
+macro leads at SS               38.1 to 71.2 ps   38.3 to 63.6 ps
+macro leads at FF               17.3 to 42.0 ps   22.3 to 38.8 ps
+``cfg_clk`` mean at SS          425.5 ps          382.7 ps
+``mem_clk`` skew at SS          23.5 ps           23.0 ps
+setup at SS after repair        -9.8 ps           met
+hold cells of the stage         2,626             2,484
+=============================== ================= =================
+
+The first trial, with every BUFx12 swapped, had given 65.0 / 42.8 ps of
+``clk`` skew and macro leads of 50.4 to 65.8 ps at SS; the buffers at the
+gates' outputs are the difference. The ECO stage's trim acts on the skew and
+the macros after the route, as on every pass since the sixth.
+
+First detailed route
+--------------------
+
+1,989 s at 14 threads, 26.4 GB peak, 0 violations. Our trunk script on
+``5_2_route.odb`` (the eighth pass found the share of the first route
+within 0.2 points of the final one):
+
+=========== ====================== ======================
+Clock       ninth pass (final)     this pass (first route)
+=========== ====================== ======================
+``clk``     94.7%                  94.4% (6,129.8 um, 935 pins)
+``cfg_clk`` 92.4%                  96.5% (237.5 um, 27 pins)
+``mem_clk`` 94.1%                  92.9% (398.9 um, 71 pins)
+all         94.6%                  94.4%
+=========== ====================== ======================
+
+``cfg_clk`` passes for the first time: the longer port chain adds trunk
+wire on M5 and takes pins away. ``clk`` and ``mem_clk`` do not. The M2 to
+M4 length near each trunk pin, by cell and pin, read on the same database
+by an odb script in a scratch session (each low segment within 2 um of a pin
+counted to the nearest pin):
+
+======================= ===== ========= ===========
+Pin                     pins  M2 to M4  a pin
+======================= ===== ========= ===========
+``clk`` BUFx16f input   350   137.6 um  0.39 um
+``clk`` BUFx16f output  100   42.6 um   0.43 um
+``clk`` BUFx4 input     205   54.8 um   0.27 um
+``clk`` BUFx4 output    205   64.3 um   0.31 um
+``clk`` ICGx1 clock     65    20.3 um   0.31 um
+``mem_clk`` ICGx1 clock 24    12.6 um   0.53 um
+======================= ===== ========= ===========
+
+The BUFx16f inputs of the tree took 0.39 um each, not the 0.29 um that the
+eighth pass's 32 trunk buffers had, so the swap did not lower the access
+length; a pin costs 0.3 to 0.4 um whatever its cell. The share then rests
+on trunk wire per trunk pin: ``clk`` has 6.6 um a pin and needs about 7.4 at
+0.37 um a pin. ``mem_clk``'s clock gates took 0.53 um each, and this route
+gave it 1.2 points less than the ninth pass's.
+
+Results
+-------
+
+The ECO stage and everything after it were running on this route when this
+record was first committed; their figures follow here once the run ends.
