@@ -122,9 +122,14 @@ MACRO_HALF_STAGE_CELLS ?= BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75
 # endpoint from +5 to +0.4 ps; and the sign-off tool's closing notes (asap7,
 # at 20,000 cells and more) found hold inside a block 4 to 6 ps worse in
 # flat timing at its top than alone, so the block keeps 6 ps after its route.
-# With 11 the ninth pass's route took up to 7.5 ps (+3.5 ps at FF), so the
-# margin is 6 ps plus that.
-HOLD_ECO_MARGIN        ?= 14
+# With 11 the ninth pass's route took up to 7.5 ps (+3.5 ps at FF). 14 was
+# tried on the tenth pass and found 1,919 endpoints, because the earlier
+# repairs leave most scan hops at their 10 ps margin (HOLD_MARGIN), so the
+# hold ECO's margin stays close above that one.
+HOLD_ECO_MARGIN        ?= 11
+# The hold ECO's own limit: on the tenth pass the ECO stage's trim put 67
+# stages into clk and its route left 237 hold misses at FF.
+HOLD_ECO_MAX_ENDPOINTS ?= 1000
 
 # Final
 # Fillers of every flavour in use, since each cell's implant must be continued
