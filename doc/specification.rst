@@ -871,11 +871,12 @@ Estimating the split nets instead made the trim chase its own edits (83.3 ps
 of skew on its own timing, against 54.9), since each split sped up every
 branch on the estimated driver net (``runs/backend-7.rst``). So a last hold
 ECO on the ECO route's extracted parasitics (``flow/hold_eco.tcl``) repairs
-every endpoint under 14 ps of hold slack at SS and FF, and the block is
-routed again along the same guides. The 14 ps leave the 6 ps that a block
-should keep for flat timing at its top, plus the up to 7.5 ps that its own
-route took away (4.6 ps on the eighth pass, 7.5 ps on the ninth with an
-11 ps margin). That route keeps the ECO route's wires closely (the
+every endpoint under 11 ps of hold slack at SS and FF, and the block is
+routed again along the same guides. The 11 ps are meant to leave the 6 ps
+that a block should keep for flat timing at its top after its own route,
+which took 4.6 ps on the eighth pass and 7.5 ps on the ninth. A larger
+margin reaches into the scan hops that the earlier repairs leave at their
+10 ps margin (1,919 endpoints at 14 ps on the tenth pass). That route keeps the ECO route's wires closely (the
 arrivals moved by -3.4 to +2.4 ps on the seventh pass), so the hold ECO
 first runs the same trim once more on the ECO route's SPEF, each round to
 the nearest whole stage, and only the few nets that this second trim
