@@ -124,8 +124,36 @@ on trunk wire per trunk pin: ``clk`` has 6.6 um a pin and needs about 7.4 at
 0.37 um a pin. ``mem_clk``'s clock gates took 0.53 um each, and this route
 gave it 1.2 points less than the ninth pass's.
 
+ECO stage and hold ECO
+----------------------
+
+ECO stage (422 s, 3.9 GB): the routed SPEF gave the ``clk`` flip-flops from
+353.5 to 443.2 ps at SS (89.6 ps of skew). The trim put 67 stages into late
+and early branches, four of them before macros, and its model ended at
+77.9 ps; one repeater for the ``m_axis_tvalid`` slew. ECO route: 2,007 s at
+14 threads, 26.3 GB, 0 violations.
+
+The hold ECO found the ECO route at -9.8 ps of setup at SS (one endpoint),
+-9.6 ps of hold at SS and -22.1 ps of hold at FF (237 endpoints), far more
+than the ninth pass's nine misses (worst -4.3 ps): the ECO stage's 67 trim
+stages moved clock arrivals that its hold repair had judged on estimated
+nets. Its trim took the skew from 80.9 to 54.3 ps on its model (16 stages),
+and two macro half stages (BUFx12f, each feeding its macro's clock buffer
+one level up) brought the byte buffer from 45.3 to 53.3 ps and bank 1's way
+1 from 34.9 to 53.4 ps, so that all nine macro pins lay from 50.7 to
+61.7 ps on the model.
+
+With ``HOLD_ECO_MARGIN`` at 14 ps the stage stopped (``FLW-0143``): 1,919
+endpoints lay under the margin, over the ECO limit of 600. Most of them are
+scan hops that the earlier hold repairs leave at their own 10 ps margin
+(``HOLD_MARGIN``), so a margin of 14 ps takes in that whole population and
+adds a hold cell to each. The margin went back to 11 ps, where 730
+endpoints lay, and the hold ECO got a limit of its own, 1,000
+(``HOLD_ECO_MAX_ENDPOINTS``). 738 hold buffers, 784 cells new or changed;
+641 s, 4.8 GB.
+
 Results
 -------
 
-The ECO stage and everything after it were running on this route when this
-record was first committed; their figures follow here once the run ends.
+The hold ECO's route and everything after it were running when this part
+of the record was committed.
