@@ -24,8 +24,6 @@ CTS_SINK_DIAMETER    ?= 20
 # Longest wire between clock buffers, in um
 CTS_BUFFER_DISTANCE  ?= 40
 CTS_OPTIONS          ?=
-# Builder's clock buffers swapped after the tree is built: from, to (empty: none)
-CLOCK_TREE_SWAP      ?= BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # Clocks whose trunk our own script builds, its cuts from the root down, and its buffer
 CLOCK_TRUNK_CLOCKS   ?= clk
 CLOCK_TRUNK_AXES     ?= x x y y
@@ -37,13 +35,11 @@ CLOCK_TAP_RADIUS     ?= 0
 CLOCK_GATE_SPAN      ?= 50
 # A clock net's loads above this slew at SS (ps) get a buffer of their own
 CLOCK_SPLIT_SLEW     ?= 70
-CLOCK_SPLIT_BUFFER   ?= BUFx16f_ASAP7_75t_L
+CLOCK_SPLIT_BUFFER   ?= BUFx12_ASAP7_75t_L
 BALANCED_CLOCKS      ?= clk cfg_clk
 CLOCK_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_L
 # Distance between consecutive stages of a clock's balance chain, in um
 CLOCK_BALANCE_STEP   ?= 12
-# The same for the chain at a balanced clock's port
-CLOCK_PORT_CHAIN_STEP ?= 24
 # A leaf clock buffer further than this from the middle of its registers moves there (um)
 CLOCK_LEAF_OFFSET    ?= 5
 MACRO_CLOCK_LEAD     ?= 60
@@ -122,14 +118,7 @@ MACRO_HALF_STAGE_CELLS ?= BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75
 # endpoint from +5 to +0.4 ps; and the sign-off tool's closing notes (asap7,
 # at 20,000 cells and more) found hold inside a block 4 to 6 ps worse in
 # flat timing at its top than alone, so the block keeps 6 ps after its route.
-# With 11 the ninth pass's route took up to 7.5 ps (+3.5 ps at FF). 14 was
-# tried on the tenth pass and found 1,919 endpoints, because the earlier
-# repairs leave most scan hops at their 10 ps margin (HOLD_MARGIN), so the
-# hold ECO's margin stays close above that one.
 HOLD_ECO_MARGIN        ?= 11
-# The hold ECO's own limit: on the tenth pass the ECO stage's trim put 67
-# stages into clk and its route left 237 hold misses at FF.
-HOLD_ECO_MAX_ENDPOINTS ?= 1000
 
 # Final
 # Fillers of every flavour in use, since each cell's implant must be continued

@@ -177,12 +177,9 @@ proc tap_flop_pins { tap } {
 # M4 alone: on the third pass the tap and gate chains put 384 um of clk's
 # trunk there (88.1% on M5 to M7), while the cfg_clk chain, spaced so, had
 # 92.6%.
-proc balance_location { x y serial {distance ""} } {
-  if { $distance == "" } {
-    set distance $::env(CLOCK_BALANCE_STEP)
-  }
+proc balance_location { x y serial } {
   set core [[ord::get_db_block] getCoreArea]
-  set step [expr { ($serial % 2) * $distance }]
+  set step [expr { ($serial % 2) * $::env(CLOCK_BALANCE_STEP) }]
   set middle [ord::dbu_to_microns [expr { ([$core yMin] + [$core yMax]) / 2 }]]
   set y [ord::dbu_to_microns $y]
   if { $y > $middle } {
@@ -191,33 +188,6 @@ proc balance_location { x y serial {distance ""} } {
     set y [expr { $y + $step }]
   }
   return [list [ord::dbu_to_microns $x] $y]
-}
-
-# Stages side by side are joined on M2 to M4 alone, and the stage next to
-# its sink was beside it for every other chain (57 such nets of 0.1 to 1.4 um
-# on clk). The chain below a sink pin is placed again from the sink up,
-# alternately a step away and beside the sink, so that every net of the chain
-# spans a step.
-proc space_balance_chain { sink_iterm {distance ""} } {
-  lassign [[$sink_iterm getInst] getLocation] x y
-  set net [$sink_iterm getNet]
-  set position 1
-  while { $net != "NULL" } {
-    set stage ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] && [string match *_balance_* [[$iterm getInst] getName]] } {
-        set stage [$iterm getInst]
-      }
-    }
-    if { $stage == "" } {
-      break
-    }
-    lassign [balance_location $x $y $position $distance] stage_x stage_y
-    $stage setLocation [ord::microns_to_dbu $stage_x] [ord::microns_to_dbu $stage_y]
-    $stage setPlacementStatus PLACED
-    set net [[$stage findITerm A] getNet]
-    incr position
-  }
 }
 
 proc balance_taps { taps clock_name } {
@@ -257,7 +227,6 @@ proc balance_taps { taps clock_name } {
           -buffer_name tap_balance_$serial -net_name tap_balance_$serial
         incr serial
       }
-      space_balance_chain [$tap findITerm A]
       lappend inserted [list $tap [dict get $means [$tap getName]] $stages]
     }
     if { [llength $inserted] == 0 } {

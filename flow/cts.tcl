@@ -114,35 +114,6 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -dont_use_dummy_load {*}$::env(CTS_OPTIONS) {*}$tree_options
 report_cts -out_file $::env(REPORT_DIR)/cts.rpt
 
-# Tree buffers
-# Reaching a BUFx12 input takes about 0.58 um of M2 to M4 and a BUFx16f input
-# 0.29 um, and those pins decide the trunk's share on M5 to M7, so the
-# builder's buffers of the first kind become the second. A buffer at a clock
-# gate's output keeps its size: its input is no trunk pin, and the gate drove
-# a BUFx16f input at 79 ps at global route, over the 70 ps limit.
-proc driven_by_gate { iterm } {
-  foreach other [[$iterm getNet] getITerms] {
-    if { [$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]] } {
-      return 1
-    }
-  }
-  return 0
-}
-
-lassign $::env(CLOCK_TREE_SWAP) narrow_name wide_name
-if { $narrow_name != "" } {
-  set wide_master [[ord::get_db] findMaster $wide_name]
-  set swapped 0
-  foreach inst [$block getInsts] {
-    if { [string match clkbuf_* [$inst getName]] && [[$inst getMaster] getName] == $narrow_name
-         && ![driven_by_gate [$inst findITerm A]] } {
-      $inst swapMaster $wide_master
-      incr swapped
-    }
-  }
-  utl::info FLW 78 "$swapped clock tree buffers $narrow_name made $wide_name"
-}
-
 # Clock port buffers
 # The builder puts each root buffer at the middle of its sinks, so the port's
 # weak driver ran the wire across the core (127 ps of slew at the clk port).
@@ -279,7 +250,6 @@ for { set round 0 } { $round < 3 } { incr round } {
         -buffer_name gate_balance_$gate_serial -net_name gate_balance_$gate_serial
       incr gate_serial
     }
-    space_balance_chain [$inst findITerm CLK]
     lappend inserted [list $pins $clock_name $gate_mean $stages]
   }
   if { [llength $inserted] == 0 } {
@@ -307,8 +277,6 @@ estimate_parasitics -placement
 # where the chain overshoots. Stages stand alternately at the port and a step
 # south of it, because stages side by side were joined by pin-access wiring
 # on M2 to M4 alone (cfg_clk's trunk had 68% of its length on M5 to M7).
-# Their step is longer than the other chains', so that fewer stages, with
-# fewer pins to reach from M5, make up the delay.
 proc remove_balance_stage { port } {
   set port_net [$port getNet]
   foreach iterm [$port_net getITerms] {
@@ -334,12 +302,6 @@ foreach clock_name [lrange $::env(BALANCED_CLOCKS) 1 end] {
   set box [$port getBBox]
   set location [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
     [ord::dbu_to_microns [expr { [[$block getCoreArea] yMax] - [$block getDbUnitsPerMicron] }]]]
-  # insert_buffer appends a serial number to the name
-  foreach inst [$block getInsts] {
-    if { [string match ${clock_name}_port_buffer* [$inst getName]] } {
-      set port_buffer $inst
-    }
-  }
   set start_mean [mean [dict get [flop_clock_arrivals $clock_name] ss]]
   set stages 0
   set serial 0
@@ -347,7 +309,7 @@ foreach clock_name [lrange $::env(BALANCED_CLOCKS) 1 end] {
   for { set step 0 } { $step < 5 && $wanted != $stages } { incr step } {
     while { $stages < $wanted } {
       lassign $location x y
-      set y [expr { $y - ($serial % 2) * $::env(CLOCK_PORT_CHAIN_STEP) }]
+      set y [expr { $y - ($serial % 2) * $::env(CLOCK_BALANCE_STEP) }]
       insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net [[$port getNet] getName] -location [list $x $y] \
         -buffer_name ${clock_name}_balance_$serial -net_name ${clock_name}_balance_$serial
       incr stages
@@ -357,7 +319,6 @@ foreach clock_name [lrange $::env(BALANCED_CLOCKS) 1 end] {
       remove_balance_stage $port
       incr stages -1
     }
-    space_balance_chain [$port_buffer findITerm A] $::env(CLOCK_PORT_CHAIN_STEP)
     if { $stages == 0 } {
       break
     }
