@@ -819,21 +819,11 @@ moves there (130 of them on the third pass's placement). Taps and gates
 that come early get buffer stages ahead of them. ``cfg_clk`` is timed with
 ``clk`` as a synchronous pair, so a chain of buffers at its port brings its
 mean arrival to that of ``clk``. Every balance stage stands 12 um from the
-next, alternately a step towards the core's middle and beside its sink,
-counted from the sink, so that the chains are routed on M5 to M7 like the
-rest of the trunk. Side by side they were joined on M2 to M4 alone, and
-before the chains were counted from the sink, every other chain had its
-last stage beside its tap or gate (57 ``clk`` trunk nets of 0.1 to 1.4 um).
-The chain at ``cfg_clk``'s port takes 24 um steps, so that seven stages of
-about 41 ps make up the 290 ps in place of ten of 32 ps, with fewer pins to
-reach from M5. A spaced stage adds about 32 ps, and the first round takes
-only whole stages, so that it falls short rather than over.
-
-Every pin of a trunk net costs M2 to M4 wire where the router climbs from
-the cell to M5, and the cells differ: reaching a BUFx12 input takes about
-0.58 um, a BUFx16f input 0.29 um and a BUFx4 pin about 0.33 um. So the
-builder's BUFx12 buffers become BUFx16f once the tree is built, and the
-clock nets' split buffers are BUFx16f as well.
+next, alternately at its cell and a step towards the core's middle, so that
+the chains are routed on M5 to M7 like the rest of the trunk; side by side
+they were joined on M2 to M4 alone. A spaced stage adds about 32 ps, and the
+first round takes only whole stages, so that it falls short rather than
+over.
 
 One tap is the limit on ``clk`` skew at the clock stage. The tap over bank 0 draws its
 share from a band 10 um tall above the macros and a few flip-flops at the
