@@ -155,5 +155,48 @@ endpoints lay, and the hold ECO got a limit of its own, 1,000
 Results
 -------
 
-The hold ECO's route and everything after it were running when this part
-of the record was committed.
+Hold ECO route: 2,009 s at 14 threads, 26.7 GB, 0 violations. Final stage
+104 s. ``make signoff SIGNOFF_FLAGS=--record`` at 043dfe3 in that build
+folder::
+
+    SIGNOFF FAIL dfa_engine (not signed off): 25 passed; failed: slack, clocks, electrical
+    fail setup/func/SS: -0.006632 ns (at least 0), result_valid1$_SDFF_PN0_/QN to slot_byte[18]$_DFF_P_/D; 4 of 19541 endpoints miss
+    fail hold/func/FF: -0.001413 ns (at least 0), scan_in[4] to u_slots.slots[1].u_slot.word[32]$_DFF_P_/SI; 1 of 19535 endpoints miss
+    fail slew/func/SS: 2 pins over; worst _79920_/A 0.07807 ns (at most 0.07), load_slew41078/Y 0.07011 ns (at most 0.07)
+    fail slew/func/TT: 63.868 ps (at most 45), u_stream_in.queue[0].ring[0]$_DFFE_PP_/CLK; 2 of 9303 pins over
+
+=============================== ================== ==================
+Figure                          ninth pass         tenth pass
+=============================== ================== ==================
+setup at SS                     +7.6 ps            -6.6 ps (4 endpoints)
+hold at FF                      +3.5 ps            -1.4 ps (1 endpoint)
+``clk`` skew at SS / FF         59.5 / 36.6 ps     67.9 / 46.4 ps
+macro leads at SS               42.0 to 63.8 ps    27.6 to 65.0 ps
+macro leads at FF               21.2 to 39.8 ps    19.0 to 42.7 ps
+trunk share clk / cfg_clk /     94.7 / 92.4 /      94.1 / 96.4 /
+mem_clk / all                   94.1 / 94.6%       92.3 / 94.0%
+placed cells                    69,331             70,306 (+19.2%)
+hold cells                      4,789              5,696
+=============================== ================== ==================
+
+The hold ECO's route took up to 11.6 ps of setup (slot_byte[18] from 5 ps
+on the stage's model to -6.6 ps) and 12.4 ps of hold from the stage's
+model, against up to 7.5 ps on the ninth pass, and made bank 1's way 1 late
+again (27.6 ps against 53.4 ps on the model). Our trunk check also finds a
+trim stage of the ECO stage (``clock_trim_6540712``) whose output net has
+no load and so no wire: a stage whose loads the trim moved elsewhere was
+left in. Scan shift, four-state, grade, floorplan, SLVT, utilization and
+cell count pass; the views were built and read back (49 passed).
+
+Conclusion
+----------
+
+The clock-stage changes pass the trunk share for ``cfg_clk`` (96.4% on the
+final database), but not for ``clk`` or ``mem_clk``, and they leave the ECO
+stage a skew that its trim mends with 67 stages, which cost hold and setup
+after the last route. The head's flow went back to the ninth pass's
+(0e1c598), which is signed off. What this pass taught, for a later run from
+the clock stage: the longer chain at ``cfg_clk``'s port on its own; pin
+access costs 0.3 to 0.4 um a trunk pin whatever the cell, so the ``clk``
+share needs about 7.4 um of trunk a pin against 6.6; and the ECO trim must
+not leave a stage without loads.

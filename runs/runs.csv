@@ -67,3 +67,6 @@ backend-9,42ae8e6,final and sign-off,7.6,0.0,3.5,,0,27597.0,69331,SIGNOFF PASS (
 backend-10,09dd581,clock stage (balance chains from the sink; BUFx16f tree buffers; cfg_clk port step 24),,,,,,27597.0,,clk skew 74.9 ps SS / 41.6 FF (73.5 / 39.9 before); macro leads 38.3-63.6 SS; setup met (-9.8 before); 2484 hold cells (2626); cfg_clk 7 stages
 backend-10,09dd581,global route,0.0,0.0,0.0,0,,27597.0,68358,807 s; setup and hold met at SS and FF on global-route estimates; clk skew 99.5 SS / 70.8 FF on them (99.2 / 50.5 before)
 backend-10,09dd581,detailed route,,,,,0,27597.0,,1989 s at 14 threads 26.4 GB; trunk share clk 94.4% cfg_clk 96.5% mem_clk 92.9% all 94.4%
+backend-10,043dfe3,hold ECO (14 ps margin; stopped),,,,,,27597.0,,FLW-0143: 1919 endpoints under 14 ps against the ECO limit of 600; scan hops at the earlier repairs' 10 ps margin
+backend-10,043dfe3,hold ECO (11 ps margin) and its route,,,,,0,27597.0,,730 endpoints under 11 ps; 738 hold buffers; trim model skew 54.3 ps; all macro leads 50.7-61.7 ps on the model; route 2009 s at 14 threads 26.7 GB
+backend-10,043dfe3,final and sign-off,-6.6,-13.5,-1.4,,0,27597.0,70306,SIGNOFF FAIL (slack clocks electrical); clk skew 67.9 SS / 46.4 FF; macro leads 27.6-65.0 SS; trunk clk 94.1% cfg_clk 96.4% mem_clk 92.3% all 94.0%; flow reverted to the ninth pass's at 0e1c598
