@@ -25,6 +25,11 @@ lead the flip-flops by less than the specification's 50 ps at SS, and four
 by less than 30 ps at FF. Both stand in `signoff/pending`; the other own
 checks pass. Hold is met by 3.5 ps at FF, under the 6 ps that a block
 should keep for flat timing at its top (Open).
+A tenth pass changed the clock stage for the trunk share (balance chains
+placed from their sink, BUFx16f tree buffers, a longer chain at `cfg_clk`'s
+port): `cfg_clk` passed at 96.4%, but `clk` and `mem_clk` did not, and the
+pass ended in SIGNOFF FAIL on small setup, hold and slew misses
+(`runs/backend-10.rst`). The head's flow went back to the ninth pass's.
 **Version 1.3 is commit 9c502e2**: its release run (`signoff run
 signoff/dfa_engine.toml --release` in the eighth pass's checkout and build)
 gives SIGNOFF PASS, 29 checks (`runs/release-1.3.rst`). No release run was
@@ -146,10 +151,15 @@ views are abstract and typical-only.
   a trial that kept the clock-tree wires through the ECO route (94.1%, fifth
   pass), and a clock-stage trial with balance stages 16 um apart, which
   estimated `clk` at 95.5% but left `cfg_clk` and `mem_clk` under 95% and
-  added 9.6 ps of skew (ninth pass, not in the flow). Not yet tried, since
-  each needs a run from the clock stage on: clock gates and buffers of the
-  short trunk nets placed further apart, fewer and longer `cfg_clk` balance
-  stages, a tree root routed from the trunk layers down.
+  added 9.6 ps of skew (ninth pass, not in the flow), and the tenth pass's
+  clock stage (balance chains placed from their sink, so that no stage
+  stands beside its sink, BUFx16f tree buffers and 24 um steps in
+  `cfg_clk`'s port chain), which took `cfg_clk` to 96.4% but left `clk` at
+  94.1% and `mem_clk` at 92.3%, and failed sign-off (`runs/backend-10.rst`).
+  That pass measured 0.3 to 0.4 um of M2 to M4 a trunk pin whatever the
+  cell, so `clk` needs about 7.4 um of trunk a pin against its 6.6. Not yet
+  tried: `cfg_clk`'s longer port chain alone, and fewer trunk pins for
+  `clk` (longer balance steps with a skew cost, fewer builder levels).
 - Macro clock lead (in `signoff/pending`): 42.0 to 63.8 ps at SS against 50
   to 70, and 21.2 ps at FF against at least 30 (ninth pass). The hold ECO's
   half stages put all four misses of the eighth pass inside the window on
@@ -179,8 +189,10 @@ views are abstract and typical-only.
   apply.
 - The mutant that survives (control mutant 96) is redundant logic, and no
   input can catch it (`runs/backend-3.rst`).
-- CI (`make ci`): in a fresh clone at commit 42ae8e6 all 9 steps passed.
-  Later commits change records and documents only.
+- CI (`make ci`): in a fresh clone at commit 76d77c6, whose flow is the
+  head's, all 9 steps passed (and at 283ce6b with the tenth pass's flow).
+  Later commits change records, documents and the flow back to that of
+  76d77c6 only.
 
 ## Documents
 
