@@ -30,7 +30,7 @@ or kept with the reason below.
        builder ``model/image.py`` rejects an image that breaks the rule, and
        ``make test-model`` sees it reject
        ``tests/cases/bad_image/image.hex``.
-     - passes (``make bench`` and ``make test-model``, sign-off bench of the eighth pass at dd4502a)
+     - passes (``make bench`` and ``make test-model``, sign-off bench of the ninth pass at 42ae8e6)
    * - 2
      - Sixteen entries do not sustain 1.6 bytes a cycle. Each entry lives
        about 218 cycles (200 at the port plus allocation, two crossings, fill
@@ -54,7 +54,7 @@ or kept with the reason below.
        contexts with room, and ``s_axis_tready`` low stays as a fallback.
      - ``test=backpressure``, with one parked, full context while the others
        keep receiving words, and a word sent to a full context
-     - passes (``make bench``, sign-off bench of the eighth pass at dd4502a)
+     - passes (``make bench``, sign-off bench of the ninth pass at 42ae8e6)
    * - 4
      - A byte resolved on line N+1 of a wide node is looked up at t and t+5,
        so the next byte issues at t+10 and breaks a five-cycle bound per
@@ -64,14 +64,14 @@ or kept with the reason below.
        specification states the bound per lookup.
      - The issue-spacing assertion on each lookup, on in every bench run, and
        ``test=wide_nodes``
-     - passes (``make bench``, sign-off bench of the eighth pass at dd4502a)
+     - passes (``make bench``, sign-off bench of the ninth pass at 42ae8e6)
    * - 5
      - A range on line N+2 adds its offset to N, which the flow no longer
        holds.
      - minor
      - The offset counts from the line that holds the range.
      - ``test=wide_nodes``, with a range taken on the third line
-     - passes (``make bench``, sign-off bench of the eighth pass at dd4502a)
+     - passes (``make bench``, sign-off bench of the ninth pass at 42ae8e6)
    * - 6
      - Ten flows in lockstep reach a word boundary within 5 cycles. The
        single-port byte buffer, shared with ``stream_in`` writes, cannot give
@@ -83,7 +83,7 @@ or kept with the reason below.
        writes.
      - ``test=workload`` (ten flows starting on word boundaries with input
        traffic) under the per-lookup assertion
-     - passes (``make bench``, sign-off bench of the eighth pass at dd4502a)
+     - passes (``make bench``, sign-off bench of the ninth pass at 42ae8e6)
    * - 7
      - Both banks retire flows near a fill write. The parked flow's
        write-back is queued past the release at W+5. It then either writes
@@ -96,7 +96,7 @@ or kept with the reason below.
        its write-back.
      - ``model/loop.m`` with the write-back queue, and ``test=collisions``
        (flows retiring from both banks around fill writes)
-     - passes (``make bench``, sign-off bench of the eighth pass at dd4502a; ``make model`` at freeze)
+     - passes (``make bench``, sign-off bench of the ninth pass at 42ae8e6; ``make model`` at freeze)
    * - 8
      - ``rst_n`` zeroes the core write pointer of the request FIFO while the
        memory read pointer stays at 5, so 11 stale requests go out. A stale
@@ -107,7 +107,7 @@ or kept with the reason below.
        drop set, and the memory side drops fills while the core is in reset.
      - ``test=reset_core`` (requests held behind ``mem_req_ready`` low and
        fills queued), and ``model/messages.m`` with resets
-     - passes (``make bench``, sign-off bench of the eighth pass at dd4502a; ``make model`` at freeze)
+     - passes (``make bench``, sign-off bench of the ninth pass at 42ae8e6; ``make model`` at freeze)
    * - 9
      - After ``mem_rst_n`` the miss table sends id 3 again. If the fabric
        still returns the first fill, the second one later lands on a new
@@ -118,7 +118,7 @@ or kept with the reason below.
        testbench's memory model obeys it.
      - ``test=reset_mem_cfg`` (a memory reset in mid-traffic and an access in
        the first cycle after it)
-     - passes (``make bench``, sign-off bench of the eighth pass at dd4502a)
+     - passes (``make bench``, sign-off bench of the ninth pass at 42ae8e6)
    * - 10
      - Fills A and B both read the tag word of set 5 before either writes.
        B writes back A's victim tag with its own way, so tag X points at A's
@@ -127,7 +127,7 @@ or kept with the reason below.
      - One fill at a time is open in a bank, from its tag read to its write.
      - ``test=collisions`` (two fills to one set back to back), and
        ``model/loop.m``
-     - passes (``make bench``, sign-off bench of the eighth pass at dd4502a; ``make model`` at freeze)
+     - passes (``make bench``, sign-off bench of the ninth pass at 42ae8e6; ``make model`` at freeze)
    * - 11
      - ``cells = 100000`` in the locked limits allows 150,000 synthesized
        cells, because sign-off reads it as the planned size and allows 1.5
@@ -139,7 +139,7 @@ or kept with the reason below.
        the placed-cell count reported against 50,000.
      - The first synthesis's cell count and the placed count in the run
        table in ``runs/``
-     - 68,936 placed cells against the corrected plan of 59,000, within our check's fifth (``make check-own-cells``, eighth pass at dd4502a)
+     - 69,331 placed cells against the corrected plan of 59,000, within our check's fifth (``make check-own-cells``, ninth pass at 42ae8e6)
    * - 12
      - The locked limits did not hold the grade. An SDC with only 5% derates
        and the kit's SRAM view passed, judging the SRAM read at 240 ps
@@ -152,7 +152,7 @@ or kept with the reason below.
        clocks. The header of the limits file records the grade.
      - ``make check-grade`` in CI, seen to fail on
        ``tests/cases/grade/bad_derate.sdc`` (1.05 on data cells)
-     - passes (CI, sign-off bench of the eighth pass at dd4502a)
+     - passes (CI, sign-off bench of the ninth pass at 42ae8e6)
    * - 13
      - ``clock_slew_ps`` is judged at the typical corner. A tree at 45 ps at
        TT is 65 to 68 ps at SS.
@@ -161,7 +161,7 @@ or kept with the reason below.
        electrical check, and the grade check holds its presence. The limits
        keep 45 ps at TT as well.
      - Sign-off's electrical check at SS, and ``make check-grade``
-     - passes: every register clock pin within 45 ps at SS, TT and FF (sign-off clocks and electrical, eighth pass at dd4502a; 18 pins at 60.8 ps at TT on the third pass)
+     - passes: every register clock pin within 45 ps at SS, TT and FF (sign-off clocks and electrical, ninth pass at 42ae8e6; 18 pins at 60.8 ps at TT on the third pass)
    * - 14
      - With the grid fed over all M9 straps, the drop reads under 1%, so the
        3% limit is met for free.
@@ -170,14 +170,14 @@ or kept with the reason below.
        assumption, join the locked limits with the outline at RTL freeze.
      - Sign-off's ir check with the bump-pitch sources, which join at RTL
        freeze
-     - passes: 2.22% on the worst rail (sign-off, eighth pass at dd4502a)
+     - passes (sign-off ir, ninth pass at 42ae8e6; 2.22% on the worst rail on the eighth pass)
    * - 15
      - ``max_delay_ns`` was below the bound. 1176.5 ps in the SDC against
        1.176 ns in the limits fails by 0.5 ps.
      - minor
      - The limits now give 1.1765.
      - Sign-off's sdc check
-     - passes (sign-off sdc, eighth pass at dd4502a)
+     - passes (sign-off sdc, ninth pass at 42ae8e6)
 
 A second reading of the specification, against the requirements, gave the
 cases below. Each was worked through on the design as it stood and given a
@@ -206,7 +206,7 @@ bench run. Where the design already held, it was left alone.
      - ``test=table_full``, phases with 13 and with 64 contexts kept
        supplied, checking the 4,096-cycle bound and that every context sends
        a record in every window of 8,192 cycles
-     - passes (``make bench``, sign-off bench of the eighth pass at dd4502a)
+     - passes (``make bench``, sign-off bench of the ninth pass at 42ae8e6)
    * - 17
      - A partial last word (a 21-byte packet as beats of 8, 8 and 5 bytes)
        has no stored length, so the walk runs over invalid bytes.
@@ -218,7 +218,7 @@ bench run. Where the design already held, it was left alone.
        at ``ROOT_NODE``.
      - ``test=partial``, with the 8, 8, 5 and 0 byte case and an empty
        ending word
-     - passes (``make bench``, sign-off bench of the eighth pass at dd4502a)
+     - passes (``make bench``, sign-off bench of the ninth pass at 42ae8e6)
    * - 18
      - A range reaches only 32,768 lines either way, so a node far from two
        of its targets cannot be encoded, and large rule sets do not fit.
@@ -227,7 +227,7 @@ bench run. Where the design already held, it was left alone.
        The image builder picks it for far targets.
      - ``make test-model``, and ``test=wide_nodes``, whose last phase walks
        the case ``far_targets`` with nodes near lines 0, 400,000 and 900,000
-     - passes (``make bench`` and ``make test-model``, sign-off bench of the eighth pass at dd4502a)
+     - passes (``make bench`` and ``make test-model``, sign-off bench of the ninth pass at 42ae8e6)
    * - 19
      - Under ``rst_n`` alone, a request offered with ``mem_req_ready`` low
        could be withdrawn, or kept without joining the drop set, so that its
@@ -237,7 +237,7 @@ bench run. Where the design already held, it was left alone.
        the drop set (interface, section Resets).
      - ``test=reset_core``, with ``mem_req_ready`` low through the reset and
        the old fill returned after the new request
-     - passes (``make bench``, sign-off bench of the eighth pass at dd4502a)
+     - passes (``make bench``, sign-off bench of the ninth pass at 42ae8e6)
    * - 20
      - The synchronizer output fell asynchronously into synchronous resets,
        so the bits of one ``cfg_clk`` write could clear a cycle apart and the
@@ -249,7 +249,7 @@ bench run. Where the design already held, it was left alone.
        ``test_mode`` bypass stays.
      - ``test=reset_mem_cfg`` with ``cfg_rst_n`` at a random phase during a
        pending write, and the four-state reset simulation
-     - ``test=reset_mem_cfg`` passes; the four-state simulation passes on the RTL and on the final netlist (eighth pass at dd4502a; it failed on ``scan_out`` on the third pass)
+     - ``test=reset_mem_cfg`` passes; the four-state simulation passes on the RTL and on the final netlist (ninth pass at 42ae8e6; it failed on ``scan_out`` on the third pass)
    * - 21
      - A room bit that falls only after the fourth word's second beat lets
        the parser start a fifth word, which drops ``s_axis_tready`` and
@@ -261,7 +261,7 @@ bench run. Where the design already held, it was left alone.
      - ``test=backpressure``, whose last phase parks a context inside a word
        and sends it words back to back, starting each one cycle after the
        last beat, until room reads 0 after exactly three words
-     - passes (``make bench``, sign-off bench of the eighth pass at dd4502a)
+     - passes (``make bench``, sign-off bench of the ninth pass at 42ae8e6)
 
 One case was not pressed and is measured at the first clock tree. At FF the
 early macro clock leaves about 30 to 35 ps of lead against the macros' 50 ps
