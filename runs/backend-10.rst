@@ -188,6 +188,16 @@ no load and so no wire: a stage whose loads the trim moved elsewhere was
 left in. Scan shift, four-state, grade, floorplan, SLVT, utilization and
 cell count pass; the views were built and read back (49 passed).
 
+Where the last route moved the clock: the SS arrival at every ``clk``
+register and macro clock pin was read in two scratch timing sessions, on the
+ECO route (``5_3_eco`` with its SPEF) and on the final database. Apart from
+the trim's own stages (about 27 and 56 ps, one and two stages), 7,100 of
+the 7,987 flip-flops moved by -4 to +3 ps, and 96 moved 9 to 10 ps earlier:
+slot word registers of slots 6, 8 and 9, behind their clock gates' clones.
+Bank 1's way 1, fed one level up through its half stage, came 44 ps later
+than on the ECO route, 26 ps later than the stage's model. Why those
+branches moved was not read in this session.
+
 Conclusion
 ----------
 
