@@ -178,6 +178,10 @@ views are abstract and typical-only.
   timing than alone and tell a block to keep that margin. The hold ECO's
   11 ps on its model lost up to 7.5 ps in its own route. The chip team
   should time this block's hold flat.
+- The ECO stage's clock trim can leave a stage without loads: on the tenth
+  pass `clock_trim_6540712` drove a net with no load and no wire, which
+  our trunk check reports. The ninth pass has none. Not yet mended in
+  `flow/clock_trim.tcl`.
 - About 4,800 hold and scan-hold cells, most of them on scan hops between
   leaf clusters; stitching again after the tree is not yet done.
 - Miss throughput below 800 bytes per kcycle at `MISS_DEPTH` 8, from the
