@@ -91,14 +91,20 @@ First detailed route
 ``5_2_route.odb`` (the eighth pass found the share of the first route
 within 0.2 points of the final one):
 
-=========== ====================== ======================
-Clock       ninth pass (final)     this pass (first route)
-=========== ====================== ======================
-``clk``     94.7%                  94.4% (6,129.8 um, 935 pins)
-``cfg_clk`` 92.4%                  96.5% (237.5 um, 27 pins)
-``mem_clk`` 94.1%                  92.9% (398.9 um, 71 pins)
-all         94.6%                  94.4%
-=========== ====================== ======================
+=========== ======================= ======================
+Clock       ninth pass's clock      this pass (first route)
+            stage (first route)
+=========== ======================= ======================
+``clk``     95.0% (5,678.6 um)      94.4% (6,129.8 um, 935 pins)
+``cfg_clk`` 93.3% (166.8 um)        96.5% (237.5 um, 27 pins)
+``mem_clk`` 94.2% (400.8 um)        92.9% (398.9 um, 71 pins)
+all         94.9%                   94.4%
+=========== ======================= ======================
+
+The left column is the first route of the same placement with the ninth
+pass's clock stage (a run of the ninth pass's flow from the same empty build folder, made in this session); the
+ninth pass's final figures were 94.7%, 92.4%, 94.1% and 94.6%. ``clk``
+reads 95.0% there but lies just under 95% unrounded, which the check fails.
 
 ``cfg_clk`` passes for the first time: the longer port chain adds trunk
 wire on M5 and takes pins away. ``clk`` and ``mem_clk`` do not. The M2 to
