@@ -30,6 +30,8 @@ placed from their sink, BUFx16f tree buffers, a longer chain at `cfg_clk`'s
 port): `cfg_clk` passed at 96.4%, but `clk` and `mem_clk` did not, and the
 pass ended in SIGNOFF FAIL on small setup, hold and slew misses
 (`runs/backend-10.rst`). The head's flow went back to the ninth pass's.
+An eleventh pass runs that flow from an empty build folder; up to the hold
+ECO its figures equal the ninth pass's stage by stage (`runs/backend-11.rst`).
 **Version 1.3 is commit 9c502e2**: its release run (`signoff run
 signoff/dfa_engine.toml --release` in the eighth pass's checkout and build)
 gives SIGNOFF PASS, 29 checks (`runs/release-1.3.rst`). No release run was
