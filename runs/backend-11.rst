@@ -47,5 +47,23 @@ The clock stage's figures equal the eighth and ninth passes' (73.5 and
 trunk share equals the eighth pass's first route (94.9% in all), and the
 hold ECO's figures equal the ninth pass's (the same macro leads on its
 model, 414 endpoints), so the stages repeat exactly at their pinned thread
-counts. The hold ECO's route, the final stage and sign-off were still
-running when this record was committed.
+counts.
+
+Results
+-------
+
+Hold ECO stage 675 s (4.9 GB), its route 1,979 s at 14 threads (26.6 GB, 0
+violations). ``make signoff SIGNOFF_FLAGS=--record`` ended::
+
+    SIGNOFF PASS dfa_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` as written by this run is the ninth pass's, figure for
+figure (setup +7.6 ps at SS, hold +3.5 ps at FF, 69,331 cells). Our own
+checks give the ninth pass's figures too: trunk share ``clk`` 94.7%,
+``cfg_clk`` 92.4%, ``mem_clk`` 94.1%, 94.6% in all (fails); 69,331 cells,
++17.5% (48,075 synthesis, 14,994 repair buffers, 1,394 clock tree, 4,789
+hold, 79 ties), SLVT 5.7%, utilization 56.1%, scan shift and four-state
+pass; the views were built and read back (49 passed). ``make views-table``
+and ``make final-image`` then ran on this database (``runs/views.rst``,
+``runs/routed.png``): as signed off, our port figures are 16.5 to 70.2 ps
+larger than the Liberty models', as on the eighth pass.

@@ -72,3 +72,4 @@ backend-10,043dfe3,hold ECO (11 ps margin) and its route,,,,,0,27597.0,,730 endp
 backend-10,043dfe3,final and sign-off,-6.6,-13.5,-1.4,,0,27597.0,70306,SIGNOFF FAIL (slack clocks electrical); clk skew 67.9 SS / 46.4 FF; macro leads 27.6-65.0 SS; trunk clk 94.1% cfg_clk 96.4% mem_clk 92.3% all 94.0%; flow reverted to the ninth pass's at 0e1c598
 backend-11,b335baf,synthesis to global route (flow of 42ae8e6; empty build folder),0.0,0.0,0.0,0,,27597.0,,synthesis 91 s; global placement 502 s; clock stage 770 s (clk skew 73.5 ps SS / 39.9 FF; 2626 hold cells; setup -9.8 ps); global route 963 s
 backend-11,0e1c598,detailed route,,,,,0,27597.0,,1802 s at 14 threads 26.1 GB; trunk share clk 95.0% (just under) cfg_clk 93.3% mem_clk 94.2% all 94.9%
+backend-11,0e1c598,final and sign-off,7.6,0.0,3.5,,0,27597.0,69331,SIGNOFF PASS (28); every figure equal to the ninth pass; trunk share 94.6% (own check fails); hold ECO 675 s; its route 1979 s at 14 threads 26.6 GB

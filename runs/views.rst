@@ -7,9 +7,9 @@ and its SPEF, one corner a session. Here a few of their arcs are compared
 with our own STA of the same database, cell libraries and SPEF at the same
 corner.
 
-The figures come from the eighth pass (build begun empty at 0386a52, ECO
-stage at 09c1d64, hold ECO onward at dd4502a), that is
-``build/dfa_engine/6_final.odb`` of 2026-12-22 04:03. This page is written
+The figures come from the eleventh pass (make signoff at 0e1c598, the ninth
+pass's flow from an empty build folder), that is
+``build/dfa_engine/6_final.odb`` of 2026-12-22 21:49. This page is written
 by ``make views-table``, which runs ``scripts/liberty_spot_check.tcl`` once
 per corner and then once more for the table. The same command regenerates it
 whenever the database changes.
@@ -44,25 +44,25 @@ figures below rests on the SRAM views.
 Corner Figure                                   Model    As         As         Slack,   Slack,
                                                          modelled   signed off model    own
 ====== ======================================== ======== ========== ========== ======== ========
-SS     s_axis_tdata[0] setup to clk             -179.6   -179.6     -149.1     479.3    448.7
-SS     m_axis_tvalid clock to output, 4 fF      554.0    560.8      624.2      538.7    468.5
-SS     clk capacitance                          2.450    2.450      2.450
-SS     cfg_clk capacitance                      2.702    2.702      2.702
+SS     s_axis_tdata[0] setup to clk             -178.3   -178.3     -147.7     477.2    446.6
+SS     m_axis_tvalid clock to output, 4 fF      554.1    560.8      624.3      539.5    469.3
+SS     clk capacitance                          2.467    2.467      2.467
+SS     cfg_clk capacitance                      2.678    2.678      2.678
 SS     mem_clk capacitance                      2.443    2.443      2.443
-TT     s_axis_tdata[0] setup to clk             -147.0   -147.0     -125.1     554.6    532.8
-TT     m_axis_tvalid clock to output, 4 fF      406.9    411.3      456.6      577.8    528.1
-TT     clk capacitance                          2.632    2.632      2.632
-TT     cfg_clk capacitance                      2.731    2.731      2.731
+TT     s_axis_tdata[0] setup to clk             -146.1   -146.1     -124.2     552.7    530.7
+TT     m_axis_tvalid clock to output, 4 fF      406.8    411.3      456.6      579.1    529.3
+TT     clk capacitance                          2.649    2.649      2.649
+TT     cfg_clk capacitance                      2.708    2.708      2.708
 TT     mem_clk capacitance                      2.625    2.625      2.625
-FF     s_axis_tdata[0] setup to clk             -125.9   -125.9     -109.4     594.7    578.2
-FF     m_axis_tvalid clock to output, 4 fF      324.3    327.4      362.6      599.3    561.0
-FF     clk capacitance                          2.907    2.907      2.907
-FF     cfg_clk capacitance                      2.779    2.779      2.779
+FF     s_axis_tdata[0] setup to clk             -125.3   -125.3     -108.8     593.8    577.3
+FF     m_axis_tvalid clock to output, 4 fF      324.2    327.2      362.5      599.7    561.5
+FF     clk capacitance                          2.924    2.924      2.924
+FF     cfg_clk capacitance                      2.756    2.756      2.756
 FF     mem_clk capacitance                      2.900    2.900      2.900
 ====== ======================================== ======== ========== ========== ======== ========
 
 As modelled, our own setup figures and clock pin capacitances equal the
-model's to within 0.1 ps and 0.01 fF. Our own clock to output is 3.1 to 6.8
+model's to within 0.1 ps and 0.01 fF. Our own clock to output is 3.0 to 6.8
 ps later than the model's. The model takes the load dependence of that arc
 from its driver cell's table, so the block's own wire from the driver to the
 pin drops out of the load.
