@@ -30,8 +30,10 @@ placed from their sink, BUFx16f tree buffers, a longer chain at `cfg_clk`'s
 port): `cfg_clk` passed at 96.4%, but `clk` and `mem_clk` did not, and the
 pass ended in SIGNOFF FAIL on small setup, hold and slew misses
 (`runs/backend-10.rst`). The head's flow went back to the ninth pass's.
-An eleventh pass runs that flow from an empty build folder; up to the hold
-ECO its figures equal the ninth pass's stage by stage (`runs/backend-11.rst`).
+An eleventh pass ran that flow from an empty build folder on a new machine
+(`make signoff` begun at b335baf and ended at 0e1c598, both with the flow
+of 42ae8e6): SIGNOFF PASS with the ninth pass's figures, stage by stage and
+in `runs/signoff.csv` (`runs/backend-11.rst`).
 **Version 1.3 is commit 9c502e2**: its release run (`signoff run
 signoff/dfa_engine.toml --release` in the eighth pass's checkout and build)
 gives SIGNOFF PASS, 29 checks (`runs/release-1.3.rst`). No release run was
@@ -45,7 +47,9 @@ commit 674f372 (SIGNOFF FAIL on slack and electrical,
 ## Targets and measured results
 
 All figures are from the ninth pass (`make signoff` at 42ae8e6,
-`runs/backend-9.rst`, sign-off figures in `runs/signoff.csv`) unless a row
+`runs/backend-9.rst`, sign-off figures in `runs/signoff.csv`), which the
+eleventh pass (0e1c598, from an empty build folder) repeated figure for
+figure, unless a row
 names another run.
 
 | target | goal | measured | where |
@@ -64,7 +68,7 @@ names another run.
 | macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 42.0 to 63.8 ps at SS, 21.2 to 39.8 ps at FF: seven of nine pins inside at SS; bank 1's tag (42.0) and way 1 (48.9) under; four pins under 30 ps at FF; timing at the macros met (open) | `final_clocks.rpt` |
 | SLVT share | at most 28% | 5.7% | `make check-own-cells` |
 | placed cells | corrected plan 59,000, within a fifth | 69,331, +17.5% (48,075 synthesis, 14,994 repair buffers, 1,394 clock tree, 4,789 hold, 79 ties) | `make check-own-cells` |
-| static IR drop | at most 3% per rail | 2.22% on the worst rail (15.5 mV), 50 um bumps (eighth pass; the ninth pass's sign-off ir passed, its figure not recorded) | sign-off ir |
+| static IR drop | at most 3% per rail | 2.22% on the worst rail (15.5 mV), 50 um bumps (eleventh pass; the same on the eighth) | sign-off ir |
 | clock-trunk wire on M5 to M7 | at least 95% for each clock | clk 94.7%, mem_clk 94.1%, cfg_clk 92.4%; 94.6% in all (fails) | `make check-own-trunk` |
 | scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
 | line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage |
@@ -129,10 +133,10 @@ views are abstract and typical-only.
   straps went to a 6.25 um pitch.
 - Equivalence, crossings, LVS, DRC, routing, structure, gate simulation and
   the die area goal pass.
-- Hand-off views built by `make views` in the ninth pass and read back by
-  `make check-views` (49 checks, three bad views that must fail); the
-  Liberty spot check in `runs/views.rst` and the routed picture are still
-  the eighth pass's.
+- Hand-off views built by `make views` in the ninth and eleventh passes and
+  read back by `make check-views` (49 checks, three bad views that must
+  fail); the Liberty spot check in `runs/views.rst` and the routed picture
+  are the eleventh pass's.
 - Specification, interface, review table and integration notes (`doc/`); two
   Murphi models of the miss protocol (`make model`); reference model and
   bench cases.
