@@ -131,6 +131,21 @@ proc trim_changed_nets {} {
   }
   return $changed
 }
+# A net that a moved feed leaves with no load marks its driver, so that the
+# driver goes with the other emptied clock buffers before placement. On the
+# tenth pass a trim stage before bank 1's way 1 was left so, driving a net
+# with no load and no wire.
+proc mark_if_emptied { net_name } {
+  set net [[ord::get_db_block] findNet $net_name]
+  if { $net == "NULL" || [llength [$net getITerms]] != 1 } {
+    return
+  }
+  set driver [trim_driver $net]
+  if { $driver != "" } {
+    utl::info FLW 160 "clock buffer [[$driver getInst] getName] lost its last load to a moved macro feed"
+    lappend ::trim_emptied [[$driver getInst] getName]
+  }
+}
 proc advance_late_macros { clock_name port } {
   set block [ord::get_db_block]
   trim_tree $port
@@ -189,6 +204,7 @@ proc advance_late_macros { clock_name port } {
     disconnect_pin [get_nets [$input_net getName]] [get_pins "[$buffer getName]/A"]
     connect_pin [get_nets [$upper_net getName]] [get_pins "[$buffer getName]/A"]
     lappend ::hold_macro_nets [$input_net getName] [$upper_net getName]
+    mark_if_emptied [$input_net getName]
     utl::info FLW 152 [format "macro %s: lead %.1f ps, buffer %s moved from %s to %s (%.1f ps earlier at SS before wire)" \
                          [join $macro_pins] $lead [$buffer getName] [$input_net getName] [$upper_net getName] $gain]
     incr moved
@@ -293,6 +309,7 @@ proc macro_half_stages { clock_name port } {
       # The old net lost its load and is estimated from placement; the net
       # one level up gains a pin beside its old load and keeps its record.
       lappend ::hold_macro_nets [$input_net getName]
+      mark_if_emptied [$input_net getName]
       lappend staged [list $half_name $buffer_name $names $lead behind [$input_net getName]]
       incr serial
     }
