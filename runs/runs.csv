@@ -73,3 +73,6 @@ backend-10,043dfe3,final and sign-off,-6.6,-13.5,-1.4,,0,27597.0,70306,SIGNOFF F
 backend-11,b335baf,synthesis to global route (flow of 42ae8e6; empty build folder),0.0,0.0,0.0,0,,27597.0,,synthesis 91 s; global placement 502 s; clock stage 770 s (clk skew 73.5 ps SS / 39.9 FF; 2626 hold cells; setup -9.8 ps); global route 963 s
 backend-11,0e1c598,detailed route,,,,,0,27597.0,,1802 s at 14 threads 26.1 GB; trunk share clk 95.0% (just under) cfg_clk 93.3% mem_clk 94.2% all 94.9%
 backend-11,0e1c598,final and sign-off,7.6,0.0,3.5,,0,27597.0,69331,SIGNOFF PASS (28); every figure equal to the ninth pass; trunk share 94.6% (own check fails); hold ECO 675 s; its route 1979 s at 14 threads 26.6 GB
+backend-12,e2680d2+994bb58 diff,clock stage trials a to e (scan stitch of the eleventh pass),,,,,,27597.0,,cfg_clk port chain 24 um in all; clk trunk pins 971/951/905/905/905 and estimated share 95.0/95.1/96.0/96.0/96.0%; mem_clk estimated 94.9/94.9/94.9/94.2/94.8%; clk skew 73.5-75.1 ps SS; 722-767 s each at 4 threads
+backend-12,994bb58,clock stage and global route (trial c),0.0,0.0,0.0,0,,27597.0,,clk skew 74.9 SS / 43.9 FF at the clock stage and 125.7 / 77.4 at global route; 2627 hold cells; setup met after the clock stage; global route 1062 s
+backend-12,994bb58,detailed route,,,,,0,27597.0,,1964 s at 14 threads 25.9 GB; trunk share clk 95.0% (913 pins 6286.5 um 0.34 um a pin) cfg_clk 95.3% mem_clk 94.8% all 95.0%; 347 failing endpoints before the ECO
