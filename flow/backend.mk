@@ -128,6 +128,10 @@ MACRO_HALF_STAGE_CELLS ?= BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75
 # at 20,000 cells and more) found hold inside a block 4 to 6 ps worse in
 # flat timing at its top than alone, so the block keeps 6 ps after its route.
 HOLD_ECO_MARGIN        ?= 11
+# The hold ECO's own limit on endpoints: the twelfth pass's ECO route left
+# 655 under the 11 ps margin (467 of them scan hops, 420 within 4 ps of it), against
+# the ECO stage's 600 (ECO_MAX_ENDPOINTS).
+HOLD_ECO_MAX_ENDPOINTS ?= 1000
 
 # Final
 # Fillers of every flavour in use, since each cell's implant must be continued

@@ -489,8 +489,8 @@ dict for {name slack} $misses {
   utl::info FLW 142 [format "hold slack %.1f ps at %s" $slack $name]
 }
 
-if { [dict size $misses] > $::env(ECO_MAX_ENDPOINTS) } {
-  utl::error FLW 143 "[dict size $misses] endpoints under the hold margin are over the ECO limit of $::env(ECO_MAX_ENDPOINTS)"
+if { [dict size $misses] > $::env(HOLD_ECO_MAX_ENDPOINTS) } {
+  utl::error FLW 143 "[dict size $misses] endpoints under the hold margin are over the hold ECO's limit of $::env(HOLD_ECO_MAX_ENDPOINTS)"
 }
 
 if { [dict size $misses] > 0 } {
