@@ -883,7 +883,11 @@ then stays at most 68 ps and the branch it leaves is not the latest. A macro
 still outside 50 to 70 ps then gets a half stage, a single buffer of less
 delay than a balance stage: in front of its clock buffer when it is early,
 and between the net one level up and its clock buffer when it is late. The
-buffer size whose lead on the model lies nearest 60 ps is kept. That early
+buffer size whose lead on the model lies nearest 60 ps is kept. A buffer
+that such a move leaves with no load (a trim stage that fed only the moved
+buffer) is removed with the trim's other emptied buffers before placement;
+on the tenth pass one was left driving a net with no load and no wire
+(``runs/backend-12.rst``). That early
 edge gives the read path 60 ps and meets the macros' 50 ps input hold
 without delay chains.
 

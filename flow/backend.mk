@@ -19,12 +19,8 @@ SCAN_OUT_GATE        ?= AND2x2_ASAP7_75t_L
 # Clock tree
 CTS_BUFFERS          ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 CTS_ROOT_BUFFER      ?= BUFx12_ASAP7_75t_L
-# Leaf clusters of up to 20 registers within 30 um: each leaf buffer's input
-# is a trunk pin, whose access from M5 costs about 0.3 um of M2 to M4, so
-# fewer leaf buffers raise the trunk's share on M5 to M7 (12 and 20 um gave
-# 58 more leaf buffers on clk)
-CTS_SINK_CLUSTER     ?= 20
-CTS_SINK_DIAMETER    ?= 30
+CTS_SINK_CLUSTER     ?= 12
+CTS_SINK_DIAMETER    ?= 20
 # Longest wire between clock buffers, in um
 CTS_BUFFER_DISTANCE  ?= 40
 CTS_OPTIONS          ?=
@@ -42,13 +38,8 @@ CLOCK_SPLIT_SLEW     ?= 70
 CLOCK_SPLIT_BUFFER   ?= BUFx12_ASAP7_75t_L
 BALANCED_CLOCKS      ?= clk cfg_clk
 CLOCK_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_L
-# Distance between consecutive stages of a clock's balance chain, in um.
-# Each stage adds two trunk pins; at 12 um a stage gave about 5 um of trunk
-# a pin against the 6 um or more that a 95% share on M5 to M7 needs, so the
-# stages stand 16 um apart and fewer of them make up the delay.
-CLOCK_BALANCE_STEP   ?= 16
-# The same for the chain at a balanced clock's port
-CLOCK_PORT_CHAIN_STEP ?= 24
+# Distance between consecutive stages of a clock's balance chain, in um
+CLOCK_BALANCE_STEP   ?= 12
 # A leaf clock buffer further than this from the middle of its registers moves there (um)
 CLOCK_LEAF_OFFSET    ?= 5
 MACRO_CLOCK_LEAD     ?= 60

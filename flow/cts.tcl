@@ -277,8 +277,6 @@ estimate_parasitics -placement
 # where the chain overshoots. Stages stand alternately at the port and a step
 # south of it, because stages side by side were joined by pin-access wiring
 # on M2 to M4 alone (cfg_clk's trunk had 68% of its length on M5 to M7).
-# Their step is longer than the other chains' (CLOCK_PORT_CHAIN_STEP), so
-# that fewer stages, with fewer pins to reach from M5, make up the delay.
 proc remove_balance_stage { port } {
   set port_net [$port getNet]
   foreach iterm [$port_net getITerms] {
@@ -311,7 +309,7 @@ foreach clock_name [lrange $::env(BALANCED_CLOCKS) 1 end] {
   for { set step 0 } { $step < 5 && $wanted != $stages } { incr step } {
     while { $stages < $wanted } {
       lassign $location x y
-      set y [expr { $y - ($serial % 2) * $::env(CLOCK_PORT_CHAIN_STEP) }]
+      set y [expr { $y - ($serial % 2) * $::env(CLOCK_BALANCE_STEP) }]
       insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net [[$port getNet] getName] -location [list $x $y] \
         -buffer_name ${clock_name}_balance_$serial -net_name ${clock_name}_balance_$serial
       incr stages

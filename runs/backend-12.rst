@@ -124,3 +124,50 @@ driving a net with no load and no wire, which our trunk check reported.
 ``flow/hold_eco.tcl`` now marks the driver of a net that a moved feed leaves
 with no load, and the emptied clock buffers go before placement as in the
 ECO stage (message FLW-0160).
+
+The ECO route (2,063 s) ended with trunk shares of 95.4% (``clk``), 95.3%
+(``cfg_clk``) and 94.3% (``mem_clk``), 95.3% in all.
+
+Hold ECO
+--------
+
+The hold ECO's trim found the flip-flops from 391.0 to 466.0 ps at SS
+(74.9 ps of skew on its model) and left them so: three balance stages came
+out and none went in. Its macro steps moved bank 1's way 1 one level up and
+gave four macros half stages; bank 0's way 1 (39.0 ps) found no cell that
+brings it into 50 to 70 ps. The mend above marked four trim stages that the
+moves left without loads; three were removed (``clock_trim_15``, ``16``,
+``17``) and one had its load back when a half stage was taken out again
+(FLW-0122). 655 endpoints lay under the 11 ps margin (ninth pass: 414), 467
+of them scan hops and 420 within 4 ps of the margin, and the stage stopped
+on the ECO stage's limit of 600 endpoints (FLW-0143). Commit 541ddef gave
+the hold ECO a limit of its own (``HOLD_ECO_MAX_ENDPOINTS``, 1,000), and
+the stage ran again in the same build folder: 601 hold buffers.
+
+Its route was started in the same minute as the hold route of the
+thirteenth pass (below), whose start script had been meant to wait for this one and
+read a log copied with the build folder; with two detailed routes at 26 GB
+each on this 47 GB machine, the kernel stopped this one after 1,240 s (out
+of memory, signal 9). It was started again alone.
+
+Thirteenth pass: the ninth pass's flow with the hold ECO mend
+-------------------------------------------------------------
+
+The head's flow before this pass with only the hold ECO's mend and limit
+(flow files of e2680d2 otherwise, commit e0ad57d on a branch of its own,
+the same flow files as the head after this record), ``make signoff
+SIGNOFF_FLAGS=--record`` in a copy of the eleventh pass's build folder,
+where the content stamps kept every stage up to the ECO route: the mend did not fire (no moved feed left a
+net without loads), the hold ECO found 414 endpoints and put in 420 hold
+buffers, and the final timing and clock reports equal the ninth and
+eleventh passes' (``clk`` skew 59.5 ps at SS, 36.6 at FF). Sign-off:
+SIGNOFF PASS, 28 checks, and the 21 figures that ``--record`` wrote to
+``runs/signoff.csv`` equal the committed ones. Our own checks: the trunk
+check fails as on the ninth pass (``clk`` 94.7%, ``cfg_clk`` 92.4%,
+``mem_clk`` 94.1%); cells (69,331, +17.5%), SLVT (5.7%), utilization
+(56.1%), scan shift and four-state pass.
+
+The head's flow is this pass's: the twelfth pass's clock stage is not
+taken, because its trunk check still fails on ``mem_clk`` while ``clk``
+skew after its ECO stage (74.9 ps on the hold ECO's model) is over the
+specification's 60 ps, which the ninth pass's flow meets.

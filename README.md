@@ -12,7 +12,8 @@ long-life grade's derates, with eight SRAM macros, on a 200.88 x 144.72 um die.
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
 `make signoff` gives **SIGNOFF PASS** (28 checks pass) on the ninth pass
-at commit 42ae8e6, whose flow is the head's (`runs/backend-9.rst`, figures
+at commit 42ae8e6, whose flow is the head's but for the hold ECO's mend
+and endpoint limit (the thirteenth pass ran the head's flow: below) (`runs/backend-9.rst`, figures
 in `runs/signoff.csv`): a copy of the eighth pass's build folder, where the
 content stamps kept every stage up to the ECO route, with the hold ECO and
 everything after it run at 42ae8e6. The flow ends with a hold ECO on the
@@ -30,7 +31,17 @@ placed from their sink, BUFx16f tree buffers, a longer chain at `cfg_clk`'s
 port): `cfg_clk` passed at 96.4%, but `clk` and `mem_clk` did not, and the
 pass ended in SIGNOFF FAIL on small setup, hold and slew misses
 (`runs/backend-10.rst`). The head's flow went back to the ninth pass's.
-An eleventh pass ran that flow from an empty build folder on a new machine
+A twelfth pass tried larger leaf clusters, 16 um balance steps and a 24 um
+step in `cfg_clk`'s port chain at the clock stage: `clk` and `cfg_clk`
+reached 95.4% and 95.3% after the ECO route, but `mem_clk` stayed at 94.3%
+and `clk` skew rose to 74.9 ps on the hold ECO's model, against 60, so its
+clock stage was not taken (`runs/backend-12.rst`). The head's flow is the
+ninth pass's with one mend in the hold ECO (a clock buffer that a moved
+macro feed leaves without loads is removed) and a hold ECO endpoint limit
+of its own; the thirteenth pass ran it from the hold ECO on in a copy of
+the eleventh pass's build: SIGNOFF PASS (28) with the ninth pass's figures
+throughout (`runs/backend-12.rst`).
+An eleventh pass ran the ninth pass's flow from an empty build folder on a new machine
 (`make signoff` begun at b335baf and ended at 0e1c598, both with the flow
 of 42ae8e6): SIGNOFF PASS with the ninth pass's figures, stage by stage and
 in `runs/signoff.csv` (`runs/backend-11.rst`).
@@ -49,8 +60,9 @@ commit 674f372 (SIGNOFF FAIL on slack and electrical,
 
 All figures are from the ninth pass (`make signoff` at 42ae8e6,
 `runs/backend-9.rst`, sign-off figures in `runs/signoff.csv`), which the
-eleventh pass (0e1c598, from an empty build folder) repeated figure for
-figure, unless a row
+eleventh pass (0e1c598, from an empty build folder) and the thirteenth
+pass (the head's flow, from the hold ECO on) repeated figure for figure,
+unless a row
 names another run.
 
 | target | goal | measured | where |
@@ -139,6 +151,12 @@ views are abstract and typical-only.
   read back by `make check-views` (49 checks, three bad views that must
   fail); the Liberty spot check in `runs/views.rst` and the routed picture
   are the eleventh pass's.
+- Clock buffers without loads: the ECO stage's clock trim left one on the tenth pass
+  (`clock_trim_6540712`, no load and no wire, reported by our trunk check):
+  a macro feed that the hold ECO moved had been its only load. The hold ECO
+  now removes such a buffer; on the twelfth pass it removed three and kept
+  one whose load came back (`runs/backend-12.rst`). On the thirteenth pass
+  no feed move left one.
 - Specification, interface, review table and integration notes (`doc/`); two
   Murphi models of the miss protocol (`make model`); reference model and
   bench cases.
@@ -165,9 +183,18 @@ views are abstract and typical-only.
   `cfg_clk`'s port chain), which took `cfg_clk` to 96.4% but left `clk` at
   94.1% and `mem_clk` at 92.3%, and failed sign-off (`runs/backend-10.rst`).
   That pass measured 0.3 to 0.4 um of M2 to M4 a trunk pin whatever the
-  cell, so `clk` needs about 7.4 um of trunk a pin against its 6.6. Not yet
-  tried: `cfg_clk`'s longer port chain alone, and fewer trunk pins for
-  `clk` (longer balance steps with a skew cost, fewer builder levels).
+  cell, so `clk` needs about 7.4 um of trunk a pin against its 6.6. The
+  twelfth pass's clock stage (leaf clusters of 20 within 30 um, balance
+  stages 16 um apart, 24 um steps in `cfg_clk`'s port chain) cut `clk`'s
+  trunk pins from 971 to 905 and lengthened its trunk, and reached `clk`
+  95.4%, `cfg_clk` 95.3% and `mem_clk` 94.3% after the ECO route; but each
+  `clk` pin took 0.34 um of M2 to M4 (0.29 before), `mem_clk`'s tree is
+  unchanged (grouping its 24 clock gates 8 or 12 at a time removed pins and
+  trunk length together), and `clk` skew came out at 74.9 ps on the hold
+  ECO's model, so that clock stage was not taken (`runs/backend-12.rst`).
+  Not yet tried: `cfg_clk`'s longer port chain alone, clock gates fed from
+  a tree net whose arrival suits them in place of balance chains, and a
+  `mem_clk` tree with fewer pins a micron.
 - Macro clock lead (in `signoff/pending`): 42.0 to 63.8 ps at SS against 50
   to 70, and 21.2 ps at FF against at least 30 (ninth pass). The hold ECO's
   half stages put all four misses of the eighth pass inside the window on
@@ -186,10 +213,6 @@ views are abstract and typical-only.
   timing than alone and tell a block to keep that margin. The hold ECO's
   11 ps on its model lost up to 7.5 ps in its own route. The chip team
   should time this block's hold flat.
-- The ECO stage's clock trim can leave a stage without loads: on the tenth
-  pass `clock_trim_6540712` drove a net with no load and no wire, which
-  our trunk check reports. The ninth pass has none. Not yet mended in
-  `flow/clock_trim.tcl`.
 - About 4,800 hold and scan-hold cells, most of them on scan hops between
   leaf clusters; stitching again after the tree is not yet done.
 - Miss throughput below 800 bytes per kcycle at `MISS_DEPTH` 8, from the
