@@ -154,8 +154,8 @@ Thirteenth pass: the ninth pass's flow with the hold ECO mend
 -------------------------------------------------------------
 
 The head's flow before this pass with only the hold ECO's mend and limit
-(flow files of e2680d2 otherwise, commit e0ad57d on a branch of its own,
-the same flow files as the head after this record), ``make signoff
+(flow files of e2680d2 otherwise: a local commit with the same flow
+files as 0fe8002, the commit of this record), ``make signoff
 SIGNOFF_FLAGS=--record`` in a copy of the eleventh pass's build folder,
 where the content stamps kept every stage up to the ECO route: the mend did not fire (no moved feed left a
 net without loads), the hold ECO found 414 endpoints and put in 420 hold

@@ -45,9 +45,11 @@ An eleventh pass ran the ninth pass's flow from an empty build folder on a new m
 (`make signoff` begun at b335baf and ended at 0e1c598, both with the flow
 of 42ae8e6): SIGNOFF PASS with the ninth pass's figures, stage by stage and
 in `runs/signoff.csv` (`runs/backend-11.rst`).
-**Version 1.4 is commit 6add90c**: its release run (`signoff run
-signoff/dfa_engine.toml --release` in the eleventh pass's checkout and
-build) gives SIGNOFF PASS, 29 checks (`runs/release-1.4.rst`). Version 1.3
+**Version 1.5 is commit 0fe8002**: its release run (`signoff run
+signoff/dfa_engine.toml --release` on the thirteenth pass's build, whose
+flow is the head's) gives SIGNOFF PASS, 29 checks (`runs/release-1.5.rst`).
+Version 1.4 was commit 6add90c (the eleventh pass, SIGNOFF PASS,
+`runs/release-1.4.rst`). Version 1.3
 was commit 9c502e2 (the eighth pass, SIGNOFF PASS, `runs/release-1.3.rst`),
 version 1.2 was commit 1f51b45 (the seventh pass,
 SIGNOFF PASS, `runs/release-1.2.rst`), version 1.1 was commit efb039c (the
@@ -86,7 +88,7 @@ names another run.
 | scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
 | line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails; cells, SLVT, utilization, scan shift, four-state, grade, floorplan and views pass | `make signoff` at 42ae8e6 and from an empty build folder at 0e1c598; release run of version 1.4 at 6add90c: SIGNOFF PASS (29) |
+| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails; cells, SLVT, utilization, scan shift, four-state, grade, floorplan and views pass | `make signoff` at 42ae8e6, from an empty build folder at 0e1c598, and with the head's flow (thirteenth pass, the flow files of 0fe8002); release run of version 1.5 at 0fe8002: SIGNOFF PASS (29) |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
@@ -97,7 +99,9 @@ views are abstract and typical-only.
   pass) at 42ae8e6, the head's flow (`runs/backend-9.rst`), and on the
   eleventh pass, the same flow from an empty build folder. Its release run
   at 6add90c gave SIGNOFF PASS (29 checks, the record included): version
-  1.4. The eighth pass's release run at 9c502e2 was version 1.3. The seventh pass's release run at 1f51b45 was
+  1.4. The thirteenth pass (the head's flow, with the hold ECO's mend) gave
+  SIGNOFF PASS with the same figures, and its release run at 0fe8002 gave
+  SIGNOFF PASS (29): version 1.5. The eighth pass's release run at 9c502e2 was version 1.3. The seventh pass's release run at 1f51b45 was
   version 1.2, and the fifth pass's at efb039c version 1.1.
 - `clk` skew within the specification's budget: 59.5 ps at SS and 36.6 ps at
   FF against 60 and 40 (`final_clocks.rpt`, ninth pass; 54.2 and 35.5 on the
