@@ -150,6 +150,36 @@ read a log copied with the build folder; with two detailed routes at 26 GB
 each on this 47 GB machine, the kernel stopped this one after 1,240 s (out
 of memory, signal 9). It was started again alone.
 
+Twelfth pass: hold route, final and sign-off
+--------------------------------------------
+
+The hold route, started again alone at 541ddef, took 2,315 s. ``make
+signoff`` then gave **SIGNOFF FAIL** (27 passed; failed: electrical): two
+data pins over the 70 ps slew limit at SS in both modes, ``place27540/A``
+at 74.6 ps and ``hold41291/Y`` at 74.0 ps. Setup was met by +1.9 ps at SS,
+hold by +6.3 ps at FF (+3.5 on the ninth pass), 17.2 ps at SS and 11.2 ps
+at TT.
+
+=============================== ================= =================
+Figure after the hold route     ninth pass        twelfth pass
+=============================== ================= =================
+``clk`` skew at SS / FF         59.5 / 36.6 ps    74.3 / 47.3 ps
+macro leads at SS               42.0 to 63.8 ps   39.3 to 64.2 ps
+macro leads at FF               21.2 to 39.8 ps   23.4 to 33.2 ps
+placed cells                    69,331            69,860
+hold and scan-hold cells        4,789             5,457
+``clk`` trunk                   94.7%             95.3% (935 pins)
+``cfg_clk`` trunk               92.4%             94.6%
+``mem_clk`` trunk               94.1%             94.6%
+all trunks                      94.6%             95.3%
+=============================== ================= =================
+
+``cfg_clk`` fell from 95.3% after the ECO route to 94.6% after the hold
+route, with the same 29 pins: the hold route lays every wire again and its
+pin access took 0.43 um a pin (0.37 before). A clock with about 30 pins
+moves by some tenths of a point from one route to the next, so a share
+within half a point of 95% does not hold from route to route.
+
 Thirteenth pass: the ninth pass's flow with the hold ECO mend
 -------------------------------------------------------------
 

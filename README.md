@@ -34,8 +34,10 @@ pass ended in SIGNOFF FAIL on small setup, hold and slew misses
 A twelfth pass tried larger leaf clusters, 16 um balance steps and a 24 um
 step in `cfg_clk`'s port chain at the clock stage: `clk` and `cfg_clk`
 reached 95.4% and 95.3% after the ECO route, but `mem_clk` stayed at 94.3%
-and `clk` skew rose to 74.9 ps on the hold ECO's model, against 60, so its
-clock stage was not taken (`runs/backend-12.rst`). The head's flow is the
+and `clk` skew rose to 74.9 ps on the hold ECO's model, against 60; the
+pass ended in SIGNOFF FAIL on two data slews (74.6 and 74.0 ps) with
+`clk` at 95.3%, `cfg_clk` 94.6% and `mem_clk` 94.6%, so its clock stage
+was not taken (`runs/backend-12.rst`). The head's flow is the
 ninth pass's with one mend in the hold ECO (a clock buffer that a moved
 macro feed leaves without loads is removed) and a hold ECO endpoint limit
 of its own; the thirteenth pass ran it from the hold ECO on in a copy of
@@ -191,7 +193,9 @@ views are abstract and typical-only.
   twelfth pass's clock stage (leaf clusters of 20 within 30 um, balance
   stages 16 um apart, 24 um steps in `cfg_clk`'s port chain) cut `clk`'s
   trunk pins from 971 to 905 and lengthened its trunk, and reached `clk`
-  95.4%, `cfg_clk` 95.3% and `mem_clk` 94.3% after the ECO route; but each
+  95.4%, `cfg_clk` 95.3% and `mem_clk` 94.3% after the ECO route, and
+  95.3%, 94.6% and 94.6% after the hold route (SIGNOFF FAIL on two data
+  slews); but each
   `clk` pin took 0.34 um of M2 to M4 (0.29 before), `mem_clk`'s tree is
   unchanged (grouping its 24 clock gates 8 or 12 at a time removed pins and
   trunk length together), and `clk` skew came out at 74.9 ps on the hold
@@ -228,10 +232,9 @@ views are abstract and typical-only.
   apply.
 - The mutant that survives (control mutant 96) is redundant logic, and no
   input can catch it (`runs/backend-3.rst`).
-- CI (`make ci`): in a fresh clone at commit 76d77c6, whose flow is the
-  head's, all 9 steps passed (and at 283ce6b with the tenth pass's flow).
-  Later commits change records, documents and the flow back to that of
-  76d77c6 only.
+- CI (`make ci`): in a fresh clone at commit f23022b, whose flow is the
+  head's, all 9 steps passed (and at 76d77c6 with the ninth pass's flow).
+  Later commits change records and documents only.
 
 ## Documents
 
