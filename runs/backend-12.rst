@@ -164,8 +164,8 @@ at TT.
 Figure after the hold route     ninth pass        twelfth pass
 =============================== ================= =================
 ``clk`` skew at SS / FF         59.5 / 36.6 ps    74.3 / 47.3 ps
-macro leads at SS               42.0 to 63.8 ps   39.3 to 64.2 ps
-macro leads at FF               21.2 to 39.8 ps   23.4 to 33.2 ps
+macro leads at SS               42.0 to 63.8 ps   39.4 to 64.2 ps
+macro leads at FF               21.2 to 39.8 ps   23.4 to 39.3 ps
 placed cells                    69,331            69,860
 hold and scan-hold cells        4,789             5,457
 ``clk`` trunk                   94.7%             95.3% (935 pins)

@@ -77,5 +77,5 @@ backend-12,e2680d2+994bb58 diff,clock stage trials a to e (scan stitch of the el
 backend-12,994bb58,clock stage and global route (trial c),0.0,0.0,0.0,0,,27597.0,,clk skew 74.9 SS / 43.9 FF at the clock stage and 125.7 / 77.4 at global route; 2627 hold cells; setup met after the clock stage; global route 1062 s
 backend-12,994bb58,detailed route,,,,,0,27597.0,,1964 s at 14 threads 25.9 GB; trunk share clk 95.0% (913 pins 6286.5 um 0.34 um a pin) cfg_clk 95.3% mem_clk 94.8% all 95.0%; 347 failing endpoints before the ECO
 backend-12,541ddef,hold ECO (11 ps margin) and its route,,,,,0,27597.0,,655 endpoints (stopped once on the ECO stage's limit of 600); 601 hold buffers; trim model skew 74.9 ps; the mend removed three emptied trim stages; first route attempt stopped by the kernel (out of memory beside another detailed route); route 2315 s at 14 threads 26.0 GB
-backend-12,541ddef,final and sign-off,1.9,0.0,6.3,,0,27597.0,69860,SIGNOFF FAIL (electrical: two data slews 74.6 and 74.0 ps at SS); clk skew 74.3 SS / 47.3 FF; macro leads 39.3-64.2 SS; trunk clk 95.3% cfg_clk 94.6% mem_clk 94.6% all 95.3%; clock stage not taken
+backend-12,541ddef,final and sign-off,1.9,0.0,6.3,,0,27597.0,69860,SIGNOFF FAIL (electrical: two data slews 74.6 and 74.0 ps at SS); clk skew 74.3 SS / 47.3 FF; macro leads 39.4-64.2 SS; trunk clk 95.3% cfg_clk 94.6% mem_clk 94.6% all 95.3%; clock stage not taken
 backend-13,0fe8002 flow,hold ECO to sign-off (ninth flow with the hold ECO mend and limit),7.6,0.0,3.5,,0,27597.0,69331,SIGNOFF PASS (28); mend did not fire; 414 endpoints and 420 hold buffers as on the ninth pass; every recorded figure equal; release run of version 1.5 at 0fe8002 SIGNOFF PASS (29)
