@@ -12,9 +12,9 @@ long-life grade's derates, with eight SRAM macros, on a 200.88 x 144.72 um die.
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
 `make signoff` gives **SIGNOFF PASS** (28 checks pass) on the ninth pass
-at commit 42ae8e6, whose flow is the head's but for the hold ECO's mend
-and endpoint limit (the thirteenth pass ran the head's flow: below) (`runs/backend-9.rst`, figures
-in `runs/signoff.csv`): a copy of the eighth pass's build folder, where the
+at commit 42ae8e6 (`runs/backend-9.rst`, figures in `runs/signoff.csv`),
+whose flow is the head's but for the hold ECO's mend and endpoint limit
+(the thirteenth pass, below, ran the head's flow with the same figures): a copy of the eighth pass's build folder, where the
 content stamps kept every stage up to the ECO route, with the hold ECO and
 everything after it run at 42ae8e6. The flow ends with a hold ECO on the
 ECO route's extracted parasitics, which trims the clock tree, gives a macro
