@@ -21,7 +21,7 @@ ECO route's extracted parasitics, which trims the clock tree, gives a macro
 outside its lead window a half stage of its own, and repairs hold to 11 ps.
 `clk` skew is 59.5 ps at SS and 36.6 ps at FF, inside the specification's
 60 and 40 ps. One of our own checks still fails: the clock-trunk share on
-M5 to M7 is just under 95% for each clock. Two of the nine macro clock pins
+M5 to M7 is just under 95% for each clock, so the block is not signed off. Two of the nine macro clock pins
 lead the flip-flops by less than the specification's 50 ps at SS, and four
 by less than 30 ps at FF. Both stand in `signoff/pending`; the other own
 checks pass. Hold is met by 3.5 ps at FF, under the 6 ps that a block
@@ -58,7 +58,11 @@ SIGNOFF PASS, `runs/release-1.2.rst`), version 1.1 was commit efb039c (the
 fifth pass, SIGNOFF PASS, `runs/release-1.1.rst`), and version 1.0 was
 commit 674f372 (SIGNOFF FAIL on slack and electrical,
 `runs/release-1.0.rst`). The RTL is frozen at commit 74efb87
-(`runs/freeze.rst`). This README is current at the commit that carries it.
+(`runs/freeze.rst`). From b318294 on, the head's clock stage places each
+balance stage one or two steps from its load and gives `cfg_clk`'s port
+chain a 24 um step, for the trunk share; the fourteenth pass runs it, and
+every figure here is still the ninth pass's. This README is current at the
+commit that carries it.
 
 ## Targets and measured results
 
@@ -286,6 +290,7 @@ Build products go to `build/`, which is never committed.
 ## Sign-off
 
 The installed `signoff` command is the sign-off. Only its `SIGNOFF PASS` on a
-full run, with our own checks passing, signs the block off. Open items stand
+full run, with our own checks passing, signs the block off. The block is not
+signed off yet, because our trunk check fails. Open items stand
 in `signoff/pending` with their figures. The block is flat, so the sign-off
 timing is the flat timing.
