@@ -818,17 +818,12 @@ each leaf buffer that stands more than 5 um from the middle of its registers
 moves there (130 of them on the third pass's placement). Taps and gates
 that come early get buffer stages ahead of them. ``cfg_clk`` is timed with
 ``clk`` as a synchronous pair, so a chain of buffers at its port brings its
-mean arrival to that of ``clk``. Every balance stage stands one or two
-steps of 12 um from its load towards the core's middle, by a count that
-runs per chain, so that a chain's stages alternate and none stands on its
-load's spot, and the chains are routed on M5 to M7 like the rest of the
-trunk. Side by side, stages were joined on M2 to M4 alone, and with every
-other stage on its load's spot the thirteenth pass had 50 balance nets
-under 2 um long (``runs/backend-14.rst``). ``cfg_clk``'s port chain steps
-24 um, since at 12 um its stages took 0.8 um of M2 to M4 each. On the
-fourteenth pass's clock stage a spaced stage added 32 to 36 ps (40 ps in
-``cfg_clk``'s chain), and the first round takes only whole stages, so that
-it falls short rather than over.
+mean arrival to that of ``clk``. Every balance stage stands 12 um from the
+next, alternately at its cell and a step towards the core's middle, so that
+the chains are routed on M5 to M7 like the rest of the trunk; side by side
+they were joined on M2 to M4 alone. A spaced stage adds about 32 ps, and the
+first round takes only whole stages, so that it falls short rather than
+over.
 
 One tap is the limit on ``clk`` skew at the clock stage. The tap over bank 0 draws its
 share from a band 10 um tall above the macros and a few flip-flops at the

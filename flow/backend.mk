@@ -40,9 +40,6 @@ BALANCED_CLOCKS      ?= clk cfg_clk
 CLOCK_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_L
 # Distance between consecutive stages of a clock's balance chain, in um
 CLOCK_BALANCE_STEP   ?= 12
-# The same for the chain at a balanced clock's port. cfg_clk's chain at 12 um
-# had 0.8 um of M2 to M4 a stage (92.4% of its trunk on M5 to M7).
-CLOCK_PORT_CHAIN_STEP ?= 24
 # A leaf clock buffer further than this from the middle of its registers moves there (um)
 CLOCK_LEAF_OFFSET    ?= 5
 MACRO_CLOCK_LEAD     ?= 60

@@ -172,17 +172,14 @@ proc tap_flop_pins { tap } {
   return $pins
 }
 
-# Balance stages stand alternately one and two steps from their load,
-# towards the core's middle, because stages side by side are joined by
-# pin-access wiring on M2 to M4 alone: on the third pass the tap and gate
-# chains put 384 um of clk's trunk there (88.1% on M5 to M7). A stage is
-# never placed on its load's own spot, and the count runs per chain, so
-# stages of a later round go on alternating. With one count for all chains
-# and every other stage on the load, the thirteenth pass had 50 balance nets
-# under 2 um long, 0.6 um of M2 to M4 each.
-proc balance_location { x y index } {
+# Balance stages stand alternately at their cell and a step towards the core's
+# middle, because stages side by side are joined by pin-access wiring on M2 to
+# M4 alone: on the third pass the tap and gate chains put 384 um of clk's
+# trunk there (88.1% on M5 to M7), while the cfg_clk chain, spaced so, had
+# 92.6%.
+proc balance_location { x y serial } {
   set core [[ord::get_db_block] getCoreArea]
-  set step [expr { (1 + $index % 2) * $::env(CLOCK_BALANCE_STEP) }]
+  set step [expr { ($serial % 2) * $::env(CLOCK_BALANCE_STEP) }]
   set middle [ord::dbu_to_microns [expr { ([$core yMin] + [$core yMax]) / 2 }]]
   set y [ord::dbu_to_microns $y]
   if { $y > $middle } {
@@ -196,7 +193,6 @@ proc balance_location { x y index } {
 proc balance_taps { taps clock_name } {
   set stage_delay 32.0
   set serial 0
-  set chain_stages {}
   for { set round 0 } { $round < 3 } { incr round } {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -227,7 +223,7 @@ proc balance_taps { taps clock_name } {
       lassign [$tap getLocation] x y
       for { set stage 0 } { $stage < $stages } { incr stage } {
         insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -load_pins [get_pins "[$tap getName]/A"] \
-          -location [balance_location $x $y [dict get [dict incr chain_stages [$tap getName]] [$tap getName]]] \
+          -location [balance_location $x $y $serial] \
           -buffer_name tap_balance_$serial -net_name tap_balance_$serial
         incr serial
       }

@@ -204,7 +204,6 @@ foreach inst [$block getInsts] {
 
 set stage_delay 30.0
 set gate_serial 0
-set chain_stages {}
 for { set round 0 } { $round < 3 } { incr round } {
   sta::worst_slack_cmd max
   set free_means {}
@@ -247,7 +246,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     lassign [$inst getLocation] x y
     for { set stage 0 } { $stage < $stages } { incr stage } {
       insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -load_pins [get_pins "[$inst getName]/CLK"] \
-        -location [balance_location $x $y [dict get [dict incr chain_stages [$inst getName]] [$inst getName]]] \
+        -location [balance_location $x $y $gate_serial] \
         -buffer_name gate_balance_$gate_serial -net_name gate_balance_$gate_serial
       incr gate_serial
     }
@@ -277,9 +276,7 @@ estimate_parasitics -placement
 # measured and corrected up to five times, and stages are taken off again
 # where the chain overshoots. Stages stand alternately at the port and a step
 # south of it, because stages side by side were joined by pin-access wiring
-# on M2 to M4 alone (cfg_clk's trunk had 68% of its length on M5 to M7). The
-# step is longer than the other chains' (CLOCK_PORT_CHAIN_STEP), so that
-# fewer stages, with fewer pins to reach from M5, make up the delay.
+# on M2 to M4 alone (cfg_clk's trunk had 68% of its length on M5 to M7).
 proc remove_balance_stage { port } {
   set port_net [$port getNet]
   foreach iterm [$port_net getITerms] {
@@ -312,7 +309,7 @@ foreach clock_name [lrange $::env(BALANCED_CLOCKS) 1 end] {
   for { set step 0 } { $step < 5 && $wanted != $stages } { incr step } {
     while { $stages < $wanted } {
       lassign $location x y
-      set y [expr { $y - ($serial % 2) * $::env(CLOCK_PORT_CHAIN_STEP) }]
+      set y [expr { $y - ($serial % 2) * $::env(CLOCK_BALANCE_STEP) }]
       insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net [[$port getNet] getName] -location [list $x $y] \
         -buffer_name ${clock_name}_balance_$serial -net_name ${clock_name}_balance_$serial
       incr stages
