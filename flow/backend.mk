@@ -126,6 +126,16 @@ HOLD_ECO_MARGIN        ?= 11
 # 655 under the 11 ps margin (467 of them scan hops, 420 within 4 ps of it), against
 # the ECO stage's 600 (ECO_MAX_ENDPOINTS).
 HOLD_ECO_MAX_ENDPOINTS ?= 1000
+# The last hold round runs the hold ECO's script once more, on the hold
+# route's own parasitics and with the trim off, and the block is routed again
+# along the same guides. The hold route lays every wire again: on the ninth
+# pass it made the latest flip-flop 7.4 ps later than the hold ECO's model and
+# left hold at +3.5 ps at FF, under the 6 ps above. With the clock tree left
+# as it is, a route along the same guides moved the seventh pass's
+# flip-flops by -3.4 to +2.4 ps, so the round repairs to the same margin.
+# HOLD_LAST = 0 leaves the block as the hold route has it.
+HOLD_LAST              ?= 1
+HOLD_LAST_MARGIN       ?= 11
 
 # Final
 # Fillers of every flavour in use, since each cell's implant must be continued

@@ -1,7 +1,7 @@
 # Filler, final database, DEF, netlist, GDS and SPEF, then extracted timing at SS and FF
 set_thread_count $::env(BACKEND_THREADS)
 
-read_db $::env(FLOW_DIR)/5_4_hold.odb
+read_db $::env(FLOW_DIR)/$::env(FINAL_INPUT).odb
 source flow/corners.tcl
 source scripts/report_clocks.tcl
 

@@ -20,6 +20,15 @@ export SCAN_CHAIN_CLOCKS SCAN_STRIP_HEIGHT SCAN_PORT_BUFFER SCAN_OUT_GATE
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_CLUSTER CTS_SINK_DIAMETER CTS_BUFFER_DISTANCE CTS_OPTIONS CLOCK_TRUNK_CLOCKS CLOCK_TRUNK_AXES CLOCK_TRUNK_BUFFER CLOCK_TAP_RADIUS CLOCK_GATE_SPAN CLOCK_SPLIT_SLEW CLOCK_SPLIT_BUFFER BALANCED_CLOCKS CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP CLOCK_PORT_CHAIN_STEP CLOCK_LEAF_OFFSET
 export MACRO_CLOCK_LEAD MACRO_CLOCK_BUFFER CLOCK_PORT_BUFFER
 export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS SCAN_HOLD_CELL ROUTE_ADJUSTMENTS DROUTE_END_ITER ECO_MAX_ENDPOINTS ECO_THREADS ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_REPEATER_CELL ECO_SETUP_MARGIN ECO_LAST_SETUP_MARGIN SLEW_MARGIN
+# The database that the final stage reads: the last hold round's route, or
+# the hold route's when HOLD_LAST is 0
+HOLD_LAST_DIR   := $(BACKEND_DIR)/hold_last
+ifeq ($(HOLD_LAST),1)
+FINAL_INPUT     := hold_last/5_4_hold
+else
+FINAL_INPUT     := 5_4_hold
+endif
+export FINAL_INPUT
 export HOLD_ECO_TRIM MACRO_CLOCK_WINDOW MACRO_LATE_ROOM MACRO_HALF_STAGE_CELLS HOLD_ECO_MARGIN HOLD_ECO_MAX_ENDPOINTS MAX_TRANSITION_CLOCK_PS ECO_TRIM_EARLY_LIMIT ECO_MACRO_LEAD_TOLERANCE ECO_TRIM_CLOCKS ECO_SKEW_WINDOW ECO_TRIM_LEAF_FLOPS ECO_TRIM_MAX_LEAF_FLOPS ECO_TRIM_MOVE_DISTANCE ECO_TRIM_ROUNDS CLOCK_BALANCE_BUFFER
 export FILL_MASTERS RCX_RULES KLAYOUT_TECH GDS_ALLOW_EMPTY
 export KLAYOUT PYTHON_EXE
@@ -68,9 +77,14 @@ $(BACKEND_STAMPS)/hold_eco.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
 	  -s "$(HOLD_ECO_MARGIN) $(HOLD_ECO_MAX_ENDPOINTS) $(MACRO_HALF_STAGE_CELLS) $(MAX_TRANSITION_CLOCK_PS) $(SLEW_MARGIN)" \
 	  -s "$(HOLD_ECO_TRIM) $(MACRO_CLOCK_WINDOW) $(MACRO_LATE_ROOM) $(ECO_TRIM_CLOCKS) $(ECO_SKEW_WINDOW) $(ECO_TRIM_LEAF_FLOPS) $(ECO_TRIM_MAX_LEAF_FLOPS) $(ECO_TRIM_MOVE_DISTANCE) $(ECO_TRIM_ROUNDS) $(CLOCK_BALANCE_BUFFER) $(ECO_MACRO_LEAD_TOLERANCE) $(MACRO_CLOCK_LEAD) $(ECO_TRIM_EARLY_LIMIT)"
 
+$(BACKEND_STAMPS)/hold_last.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
+	@scripts/stamp.sh $@ flow/hold_eco.tcl flow/clock_trim.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
+	  -s "$(ECO_MAX_ENDPOINTS) $(ECO_THREADS) $(ECO_HOLD_MARGIN) $(ECO_LAST_SETUP_MARGIN) $(SCAN_HOLD_CELL) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS)" \
+	  -s "$(HOLD_LAST_MARGIN) $(HOLD_ECO_MAX_ENDPOINTS) $(MAX_TRANSITION_CLOCK_PS) $(SLEW_MARGIN)"
+
 $(BACKEND_STAMPS)/final.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
 	@scripts/stamp.sh $@ flow/final.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) $(KLAYOUT_TECH) $(RCX_RULES) \
-	  -s "$(FILL_MASTERS) $(GDS_ALLOW_EMPTY)"
+	  -s "$(FILL_MASTERS) $(GDS_ALLOW_EMPTY) $(FINAL_INPUT)"
 
 $(BACKEND_STAMPS)/views.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
 	@scripts/stamp.sh $@ flow/views.tcl $(BACKEND_SDC) -s "$(VIEW_CORNERS)"
@@ -107,8 +121,23 @@ $(BACKEND_DIR)/5_4_hold.odb $(BACKEND_DIR)/5_4_hold.spef &: $(BACKEND_DIR)/5_4_h
 	export ROUTE_INPUT=5_4_hold_place ROUTE_OUTPUT=5_4_hold; \
 	$(call backend_openroad,flow/route_detail.tcl,5_4_hold)
 
+# The last hold round (HOLD_LAST) runs the hold ECO's script as it is, in a
+# folder of its own where the hold route's database and SPEF stand under the
+# names that the script reads, with the trim off, its own margin and its own
+# reports; the route stage's script then routes it there.
+$(HOLD_LAST_DIR)/5_4_hold_place.odb: $(BACKEND_DIR)/5_4_hold.odb $(BACKEND_DIR)/5_4_hold.spef $(BACKEND_STAMPS)/hold_last.stamp
+	mkdir -p $(HOLD_LAST_DIR) $(BACKEND_REPORTS)/hold_last
+	ln -sfn ../5_4_hold.odb $(HOLD_LAST_DIR)/5_3_eco.odb
+	ln -sfn ../5_4_hold.spef $(HOLD_LAST_DIR)/5_3_eco.spef
+	export FLOW_DIR=$(HOLD_LAST_DIR) REPORT_DIR=$(BACKEND_REPORTS)/hold_last HOLD_ECO_TRIM=0 HOLD_ECO_MARGIN=$(HOLD_LAST_MARGIN); \
+	$(call backend_openroad,flow/hold_eco.tcl,5_5_hold_place)
+
+$(HOLD_LAST_DIR)/5_4_hold.odb $(HOLD_LAST_DIR)/5_4_hold.spef &: $(HOLD_LAST_DIR)/5_4_hold_place.odb $(BACKEND_STAMPS)/route.stamp
+	export FLOW_DIR=$(HOLD_LAST_DIR) REPORT_DIR=$(BACKEND_REPORTS)/hold_last ROUTE_INPUT=5_4_hold_place ROUTE_OUTPUT=5_4_hold; \
+	$(call backend_openroad,flow/route_detail.tcl,5_5_hold)
+
 FINAL_FILES := $(addprefix $(BACKEND_DIR)/6_final.,odb def v spef gds)
-$(FINAL_FILES) &: $(BACKEND_DIR)/5_4_hold.odb $(BACKEND_STAMPS)/final.stamp
+$(FINAL_FILES) &: $(BACKEND_DIR)/$(FINAL_INPUT).odb $(BACKEND_STAMPS)/final.stamp
 	$(call backend_openroad,flow/final.tcl,6_final)
 
 # Liberty views are written one corner a session, because with several
@@ -172,13 +201,14 @@ views-table:
 	  tclsh scripts/liberty_spot_check.tcl
 
 # Targets
-.PHONY: stitch cts route_global route eco hold-eco final views signoff check-views views-table
+.PHONY: stitch cts route_global route eco hold-eco hold-last final views signoff check-views views-table
 stitch: $(BACKEND_DIR)/4_1_stitch.odb
 cts: $(BACKEND_DIR)/4_2_cts.odb
 route_global: $(BACKEND_DIR)/5_1_route_global.odb
 route: $(BACKEND_DIR)/5_2_route.odb
 eco: $(BACKEND_DIR)/5_3_eco.odb
 hold-eco: $(BACKEND_DIR)/5_4_hold.odb
+hold-last: $(HOLD_LAST_DIR)/5_4_hold.odb
 final: $(FINAL_FILES)
 views: $(VIEW_FILES)
 

@@ -8,7 +8,7 @@ OWN_OPENROAD := $(OPENROAD) -no_init -no_splash -exit
 # Newest database or netlist of each kind. When none exists the first name is
 # given, so that the check fails on a missing file.
 newest = $(firstword $(wildcard $(1)) $(firstword $(1)))
-OWN_ROUTED_DB    := $(call newest,$(addprefix $(FLOW_DIR)/,6_final.odb 5_4_hold.odb 5_3_eco.odb 5_2_route.odb))
+OWN_ROUTED_DB    := $(call newest,$(addprefix $(FLOW_DIR)/,6_final.odb hold_last/5_4_hold.odb 5_4_hold.odb 5_3_eco.odb 5_2_route.odb))
 OWN_PLACED_DB    := $(call newest,$(addprefix $(FLOW_DIR)/,6_final.odb 5_4_hold.odb 5_3_eco.odb 5_2_route.odb 4_2_cts.odb \
                       4_1_stitch.odb 3_2_place_detail.odb 3_1_place_global.odb))
 OWN_FLOORPLAN_DB := $(FLOW_DIR)/2_2_floorplan.odb
