@@ -79,3 +79,6 @@ backend-12,994bb58,detailed route,,,,,0,27597.0,,1964 s at 14 threads 25.9 GB; t
 backend-12,541ddef,hold ECO (11 ps margin) and its route,,,,,0,27597.0,,655 endpoints (stopped once on the ECO stage's limit of 600); 601 hold buffers; trim model skew 74.9 ps; the mend removed three emptied trim stages; first route attempt stopped by the kernel (out of memory beside another detailed route); route 2315 s at 14 threads 26.0 GB
 backend-12,541ddef,final and sign-off,1.9,0.0,6.3,,0,27597.0,69860,SIGNOFF FAIL (electrical: two data slews 74.6 and 74.0 ps at SS); clk skew 74.3 SS / 47.3 FF; macro leads 39.4-64.2 SS; trunk clk 95.3% cfg_clk 94.6% mem_clk 94.6% all 95.3%; clock stage not taken
 backend-13,0fe8002 flow,hold ECO to sign-off (ninth flow with the hold ECO mend and limit),7.6,0.0,3.5,,0,27597.0,69331,SIGNOFF PASS (28); mend did not fire; 414 endpoints and 420 hold buffers as on the ninth pass; every recorded figure equal; release run of version 1.5 at 0fe8002 SIGNOFF PASS (29)
+backend-14,b318294,clock stage to first route (cut off in the ECO stage with its machine),,,,,0,27597.0,,balance stages one and two steps from their load; clk skew 73.1 / 41.4 ps SS / FF at the clock stage and 112.4 / 67.1 at global route; trunk share at the first route clk 95.6% cfg_clk 96.0% mem_clk 94.2% all 95.5%; first route 1780 s
+backend-15,732e58e,make signoff from an empty build folder (flow of b318294),,,,,0,27597.0,,every stage to the first route equal to the fourteenth pass; ECO stage stopped (FLW-0081): trim 104.9 to 98.2 ps with 9.8 and 5.0 ps a stage in its later rounds and 4 to 8 stages before three macros; 767 failing endpoints over the limit of 600
+backend-16,c465505,clock stage to sign-off (ninth pass's clock stage and a last hold round),9.1,0.0,7.9,,0,27597.0,69411,SIGNOFF PASS (28); every stage to the hold route equal to the ninth pass; last hold round 82 endpoints under 11 ps and 80 cells; its route 1903 s at 14 threads 26.2 GB; clk skew 59.2 / 36.4 ps; macro leads 42.5-63.7 SS; trunk clk 94.8% cfg_clk 90.7% mem_clk 94.8% all 94.7% (own check fails)
