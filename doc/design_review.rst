@@ -139,7 +139,7 @@ or kept with the reason below.
        the placed-cell count reported against 50,000.
      - The first synthesis's cell count and the placed count in the run
        table in ``runs/``
-     - 69,331 placed cells against the corrected plan of 59,000, within our check's fifth (``make check-own-cells``, ninth pass at 42ae8e6)
+     - 69,411 placed cells against the corrected plan of 59,000, within our check's fifth (``make check-own-cells``, sixteenth pass at c465505; 69,331 on the ninth pass)
    * - 12
      - The locked limits did not hold the grade. An SDC with only 5% derates
        and the kit's SRAM view passed, judging the SRAM read at 240 ps

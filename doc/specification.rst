@@ -873,7 +873,12 @@ the nearest whole stage, and only the few nets that this second trim
 changes are modelled. On the ninth pass it took one stage out of a late
 branch and put one before an early one: 51.6 ps on its model and 59.5 ps
 at SS (36.6 ps at FF) after its route, which made the latest flip-flop
-7.4 ps later than the model (``runs/backend-9.rst``).
+7.4 ps later than the model (``runs/backend-9.rst``). That route left hold
+at +3.5 ps at FF, so a last hold round runs the hold ECO's script once
+more on the hold route's own SPEF, with the trim off and the same 11 ps
+margin, and routes the block again along the same guides: on the sixteenth
+pass it repaired 82 endpoints with 80 cells, and hold came out at +7.9 ps
+at worst after its route (``runs/backend-16.rst``).
 
 Each macro clock pin gets
 a buffer of its own, fed from a branch that arrives about 60 ps before the
