@@ -11,66 +11,44 @@ long-life grade's derates, with eight SRAM macros, on a 200.88 x 144.72 um die.
 
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
-`make signoff` gives **SIGNOFF PASS** (28 checks pass) on the ninth pass
-at commit 42ae8e6 (`runs/backend-9.rst`, figures in `runs/signoff.csv`),
-whose flow is the head's but for the hold ECO's mend and endpoint limit
-(the thirteenth pass, below, ran the head's flow with the same figures): a copy of the eighth pass's build folder, where the
-content stamps kept every stage up to the ECO route, with the hold ECO and
-everything after it run at 42ae8e6. The flow ends with a hold ECO on the
-ECO route's extracted parasitics, which trims the clock tree, gives a macro
-outside its lead window a half stage of its own, and repairs hold to 11 ps.
-`clk` skew is 59.5 ps at SS and 36.6 ps at FF, inside the specification's
-60 and 40 ps. One of our own checks still fails: the clock-trunk share on
-M5 to M7 is just under 95% for each clock, so the block is not signed off. Two of the nine macro clock pins
-lead the flip-flops by less than the specification's 50 ps at SS, and four
-by less than 30 ps at FF. Both stand in `signoff/pending`; the other own
-checks pass. Hold is met by 3.5 ps at FF, under the 6 ps that a block
-should keep for flat timing at its top (Open).
-A tenth pass changed the clock stage for the trunk share (balance chains
-placed from their sink, BUFx16f tree buffers, a longer chain at `cfg_clk`'s
-port): `cfg_clk` passed at 96.4%, but `clk` and `mem_clk` did not, and the
-pass ended in SIGNOFF FAIL on small setup, hold and slew misses
-(`runs/backend-10.rst`). The head's flow went back to the ninth pass's.
-A twelfth pass tried larger leaf clusters, 16 um balance steps and a 24 um
-step in `cfg_clk`'s port chain at the clock stage: `clk` and `cfg_clk`
-reached 95.4% and 95.3% after the ECO route, but `mem_clk` stayed at 94.3%
-and `clk` skew rose to 74.9 ps on the hold ECO's model, against 60; the
-pass ended in SIGNOFF FAIL on two data slews (74.6 and 74.0 ps) with
-`clk` at 95.3%, `cfg_clk` 94.6% and `mem_clk` 94.6%, so its clock stage
-was not taken (`runs/backend-12.rst`). The head's flow is the
-ninth pass's with one mend in the hold ECO (a clock buffer that a moved
-macro feed leaves without loads is removed) and a hold ECO endpoint limit
-of its own; the thirteenth pass ran it from the hold ECO on in a copy of
-the eleventh pass's build: SIGNOFF PASS (28) with the ninth pass's figures
-throughout (`runs/backend-12.rst`).
-An eleventh pass ran the ninth pass's flow from an empty build folder on a new machine
-(`make signoff` begun at b335baf and ended at 0e1c598, both with the flow
-of 42ae8e6): SIGNOFF PASS with the ninth pass's figures, stage by stage and
-in `runs/signoff.csv` (`runs/backend-11.rst`).
-**Version 1.5 is commit 0fe8002**: its release run (`signoff run
-signoff/dfa_engine.toml --release` on the thirteenth pass's build, whose
-flow is the head's) gives SIGNOFF PASS, 29 checks (`runs/release-1.5.rst`).
-Version 1.4 was commit 6add90c (the eleventh pass, SIGNOFF PASS,
-`runs/release-1.4.rst`). Version 1.3
-was commit 9c502e2 (the eighth pass, SIGNOFF PASS, `runs/release-1.3.rst`),
-version 1.2 was commit 1f51b45 (the seventh pass,
-SIGNOFF PASS, `runs/release-1.2.rst`), version 1.1 was commit efb039c (the
-fifth pass, SIGNOFF PASS, `runs/release-1.1.rst`), and version 1.0 was
-commit 674f372 (SIGNOFF FAIL on slack and electrical,
-`runs/release-1.0.rst`). The RTL is frozen at commit 74efb87
-(`runs/freeze.rst`). From b318294 on, the head's clock stage places each
-balance stage one or two steps from its load and gives `cfg_clk`'s port
-chain a 24 um step, for the trunk share; the fourteenth pass runs it, and
-every figure here is still the ninth pass's. This README is current at the
+`make signoff` gives **SIGNOFF PASS** (28 checks pass) on the sixteenth
+pass at commit c465505 (`runs/backend-16.rst`, figures in
+`runs/signoff.csv`), whose flow is the head's: the ninth pass's flow with a
+last hold round. That pass ran in the checkout and build folder of the
+fifteenth pass, which began from an empty build folder at 732e58e; the
+content stamps kept every stage up to the scan stitch, and every stage from
+the clock stage on ran at c465505. Up to the hold route every figure equals
+the ninth pass's. The last hold round repairs hold once more on the hold
+route's own parasitics, and hold is now met by +7.9 ps at worst (+3.5 ps on
+the ninth pass), over the 6 ps that the block keeps for flat timing at its
+top. `clk` skew is 59.2 ps at SS and 36.4 ps at FF, inside the
+specification's 60 and 40 ps. One of our own checks still fails: the
+clock-trunk share on M5 to M7 is under 95% for each clock (`clk` 94.8%,
+`cfg_clk` 90.7%, `mem_clk` 94.8%), so **the block is not signed off**. Two
+of the nine macro clock pins lead the flip-flops by less than the
+specification's 50 ps at SS, and four by less than 30 ps at FF. Both stand
+in `signoff/pending` after the attempts listed under Open; the other own
+checks pass.
+The fourteenth and fifteenth passes tried a clock stage whose balance
+stages stand one or two steps from their load (b318294): `clk` and
+`cfg_clk` reached 95.6% and 96.0% at the first route, but `mem_clk` stayed
+at 94.2%, and the ECO stage's trim then stopped on 767 failing endpoints
+(`runs/backend-14.rst`, `runs/backend-15.rst`), so the head's clock stage
+is again the ninth pass's.
+**Version 1.6** is the release run recorded in `runs/release-1.6.rst`;
+version 1.5 was commit 0fe8002 (the thirteenth pass, SIGNOFF PASS, 29
+checks, `runs/release-1.5.rst`), version 1.4 commit 6add90c
+(`runs/release-1.4.rst`), version 1.3 commit 9c502e2, version 1.2 commit
+1f51b45, version 1.1 commit efb039c, and version 1.0 commit 674f372
+(SIGNOFF FAIL on slack and electrical, `runs/release-1.0.rst`). Earlier
+passes are recorded in `runs/backend-*.rst` and `runs/runs.csv`. The RTL is
+frozen at commit 74efb87 (`runs/freeze.rst`). This README is current at the
 commit that carries it.
 
 ## Targets and measured results
 
-All figures are from the ninth pass (`make signoff` at 42ae8e6,
-`runs/backend-9.rst`, sign-off figures in `runs/signoff.csv`), which the
-eleventh pass (0e1c598, from an empty build folder) and the thirteenth
-pass (the head's flow, from the hold ECO on) repeated figure for figure,
-unless a row
+All figures are from the sixteenth pass (`make signoff` at c465505,
+`runs/backend-16.rst`, sign-off figures in `runs/signoff.csv`) unless a row
 names another run.
 
 | target | goal | measured | where |
@@ -81,37 +59,39 @@ names another run.
 | issue spacing per lookup | at most 5 cycles | assertion on in all 12 runs, never fired | sign-off bench |
 | die area | at most 29,100 um2 | 29,071 um2 (200.88 x 144.72 um) | sign-off goals |
 | starting utilization | 56% (within one grid step, 0.86 points) | 56.1% | `make check-own-cells`, `check-floorplan` |
-| setup at SS with the grade | 0 | +7.6 ps (func SS); +118.5 ps at TT, +146.9 ps at FF; shift met (+4.93 ns at SS) | sign-off slack |
-| hold at SS, TT and FF | 0 | met in both modes at every corner: +3.5 ps at FF, +14.8 ps at TT, +24.8 ps at SS (eighth pass: +0.4, +6.2 and +16.4 ps) | sign-off slack |
+| setup at SS with the grade | 0 | +9.1 ps (func SS); +118.3 ps at TT, +146.7 ps at FF; shift met (+4.94 ns at SS) | sign-off slack |
+| hold at SS, TT and FF | 0 | met in both modes at every corner: +7.9 ps at FF (shift mode, `cfg_rst_n`), +9.9 ps at FF in functional mode, +16.2 ps at TT, +25.4 ps at SS (ninth pass: +3.5, +14.8 and +24.8 ps) | sign-off slack |
 | data transition | at most 70 ps | no pin over at any corner | sign-off electrical |
 | clock transition at register pins | at most 45 ps | met at every corner | sign-off clocks |
-| `clk` skew at SS / FF | 60 / 40 ps (specification) | 59.5 / 36.6 ps at the flip-flops (eighth pass: 54.2 / 35.5) | `final_clocks.rpt` (our clock report) |
-| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 42.0 to 63.8 ps at SS, 21.2 to 39.8 ps at FF: seven of nine pins inside at SS; bank 1's tag (42.0) and way 1 (48.9) under; four pins under 30 ps at FF; timing at the macros met (open) | `final_clocks.rpt` |
+| `clk` skew at SS / FF | 60 / 40 ps (specification) | 59.2 / 36.4 ps at the flip-flops (ninth pass: 59.5 / 36.6) | `final_clocks.rpt` (our clock report) |
+| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 42.5 to 63.7 ps at SS, 21.2 to 39.7 ps at FF: seven of nine pins inside at SS; bank 1's tag (42.5) and way 1 (49.0) under; four pins under 30 ps at FF; timing at the macros met (open) | `final_clocks.rpt` |
 | SLVT share | at most 28% | 5.7% | `make check-own-cells` |
-| placed cells | corrected plan 59,000, within a fifth | 69,331, +17.5% (48,075 synthesis, 14,994 repair buffers, 1,394 clock tree, 4,789 hold, 79 ties) | `make check-own-cells` |
+| placed cells | corrected plan 59,000, within a fifth | 69,411, +17.6% (48,075 synthesis, 14,994 repair buffers, 1,394 clock tree, 4,869 hold, 79 ties) | `make check-own-cells` |
 | static IR drop | at most 3% per rail | 2.22% on the worst rail (15.5 mV), 50 um bumps (eleventh pass; the same on the eighth) | sign-off ir |
-| clock-trunk wire on M5 to M7 | at least 95% for each clock | clk 94.7%, mem_clk 94.1%, cfg_clk 92.4%; 94.6% in all (fails) | `make check-own-trunk` |
+| clock-trunk wire on M5 to M7 | at least 95% for each clock | clk 94.8%, mem_clk 94.8%, cfg_clk 90.7%; 94.7% in all (fails) | `make check-own-trunk` |
 | scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
 | line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails; cells, SLVT, utilization, scan shift, four-state, grade, floorplan and views pass | `make signoff` at 42ae8e6, from an empty build folder at 0e1c598, and with the head's flow (thirteenth pass, the flow files of 0fe8002); release run of version 1.5 at 0fe8002: SIGNOFF PASS (29) |
+| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails; cells, SLVT, utilization, scan shift, four-state, grade, floorplan and views pass | `make signoff` at c465505 (stages to the scan stitch from an empty build folder at 732e58e); release run of version 1.6: SIGNOFF PASS (29) |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
 
 ## Closed
 
-- Sign-off: `make signoff` gives SIGNOFF PASS on the ninth pass (28 checks
-  pass) at 42ae8e6, the head's flow (`runs/backend-9.rst`), and on the
+- Sign-off: `make signoff` gives SIGNOFF PASS on the sixteenth pass (28
+  checks pass) at c465505, the head's flow (`runs/backend-16.rst`), and its
+  release run gave SIGNOFF PASS (29 checks): version 1.6. Before it, on the
+  ninth pass (28 checks) at 42ae8e6 (`runs/backend-9.rst`), and on the
   eleventh pass, the same flow from an empty build folder. Its release run
   at 6add90c gave SIGNOFF PASS (29 checks, the record included): version
   1.4. The thirteenth pass (the head's flow, with the hold ECO's mend) gave
   SIGNOFF PASS with the same figures, and its release run at 0fe8002 gave
   SIGNOFF PASS (29): version 1.5. The eighth pass's release run at 9c502e2 was version 1.3. The seventh pass's release run at 1f51b45 was
   version 1.2, and the fifth pass's at efb039c version 1.1.
-- `clk` skew within the specification's budget: 59.5 ps at SS and 36.6 ps at
-  FF against 60 and 40 (`final_clocks.rpt`, ninth pass; 54.2 and 35.5 on the
-  eighth). The hold ECO runs the ECO stage's trim once more on the ECO
+- `clk` skew within the specification's budget: 59.2 ps at SS and 36.4 ps at
+  FF against 60 and 40 (`final_clocks.rpt`, sixteenth pass; 59.5 and 36.6 on
+  the ninth, 54.2 and 35.5 on the eighth). The hold ECO runs the ECO stage's trim once more on the ECO
   route's own SPEF: one balance stage out of a late branch and one stage
   before an early one took the skew to 51.6 ps on the trim's model, and its
   route made the latest flip-flop 7.4 ps later than the model
@@ -125,6 +105,13 @@ views are abstract and typical-only.
   the eighth pass). Its first version routed only the changed nets and
   their neighbours' and stopped with `DRT-1231`; its second missed setup by
   0.73 ps because its own route moved an endpoint.
+- Hold margin for flat timing at the top: a last hold round runs the hold
+  ECO's script once more on the hold route's own parasitics, with the trim
+  off, and routes the block again along the same guides (`HOLD_LAST`). On
+  the sixteenth pass it repaired 82 endpoints under 11 ps with 80 cells,
+  and hold is met by +7.9 ps at worst (shift mode, FF) and +9.9 ps at FF in
+  functional mode, over the 6 ps that the sign-off tool's closing notes
+  (section asap7) ask a block to keep; the ninth pass kept +3.5 ps.
 - Setup and data transition after the ECO round: the ECO stage now estimates
   every net that it changes or adds from placement under the routed SPEF (the
   fourth pass judged new buffers without wire and missed setup by 87.5 ps
@@ -157,10 +144,10 @@ views are abstract and typical-only.
   straps went to a 6.25 um pitch.
 - Equivalence, crossings, LVS, DRC, routing, structure, gate simulation and
   the die area goal pass.
-- Hand-off views built by `make views` in the ninth and eleventh passes and
-  read back by `make check-views` (49 checks, three bad views that must
-  fail); the Liberty spot check in `runs/views.rst` and the routed picture
-  are the eleventh pass's.
+- Hand-off views built by `make views` in the ninth, eleventh and
+  sixteenth passes and read back by `make check-views` (49 checks, three
+  bad views that must fail); the routed picture is the sixteenth pass's
+  (`make final-image`).
 - Clock buffers without loads: the ECO stage's clock trim left one on the tenth pass
   (`clock_trim_6540712`, no load and no wire, reported by our trunk check):
   a macro feed that the hold ECO moved had been its only load. The hold ECO
@@ -174,8 +161,9 @@ views are abstract and typical-only.
 ## Open
 
 - Clock-trunk share on M5 to M7 (our own check, in `signoff/pending`):
-  `clk` 94.7%, `mem_clk` 94.1%, `cfg_clk` 92.4%, 94.6% in all, against 95%
-  per clock (ninth pass; eighth 94.8%, 94.5% and 93.2%). About 0.3 um of M2
+  `clk` 94.8%, `mem_clk` 94.8%, `cfg_clk` 90.7%, 94.7% in all, against 95%
+  per clock (sixteenth pass; ninth 94.7%, 94.1% and 92.4%; eighth 94.8%,
+  94.5% and 93.2%). About 0.3 um of M2
   to M4 a pin is pin access, at every distance from the M5 power straps, so
   the share follows the trunk pins per micron of trunk that the clock stage
   sets (`runs/backend-8.rst`). Short trunk nets whose pins lie within a few
@@ -204,11 +192,20 @@ views are abstract and typical-only.
   unchanged (grouping its 24 clock gates 8 or 12 at a time removed pins and
   trunk length together), and `clk` skew came out at 74.9 ps on the hold
   ECO's model, so that clock stage was not taken (`runs/backend-12.rst`).
+  The fourteenth and fifteenth passes placed every balance stage one or
+  two steps from its load, never on its spot, with 24 um steps in
+  `cfg_clk`'s port chain: at the first route `clk` had 95.6% and `cfg_clk`
+  96.0%, but `mem_clk` 94.2% (its tree unchanged: 0.32 um of M2 to M4 a
+  pin on 5.6 um of trunk a pin, where 95% needs 6.4 um), and the ECO
+  stage's trim then read 9.8 and 5.0 ps a stage, put 4 to 8 stages before
+  three macros and stopped on 767 failing endpoints, so that clock stage
+  was not taken (`runs/backend-14.rst`, `runs/backend-15.rst`).
   Not yet tried: `cfg_clk`'s longer port chain alone, clock gates fed from
   a tree net whose arrival suits them in place of balance chains, and a
   `mem_clk` tree with fewer pins a micron.
 - Macro clock lead (in `signoff/pending`): 42.0 to 63.8 ps at SS against 50
-  to 70, and 21.2 ps at FF against at least 30 (ninth pass). The hold ECO's
+  to 70, and 21.2 ps at FF against at least 30 (ninth pass; 42.5 to 63.7
+  and 21.2 ps on the sixteenth). The hold ECO's
   half stages put all four misses of the eighth pass inside the window on
   its model (50.5 to 58.2 ps); its route made the latest flip-flop 7.4 ps
   later than the model, which lowered every lead, and left bank 1's tag
@@ -219,13 +216,7 @@ views are abstract and typical-only.
   stages (`runs/backend-9.rst`). Not yet read: where the latest branch
   gained its 7.4 ps in the route. Not yet tried: the macros' feeds chosen at
   the clock stage.
-- Hold margin for flat timing: hold is met by +3.5 ps at FF, two endpoints
-  under 6 ps. The sign-off tool's closing notes (section asap7, at 20,000
-  cells and more) report hold inside a block 4 to 6 ps worse in flat chip
-  timing than alone and tell a block to keep that margin. The hold ECO's
-  11 ps on its model lost up to 7.5 ps in its own route. The chip team
-  should time this block's hold flat.
-- About 4,800 hold and scan-hold cells, most of them on scan hops between
+- About 4,900 hold and scan-hold cells, most of them on scan hops between
   leaf clusters; stitching again after the tree is not yet done.
 - Miss throughput below 800 bytes per kcycle at `MISS_DEPTH` 8, from the
   entry life (220 against 200 cycles) and occupancy, as the specification's
