@@ -34,8 +34,8 @@ SS is the aged corner: its Liberty model and the SDCs are for the grade's
 end of life. ``write_timing_model`` leaves the SDC's derates out of the
 models, so the Liberty arcs are those of an unaged block with 5% OCV taken
 off as well. Our spot check (runs/views.rst) found the signed-off setup at an
-input and clock-to-output at an output up to 70.2 ps larger than the model
-gives (eleventh pass, as on the eighth). Until the models carry the grade, the chip must time the block with
+input and clock-to-output at an output up to 69.4 ps larger than the model
+gives (sixteenth pass; 70.2 ps on the eleventh). Until the models carry the grade, the chip must time the block with
 the grade's derates on its arcs (late 1.092 on data, 1.113 on gated clock
 cells, early 0.95), or flat with the netlist and SPEF. The models are written
 without the ports' driving cells, because a driver in the model counts into
