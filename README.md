@@ -35,7 +35,9 @@ stages stand one or two steps from their load (b318294): `clk` and
 at 94.2%, and the ECO stage's trim then stopped on 767 failing endpoints
 (`runs/backend-14.rst`, `runs/backend-15.rst`), so the head's clock stage
 is again the ninth pass's.
-**Version 1.6** is the release run recorded in `runs/release-1.6.rst`;
+**Version 1.6 is commit 139c24d**: its release run (`signoff run
+signoff/dfa_engine.toml --release` on the sixteenth pass's build) gives
+SIGNOFF PASS, 29 checks (`runs/release-1.6.rst`);
 version 1.5 was commit 0fe8002 (the thirteenth pass, SIGNOFF PASS, 29
 checks, `runs/release-1.5.rst`), version 1.4 commit 6add90c
 (`runs/release-1.4.rst`), version 1.3 commit 9c502e2, version 1.2 commit
@@ -67,7 +69,7 @@ names another run.
 | macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 42.5 to 63.7 ps at SS, 21.2 to 39.7 ps at FF: seven of nine pins inside at SS; bank 1's tag (42.5) and way 1 (49.0) under; four pins under 30 ps at FF; timing at the macros met (open) | `final_clocks.rpt` |
 | SLVT share | at most 28% | 5.7% | `make check-own-cells` |
 | placed cells | corrected plan 59,000, within a fifth | 69,411, +17.6% (48,075 synthesis, 14,994 repair buffers, 1,394 clock tree, 4,869 hold, 79 ties) | `make check-own-cells` |
-| static IR drop | at most 3% per rail | 2.22% on the worst rail (15.5 mV), 50 um bumps (eleventh pass; the same on the eighth) | sign-off ir |
+| static IR drop | at most 3% per rail | 2.22% on the worst rail (VSS, 15.5 mV; VDD 1.91%), 50 um bumps | sign-off ir |
 | clock-trunk wire on M5 to M7 | at least 95% for each clock | clk 94.8%, mem_clk 94.8%, cfg_clk 90.7%; 94.7% in all (fails) | `make check-own-trunk` |
 | scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
 | line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage |
