@@ -229,9 +229,9 @@ views are abstract and typical-only.
   apply.
 - The mutant that survives (control mutant 96) is redundant logic, and no
   input can catch it (`runs/backend-3.rst`).
-- CI (`make ci`): in a fresh clone at commit f23022b, whose flow is the
-  head's, all 9 steps passed (and at 76d77c6 with the ninth pass's flow).
-  Later commits change records and documents only.
+- CI (`make ci`): in a fresh clone at commit c4b08f2, whose flow is the
+  head's (the last hold round included), all 9 steps passed with an empty
+  HOME; also at 732e58e. Later commits change records and documents only.
 
 ## Documents
 
