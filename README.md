@@ -218,6 +218,12 @@ views are abstract and typical-only.
   stages (`runs/backend-9.rst`). Not yet read: where the latest branch
   gained its 7.4 ps in the route. Not yet tried: the macros' feeds chosen at
   the clock stage.
+- Weakness of the ECO stage's clock trim, found on the fifteenth pass: its
+  macro step counts stages by the last round's measured stage delay, which
+  has a floor of 5 ps and no bound in stages; on that pass's tree the later
+  rounds read 9.8 and 5.0 ps a stage, and the step put 4 to 8 stages before
+  three macros (`runs/backend-15.rst`). It has not misfired on the head's
+  clock stage, but nothing stops it from doing so; not yet changed.
 - About 4,900 hold and scan-hold cells, most of them on scan hops between
   leaf clusters; stitching again after the tree is not yet done.
 - Miss throughput below 800 bytes per kcycle at `MISS_DEPTH` 8, from the
