@@ -319,7 +319,11 @@ counters return to their reset values. After release the engine writes invalid
 tags into every set of both banks for 256 cycles, with ``STATUS.SWEEP`` at 1.
 From assertion to the end of the sweep ``s_axis_tready``, ``s_axis_room`` and
 ``m_axis_tvalid`` are 0, and the AXI4-Lite slave takes no address until the
-release. In the first cycle after the sweep ``s_axis_tready`` and the room bits
+release. The slave decides on an address a ``cfg_clk`` cycle before it takes
+it, from ``rst_n`` as sampled at the previous ``clk`` edge. So when ``rst_n``
+falls in the ``clk`` cycle just before that decision, the address is taken on
+the assertion edge itself. Such a write takes effect after the release, and
+such a read returns the reset values. In the first cycle after the sweep ``s_axis_tready`` and the room bits
 rise together, and a beat offered in that cycle is accepted.
 
 The memory side keeps an outstanding bit for each id. When the core reset is

@@ -3,7 +3,9 @@
 // ready outputs for one cycle once it has seen a valid address, so a write
 // waiting next to a read always goes first. The registers and counters are
 // reset by the core reset only, and the slave reads them directly because
-// cfg_clk is clk divided by two.
+// cfg_clk is clk divided by two. The slave decides a cycle ahead of its
+// handshake, so it takes no new address once the core reset's first stage
+// has fallen, and a write it has already taken waits for the release.
 module cfg_regs #(
   parameter MISS_DEPTH = 16
 ) (
@@ -11,6 +13,7 @@ module cfg_regs #(
   input         cfg_reset_n,
   input         clk,
   input         core_reset_n,
+  input         core_reset_early_n,
 
   input  [11:0] s_axil_awaddr,
   input         s_axil_awvalid,
@@ -88,14 +91,18 @@ module cfg_regs #(
 
   wire [31:0] read_value;
 
-  // core_reset_n comes from clk and is sampled here without a synchronizer
+  // Both synchronizer stages come from clk and are sampled here without a
+  // synchronizer. The first stage stops a decision whose handshake would fall
+  // after the assertion, and the second covers the reset until the release.
+  wire core_running = core_reset_n & core_reset_early_n;
+
   always @(*) begin
     slave_state_next = slave_state;
     case (slave_state)
       SLAVE_IDLE: begin
-        if (core_reset_n && s_axil_awvalid && s_axil_wvalid) begin
+        if (core_running && s_axil_awvalid && s_axil_wvalid) begin
           slave_state_next = SLAVE_WRITE;
-        end else if (core_reset_n && s_axil_arvalid) begin
+        end else if (core_running && s_axil_arvalid) begin
           slave_state_next = SLAVE_READ;
         end
       end
@@ -156,11 +163,17 @@ module cfg_regs #(
   assign s_axil_rvalid = rvalid_register;
 
   // Write capture
+  // A write whose handshake falls on the assertion edge itself (rst_n fell in
+  // the clk cycle before the decision) is held until the core has taken it
+  // after the release, so it is never answered OKAY and lost.
+  reg  write_request_seen;
+
   always @(posedge cfg_clk) begin
     if (!cfg_reset_n) begin
       write_request <= 1'b0;
     end else begin
-      write_request <= slave_state == SLAVE_WRITE && mapped(s_axil_awaddr);
+      write_request <= (slave_state == SLAVE_WRITE && mapped(s_axil_awaddr))
+                     | (write_request && !write_request_seen);
     end
   end
 
@@ -209,9 +222,7 @@ module cfg_regs #(
 
   // Registers and counters (clk)
 
-  // write_request lasts two clk cycles, so act on the first one only
-  reg  write_request_seen;
-
+  // write_request lasts two clk cycles or more, so act on the first one only
   always @(posedge clk) begin
     if (!core_reset_n) begin
       write_request_seen <= 1'b0;

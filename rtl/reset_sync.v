@@ -3,7 +3,8 @@ module reset_sync (
   input  clk,
   input  reset_n_in,
   input  test_mode,
-  output reset_n_out
+  output reset_n_out,
+  output reset_n_early
 );
 
   reg stage_one;
@@ -18,5 +19,8 @@ module reset_sync (
 
   // Test mode drives the domain's reset straight from the port
   assign reset_n_out = test_mode ? reset_n_in : stage_two;
+
+  // First stage, for logic that must decide a cycle ahead of the domain's reset
+  assign reset_n_early = test_mode ? reset_n_in : stage_one;
 
 endmodule
