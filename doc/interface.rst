@@ -127,8 +127,10 @@ first beat has been accepted. A context that holds an ending word takes no
 further word until every byte of the ending word has been walked.
 
 ``s_axis_room[i]`` is 1 when context i holds fewer than four words and no
-ending word, as of the previous cycle. A word stops counting once every byte
-in it has been walked, so a context parked on a miss still counts the word
+ending word, as of the previous cycle. The bit falls in the second cycle after
+the first beat of the context's fourth word, and in the cycle after the second
+beat of an ending word. A word stops counting once every byte in it has been
+walked, so a context parked on a miss still counts the word
 it stopped in. The upstream parser sends a word only
 to a context whose room bit is 1 in the cycle of the word's first beat, and a
 word sent so is accepted without ``s_axis_tready`` dropping for its context.
@@ -192,9 +194,10 @@ until ``mem_req_ready`` is seen high on a rising edge of ``mem_clk``.
 The fabric answers every request with exactly one fill carrying the same id,
 in any order. ``mem_fill_data`` is the 128-bit node line at the requested
 address. ``mem_fill_ready`` is registered and drops only when the fill FIFO
-(eight fills) is full, the port is in reset, or the FIFO halves are being
-flushed after either reset. The flush ends within eight ``mem_clk`` cycles of
-the release. A fill with an id that has no request outstanding is an error of
+(eight fills) is full or the memory port is in reset. After the memory port's
+release it stays 0 until the memory side sees the core's flush request, within
+eight ``mem_clk`` cycles of that release. A core reset alone never lowers it.
+A fill with an id that has no request outstanding is an error of
 the fabric and its outcome is undefined.
 
 A fill is written into its line's bank and set (address bit 0 and bits 8:1).
@@ -233,7 +236,10 @@ Offset  Name           Type Reset     Description
                                       every counter, reads 0.
 0x008   ``ROOT_NODE``  RW   0         [23:0] start node of every stream
 0x00C   ``STATUS``     RO   n/a       [0] ``SWEEP``: tag invalidation running.
-                                      [1] ``MEM_UP``: memory port out of reset.
+                                      [1] ``MEM_UP``: memory port out of reset
+                                      and linked to the core. After a core
+                                      reset it is 0 until the flush handshake
+                                      ends, which is before ``SWEEP`` falls.
                                       [2] ``IDLE``: no context in flight, no
                                       miss entry open, match FIFO empty.
                                       [12:8] miss entries open.
@@ -251,9 +257,14 @@ Unspecified bits read 0. Counters are 32 bits wide and wrap. A cancelled lookup
 counts in ``LOOKUPS`` and again when it is repeated, and a byte counts in
 ``BYTES`` once, when its transition is taken. With ``ENABLE`` at 0, words are
 still buffered but no context is brought into flight. Contexts already in
-flight finish their buffered bytes.
+flight go on walking, bytes that arrive after the clear included, until they
+run out of bytes, miss or end their stream. A flow that was asked to make room
+for a waiting context may still leave at a byte it takes in the first cycle
+after the clear.
 
-The slave serves one transfer at a time. A write takes its address and data
+The slave serves one transfer at a time. An address offered to an idle slave
+(a write's address with its data) is taken with its ready rising a
+``cfg_clk`` cycle after it is offered. A write takes its address and data
 together, so ``s_axil_awready`` and ``s_axil_wready`` rise in the same cycle.
 When a write and a read are both waiting, the write is served first, so a read
 of the same register returns the new value.
@@ -327,7 +338,9 @@ seen there (through a synchronizer), every id still outstanding is put in a
 drop set. A fill for an id in the drop set is accepted and dropped, and a new
 request with that id is held back until its fill has been dropped. While the
 core is in reset, the memory side takes every fill and drops it, and offers
-no new request. A request already offered on ``mem_req_valid`` when the core
+no new request. A full fill FIFO holds ``mem_fill_ready`` at 0 only until the
+memory side has seen the core reset, within four ``mem_clk`` cycles of the
+assertion. A request already offered on ``mem_req_valid`` when the core
 reset is seen stays offered until ``mem_req_ready`` takes it, as the port's
 handshake requires, and its id joins the drop set. The fabric must therefore keep answering every request it holds while
 ``rst_n`` alone is asserted.

@@ -208,8 +208,10 @@ on the copy that was reached.
 The rule makes a flow alternate banks from one lookup to the next. Ten
 flows then keep both banks busy even when they all start at one root node.
 Without the rule, flows sitting on one root node all ask for one bank and the
-engine runs at one byte a cycle. The image builder (``model/image.py``) lays
-images out by this rule and rejects an image that breaks it.
+engine runs at one byte a cycle. The rule serves throughput only, and an
+image that breaks it is walked correctly, more slowly. The image builder
+(``model/image.py``) lays images out by this rule and rejects an image that
+breaks it.
 
 Example
 ~~~~~~~
