@@ -27,7 +27,9 @@
     "plusargs": [
       "+test=workload", "+test=random_bank", "+test=miss", "+test=table_full",
       "+test=wide_nodes", "+test=backpressure", "+test=reset_core", "+test=reset_mem_cfg",
-      "+test=collisions", "+test=axil", "+test=partial", "+test=model_traces"
+      "+test=collisions", "+test=axil", "+test=partial", "+test=model_traces",
+      "+test=axil_reset_write", "+test=axil_reset_read", "+test=axil_reset_boundary",
+      "+test=crowded_set", "+test=crowded_set_wide", "+test=contexts_10", "+test=contexts_16", "+test=contexts_64"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,8 @@
 # Bench cases and the reference model
 
 CASES_PYTHON ?= python3
-CASES_NAMES := workload random_bank miss table_full wide_nodes backpressure resets collisions partial far_targets
+CASES_NAMES := workload random_bank miss table_full wide_nodes backpressure resets collisions partial far_targets \
+              crowded_set crowded_set_wide
 
 .PHONY: cases check-cases test-model
 

@@ -449,6 +449,54 @@ def case_partial():
     return Case("partial", layout, [Phase(order), Phase(random_order(rng, spread), "2")])
 
 
+CROWDED_ROOT = 0x0E0200
+CROWDED_X = 0x0E0145
+CROWDED_Y = (0x710 << 9) | (0x30 << 1)
+
+
+def crowded_set(name, lines, per_line, contexts_per_line, y_first):
+    """Flows over more lines than the two ways of a set, in both banks.
+
+    Line Xk lies in bank 1, set 0xA2, and line Yk in bank 0, set 0x30, all within
+    reach of a format-0 range from the root. Each
+    defaults with a match to its partner, so a flow alternates between the two
+    sets. Root byte k leads to Xk, or to Yk from byte y_first on, and is
+    given to contexts_per_line contexts, each walking it and 40 bytes of 0x78.
+    The root's lines are cached first by a stream of 0x10, which no range holds.
+    """
+    targets = [f"x{k}" if k < y_first else f"y{k}" for k in range(lines)]
+    bank_zero = [k for k in range(lines) if k < y_first]
+    bank_one = [k for k in range(lines) if k >= y_first]
+    order = []
+    for line_index, count in enumerate(per_line):
+        source = bank_zero if line_index % 2 == 0 else bank_one
+        order += [source.pop(0) for _ in range(count)]
+    if bank_zero or bank_one:
+        raise ValueError(f"{name}: the root's lines do not hold every byte")
+    nodes = [Node("root", [Range(k, k, targets[k], True) for k in order], "root", per_line=per_line)]
+    fixed = {}
+    for k in range(lines):
+        nodes.append(Node(f"x{k}", [], f"y{k}", True))
+        nodes.append(Node(f"y{k}", [], f"x{k}", True))
+        fixed[(f"x{k}", 1)] = CROWDED_X + (k << 9)
+        fixed[(f"y{k}", 0)] = CROWDED_Y + (k << 9)
+    layout = build_image(nodes, "root", CROWDED_ROOT, {}, fixed)
+    warm = stream_words(0, b"\x10" * 16, full_last=True)
+    per_context = [stream_words(context, bytes([context // contexts_per_line]) + b"\x78" * 40, full_last=True)
+                   for context in range(lines * contexts_per_line)]
+    return Case(name, layout, [Phase(warm), Phase(round_robin(per_context), "2")])
+
+
+def case_crowded_set():
+    # Four lines in each set, the root sending bytes 0 to 2 to X0 to X2 and byte 3 to Y3
+    return crowded_set("crowded_set", 4, (2, 0, 1, 1), 4, 3)
+
+
+def case_crowded_set_wide():
+    # Twelve lines in each set, six flows starting in each bank
+    return crowded_set("crowded_set_wide", 12, (3, 3, 3, 3), 2, 6)
+
+
 def bad_image():
     nodes = [Node("h", [Range(0x00, 0x7F, "g", True)], "h"),
              Node("g", [Range(0x20, 0xDF, "h", True)], "g")]
@@ -471,7 +519,8 @@ def bad_miss():
 
 
 BUILDERS = [case_workload, case_random_bank, case_miss, case_table_full, case_wide_nodes,
-            case_backpressure, case_resets, case_collisions, case_partial, case_far_targets]
+            case_backpressure, case_resets, case_collisions, case_partial, case_far_targets,
+            case_crowded_set, case_crowded_set_wide]
 
 
 # Output

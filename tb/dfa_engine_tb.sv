@@ -914,6 +914,7 @@ module dfa_engine_tb;
   int mem_latency_min = 40;
   int mem_latency_max = 40;
   int mem_latency_edges = 0;
+  int mem_latency_edges_max = 0;
   longint mem_edge = 0;
   longint fills_off_latency = 0;
   int mem_ready_mode = 0;
@@ -1112,7 +1113,8 @@ module dfa_engine_tb;
         entry.data = image[mem_req_addr];
         entry.taken = mem_edge;
         if (mem_latency_edges > 0)
-          entry.due = mem_edge + mem_latency_edges - 1;
+          entry.due = mem_edge + mem_latency_edges - 1
+                      + (mem_latency_edges_max > mem_latency_edges ? $urandom % (mem_latency_edges_max - mem_latency_edges + 1) : 0);
         else
           entry.due = cycle + mem_latency_min + (mem_latency_max > mem_latency_min ? $urandom % (mem_latency_max - mem_latency_min + 1) : 0);
         entry.epoch = stale_taken || !lookups_possible ? fall_epoch : epoch;
@@ -1134,7 +1136,9 @@ module dfa_engine_tb;
       if (fill_on && mem_fill_ready) begin
         outstanding[fill_now.id] = 1'b0;
         fills_delivered++;
-        if (mem_latency_edges > 0 && mem_edge - fill_now.taken != mem_latency_edges) fills_off_latency++;
+        if (mem_latency_edges > 0 && (mem_edge - fill_now.taken < mem_latency_edges
+                                      || mem_edge - fill_now.taken > (mem_latency_edges_max > mem_latency_edges ? mem_latency_edges_max : mem_latency_edges)))
+          fills_off_latency++;
         if (fill_now.epoch == epoch) fills_epoch++;
         else dropped[fill_now.id] = 1'b1;
         if (fill_now.address[8:0] == last_fill_key && fill_now.address != last_fill_address && cycle - last_fill_cycle <= 4) same_set_pairs++;
@@ -1172,7 +1176,6 @@ module dfa_engine_tb;
   // AXI4-Lite checker
   int cfg_low_edges = 0;
   int cfg_high_edges = 1000000;
-  int cfg_core_low_edges = 0;
   int writes_open = 0;
   int reads_open = 0;
   bit b_wait = 1'b0;
@@ -1181,11 +1184,7 @@ module dfa_engine_tb;
   logic [33:0] r_held;
   int response_watch = 0;
 
-  // The slave takes no address once the core is in reset, which is from the second clk
-  // edge after rst_n falls. The cfg_clk edge on or before that clk edge can still raise a
-  // ready, so an address may be taken up to the second cfg_clk edge.
   always @(posedge cfg_clk) begin
-    cfg_core_low_edges = rst_n ? 0 : cfg_core_low_edges + 1;
     if (!cfg_rst_n) begin
       cfg_low_edges++;
       cfg_high_edges = 0;
@@ -1206,14 +1205,8 @@ module dfa_engine_tb;
 
       if (checks_on && s_axil_awvalid && s_axil_wvalid && s_axil_awready != s_axil_wready)
         fail($sformatf("s_axil_awready %b and s_axil_wready %b differ for a write offered on both channels", s_axil_awready, s_axil_wready));
-      if (s_axil_awvalid && s_axil_awready) begin
-        if (checks_on && cfg_core_low_edges >= 3) fail("write address taken while rst_n is low");
-        writes_open++;
-      end
-      if (s_axil_arvalid && s_axil_arready) begin
-        if (checks_on && cfg_core_low_edges >= 3) fail("read address taken while rst_n is low");
-        reads_open++;
-      end
+      if (s_axil_awvalid && s_axil_awready) writes_open++;
+      if (s_axil_arvalid && s_axil_arready) reads_open++;
 
       if (b_wait && (!s_axil_bvalid || s_axil_bresp != b_held)) fail("write response changed before s_axil_bready");
       if (r_wait && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != r_held)) fail("read response changed before s_axil_rready");
@@ -1225,6 +1218,69 @@ module dfa_engine_tb;
       b_held = s_axil_bresp;
       r_wait = s_axil_rvalid && !s_axil_rready;
       r_held = {s_axil_rresp, s_axil_rdata};
+    end
+  end
+
+  // Address handshakes against the core reset, checked on clk because assertion and
+  // release are clk edges. The core is in reset from the assertion, the third clk edge
+  // sampling rst_n low, up to the release, the second edge sampling it high, and no
+  // address may be taken after the assertion edge and up to the release. A ready raised
+  // at the cfg_clk edge just after rst_n fell was decided on a first stage that still
+  // read 1, so its handshake may land on the assertion edge itself. Such a write must
+  // take effect after the release, which the directed runs read back.
+  int core_low_edges = 0;
+  int core_high_edges = 1000000;
+  int core_last_low_run = 0;
+  bit [3:0] rst_n_history = 4'hF;
+  bit awready_before = 1'b0;
+  bit arready_before = 1'b0;
+  bit awready_rose_clear = 1'b1;
+  bit arready_rose_clear = 1'b1;
+  int writes_on_assertion = 0;
+  int reads_on_assertion = 0;
+  longint writes_taken_cycle = -1;
+  longint reads_taken_cycle = -1;
+
+  function automatic void check_reset_handshake(string what, bit ready_rose_clear, bit after_assertion, bit on_assertion);
+    if (!checks_on) return;
+    if (after_assertion)
+      fail($sformatf("%s address taken after the core reset's assertion and up to its release (%0d clk edges with rst_n low, %0d high)",
+                     what, core_low_edges, core_high_edges));
+    else if (on_assertion && !ready_rose_clear)
+      fail($sformatf("%s address taken on the core reset's assertion edge, with its ready raised after rst_n had fallen", what));
+  endfunction
+
+  always @(posedge clk) begin
+    bit after_assertion;
+    bit on_assertion;
+    rst_n_history = {rst_n_history[2:0], rst_n};
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      if (core_low_edges > 0) core_last_low_run = core_low_edges;
+      core_low_edges = 0;
+      if (core_high_edges < 1000000) core_high_edges++;
+    end
+    after_assertion = core_low_edges > 3 || (rst_n && core_high_edges <= 2 && core_last_low_run >= 3);
+    on_assertion = core_low_edges == 3;
+
+    // cfg_clk rises on this clk edge
+    if (cfg_clk) begin
+      if (s_axil_awready && !awready_before) awready_rose_clear = rst_n_history[3];
+      if (s_axil_arready && !arready_before) arready_rose_clear = rst_n_history[3];
+      if (cfg_rst_n && s_axil_awvalid && s_axil_awready) begin
+        check_reset_handshake("write", awready_rose_clear, after_assertion, on_assertion);
+        if (on_assertion) writes_on_assertion++;
+        writes_taken_cycle = cycle;
+      end
+      if (cfg_rst_n && s_axil_arvalid && s_axil_arready) begin
+        check_reset_handshake("read", arready_rose_clear, after_assertion, on_assertion);
+        if (on_assertion) reads_on_assertion++;
+        reads_taken_cycle = cycle;
+      end
+      awready_before = s_axil_awready;
+      arready_before = s_axil_arready;
     end
   end
 
@@ -1403,6 +1459,14 @@ module dfa_engine_tb;
 
   task automatic set_fill_edges(int edges);
     mem_latency_edges = edges;
+    mem_latency_edges_max = 0;
+    fills_off_latency = 0;
+  endtask
+
+  // Each fill due a random number of mem_clk cycles after its request, from low to high
+  task automatic set_fill_edge_range(int low, int high);
+    mem_latency_edges = low;
+    mem_latency_edges_max = high;
     fills_off_latency = 0;
   endtask
 
@@ -1517,7 +1581,7 @@ module dfa_engine_tb;
 
   // Loading and walking run in their own process, because Verilator would copy them into
   // every place of the scenario that calls them.
-  typedef enum int {LOAD_CASE, LOAD_PHASE, BUILD_SPACING, SEND_SPACING, DIRECTED_ENDINGS} service_t;
+  typedef enum int {LOAD_CASE, LOAD_PHASE, BUILD_SPACING, SEND_SPACING, DIRECTED_ENDINGS, RANDOM_WORDS} service_t;
   service_t service_kind;
   string service_folder;
   string service_words;
@@ -1536,6 +1600,7 @@ module dfa_engine_tb;
       LOAD_PHASE: load_traffic(service_folder, service_words, service_expected);
       BUILD_SPACING: build_spacing_stream();
       DIRECTED_ENDINGS: build_directed_endings();
+      RANDOM_WORDS: build_random_words(service_ctx);
       default: send_stream(service_ctx);
     endcase
   end
@@ -3499,6 +3564,173 @@ module dfa_engine_tb;
     expect_reg(REG_CTRL, 32'h1, "CTRL after the response trials");
   endtask
 
+  // An access to ROOT_NODE offered by hand around a six-cycle rst_n pulse. The access goes
+  // up just after a cfg_clk edge e0. rst_n falls before the next clk edge e1, or with
+  // boundary set just before e2, the cfg_clk edge at which the idle slave raises its
+  // ready. A read is answered with the reset value and a write lands after the release.
+  task automatic axil_reset_access(bit read, bit boundary);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint fall_cycle;
+    longint limit;
+    longint taken_cycle;
+    bit taken;
+    bit answered;
+    string what;
+    what = "write";
+    if (read) what = "read";
+    phase_name = {what, " offered as rst_n falls"};
+    if (boundary) phase_name = {phase_name, ", just before the ready edge"};
+    write_reg(REG_ROOT, 32'h00ABCD);
+    do @(posedge clk); while (!cfg_clk);
+    after_edge();
+    if (read) begin
+      s_axil_araddr = REG_ROOT;
+      s_axil_arvalid = 1'b1;
+      s_axil_rready = 1'b1;
+    end else begin
+      s_axil_awaddr = REG_ROOT;
+      s_axil_wdata = 32'h0012_3456;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      s_axil_bready = 1'b1;
+    end
+    if (boundary) @(posedge clk);
+    #(0.3);
+    fall_cycle = cycle;
+    taken = 1'b0;
+    answered = 1'b0;
+    taken_cycle = -1;
+    limit = cycle + 2000;
+    fork
+      begin
+        lookups_possible = 1'b0;
+        rst_n = 1'b0;
+        clk_cycles(6);
+        epoch++;
+        #(0.3);
+        rst_n = 1'b1;
+        while (!core_ready) @(posedge clk);
+      end
+      begin
+        while (!answered && cycle < limit) begin
+          @(posedge cfg_clk);
+          if (read ? s_axil_arvalid && s_axil_arready : s_axil_awvalid && s_axil_awready) begin
+            taken = 1'b1;
+            taken_cycle = cycle;
+          end
+          if (read ? s_axil_rvalid && s_axil_rready : s_axil_bvalid && s_axil_bready) begin
+            answered = 1'b1;
+            data = s_axil_rdata;
+            response = read ? s_axil_rresp : s_axil_bresp;
+          end
+          after_edge();
+          if (taken) begin
+            s_axil_awvalid = 1'b0;
+            s_axil_wvalid = 1'b0;
+            s_axil_arvalid = 1'b0;
+          end
+          if (answered) begin
+            s_axil_bready = 1'b0;
+            s_axil_rready = 1'b0;
+          end
+        end
+      end
+    join
+    if (!taken || !answered)
+      fail($sformatf("%s offered as rst_n fell: taken %b, answered %b after 2000 cycles", what, taken, answered));
+    $display("%s offered as rst_n fell: address taken %0d clk edges after the fall, %0d taken on the assertion edge",
+             what, taken_cycle - fall_cycle, read ? reads_on_assertion : writes_on_assertion);
+    if (response != OKAY) fail($sformatf("%s offered as rst_n fell answered %b", what, response));
+    if (read && data != 32'h0)
+      fail($sformatf("read offered as rst_n fell returns ROOT_NODE %08h, expected its reset value 00000000", data));
+    if (!read) expect_reg(REG_ROOT, 32'h0012_3456, "write offered as rst_n fell, read after the sweep");
+  endtask
+
+  // Flows on more live lines than a set has ways, with quick fills. Each miss served alone
+  // takes well under 64 cycles besides the fill latency (crossings, the write, the release
+  // after the loop depth and the reload), so a design that makes progress ends every
+  // stream within that much per lookup even if every lookup missed and no misses overlapped.
+  localparam int MISS_OVERHEAD = 64;
+
+  task automatic run_crowded_set(string name, int low_edges, int high_edges);
+    longint start;
+    longint bound;
+    longint lookups;
+    string folder;
+    folder = {"tests/cases/", name};
+    void'($value$plusargs("fill_low=%d", low_edges));
+    void'($value$plusargs("fill_high=%d", high_edges));
+    if (high_edges < low_edges) high_edges = low_edges;
+    run_case(name);
+    phase_name = "root lines";
+    set_latency(20, 20);
+    configure();
+    start_traffic();
+    wait_drained();
+
+    phase_name = "flows on one set";
+    write_reg(REG_CTRL, 32'h3);
+    clear_totals();
+    if (high_edges > low_edges) set_fill_edge_range(low_edges, high_edges);
+    else set_fill_edges(low_edges);
+    start = cycle;
+    service(LOAD_PHASE, folder, "words2.hex", "expected2.hex", 0);
+    lookups = 0;
+    foreach (word_lookups[i]) lookups += word_lookups[i];
+    bound = lookups * ($rtoi(high_edges * mem_period / clk_period + 1.0) + MISS_OVERHEAD);
+    while (records_open() > 0 && cycle < start + bound) @(posedge clk);
+    if (records_open() > 0)
+      fail($sformatf("%0d of %0d match records missing %0d cycles after the words were queued (bound %0d lookups x %0d cycles), %0d fills taken",
+                     records_open(), records_received + records_open(), cycle - start, lookups, bound / lookups, fills_epoch));
+    if (failed) return;
+    $display("%s: %0d records in %0d cycles, bound %0d, %0d fills due %0d to %0d mem_clk cycles after their requests, %0d of them later",
+             name, records_received, cycle - start, bound, fills_epoch, low_edges, high_edges, fills_off_latency);
+    wait_drained();
+    check_counters(1'b1);
+  endtask
+
+  // Random bytes for contexts 0 to count - 1, 36,000 in all, rounded down to whole words
+  function automatic void build_random_words(int count);
+    int words;
+    clear_words();
+    words = 36000 / count / 16;
+    /* verilator unroll_disable */
+    for (int w = 0; w < words; w++) begin
+      /* verilator unroll_disable */
+      for (int c = 0; c < count; c++) push_word(c, w == words - 1, 16, {$urandom, $urandom, $urandom, $urandom});
+    end
+  endfunction
+
+  // The workload image with every line cached, then random bytes on count contexts from
+  // the root, all queued at once
+  localparam int HIT_RATE_GOAL = 2000;
+
+  task automatic run_contexts(int count);
+    logic [31:0] misses;
+    string figure;
+    run_case("workload");
+    phase_name = "every line cached";
+    set_latency(40, 40);
+    configure();
+    start_traffic();
+    wait_drained();
+
+    phase_name = $sformatf("%0d contexts", count);
+    figure = $sformatf("hit_bytes_per_kcycle_%0d_contexts", count);
+    write_reg(REG_CTRL, 32'h3);
+    clear_totals();
+    service(RANDOM_WORDS, "", "", "", count);
+    measure_rate(figure);
+    wait_drained();
+    check_counters(1'b1);
+    read_reg(REG_MISSES, misses);
+    if (misses != 0) fail($sformatf("scenario not reached: %0d lookups missed with every line cached", misses));
+    if (window_rate < HIT_RATE_GOAL)
+      fail($sformatf("%s %0d below %0d with %0d contexts", figure, window_rate, HIT_RATE_GOAL, count));
+  endtask
+
   initial begin
     walk_reset();
     /* verilator unroll_disable */
@@ -3535,6 +3767,14 @@ module dfa_engine_tb;
       "axil": run_axil();
       "partial": run_partial();
       "model_traces": run_model_traces();
+      "axil_reset_write": axil_reset_access(1'b0, 1'b0);
+      "axil_reset_read": axil_reset_access(1'b1, 1'b0);
+      "axil_reset_boundary": axil_reset_access(1'b0, 1'b1);
+      "crowded_set": run_crowded_set("crowded_set", 1, 1);
+      "crowded_set_wide": run_crowded_set("crowded_set_wide", 2, 80);
+      "contexts_10": run_contexts(10);
+      "contexts_16": run_contexts(16);
+      "contexts_64": run_contexts(64);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
