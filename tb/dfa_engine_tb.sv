@@ -3640,8 +3640,8 @@ module dfa_engine_tb;
     join
     if (!taken || !answered)
       fail($sformatf("%s offered as rst_n fell: taken %b, answered %b after 2000 cycles", what, taken, answered));
-    $display("%s offered as rst_n fell: address taken %0d clk edges after the fall, %0d taken on the assertion edge",
-             what, taken_cycle - fall_cycle, read ? reads_on_assertion : writes_on_assertion);
+    $display("%s offered as rst_n fell: address taken at clk edge %0d after the fall, %0d taken on the assertion edge",
+             what, taken_cycle - fall_cycle + 1, read ? reads_on_assertion : writes_on_assertion);
     if (response != OKAY) fail($sformatf("%s offered as rst_n fell answered %b", what, response));
     if (read && data != 32'h0)
       fail($sformatf("read offered as rst_n fell returns ROOT_NODE %08h, expected its reset value 00000000", data));
