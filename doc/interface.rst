@@ -207,6 +207,16 @@ core reset, lines 0x0002A0, 0x0004A0 and 0x0006A0 (bank 0, set 0x50) filled in
 that order leave 0x0006A0 in way 0 and 0x0004A0 in way 1. A lookup of 0x0004A0
 then hits, and one of 0x0002A0 misses and evicts 0x0004A0.
 
+The way that a fill is written to is guarded until every context released
+with the entry has made one lookup that was not cancelled. A fill takes the
+other way when one way of its set is guarded, whatever the victim bit says,
+and the bit still flips if that fill evicts a line. When both ways are
+guarded and ``ENABLE`` is 1, the fill is held until a guard ends and the
+fills behind it wait, so ``mem_fill_ready`` drops once the fill FIFO is
+full. With ``ENABLE`` at 0 no fill is held, and a fill whose ways are both
+guarded follows the victim bit. So while ``ENABLE`` is 1 a released context
+always hits on the line that it missed.
+
 The ``node`` of a match record is the line address of the target, so a node
 stored at an even and an odd line shows up under either address.
 
@@ -284,6 +294,9 @@ Fill and lookup on one set         The fill writes in its bank's cycle. A
                                    lookup that read the set before the write
                                    and missed joins the entry, one that reads
                                    after it hits.
+Fill on a set whose lines released The fill never evicts a line that a
+contexts have yet to look up       released context has yet to look up, and
+                                   waits while both ways are guarded.
 Two fills on one set               Served one at a time in each bank, each
                                    checking the tag word before it picks a
                                    way, so a node is never in two ways.

@@ -76,8 +76,9 @@ Units
    * - ``context_loader``
      - Loads a flow that has bytes and is not parked into a free slot, taking
        waiting contexts in rotation, and writes leaving flows back, at most
-       one a cycle. Holds the parked bit of each context, and asks a slot to
-       leave when a context waits and no slot is free.
+       one a cycle. Holds the parked bit of each context and its claim on a
+       released entry, and asks a slot to leave when a context waits and no
+       slot is free.
    * - ``lookup_scheduler``
      - Grants at most one slot to each bank in a cycle, oldest first, and
        gives a fill its bank cycles.
@@ -90,7 +91,7 @@ Units
    * - ``miss_table``
      - ``MISS_DEPTH`` entries with a 24-bit node address each, searched by
        both banks in a cycle. Handles merge, the parked lists, request issue,
-       fill acceptance by id and release.
+       fill acceptance by id, release and the guards of filled lines.
    * - ``mem_port``
      - The request and fill FIFOs between ``clk`` and ``mem_clk``, and the
        outstanding bit of each request id.
@@ -297,6 +298,11 @@ The following rules close the hazards in the loop.
   afterwards without finding the entry.
 * A fill reads the tag word of its set, checks it for the node, and only then
   picks a way, so a node is held in one way at most.
+* A fill never evicts a line that a released flow has yet to look up. The
+  way written by a fill is guarded until every flow released with its entry
+  has made a lookup that was not cancelled (section Miss table). Without the
+  guard, a set with more live lines than ways can evict each line before its
+  flows are loaded again, and those flows then miss for ever.
 * Only one fill is open in a bank from its tag read to its tag write. The tag
   macro has no write mask, and a second fill to the same set would write back
   a stale tag word.
@@ -354,6 +360,26 @@ the loop depth. A flow that misses when every entry is taken leaves its slot
 and waits for any release, then looks up again. This keeps a full table from
 holding slots that could walk hits meanwhile.
 
+A released flow holds a claim on its entry in the loader until its next
+lookup that is not cancelled, which is the lookup that missed. Each entry
+guards the bank, set and way of its fill from the fill write, first until
+its release and then while any context still claims it. A fill never takes
+a guarded way. When one way of its set is guarded the fill takes the other.
+When both are, the fill waits after its check, and it reads the tag word
+again once a guard clears. Fills queue behind it in the fill FIFO meanwhile.
+An entry is free for a new miss at its release as before, but a fill for
+that new miss waits in the same way while the entry still guards the line
+of its previous use, because each entry keeps one guard.
+
+The guards cannot deadlock. A guarded line is never evicted, so a claiming
+flow hits on it. Claiming flows are neither parked nor waiting, so the
+loader takes them in rotation, and slots keep draining because a waiting
+fill blocks no bank cycle. Every claim therefore ends within a bounded time,
+unless ``m_axis_tready`` stays low. Clearing ``ENABLE`` stops the loading
+of claiming flows, so while ``ENABLE`` is 0 no fill waits. A fill then
+follows the victim rule in a set whose ways are both guarded, and it
+overwrites the guard of its own entry.
+
 Sizing
 ~~~~~~
 
@@ -405,7 +431,7 @@ back.
    * - 5% of bytes need a fill, each fill 200 core cycles after its request
      - 64 active
      - 0.8 bytes a cycle at 8 entries (1.6 x ``MISS_DEPTH`` / 16), not met
-     - ``test=miss``, ``miss_bytes_per_kcycle``, 698
+     - ``test=miss``, ``miss_bytes_per_kcycle``, 668
 
 The workload figure is counted over a steady window and is the block's
 throughput goal (``bench_hit_bytes_per_kcycle`` in the sign-off limits). The
@@ -442,34 +468,37 @@ throughput figure, from 20% to 80% of the bytes.
 Figure                      Value
 =========================== ======================================================
 fills over the run          815 in 16,384 bytes, 4.97% (``fill_rate_pct``)
-fills over the window       503 in 9,831 bytes, 5.12% (``window_fill_rate_pct``)
-throughput over the window  9,831 bytes in 14,080 cycles, 698 per kcycle
+fills over the window       498 in 9,830 bytes, 5.07% (``window_fill_rate_pct``)
+throughput over the window  9,830 bytes in 14,700 cycles, 668 per kcycle
 miss entries open           7.85 of 8 on average over the window, from ``STATUS``
-entry life                  219.8 cycles (7.85 x 14,080 / 503)
+entry life                  231.6 cycles (7.85 x 14,700 / 498)
 =========================== ======================================================
 
-The gap of 102 to 800 splits into three factors, applied in turn.
+The gap of 132 to 800 splits into three factors, applied in turn.
 
 ============================================== ======== ==============
 Cause                                          Factor   Bytes a kcycle
 ============================================== ======== ==============
-entry life of 219.8 cycles instead of 200      0.910    728
-7.85 of 8 entries open                         0.981    714
-5.12% of bytes in the window need a fill       0.977    698
+entry life of 231.6 cycles instead of 200      0.864    691
+7.85 of 8 entries open                         0.981    678
+5.07% of bytes in the window need a fill       0.986    668
 ============================================== ======== ==============
 
-The entry life is the 199.75 cycles at the port plus 20 cycles for
-allocation, the two clock crossings, the fill write and the release wait,
-close to the 18 estimated under Sizing. Lookups per byte do not enter the
-bound. The case takes one line per byte, and the engine's 21,982 lookups for
-16,384 bytes include each missing lookup made again. ``MISSES`` counts every
-missing lookup: 815 that opened an entry, 651 that joined one and 4,132 that
-found the table full. Its 25.47% of lookups (``miss_rate_pct``) is therefore
-not the case's miss rate.
+The entry life is the 199.75 cycles at the port plus 32 cycles for
+allocation, the two clock crossings, the fill write, the release wait and
+the wait of a fill whose entry still guards the line of its previous use
+(section Miss table). The table is full nearly all the time, so an entry is
+taken again at its release, while the flows released with it are loaded
+again only in their turn among many woken contexts. Without that wait the
+engine adds about 20 cycles, close to the 18 estimated under Sizing. Lookups
+per byte do not enter the bound. The case takes one line per byte, and the
+engine's 22,311 lookups for 16,384 bytes include each missing lookup made
+again. ``MISSES`` counts every missing lookup: 815 that opened an entry, 785
+that joined one and 4,327 that found the table full. Its 26.57% of lookups
+(``miss_rate_pct``) is therefore not the case's miss rate.
 
-The figures come from bench run ``test=miss`` on the RTL frozen at 74efb87,
-with the testbench and case of commit 1d147f4, and sign-off's bench at
-commit a39488f gave the same 698.
+The figures come from bench run ``test=miss`` with the testbench and case of
+commit fe13d6e.
 
 Memories
 --------

@@ -1,7 +1,8 @@
 // One node-cache bank: a tag macro holding both ways of a set, one data macro per way, and the
 // read, check and resolve stages of the lookup loop. A fill borrows two bank cycles, one to
 // read the tag word of its set and one, three cycles later, to write the new tag word and the
-// chosen way's line. The tag sweep after core reset writes zeros through the same tag port.
+// chosen way's line. A way that the miss table guards is never chosen. The tag sweep after
+// core reset writes zeros through the same tag port.
 module cache_bank (
     input             clk,
     input             reset_n,
@@ -23,7 +24,9 @@ module cache_bank (
     input             fill_write,
     input      [23:1] fill_node,
     input     [127:0] fill_data,
+    input      [1:0]  fill_reserved,
     output            fill_written,
+    output            fill_written_way,
 
     // miss search (L4)
     output            search_valid,
@@ -246,10 +249,12 @@ module cache_bank (
         result_node <= next_node;
     end
 
-    // fill check: keep a node in one way, fill an invalid way first, else evict the victim way
+    // fill check: keep a node in one way, spare a guarded way, fill an invalid way first, else
+    // evict the victim way
     wire         present0 = tag_word[15] & (tag_word[14:0] == fill_node[23:9]);
     wire         present1 = tag_word[31] & (tag_word[30:16] == fill_node[23:9]);
-    wire         chosen_way = tag_word[15] & (~tag_word[31] | victim);
+    wire         chosen_way = ~fill_reserved[1]
+                            & (fill_reserved[0] | (tag_word[15] & (~tag_word[31] | victim)));
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -261,7 +266,8 @@ module cache_bank (
 
     always @(posedge clk) begin
         if (fill_check) begin
-            fill_way <= chosen_way;
+            // a node already present is guarded in its own way
+            fill_way <= present1 | (~present0 & chosen_way);
             fill_evict <= tag_word[15] & tag_word[31];
             fill_tag_word <= chosen_way ? {1'b1, fill_node[23:9], tag_word[15:0]}
                                         : {tag_word[31:16], 1'b1, fill_node[23:9]};
@@ -277,5 +283,6 @@ module cache_bank (
     end
 
     assign fill_written = write_line;
+    assign fill_written_way = fill_way;
 
 endmodule

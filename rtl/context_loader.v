@@ -3,9 +3,11 @@
 // offset, then the byte buffer gives the current word. Contexts are taken in rotation, and
 // when one waits with every slot taken, a flow that has made 64 lookups since its load is asked
 // to leave. It also writes leaving flows back, one a cycle, and keeps each context's flow state
-// in flops: in flight, started, parked on an entry, and waiting for any release after finding
-// the miss table full.
-module context_loader (
+// in flops: in flight, started, parked on an entry, waiting for any release after finding
+// the miss table full, and still owing its first lookup after a release.
+module context_loader #(
+    parameter MISS_DEPTH = 16
+) (
     input              clk,
     input              reset_n,
     input              scan_en,
@@ -68,6 +70,10 @@ module context_loader (
     input              release_valid,
     input      [4:0]   release_entry,
 
+    // lookups done (L5) and claims on released entries
+    input      [1:0]   lookup_done,
+    output reg [MISS_DEPTH-1:0] entry_claimed,
+
     output             idle
 );
 
@@ -75,6 +81,8 @@ module context_loader (
     wire [63:0] started;
     wire [63:0] parked;
     wire [63:0] waiting;
+    wire [63:0] claiming;
+    wire [319:0] claimed_entry;
 
     // load sequence
     reg         table_stage;
@@ -213,6 +221,7 @@ module context_loader (
             reg        started_flag;
             reg        parked_flag;
             reg        waiting_flag;
+            reg        claim_flag;
             reg  [4:0] parked_entry;
 
             wire       picked = pick & (pick_context == number);
@@ -222,6 +231,9 @@ module context_loader (
             wire       park1 = park[1] & (result_context1 == number);
             wire       wait0 = wait_release[0] & (result_context0 == number);
             wire       wait1 = wait_release[1] & (result_context1 == number);
+            wire       released = release_valid && parked_entry == release_entry;
+            wire       looked = (lookup_done[0] & (result_context0 == number))
+                              | (lookup_done[1] & (result_context1 == number));
 
             always @(posedge clk) begin
                 if (!reset_n) begin
@@ -229,6 +241,7 @@ module context_loader (
                     started_flag <= 1'b0;
                     parked_flag <= 1'b0;
                     waiting_flag <= 1'b0;
+                    claim_flag <= 1'b0;
                 end else begin
                     if (picked) begin
                         flight_flag <= 1'b1;
@@ -242,8 +255,17 @@ module context_loader (
 
                     if (park0 | park1) begin
                         parked_flag <= 1'b1;
-                    end else if (release_valid && parked_entry == release_entry) begin
+                    end else if (released) begin
                         parked_flag <= 1'b0;
+                    end
+
+                    // A released flow keeps its claim on the entry's line until its first
+                    // lookup that is not cancelled. The write-back of the flow that missed
+                    // may still follow the release, so it does not end the claim.
+                    if (looked) begin
+                        claim_flag <= 1'b0;
+                    end else if (parked_flag && released) begin
+                        claim_flag <= 1'b1;
                     end
 
                     // a release in the same cycle frees an entry, so the flow need not wait
@@ -267,8 +289,30 @@ module context_loader (
             assign started[number] = started_flag;
             assign parked[number] = parked_flag;
             assign waiting[number] = waiting_flag;
+            assign claiming[number] = claim_flag;
+            assign claimed_entry[5 * number +: 5] = parked_entry;
         end
     endgenerate
+
+    // entries with claims
+    reg  [MISS_DEPTH-1:0] claims;
+    integer               context_number;
+
+    always @(*) begin
+        claims = {MISS_DEPTH{1'b0}};
+        for (context_number = 0; context_number < 64; context_number = context_number + 1) begin
+            claims = claims | ({MISS_DEPTH{claiming[context_number]}}
+                               & single_entry(claimed_entry[5 * context_number +: 5]));
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            entry_claimed <= {MISS_DEPTH{1'b0}};
+        end else begin
+            entry_claimed <= claims;
+        end
+    end
 
     assign idle = ~|in_flight;
 
@@ -276,6 +320,16 @@ module context_loader (
         input [3:0] slot;
         begin
             single_slot = 12'd1 << slot;
+        end
+    endfunction
+
+    function [MISS_DEPTH-1:0] single_entry;
+        input [4:0] entry;
+        integer position;
+        begin
+            for (position = 0; position < MISS_DEPTH; position = position + 1) begin
+                single_entry[position] = (entry == position[4:0]);
+            end
         end
     endfunction
 

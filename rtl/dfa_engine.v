@@ -315,9 +315,13 @@ module dfa_engine #(
     wire [4:0]   park_entry1;
     wire         release_valid;
     wire [4:0]   release_entry;
+    wire [1:0]   lookup_done;
+    wire [MISS_DEPTH-1:0] entry_claimed;
     wire         loader_idle;
 
-    context_loader u_loader (
+    context_loader #(
+        .MISS_DEPTH (MISS_DEPTH)
+    ) u_loader (
         .clk                 (clk),
         .reset_n             (core_reset_n),
         .scan_en             (scan_en),
@@ -369,6 +373,8 @@ module dfa_engine #(
         .result_context1     (result_context1),
         .release_valid       (release_valid),
         .release_entry       (release_entry),
+        .lookup_done         (lookup_done),
+        .entry_claimed       (entry_claimed),
         .idle                (loader_idle)
     );
 
@@ -501,28 +507,38 @@ module dfa_engine #(
     wire         fill_done;
     wire [4:0]   fill_done_id;
     wire [1:0]   fill_written;
+    wire [1:0]   fill_written_way;
+    wire [1:0]   fill_reserved;
+    wire         fill_claimed;
+    wire [1:0]   bank_reserved;
 
     fill_control u_fill (
-        .clk         (clk),
-        .reset_n     (core_reset_n),
-        .scan_en     (scan_en),
-        .sweep_busy  (sweep_busy),
-        .fill_valid  (fill_valid),
-        .fill_ready  (fill_ready),
-        .fill_data   (fill_data),
-        .fill_id     (fill_id),
-        .entry_node  (entry_node),
-        .accept      (fill_accept),
-        .done        (fill_done),
-        .done_id     (fill_done_id),
-        .bank_read   (fill_read),
-        .bank_check  (fill_check),
-        .bank_write  (fill_write),
-        .bank_node   (fill_node),
-        .data        (fill_line)
+        .clk           (clk),
+        .reset_n       (core_reset_n),
+        .scan_en       (scan_en),
+        .sweep_busy    (sweep_busy),
+        .walk_enable   (walk_enable),
+        .fill_valid    (fill_valid),
+        .fill_ready    (fill_ready),
+        .fill_data     (fill_data),
+        .fill_id       (fill_id),
+        .entry_node    (entry_node),
+        .accept        (fill_accept),
+        .done          (fill_done),
+        .done_id       (fill_done_id),
+        .reserved      (fill_reserved),
+        .claimed       (fill_claimed),
+        .bank_read     (fill_read),
+        .bank_check    (fill_check),
+        .bank_write    (fill_write),
+        .bank_node     (fill_node),
+        .bank_reserved (bank_reserved),
+        .data          (fill_line)
     );
 
     assign fill_busy = fill_read | fill_write;
+
+    wire         fill_done_way = |(fill_write & fill_written_way);
 
     // node cache banks
     wire         search_valid0;
@@ -545,7 +561,9 @@ module dfa_engine #(
         .fill_write       (fill_write[0]),
         .fill_node        (fill_node),
         .fill_data        (fill_line),
+        .fill_reserved    (bank_reserved),
         .fill_written     (fill_written[0]),
+        .fill_written_way (fill_written_way[0]),
         .search_valid     (search_valid0),
         .search_node      (search_node0),
         .result_valid     (result_valid0),
@@ -571,7 +589,9 @@ module dfa_engine #(
         .fill_write       (fill_write[1]),
         .fill_node        (fill_node),
         .fill_data        (fill_line),
+        .fill_reserved    (bank_reserved),
         .fill_written     (fill_written[1]),
+        .fill_written_way (fill_written_way[1]),
         .search_valid     (search_valid1),
         .search_node      (search_node1),
         .result_valid     (result_valid1),
@@ -612,6 +632,10 @@ module dfa_engine #(
         .fill_accept     (fill_accept),
         .fill_done       (fill_done),
         .fill_done_id    (fill_done_id),
+        .fill_done_way   (fill_done_way),
+        .claimed         (entry_claimed),
+        .fill_reserved   (fill_reserved),
+        .fill_claimed    (fill_claimed),
         .entries_open    (entries_open),
         .empty           (miss_table_empty)
     );
@@ -635,6 +659,7 @@ module dfa_engine #(
     );
 
     assign cancel = push & ~accept;
+    assign lookup_done = {result_valid1, result_valid0} & ~cancel;
 
     // events and status
     assign event_lookup = {lookup_valid1, lookup_valid0};

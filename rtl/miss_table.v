@@ -3,7 +3,9 @@
 // otherwise a free entry is allocated and written in L5, with a bypass so that the next
 // cycle's search already sees it. An entry is released five cycles after its fill write, which
 // frees the parked flows in the loader, and while the memory port is down every entry whose
-// fill has not arrived is marked to be sent again.
+// fill has not arrived is marked to be sent again. Each entry also guards the set and way its
+// fill went to, from the fill write until every flow released with it has made a lookup, and
+// tells the fill sequencer which ways of the open fill's set are guarded.
 module miss_table #(
     parameter MISS_DEPTH = 16
 ) (
@@ -41,6 +43,12 @@ module miss_table #(
     input             fill_accept,
     input             fill_done,
     input      [4:0]  fill_done_id,
+    input             fill_done_way,
+
+    // guards
+    input      [MISS_DEPTH-1:0] claimed,
+    output reg [1:0]  fill_reserved,
+    output reg        fill_claimed,
 
     // status
     output reg [4:0]  entries_open,
@@ -50,6 +58,10 @@ module miss_table #(
     wire [MISS_DEPTH-1:0]    entry_valid;
     wire [MISS_DEPTH-1:0]    entry_send;
     wire [24*MISS_DEPTH-1:0] entry_node;
+    wire [MISS_DEPTH-1:0]    entry_claiming;
+    wire [MISS_DEPTH-1:0]    guard_hit;
+    wire [MISS_DEPTH-1:0]    guard_way;
+    wire [8:0]               open_set = entry_node[24 * fill_done_id +: 9];
 
     // allocations written in L5
     reg  [1:0]  allocate;
@@ -163,12 +175,18 @@ module miss_table #(
             reg         send;
             reg         arrived;
             reg  [23:0] node;
+            reg         written;
+            reg         claiming;
+            reg         claim_fresh;
+            reg         way;
+            reg  [8:0]  guard_set;
 
             wire allocated0 = allocate[0] & (allocate_entry0 == entry);
             wire allocated1 = allocate[1] & (allocate_entry1 == entry);
             wire released = release_valid & (release_entry == entry);
             wire sent = request_accept & (request_id == entry);
             wire filled = fill_accept & (fill_id == entry);
+            wire done = fill_done & (fill_done_id == entry);
 
             always @(posedge clk) begin
                 if (!reset_n) begin
@@ -202,13 +220,58 @@ module miss_table #(
                 end
             end
 
+            // Guard from the fill write to the release, then while the loader still holds
+            // claims on the entry. The claims reach us a cycle late, so the cycle after the
+            // release keeps the guard whatever they say.
+            always @(posedge clk) begin
+                if (!reset_n) begin
+                    written <= 1'b0;
+                    claiming <= 1'b0;
+                    claim_fresh <= 1'b0;
+                end else begin
+                    if (done) begin
+                        written <= 1'b1;
+                    end else if (released) begin
+                        written <= 1'b0;
+                    end
+                    claim_fresh <= released;
+                    if (released) begin
+                        claiming <= 1'b1;
+                    end else if (!claim_fresh && !claimed[entry]) begin
+                        claiming <= 1'b0;
+                    end
+                end
+            end
+
+            // A copy of the set, because the entry may be allocated again while it guards.
+            always @(posedge clk) begin
+                if (done) begin
+                    way <= fill_done_way;
+                    guard_set <= node[8:0];
+                end
+            end
+
             assign entry_valid[entry] = valid;
             assign entry_send[entry] = send;
             assign entry_node[24 * entry +: 24] = node;
+            assign entry_claiming[entry] = claiming;
+            assign guard_hit[entry] = (written | claiming) & (guard_set == open_set);
+            assign guard_way[entry] = way;
         end
     endgenerate
 
     assign fill_node = entry_node[24 * fill_id +: 24];
+
+    // guarded ways of the open fill's set
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            fill_reserved <= 2'b00;
+            fill_claimed <= 1'b0;
+        end else begin
+            fill_reserved <= {|(guard_hit & guard_way), |(guard_hit & ~guard_way)};
+            fill_claimed <= |(entry_claiming & single(fill_done_id));
+        end
+    end
 
     always @(posedge clk) begin
         if (!reset_n) begin
