@@ -166,8 +166,8 @@ lookup that made it is cancelled and the byte is looked up again.
 
 Every context with buffered bytes makes progress. Twelve contexts are in
 flight at a time, and when another context waits for a slot, a context that
-has made 64 lookups since it came into flight leaves at its next byte and
-waits its turn again. Waiting contexts are taken in rotation. While every
+has made 64 lookups since it came into flight leaves within a few of its next
+bytes and waits its turn again. Waiting contexts are taken in rotation. While every
 lookup hits and ``m_axis_tready`` is high, a context with buffered bytes is
 brought into flight within 4,096 cycles.
 

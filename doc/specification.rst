@@ -304,7 +304,9 @@ The following rules close the hazards in the loop.
   flow joins an entry and cleared only by that entry's release. A write-back
   never writes it, so a release that overtakes a write-back cannot be lost.
 * At most one write-back happens in a cycle, and a second leaving slot waits.
-  A flow counts as in flight until the cycle after its write-back.
+  A flow handed over at L5 is written back in the next cycle, ahead of any
+  leaving slot. A flow counts as in flight until the cycle after its
+  write-back, so it cannot be loaded again before its table word is written.
 * Slot reads of the byte buffer go ahead of ``stream_in`` writes, so ten flows
   that cross a word boundary together are not held up by input traffic. A
   write that has waited one cycle goes first, so a word sent under the room
@@ -320,15 +322,39 @@ Slot rotation
 A flow leaves its slot on a miss or when it runs out of bytes. Twelve flows
 whose input is kept supplied and whose lookups hit would never leave, and a
 thirteenth context with bytes would wait for as long as they last. The loader
-therefore counts the lookups each slot has made since it was loaded. While a
-context is runnable (it has bytes, is not parked and is not in flight) and
-no slot is free, the loader asks the lowest slot that has made at least 64
-lookups to leave. That flow leaves at its next byte, never between the lines
-of a wide node, and is written back as a flow that ran out of bytes would be,
-keeping its node and offset. It stays runnable. One such request is open at
-a time. A miss, the end of a stream or running dry still take the flow out
-first, and clearing ``ENABLE`` withdraws the request, so that flows in
-flight then walk all their buffered bytes.
+therefore counts the lookups each slot has made since it was loaded.
+
+The loader picks the next runnable context (it has bytes, is not parked and
+is not in flight) whether or not a slot is free, reads its table word and
+its current word, and holds the word when no slot is open. Once that word
+has been granted and no slot is empty or leaving, the loader asks the lowest
+slot that has made at least 64 lookups to leave. One such request is open at
+a time. The rotating flow then hands its slot over at the L5 of a byte it
+takes, and the held flow is loaded in that cycle, so the slot issues again
+five cycles after its previous lookup and rotation costs no lookup. The flow
+that left is written back in the next cycle, keeping its node and offset, and
+stays runnable. It is never between the lines of a wide node at that point.
+
+A hand-over waits for a byte at which all of the following hold, and the
+rotating flow walks on meanwhile:
+
+* the held word is on the slots' word bus, which a fetch arrival for any slot
+  takes first, and no other slot is empty or being written back;
+* the flow has a word buffered beyond its current one, so the byte cannot end
+  its stream;
+* the flow has no word fetch asked for or in flight, because that word would
+  land on the new flow;
+* the byte's target is in the bank of the held flow's node, so the banks are
+  asked for in the same pattern as without the rotation. After one byte has
+  passed for this reason any bank is taken, so wide nodes cannot hold it off.
+
+A miss, the end of a stream or running dry still take the rotating flow out
+first. So does its next byte when the loader holds no flow or the flow has no
+word beyond its current one. A slot that leaves this way, or any other
+leaving slot, takes the held flow in its write-back cycle, and an empty slot
+takes it at once. Clearing ``ENABLE`` withdraws the request, so that flows in
+flight then walk all their buffered bytes, and a held flow is loaded when a
+slot opens.
 
 Lookups are counted rather than bytes so that a round takes the same time
 when flows walk nodes of several lines. With 64 contexts and a three-line
@@ -382,8 +408,9 @@ Throughput
 
 Two banks serve one lookup each a cycle, so the peak is two bytes a cycle. A
 flow issues every five cycles, so ten flows that alternate banks keep both
-banks busy. The twelve slots leave two for flows being loaded or written
-back.
+banks busy. The two further slots cover flows that leave on a miss or run
+dry, and rotation hands a slot straight to the next flow, so with more
+contexts than slots all twelve stay busy.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,10 @@
 // Context loader. It brings a context that has buffered bytes, is not in flight and is not
-// parked into a free slot: the context table (or ROOT_NODE for a new stream) gives node and
-// offset, then the byte buffer gives the current word. Contexts are taken in rotation, and
-// when one waits with every slot taken, a flow that has made 64 lookups since its load is asked
-// to leave. It also writes leaving flows back, one a cycle, and keeps each context's flow state
-// in flops: in flight, started, parked on an entry, and waiting for any release after finding
-// the miss table full.
+// parked into a slot: the context table (or ROOT_NODE for a new stream) gives node and offset,
+// then the byte buffer gives the current word, which is held while no slot is open. Contexts
+// are taken in rotation, and when the held one finds every slot taken, a flow that has made
+// 64 lookups since its load is asked to hand its slot over. It also writes leaving flows back,
+// one a cycle, and keeps each context's flow state in flops: in flight, started, parked on an
+// entry, and waiting for any release after finding the miss table full.
 module context_loader (
     input              clk,
     input              reset_n,
@@ -33,14 +33,19 @@ module context_loader (
     input      [11:0]  slot_seasoned,
     input      [11:0]  slot_rotating,
     output     [11:0]  rotate,
+    output             rotation_hold,
+    output             handover_ready,
+    input      [11:0]  slot_handover,
     output             load_valid,
-    output reg [3:0]   load_slot,
+    output     [3:0]   load_slot,
     output reg [5:0]   load_context,
     output reg [23:0]  load_node,
     output reg [31:0]  load_offset,
     output     [2:0]   load_ahead,
     output             load_end_seen,
     output     [4:0]   load_end_length,
+    output             load_staged,
+    output     [127:0] load_word,
 
     // context table
     output             table_read_enable,
@@ -57,6 +62,8 @@ module context_loader (
     output     [7:0]   word_address,
     input              word_grant,
     input              word_arrival,
+    input              fetch_arrival,
+    input      [127:0] word_data,
 
     // miss table (L5) and releases
     input      [1:0]   park,
@@ -67,6 +74,8 @@ module context_loader (
     input      [5:0]   result_context1,
     input              release_valid,
     input      [4:0]   release_entry,
+    input      [23:0]  result_node0,
+    input      [23:0]  result_node1,
 
     output             idle
 );
@@ -76,17 +85,103 @@ module context_loader (
     wire [63:0] parked;
     wire [63:0] waiting;
 
+    // A flow handed over at L5 is written back from these registers in the next cycle,
+    // ahead of any leaving slot. They follow the rotating slot, whose last result comes
+    // from its node's bank.
+    reg         parting;
+    reg  [5:0]  parting_context;
+    reg  [23:0] parting_node;
+    reg  [31:0] parting_offset;
+    reg  [5:0]  rotating_context;
+    reg  [31:0] rotating_offset;
+    reg         rotating_bank;
+    integer     index;
+
+    always @(*) begin
+        rotating_context = 6'd0;
+        rotating_offset = 32'd0;
+        rotating_bank = 1'b0;
+        for (index = 0; index < 12; index = index + 1) begin
+            rotating_context = rotating_context | ({6{slot_rotating[index]}} & slot_context[6 * index +: 6]);
+            rotating_offset = rotating_offset | ({32{slot_rotating[index]}} & slot_offset[32 * index +: 32]);
+            rotating_bank = rotating_bank | (slot_rotating[index] & slot_node[24 * index]);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            parting <= 1'b0;
+        end else begin
+            parting <= |slot_handover;
+        end
+    end
+
+    wire parting_clock;
+
+    clock_gate u_parting_gate (
+        .clk       (clk),
+        .enable    (|slot_rotating),
+        .scan_en   (scan_en),
+        .gated_clk (parting_clock)
+    );
+
+    always @(posedge parting_clock) begin
+        parting_context <= rotating_context;
+        parting_node <= rotating_bank ? result_node1 : result_node0;
+        parting_offset <= rotating_offset + 32'd1;
+    end
+
+    // write-back, lowest leaving slot first
+    assign writeback = {12{~parting}} & slot_leaving & ~(slot_leaving - 12'd1);
+
+    reg  [3:0]  writeback_slot;
+
+    always @(*) begin
+        writeback_slot = 4'd0;
+        for (index = 0; index < 12; index = index + 1) begin
+            writeback_slot = writeback_slot | ({4{writeback[index]}} & index[3:0]);
+        end
+    end
+
+    wire        slot_writeback = |writeback;
+    wire        writeback_valid = parting | slot_writeback;
+    wire        writeback_end = ~parting & slot_leave_end[writeback_slot];
+    wire [5:0]  writeback_context = parting ? parting_context : slot_context[6 * writeback_slot +: 6];
+
+    assign table_write_enable = writeback_valid & ~writeback_end;
+    assign table_write_address = writeback_context;
+    assign table_write_node = parting ? parting_node : slot_node[24 * writeback_slot +: 24];
+    assign table_write_offset = parting ? parting_offset : slot_offset[32 * writeback_slot +: 32];
+    assign end_valid = writeback_valid & writeback_end;
+    assign end_context = writeback_context;
+
     // load sequence
-    reg         table_stage;
-    reg         word_stage;
-    reg         wait_stage;
-    reg         load_started;
-    reg  [5:0]  pointer;
+    reg          table_stage;
+    reg          word_stage;
+    reg          wait_stage;
+    reg          staged;
+    reg          load_started;
+    reg  [5:0]   pointer;
+    reg  [127:0] staged_word;
 
-    assign load_valid = wait_stage & word_arrival;
+    // A word that arrives with no slot open is held here until a slot empties, a leaving
+    // flow is written back or a rotating flow hands its slot over. It only goes onto the
+    // slots' word bus in a cycle without a fetch arrival, because the two share that bus.
+    wire        arrived = wait_stage & word_arrival;
+    wire        stage_ready = staged & ~fetch_arrival;
+    wire        slot_open = |slot_empty | slot_writeback;
+    wire [4:0]  empty_first = lowest_slot(slot_empty);
+    wire        handed = |slot_handover;
 
-    wire        can_pick = (~table_stage & ~word_stage & ~wait_stage) | load_valid;
-    wire [11:0] free_slots = slot_empty & ~({12{load_valid}} & single_slot(load_slot));
+    assign load_valid = (arrived | stage_ready) & slot_open;
+    assign load_slot = empty_first[4] ? empty_first[3:0] : writeback_slot;
+    assign load_staged = stage_ready;
+    assign load_word = staged_word;
+    assign handover_ready = stage_ready & ~slot_open;
+    assign rotation_hold = wait_stage | staged;
+
+    wire        can_pick = (~table_stage & ~word_stage & ~wait_stage & ~staged) | load_valid;
+
     // The eligible set is registered to keep the stream input out of the pick path. A
     // context only loses eligibility while it is in flight, so masking with the current
     // in-flight bits is enough.
@@ -107,13 +202,11 @@ module context_loader (
     wire [6:0]  upper_first = lowest_context(upper);
     wire [6:0]  any_first = lowest_context(eligible);
     wire [5:0]  pick_context = upper_first[6] ? upper_first[5:0] : any_first[5:0];
-    wire [4:0]  slot_first = lowest_slot(free_slots);
-    wire        pick = can_pick & any_first[6] & slot_first[4];
+    wire        pick = can_pick & any_first[6];
 
-    // rotation, one request open at a time
-    wire        loading = table_stage | word_stage | wait_stage;
-    wire [11:0] open_slots = slot_empty & ~({12{loading}} & single_slot(load_slot));
-    wire        crowded = any_first[6] & ~|open_slots & ~|slot_rotating;
+    // Rotation, one request open at a time. We ask a seasoned flow to leave only once the
+    // waiting context's word has been granted, so the word is held by the flow's next byte.
+    wire        crowded = (wait_stage | staged) & ~|slot_empty & ~|slot_leaving & ~|slot_rotating;
 
     assign rotate = {12{crowded}} & slot_seasoned & ~(slot_seasoned - 12'd1);
 
@@ -125,11 +218,13 @@ module context_loader (
             table_stage <= 1'b0;
             word_stage <= 1'b0;
             wait_stage <= 1'b0;
+            staged <= 1'b0;
             pointer <= 6'd0;
         end else begin
             table_stage <= pick;
             word_stage <= table_stage | (word_stage & ~word_grant);
             wait_stage <= (word_stage & word_grant) | (wait_stage & ~word_arrival);
+            staged <= (arrived & ~slot_open) | (staged & ~load_valid & ~handed);
             if (pick) begin
                 pointer <= pick_context + 6'd1;
             end
@@ -139,13 +234,25 @@ module context_loader (
     always @(posedge clk) begin
         if (pick) begin
             load_context <= pick_context;
-            load_slot <= slot_first[3:0];
             load_started <= started[pick_context];
         end
         if (table_stage) begin
             load_node <= load_started ? table_read_node : root_node;
             load_offset <= load_started ? table_read_offset : 32'd0;
         end
+    end
+
+    wire stage_clock;
+
+    clock_gate u_stage_gate (
+        .clk       (clk),
+        .enable    (arrived),
+        .scan_en   (scan_en),
+        .gated_clk (stage_clock)
+    );
+
+    always @(posedge stage_clock) begin
+        staged_word <= word_data;
     end
 
     assign word_request = word_stage;
@@ -155,30 +262,6 @@ module context_loader (
     assign load_ahead = query_ahead;
     assign load_end_seen = query_end_seen;
     assign load_end_length = query_end_length;
-
-    // write-back, lowest leaving slot first
-    assign writeback = slot_leaving & ~(slot_leaving - 12'd1);
-
-    reg  [3:0]  writeback_slot;
-    integer     index;
-
-    always @(*) begin
-        writeback_slot = 4'd0;
-        for (index = 0; index < 12; index = index + 1) begin
-            writeback_slot = writeback_slot | ({4{writeback[index]}} & index[3:0]);
-        end
-    end
-
-    wire        writeback_valid = |slot_leaving;
-    wire        writeback_end = slot_leave_end[writeback_slot];
-    wire [5:0]  writeback_context = slot_context[6 * writeback_slot +: 6];
-
-    assign table_write_enable = writeback_valid & ~writeback_end;
-    assign table_write_address = writeback_context;
-    assign table_write_node = slot_node[24 * writeback_slot +: 24];
-    assign table_write_offset = slot_offset[32 * writeback_slot +: 32];
-    assign end_valid = writeback_valid & writeback_end;
-    assign end_context = writeback_context;
 
     // a flow stays in flight until the cycle after its write-back
     reg         written_back;

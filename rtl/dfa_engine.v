@@ -307,6 +307,13 @@ module dfa_engine #(
     wire [2:0]   load_ahead;
     wire         load_end_seen;
     wire [4:0]   load_end_length;
+    wire         load_staged;
+    wire         rotation_hold;
+    wire         handover_ready;
+    wire [11:0]  slot_handover;
+    wire [23:0]  result_node0;
+    wire [23:0]  result_node1;
+    wire [127:0] load_word;
     wire [1:0]   park;
     wire [1:0]   merge;
     wire [1:0]   full;
@@ -341,6 +348,9 @@ module dfa_engine #(
         .slot_seasoned       (slot_seasoned),
         .slot_rotating       (slot_rotating),
         .rotate              (rotate),
+        .rotation_hold       (rotation_hold),
+        .handover_ready      (handover_ready),
+        .slot_handover       (slot_handover),
         .load_valid          (load_valid),
         .load_slot           (load_slot),
         .load_context        (load_context),
@@ -349,6 +359,8 @@ module dfa_engine #(
         .load_ahead          (load_ahead),
         .load_end_seen       (load_end_seen),
         .load_end_length     (load_end_length),
+        .load_staged         (load_staged),
+        .load_word           (load_word),
         .table_read_enable   (table_read_enable),
         .table_read_address  (table_read_address),
         .table_read_node     (table_read_node),
@@ -361,6 +373,8 @@ module dfa_engine #(
         .word_address        (load_address),
         .word_grant          (load_grant),
         .word_arrival        (load_arrival),
+        .fetch_arrival       (|word_arrival),
+        .word_data           (word_data),
         .park                (park),
         .wait_release        (wait_release),
         .park_entry0         (park_entry0),
@@ -369,6 +383,8 @@ module dfa_engine #(
         .result_context1     (result_context1),
         .release_valid       (release_valid),
         .release_entry       (release_entry),
+        .result_node0        (result_node0),
+        .result_node1        (result_node1),
         .idle                (loader_idle)
     );
 
@@ -396,14 +412,12 @@ module dfa_engine #(
     wire         result_hit0;
     wire         result_next_line0;
     wire         result_match0;
-    wire [23:0]  result_node0;
     wire [31:0]  result_offset0;
     wire         result_valid1;
     wire [3:0]   result_slot1;
     wire         result_hit1;
     wire         result_next_line1;
     wire         result_match1;
-    wire [23:0]  result_node1;
     wire [31:0]  result_offset1;
     wire [1:0]   accept;
     wire [1:0]   cancel;
@@ -476,6 +490,8 @@ module dfa_engine #(
         .load_ahead        (load_ahead),
         .load_end_seen     (load_end_seen),
         .load_end_length   (load_end_length),
+        .load_staged       (load_staged),
+        .load_word         (load_word),
         .writeback         (writeback),
         .slot_empty        (slot_empty),
         .slot_leaving      (slot_leaving),
@@ -484,6 +500,9 @@ module dfa_engine #(
         .slot_offset       (slot_offset),
         .walk_enable       (walk_enable),
         .rotate            (rotate),
+        .rotation_hold     (rotation_hold),
+        .handover_ready    (handover_ready),
+        .slot_handover     (slot_handover),
         .slot_seasoned     (slot_seasoned),
         .slot_rotating     (slot_rotating),
         .slot_active       (slot_active),
@@ -649,7 +668,7 @@ module dfa_engine #(
     assign idle = loader_idle & miss_table_empty & match_idle;
 
     // issue spacing assertion
-    wire [11:0]  slot_loaded = {12{load_valid}} & (12'd1 << load_slot);
+    wire [11:0]  slot_loaded = ({12{load_valid}} & (12'd1 << load_slot)) | slot_handover;
     wire [11:0]  slot_cancel = ({12{cancel[0]}} & (12'd1 << result_slot0))
                              | ({12{cancel[1]}} & (12'd1 << result_slot1));
 

@@ -1,9 +1,9 @@
 // One flight slot. It holds a flow's node, offset, current word and the byte it looks up next.
 // Once the walk reaches byte 8 of the word, the next buffered word is fetched. When it lands,
 // bytes 8 to 15 of the old word move to the tail register, so a word boundary never holds up
-// an issue. The flow leaves on a miss, when it runs out of buffered bytes, at the end of its
-// stream, or at the next byte it takes once the loader asks it to make room, and the slot
-// waits in LEAVING until the loader has written the flow back.
+// an issue. The flow leaves on a miss, when it runs out of buffered bytes or at the end of its
+// stream, and the slot waits in LEAVING until the loader has written the flow back. Asked to
+// make room, the flow hands the slot to the loader's held flow at the L5 of a byte it takes.
 module flight_slot (
     input              clk,
     input              reset_n,
@@ -52,6 +52,9 @@ module flight_slot (
     // rotation
     input              walk_enable,
     input              rotate,
+    input              rotation_hold,
+    input              handover_ready,
+    output             handover,
     output             seasoned,
     output reg         rotating,
 
@@ -95,8 +98,30 @@ module flight_slot (
 
     assign word_done = crossing;
 
+    // Hand-over. A rotating flow that takes its byte while the loader holds the next flow's
+    // word gives the slot straight to that flow. Its own fetch must be idle, since a late word
+    // would land on the new flow, and a word must lie ahead, so the byte cannot end the stream.
+    // We also wait for a byte whose target is in the bank of the held flow's node, so the
+    // banks are asked for as before. After one byte passed for its bank any bank will do, so
+    // wide nodes cannot hold the hand-over off.
+    reg  passed;
+    wire bank_kept = (load_node[0] != node[0]) | passed;
+    wire hand_ready = rotating & handover_ready & bank_kept & (ahead != 3'd0)
+                    & ~fetch_request & ~fetch_pending;
+    wire loading = load | handover;
+
+    assign handover = advance & hand_ready;
+
+    always @(posedge clk) begin
+        if (!reset_n || loading || !rotating) begin
+            passed <= 1'b0;
+        end else if (advance && handover_ready && !bank_kept) begin
+            passed <= 1'b1;
+        end
+    end
+
     // words written for this flow's context
-    wire event_match = event_valid & (load ? (event_context == load_context)
+    wire event_match = event_valid & (loading ? (event_context == load_context)
                                            : active & (event_context == flow_context));
 
     // word and tail
@@ -110,7 +135,7 @@ module flight_slot (
         tail_next = tail;
         word_valid_next = word_valid;
         tail_active_next = tail_active;
-        if (load) begin
+        if (loading) begin
             word_next = word_data;
             word_valid_next = 1'b1;
             tail_active_next = 1'b0;
@@ -138,7 +163,7 @@ module flight_slot (
 
     clock_gate u_word_gate (
         .clk       (clk),
-        .enable    (load | word_arrival),
+        .enable    (loading | word_arrival),
         .scan_en   (scan_en),
         .gated_clk (word_clock)
     );
@@ -150,14 +175,14 @@ module flight_slot (
 
     // flow state next
     wire [2:0]  event_count = {2'b00, event_match};
-    wire [2:0]  ahead_next = load ? load_ahead + event_count
-                                  : ahead + event_count - {2'b00, fetch_grant};
-    wire        fetch_pending_next = ~load & ((fetch_pending & ~word_arrival) | fetch_grant);
-    wire        end_seen_next = (load ? load_end_seen : end_seen) | (event_match & event_ending);
+    wire [2:0]  ahead_next = loading ? load_ahead + event_count
+                                     : ahead + event_count - {2'b00, fetch_grant};
+    wire        fetch_pending_next = ~loading & ((fetch_pending & ~word_arrival) | fetch_grant);
+    wire        end_seen_next = (loading ? load_end_seen : end_seen) | (event_match & event_ending);
     wire [4:0]  end_length_next = (event_match & event_ending) ? event_length
-                                : load ? load_end_length : end_length;
-    wire [31:0] offset_next = load ? load_offset : advance ? offset + 32'd1 : offset;
-    wire        busy_next = ~load & (grant | (busy & ~result_valid));
+                                : loading ? load_end_length : end_length;
+    wire [31:0] offset_next = loading ? load_offset : advance ? offset + 32'd1 : offset;
+    wire        busy_next = ~loading & (grant | (busy & ~result_valid));
 
     wire        last_word_next = end_seen_next & (ahead_next == 3'd0) & ~fetch_pending_next;
     wire [4:0]  position_next = {1'b0, offset_next[3:0]};
@@ -175,14 +200,11 @@ module flight_slot (
             leave_end <= 1'b0;
         end else begin
             case (state)
-                EMPTY: begin
-                    if (load) begin
+                ACTIVE: begin
+                    if (handover) begin
                         state <= at_end_next ? LEAVING : ACTIVE;
                         leave_end <= at_end_next;
-                    end
-                end
-                ACTIVE: begin
-                    if (miss) begin
+                    end else if (miss) begin
                         state <= LEAVING;
                         leave_end <= 1'b0;
                     end else if (!busy_next && (stream_done || at_end_next)) begin
@@ -191,13 +213,17 @@ module flight_slot (
                     end else if (!busy_next && dry_next) begin
                         state <= LEAVING;
                         leave_end <= 1'b0;
-                    end else if (rotating && advance) begin
+                    end else if (rotating && advance && !(rotation_hold && ahead != 3'd0)) begin
                         state <= LEAVING;
                         leave_end <= 1'b0;
                     end
                 end
+                // A load lands in an empty slot, or in a leaving one in its write-back cycle.
                 default: begin
-                    if (writeback) begin
+                    if (loading) begin
+                        state <= at_end_next ? LEAVING : ACTIVE;
+                        leave_end <= at_end_next;
+                    end else if (writeback) begin
                         state <= EMPTY;
                     end
                 end
@@ -226,16 +252,16 @@ module flight_slot (
     end
 
     always @(posedge clk) begin
-        if (load) begin
+        if (loading) begin
             flow_context <= load_context;
         end
-        if (load || taken) begin
-            node <= load ? load_node : result_node;
+        if (loading || taken) begin
+            node <= loading ? load_node : result_node;
         end
         offset <= offset_next;
         end_length <= end_length_next;
         current_byte <= byte_next;
-        if (load) begin
+        if (loading) begin
             fetch_ring <= load_offset[5:4] + 2'd1;
         end else if (fetch_grant) begin
             fetch_ring <= fetch_ring + 2'd1;
@@ -247,7 +273,7 @@ module flight_slot (
     reg  [6:0]   taken_count;
 
     always @(posedge clk) begin
-        if (load) begin
+        if (loading) begin
             taken_count <= 7'd0;
         end else if (taken && !taken_count[6]) begin
             taken_count <= taken_count + 7'd1;
@@ -256,11 +282,13 @@ module flight_slot (
 
     assign seasoned = active & taken_count[6];
 
-    // A rotation request stays set until the write-back, whatever the reason the flow
-    // leaves, so the loader keeps one request open at a time. Clearing ENABLE drops it, so
-    // a flow in flight then walks all its buffered bytes.
+    // A rotation request stays set until the write-back or hand-over, whatever the reason
+    // the flow leaves, so the loader keeps one request open at a time. While the loader has
+    // the next flow on its way, a rotating flow leaves only by hand-over and otherwise walks
+    // on. Clearing ENABLE drops the request, so a flow in flight then walks all its
+    // buffered bytes.
     always @(posedge clk) begin
-        if (!reset_n || writeback || !walk_enable) begin
+        if (!reset_n || writeback || handover || !walk_enable) begin
             rotating <= 1'b0;
         end else if (rotate) begin
             rotating <= 1'b1;

@@ -58,6 +58,8 @@ module flight_slots (
     input      [2:0]   load_ahead,
     input              load_end_seen,
     input      [4:0]   load_end_length,
+    input              load_staged,
+    input      [127:0] load_word,
 
     // write-back
     input      [11:0]  writeback,
@@ -70,6 +72,9 @@ module flight_slots (
     // rotation
     input              walk_enable,
     input      [11:0]  rotate,
+    input              rotation_hold,
+    input              handover_ready,
+    output     [11:0]  slot_handover,
     output     [11:0]  slot_seasoned,
     output     [11:0]  slot_rotating,
 
@@ -79,6 +84,9 @@ module flight_slots (
 );
 
     wire [11:0] slot_word_done;
+
+    // the loader's held word, in a cycle without a fetch arrival
+    wire [127:0] slot_word_data = load_staged ? load_word : word_data;
 
     genvar slot;
     generate
@@ -102,7 +110,7 @@ module flight_slots (
                 .fetch_address    (fetch_address[8 * slot +: 8]),
                 .fetch_grant      (fetch_grant[slot]),
                 .word_arrival     (word_arrival[slot]),
-                .word_data        (word_data),
+                .word_data        (slot_word_data),
                 .event_valid      (event_valid),
                 .event_context    (event_context),
                 .event_ending     (event_ending),
@@ -120,6 +128,9 @@ module flight_slots (
                 .leave_end        (slot_leave_end[slot]),
                 .walk_enable      (walk_enable),
                 .rotate           (rotate[slot]),
+                .rotation_hold    (rotation_hold),
+                .handover_ready   (handover_ready),
+                .handover         (slot_handover[slot]),
                 .seasoned         (slot_seasoned[slot]),
                 .rotating         (slot_rotating[slot]),
                 .flow_context     (slot_context[6 * slot +: 6]),
