@@ -102,9 +102,12 @@ module flight_slot (
     // word gives the slot straight to that flow. Its own fetch must be idle, since a late word
     // would land on the new flow, and a word must lie ahead, so the byte cannot end the stream.
     // We also wait for a byte whose target is in the bank of the held flow's node, so the
-    // banks are asked for as before. After one byte passed for its bank any bank will do, so
-    // wide nodes cannot hold the hand-over off.
-    reg  passed;
+    // banks are asked for as before. After seven bytes passed for their bank any bank will do,
+    // so wide nodes cannot hold the hand-over off. One pass was not enough, because a byte in
+    // the right bank can still be turned down for a fetch, and a later mismatched hand-over
+    // leaves a bank idle for a cycle.
+    reg  [2:0] passes;
+    wire passed = &passes;
     wire bank_kept = (load_node[0] != node[0]) | passed;
     wire hand_ready = rotating & handover_ready & bank_kept & (ahead != 3'd0)
                     & ~fetch_request & ~fetch_pending;
@@ -114,9 +117,9 @@ module flight_slot (
 
     always @(posedge clk) begin
         if (!reset_n || loading || !rotating) begin
-            passed <= 1'b0;
+            passes <= 3'd0;
         end else if (advance && handover_ready && !bank_kept) begin
-            passed <= 1'b1;
+            passes <= passes + 3'd1;
         end
     end
 
