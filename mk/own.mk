@@ -4,6 +4,9 @@ OWN_DIR      := $(BUILD_DIR)/own
 OWN_CASES    := tests/cases
 OWN_LEFS     := $(TECH_LEF) $(CELL_LEFS)
 OWN_OPENROAD := $(OPENROAD) -no_init -no_splash -exit
+OWN_TRUNK_CASES := $(OWN_CASES)/check_trunk_layers
+OWN_TRUNK_CHECK := LEFS="$(OWN_LEFS)" CLOCK_PORTS=clk $(OWN_OPENROAD) scripts/check_trunk_layers.tcl
+comma := ,
 
 # Newest database or netlist of each kind. When none exists the first name is
 # given, so that the check fails on a missing file.
@@ -50,11 +53,23 @@ endef
 # The trunk and scan checks must also pass their good cases, so that a check
 # which always fails is caught.
 check-own-selftest:
-	$(call expect_failure,trunk_on_m2,ROUTED_DB=$(OWN_CASES)/check_trunk_layers/trunk_on_m2.def \
-	  LEFS="$(OWN_LEFS)" CLOCK_PORTS=clk $(OWN_OPENROAD) scripts/check_trunk_layers.tcl,\
+	$(call expect_failure,trunk_on_m2,ROUTED_DB=$(OWN_TRUNK_CASES)/trunk_on_m2.def $(OWN_TRUNK_CHECK),\
 	  clk: trunk share 43.0% on M5 to M7 is below 95%)
-	ROUTED_DB=$(OWN_CASES)/check_trunk_layers/trunk_on_m6.def LEFS="$(OWN_LEFS)" CLOCK_PORTS=clk \
-	  $(OWN_OPENROAD) scripts/check_trunk_layers.tcl
+	$(call expect_failure,gated_trunk_on_m2,ROUTED_DB=$(OWN_TRUNK_CASES)/gated_trunk_on_m2.def $(OWN_TRUNK_CHECK),\
+	  2 below clock gates|clk: trunk share 46.3% on M5 to M7 is below 95%)
+	$(call expect_failure,mixed_trunk_on_m2,ROUTED_DB=$(OWN_TRUNK_CASES)/mixed_trunk_on_m2.def $(OWN_TRUNK_CHECK),\
+	  1 also driving sinks|clk: trunk share 43.0% on M5 to M7 is below 95%)
+	$(call expect_failure,clock_into_logic,ROUTED_DB=$(OWN_TRUNK_CASES)/clock_into_logic.def $(OWN_TRUNK_CHECK),\
+	  net clk_trunk drives u_logic/A (NAND2xp33_ASAP7_75t_L)$(comma) neither a clock cell nor a clock pin)
+	$(call expect_failure,dead_clock_buffers,ROUTED_DB=$(OWN_TRUNK_CASES)/dead_clock_buffers.def $(OWN_TRUNK_CHECK),\
+	  clock cell u_dead0 (BUFx4_ASAP7_75t_L) on net clk_trunk has no output net|net clk_dead drives no clock cell and no clock pin)
+	$(call expect_failure,no_clock_tree,ROUTED_DB=$(OWN_TRUNK_CASES)/no_clock_tree.def $(OWN_TRUNK_CHECK),\
+	  clk: no trunk net|no routed trunk wire on any clock)
+	$(call expect_failure,missing_clock_port,ROUTED_DB=$(OWN_TRUNK_CASES)/trunk_on_m6.def \
+	  LEFS="$(OWN_LEFS)" CLOCK_PORTS="clk ref_clk" $(OWN_OPENROAD) scripts/check_trunk_layers.tcl,\
+	  ref_clk: no clock port or no net on it)
+	ROUTED_DB=$(OWN_TRUNK_CASES)/trunk_on_m6.def $(OWN_TRUNK_CHECK)
+	ROUTED_DB=$(OWN_TRUNK_CASES)/gated_trunk_on_m6.def $(OWN_TRUNK_CHECK)
 	$(call expect_failure,trunk_missing_db,ROUTED_DB=$(OWN_DIR)/selftest/missing.odb \
 	  $(OWN_OPENROAD) scripts/check_trunk_layers.tcl,no such file)
 	$(call expect_failure,slvt_heavy,PLACED_DB=$(OWN_CASES)/check_cells/slvt_heavy.def \

@@ -51,13 +51,14 @@ set dbu [$block getDbUnitsPerMicron]
 puts "database $::env(ROUTED_DB)"
 
 # Clock network walk
-# Buffers and inverters pass the clock on, a clock gate passes it from CLK to
-# GCLK, and every other load is a sink. Cell kinds are told by master name.
-# A trunk net lies above every clock gate and drives no register, latch or
-# macro pin, so the trunk runs from the port down to the last buffer level and
-# includes the nets into the gates. A net that drives any register or macro
-# pin is a leaf net, and so is every net at or below a gate's output, because
-# a gated branch stays local to its registers.
+# Each clock is traced from its port through buffers, inverters and clock
+# gates (CLK to GCLK), and cell kinds are told by master name. A load is a
+# sink when it is a macro pin or a pin that the cell library marks as a clock
+# pin (flip-flops and latches). A leaf net drives sinks only, and every other
+# clock net is trunk, gate outputs and gated buffer levels included. A net
+# that drives both sinks and buffers or gates counts as trunk. Any other load,
+# a clock cell without an output net, a net without loads and a net reached
+# from two ports fail the check, because the trunk cannot then be told.
 proc output_net { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
@@ -67,22 +68,29 @@ proc output_net { inst } {
   return "NULL"
 }
 
-proc walk_clock { port_net } {
+proc walk_clock { port port_net owner_name } {
+  upvar 1 $owner_name owner
   set trunk {}
   set leaf {}
+  set gated_trunk {}
+  set mixed 0
   set gates 0
-  set visited [dict create]
+  set problems {}
   set queue [list [list $port_net 0]]
   while { [llength $queue] > 0 } {
     lassign [lindex $queue 0] net below_gate
     set queue [lrange $queue 1 end]
     set name [$net getName]
-    if { [dict exists $visited $name] } {
+    if { [dict exists $owner $name] } {
+      if { [dict get $owner $name] != $port } {
+        lappend problems "net $name is reached from [dict get $owner $name] and $port"
+      }
       continue
     }
-    dict set visited $name 1
+    dict set owner $name $port
 
     set sinks 0
+    set stages 0
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         continue
@@ -93,29 +101,48 @@ proc walk_clock { port_net } {
       set pin [[$iterm getMTerm] getName]
       if { [$master isBlock] } {
         incr sinks
+        continue
       } elseif { [regexp {^(BUF|INV|HB[0-9])} $master_name] } {
-        set next [output_net $inst]
-        if { $next != "NULL" } {
-          lappend queue [list $next $below_gate]
-        }
+        set next_below $below_gate
       } elseif { [regexp {^ICG} $master_name] && $pin == "CLK" } {
         incr gates
-        set next [output_net $inst]
-        if { $next != "NULL" } {
-          lappend queue [list $next 1]
-        }
-      } else {
+        set next_below 1
+      } elseif { [[$iterm getMTerm] getSigType] == "CLOCK" } {
         incr sinks
+        continue
+      } else {
+        lappend problems "net $name drives [$inst getName]/$pin ($master_name), neither a clock cell nor a clock pin"
+        continue
+      }
+      incr stages
+      set next [output_net $inst]
+      if { $next == "NULL" } {
+        lappend problems "clock cell [$inst getName] ($master_name) on net $name has no output net"
+      } else {
+        lappend queue [list $next $next_below]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] != "INPUT" } {
+        lappend problems "net $name leaves the block at port [$bterm getName]"
       }
     }
 
-    if { $below_gate || $sinks > 0 } {
+    if { $stages > 0 } {
+      lappend trunk $net
+      if { $below_gate } {
+        lappend gated_trunk $net
+      }
+      if { $sinks > 0 } {
+        incr mixed
+      }
+    } elseif { $sinks > 0 } {
       lappend leaf $net
     } else {
-      lappend trunk $net
+      lappend problems "net $name drives no clock cell and no clock pin"
     }
   }
-  return [list $trunk $leaf $gates]
+  return [list $trunk $leaf $gated_trunk $mixed $gates $problems]
 }
 
 # Routed segments
@@ -204,6 +231,7 @@ proc near_pin_length { net trunk_layers reach } {
 
 # Share per clock
 set errors {}
+set owner [dict create]
 set all_on_trunk 0
 set all_length 0
 foreach port $clock_ports {
@@ -212,22 +240,35 @@ foreach port $clock_ports {
     lappend errors "$port: no clock port or no net on it"
     continue
   }
-  lassign [walk_clock [$bterm getNet]] trunk leaf gates
-  puts [format "%s: %d trunk nets, %d leaf nets, %d clock gates" $port [llength $trunk] [llength $leaf] $gates]
+  lassign [walk_clock $port [$bterm getNet] owner] trunk leaf gated_trunk mixed gates problems
+  puts [format "%s: %d trunk nets (%d below clock gates, %d also driving sinks), %d leaf nets, %d clock gates" \
+          $port [llength $trunk] [llength $gated_trunk] $mixed [llength $leaf] $gates]
+  foreach problem $problems {
+    lappend errors "$port: $problem"
+  }
   if { [llength $trunk] == 0 } {
     lappend errors "$port: no trunk net, the port net drives registers directly (no clock tree)"
     continue
   }
 
   set per_layer [dict create]
+  set gated_length 0
+  set gated_on_trunk 0
   foreach net $trunk {
     set lengths [wire_lengths $net]
     if { [dict size $lengths] == 0 } {
       lappend errors "$port: trunk net [$net getName] has no routed wire"
       continue
     }
+    set gated [expr { $net in $gated_trunk }]
     dict for {layer length} $lengths {
       dict incr per_layer $layer $length
+      if { $gated } {
+        incr gated_length $length
+        if { $layer in $trunk_layers } {
+          incr gated_on_trunk $length
+        }
+      }
     }
   }
 
@@ -255,6 +296,10 @@ foreach port $clock_ports {
   puts [format "%s: %d pins on trunk nets; %.1f of %.1f um off M5 to M7 lie within %.1f um of a pin (%.2f um a pin)" \
           $port $pins [expr { double($near) / $dbu }] [expr { double($length - $on_trunk) / $dbu }] $pin_reach \
           [expr { $pins > 0 ? double($near) / $dbu / $pins : 0.0 }]]
+  if { $gated_length > 0 } {
+    puts [format "%s: %.1f um of trunk below clock gates, %.1f%% on M5 to M7" \
+            $port [expr { double($gated_length) / $dbu }] [expr { 100.0 * $gated_on_trunk / $gated_length }]]
+  }
   set share [expr { 100.0 * $on_trunk / $length }]
   puts [format "%s: trunk %.1f um, %.1f%% on M5 to M7" $port [expr { double($length) / $dbu }] $share]
   if { $share < $min_share_pct } {
