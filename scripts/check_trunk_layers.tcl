@@ -300,7 +300,8 @@ foreach port $clock_ports {
     puts [format "%s: %.1f um of trunk below clock gates, %.1f%% on M5 to M7" \
             $port [expr { double($gated_length) / $dbu }] [expr { 100.0 * $gated_on_trunk / $gated_length }]]
   }
-  set share [expr { 100.0 * $on_trunk / $length }]
+  # Shares are cut, not rounded, to a tenth, so that 94.96% never prints as 95.0%
+  set share [expr { floor(1000.0 * $on_trunk / $length) / 10.0 }]
   puts [format "%s: trunk %.1f um, %.1f%% on M5 to M7" $port [expr { double($length) / $dbu }] $share]
   if { $share < $min_share_pct } {
     lappend errors [format "%s: trunk share %.1f%% on M5 to M7 is below %.0f%%" $port $share $min_share_pct]
@@ -312,7 +313,7 @@ foreach port $clock_ports {
 if { $all_length == 0 } {
   lappend errors "no routed trunk wire on any clock"
 } else {
-  set total_share [expr { 100.0 * $all_on_trunk / $all_length }]
+  set total_share [expr { floor(1000.0 * $all_on_trunk / $all_length) / 10.0 }]
   puts [format "total: trunk %.1f um, %.1f%% on M5 to M7" [expr { double($all_length) / $dbu }] $total_share]
   if { $total_share < $min_share_pct } {
     lappend errors [format "total trunk share %.1f%% on M5 to M7 is below %.0f%%" $total_share $min_share_pct]
