@@ -20,9 +20,9 @@ module dfa_engine_tb;
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  // A reset port is sampled by two flip-flops, so its domain enters reset at the second
-  // rising edge after the port falls. Registered outputs clear at the third edge, and the
-  // fourth edge is the first to sample them at 0.
+  // A reset port is sampled by two flip-flops, so its domain is in reset from the third
+  // rising edge after the port falls (the assertion), when registered outputs clear, and
+  // the fourth edge is the first to sample them at 0.
   localparam int RESET_SEEN_EDGE = 4;
 
   // tready must rise in the first cycle after the 256-cycle sweep. The sweep starts after
@@ -929,7 +929,7 @@ module dfa_engine_tb;
   int mem_core_high_edges = 0;
   int mem_edges_since_core_reset = 1000000;
 
-  // The core enters reset two clk edges after rst_n falls, and the memory side sees that
+  // The core reset's second stage falls two clk edges after rst_n, and the memory side sees that
   // through a synchronizer, so a request may still be offered this many mem_clk edges on
   localparam int STALE_EDGES = 6;
 
