@@ -266,7 +266,8 @@ Offset  Name           Type Reset     Description
 Unspecified bits read 0. Counters are 32 bits wide and wrap. A cancelled lookup
 counts in ``LOOKUPS`` and again when it is repeated, and a byte counts in
 ``BYTES`` once, when its transition is taken. With ``ENABLE`` at 0, words are
-still buffered but no context is brought into flight. Contexts already in
+still buffered but no context is brought into flight, apart from one that the
+loader picked before the clear, which still takes a slot. Contexts already in
 flight go on walking, bytes that arrive after the clear included, until they
 run out of bytes, miss or end their stream. A flow that was asked to make room
 for a waiting context may still leave at a byte it takes in the first cycle
