@@ -25,11 +25,10 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=workload", "+test=random_bank", "+test=miss", "+test=table_full",
+      "+test=workload", "+test=random_bank,contexts_10,contexts_16,contexts_64", "+test=miss", "+test=table_full",
       "+test=wide_nodes", "+test=backpressure", "+test=reset_core", "+test=reset_mem_cfg",
-      "+test=collisions", "+test=axil", "+test=partial", "+test=model_traces",
-      "+test=axil_reset_write", "+test=axil_reset_read", "+test=axil_reset_boundary",
-      "+test=crowded_set", "+test=crowded_set_wide", "+test=contexts_10", "+test=contexts_16", "+test=contexts_64"
+      "+test=collisions,crowded_set,crowded_set_wide", "+test=axil_reset_write,axil_reset_read,axil_reset_boundary,axil",
+      "+test=partial", "+test=model_traces"
     ]
   },
   "spec": "doc/specification.rst",

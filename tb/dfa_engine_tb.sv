@@ -3731,6 +3731,28 @@ module dfa_engine_tb;
       fail($sformatf("%s %0d below %0d with %0d contexts", figure, window_rate, HIT_RATE_GOAL, count));
   endtask
 
+  // One run can hold several scenarios (+test=a,b), each after a core reset and sweep,
+  // because the sign-off bench takes twelve runs at most
+  string scenarios[$];
+
+  function automatic void split_names(string list);
+    int start;
+    start = 0;
+    scenarios.delete();
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        scenarios.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic fresh_core();
+    wait_drained();
+    pulse_core_reset(8);
+    do @(posedge clk); while (!core_ready);
+  endtask
+
   initial begin
     walk_reset();
     /* verilator unroll_disable */
@@ -3754,7 +3776,17 @@ module dfa_engine_tb;
       default: watchdog_limit = 300000;
     endcase
     start_up();
-    case (test_name)
+    split_names(test_name);
+    foreach (scenarios[i]) begin
+      if (failed) break;
+      if (i > 0) fresh_core();
+      run_scenario(scenarios[i]);
+    end
+    finish_pass();
+  end
+
+  task automatic run_scenario(string name);
+    case (name)
       "workload": run_throughput("workload", "hit_bytes_per_kcycle");
       "random_bank": run_throughput("random_bank", "random_bytes_per_kcycle");
       "miss": run_miss();
@@ -3775,9 +3807,8 @@ module dfa_engine_tb;
       "contexts_10": run_contexts(10);
       "contexts_16": run_contexts(16);
       "contexts_64": run_contexts(64);
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    finish_pass();
-  end
+  endtask
 
 endmodule
