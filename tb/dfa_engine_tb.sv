@@ -919,6 +919,7 @@ module dfa_engine_tb;
   longint fills_off_latency = 0;
   int mem_ready_mode = 0;
   bit fill_pairs = 1'b0;
+  bit fill_in_order = 1'b0;
   bit fill_on = 1'b0;
   fill_t fill_now;
   bit lookups_possible = 1'b0;
@@ -976,6 +977,7 @@ module dfa_engine_tb;
     longint now;
     if (hold_fills) return -1;
     now = mem_latency_edges > 0 ? mem_edge : cycle;
+    if (fill_in_order) return pending.size() > 0 && pending[0].due <= now ? 0 : -1;
     due_count = 0;
     for (int i = 0; i < pending.size(); i++) if (pending[i].due <= now) due_count++;
     if (due_count == 0) return -1;
@@ -3731,6 +3733,287 @@ module dfa_engine_tb;
       fail($sformatf("%s %0d below %0d with %0d contexts", figure, window_rate, HIT_RATE_GOAL, count));
   endtask
 
+  // Pair image: two roots in the other bank from the bank under test, each leading to three
+  // lines of one set. Group 0 holds set 0x20 and group 1 set 0x10, and bit 2 of every line
+  // address is 0. Each line sends a record and goes back to its root.
+  logic [23:0] pair_roots [2];
+  logic [23:0] pair_lines [2][3];
+
+  function automatic void build_pair_image(int bank);
+    logic [23:0] targets [4];
+    image.delete();
+    for (int group = 0; group < 2; group++) begin
+      pair_roots[group] = 24'(2 * group + 3 - bank);
+      for (int k = 0; k < 3; k++) begin
+        pair_lines[group][k] = 24'((k + 1) << 9) | (group == 0 ? 24'h000040 : 24'h000020) | 24'(bank);
+        for (int r = 0; r < 4; r++) targets[r] = pair_roots[group];
+        image[pair_lines[group][k]] = fan_line(pair_lines[group][k], targets, 1'b1);
+      end
+      for (int r = 0; r < 3; r++) targets[r] = pair_lines[group][r];
+      targets[3] = pair_lines[group][2];
+      image[pair_roots[group]] = fan_line(pair_roots[group], targets, 1'b0);
+    end
+  endfunction
+
+  // Two bytes: the root, then line k of the group
+  function automatic void push_pair_stream(int c, int group, int k);
+    logic [127:0] data;
+    data = '0;
+    data[15:0] = {8'h11, 8'(64 * k + 17)};
+    root_node = pair_roots[group];
+    push_word(c, 1'b1, 2, data);
+  endfunction
+
+  // Guarded way against the victim bit. Three lines of set 0x20 leave the bank's victim at
+  // way 1. Set 0x10 then gets an older line in way 0, and two more lines miss together. The
+  // first fill (entry 0) takes the empty way 1 and is guarded until its flow has looked it
+  // up, so the second fill must evict the older line in way 0 although the victim says way 1.
+  task automatic guarded_pair(int bank);
+    longint start;
+    int first;
+    fill_t held;
+    logic [23:0] guarded;
+    logic [23:0] other;
+    logic [23:0] older;
+    phase_name = $sformatf("victim at way 1 in bank %0d", bank);
+    build_pair_image(bank);
+    clear_phase();
+    set_latency(20, 20);
+    root_node = pair_roots[0];
+    configure();
+    start_traffic();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 3; k++) begin
+      push_pair_stream(0, 0, k);
+      wait_records("guarded pair");
+    end
+
+    phase_name = $sformatf("older line in way 0 of bank %0d", bank);
+    older = pair_lines[1][0];
+    root_node = pair_roots[1];
+    configure();
+    push_pair_stream(0, 1, 0);
+    wait_records("guarded pair");
+    clk_cycles(50);
+
+    // Both fills held, then returned back to back, entry 0 first
+    phase_name = $sformatf("two fills on one set of bank %0d", bank);
+    hold_fills = 1'b1;
+    push_pair_stream(1, 1, 1);
+    push_pair_stream(2, 1, 2);
+    start = cycle;
+    while (pending.size() < 2 && cycle < start + 2000) @(posedge clk);
+    if (pending.size() != 2) fail($sformatf("scenario not reached: %0d requests held, expected 2", pending.size()));
+    clk_cycles(40);
+    first = pending[0].id == 0 ? 0 : 1;
+    if (pending[first].id != 0) fail("scenario not reached: neither held request has id 0");
+    guarded = pending[first].address;
+    other = pending[1 - first].address;
+    if (first == 1) begin
+      held = pending[1];
+      pending.delete(1);
+      pending.push_front(held);
+    end
+    fill_in_order = 1'b1;
+    hold_fills = 1'b0;
+    wait_records("guarded pair");
+    clk_cycles(50);
+    fill_in_order = 1'b0;
+    if (requests_for(guarded) != 1 || requests_for(other) != 1)
+      fail($sformatf("lines %06h (entry 0, filled first) and %06h requested %0d and %0d times: a released context missed again on its line",
+                     guarded, other, requests_for(guarded), requests_for(other)));
+
+    // Both new lines hit, and the older line was the one evicted
+    phase_name = $sformatf("lines left in set 0x10 of bank %0d", bank);
+    push_pair_stream(3, 1, 1);
+    push_pair_stream(3, 1, 2);
+    wait_records("guarded pair");
+    if (requests_for(guarded) != 1 || requests_for(other) != 1)
+      fail($sformatf("lines %06h and %06h requested %0d and %0d times after the pair, expected both still cached",
+                     guarded, other, requests_for(guarded), requests_for(other)));
+    push_pair_stream(3, 1, 0);
+    wait_records("guarded pair");
+    if (requests_for(older) != 2)
+      fail($sformatf("scenario not reached: older line %06h requested %0d times, so the second fill did not evict it", older, requests_for(older)));
+    wait_drained();
+    check_counters(1'b1);
+    $display("guarded pair in bank %0d: line %06h of entry 0 kept in way 1, line %06h took way 0 over the victim bit", bank, guarded, other);
+  endtask
+
+  // Hub image: hub lines 000080 (bank 0) and 000081 (bank 1) lead to each other on bytes
+  // below 0x80. Byte 0x90 leaves for a gate line, whose ranges lead to cold lines, and
+  // bytes from 0xC0 leave for a cold line in the other bank with a record.
+  localparam logic [23:0] HUB0 = 24'h000080;
+  localparam logic [23:0] HUB1 = 24'h000081;
+  localparam logic [23:0] GATE0 = 24'h000082;
+  localparam logic [23:0] GATE1 = 24'h000083;
+  localparam logic [23:0] COLD0 = 24'h000108;
+  localparam logic [23:0] COLD1 = 24'h000109;
+  logic [23:0] held_lines [6] = '{24'h000100, 24'h000102, 24'h000104, 24'h000106, 24'h000101, 24'h000103};
+
+  localparam int DUAL_DELAY_FIRST = 12;
+  localparam int DUAL_DELAY_LAST = 18;
+
+  function automatic logic [127:0] hub_line(logic [23:0] line, logic [23:0] target [4], logic [3:0] match);
+    logic [127:0] bits;
+    bits = '0;
+    bits[126:125] = 2'd3;
+    bits[124] = match[3];
+    bits[123:100] = target[3];
+    for (int r = 0; r < 3; r++) bits[98 - 33 * r -: 33] = {8'(64 * r), 8'(64 * r + 63), match[r], 16'(target[r] - line)};
+    return bits;
+  endfunction
+
+  function automatic void build_hub_image();
+    logic [23:0] targets [4];
+    image.delete();
+    targets = '{HUB1, HUB1, GATE1, COLD1};
+    image[HUB0] = hub_line(HUB0, targets, 4'b1010);
+    targets = '{HUB0, HUB0, GATE0, COLD0};
+    image[HUB1] = hub_line(HUB1, targets, 4'b1010);
+    targets = '{held_lines[0], held_lines[1], held_lines[2], held_lines[3]};
+    image[GATE1] = hub_line(GATE1, targets, 4'b0000);
+    targets = '{held_lines[4], held_lines[5], held_lines[5], held_lines[5]};
+    image[GATE0] = hub_line(GATE0, targets, 4'b0000);
+    for (int k = 0; k < 6; k++) begin
+      for (int r = 0; r < 4; r++) targets[r] = held_lines[k][0] ? HUB0 : HUB1;
+      image[held_lines[k]] = hub_line(held_lines[k], targets, 4'b1111);
+    end
+    targets = '{HUB1, HUB1, HUB1, HUB1};
+    image[COLD0] = hub_line(COLD0, targets, 4'b1111);
+    targets = '{HUB0, HUB0, HUB0, HUB0};
+    image[COLD1] = hub_line(COLD1, targets, 4'b1111);
+    root_node = HUB0;
+  endfunction
+
+  function automatic void push_bytes(int c, logic [7:0] values [$]);
+    logic [127:0] data;
+    data = '0;
+    foreach (values[k]) data[8 * k +: 8] = values[k];
+    push_word(c, 1'b1, values.size(), data);
+  endfunction
+
+  function automatic int held_id(logic [23:0] line);
+    foreach (pending[i]) if (pending[i].address == line) return pending[i].id;
+    return -1;
+  endfunction
+
+  // Both banks miss in one cycle while entries 0 to 5 wait for held fills, so the two misses
+  // must take entries 6 and 7. Context 0 misses on COLD0 in bank 0 at its seventh lookup and
+  // context 1 on COLD1 in bank 1 at its fourth, and the word of context 1 follows after a
+  // swept delay. The lookups before the misses send records. When bank 0's record leaves
+  // one cycle ahead and COLD0 still holds entry 6, the two misses came in the same cycle,
+  // because a context 1 one cycle early would have given COLD1 entry 6.
+  task automatic dual_miss();
+    longint start;
+    longint lag;
+    int same_cycle;
+    int ids [2];
+    string trials;
+    same_cycle = 0;
+    trials = "";
+    build_hub_image();
+    start_traffic();
+    /* verilator unroll_disable */
+    for (int delay = DUAL_DELAY_FIRST; delay <= DUAL_DELAY_LAST; delay++) begin
+      idle_core_reset();
+      phase_name = $sformatf("misses in both banks, delay %0d", delay);
+      clear_phase();
+      set_latency(20, 20);
+      root_node = HUB0;
+      configure();
+      push_bytes(2, '{8'h90, 8'h10});
+      push_bytes(3, '{8'h10, 8'h90, 8'h10});
+      wait_drained();
+
+      hold_fills = 1'b1;
+      /* verilator unroll_disable */
+      for (int k = 0; k < 4; k++) push_bytes(48 + k, '{8'h90, 8'(64 * k + 17), 8'h11});
+      /* verilator unroll_disable */
+      for (int k = 0; k < 2; k++) push_bytes(52 + k, '{8'h10, 8'h90, 8'(64 * k + 17), 8'h11});
+      start = cycle;
+      while (pending.size() < 6 && cycle < start + 2000) @(posedge clk);
+      if (pending.size() != 6) fail($sformatf("scenario not reached: %0d of 6 requests held", pending.size()));
+      /* verilator unroll_disable */
+      for (int k = 0; k < 6; k++)
+        if (held_id(held_lines[k]) < 0) fail($sformatf("scenario not reached: no request held for line %06h", held_lines[k]));
+      clk_cycles(20);
+
+      for (int k = 0; k < 8; k++) begin
+        record_at[0][k] = -1;
+        record_at[1][k] = -1;
+      end
+      push_bytes(0, '{8'h10, 8'h10, 8'h10, 8'h10, 8'h10, 8'hD0, 8'h11});
+      clk_cycles(delay);
+      push_bytes(1, '{8'h10, 8'h10, 8'hD0, 8'h11});
+      start = cycle;
+      while ((record_at[0][5] < 0 || record_at[1][2] < 0) && cycle < start + 1000) @(posedge clk);
+      if (record_at[0][5] < 0 || record_at[1][2] < 0) fail("records before the misses did not arrive");
+      clk_cycles(60);
+      ids[0] = held_id(COLD0);
+      ids[1] = held_id(COLD1);
+      lag = record_at[1][2] - record_at[0][5];
+      trials = {trials, $sformatf(" %0d:%0d/%0d/%0d", delay, lag, ids[0], ids[1])};
+      if (ids[0] < 0 || ids[1] < 0)
+        fail($sformatf("misses on %06h and %06h with two entries free: requests with ids %0d and %0d (-1 for none), records %0d cycles apart",
+                       COLD0, COLD1, ids[0], ids[1], lag));
+      if (ids[0] == ids[1]) fail($sformatf("misses on %06h and %06h both requested with id %0d", COLD0, COLD1, ids[0]));
+      if (lag == -1 && ids[0] == 6) same_cycle++;
+      hold_fills = 1'b0;
+      wait_drained();
+      check_counters(1'b1);
+    end
+    $display("misses in both banks (delay:record lag/COLD0 id/COLD1 id):%s", trials);
+    if (same_cycle == 0) fail("scenario not reached: no pair of misses in one cycle");
+    $display("misses in both banks: %0d trials with both in one cycle, each taking two entries", same_cycle);
+  endtask
+
+  // Twelve flows keep every slot while the loader holds context 12's first word, and rst_n
+  // comes before any flow has made the 64 lookups that would make room. No flow may come
+  // out of the reset: the core looks nothing up and sends no request until configured.
+  task automatic staged_reset();
+    longint start;
+    logic [31:0] lookups;
+    build_trace_image();
+    allow_tree(0, 64);
+    set_latency(20, 40);
+    start_traffic();
+    phase_name = "warm tree 0";
+    warm_leaves(64);
+
+    phase_name = "word held for a slot";
+    clear_phase();
+    /* verilator unroll_disable */
+    for (int w = 0; w < 24; w++) begin
+      /* verilator unroll_disable */
+      for (int c = 0; c < 12; c++) push_tree_word(c, 1'b0);
+    end
+    clk_cycles(100);
+    for (int k = 0; k < 8; k++) record_at[12][k] = -1;
+    start = cycle;
+    push_tree_word(12, 1'b0);
+    while (word_done_cycle[12] < start && cycle < start + 500) @(posedge clk);
+    if (word_done_cycle[12] < start) fail("scenario not reached: the word of context 12 was not taken");
+    clk_cycles(40);
+    if (record_at[12][2] >= 0) fail("scenario not reached: context 12 found a slot before the core reset");
+    $display("rst_n %0d cycles after the word of context 12 was taken, twelve flows in flight", cycle - word_done_cycle[12]);
+    #(0.4);
+    pulse_core_reset(8);
+    while (!core_ready) @(posedge clk);
+
+    phase_name = "after the core reset";
+    clk_cycles(300);
+    expect_reg(REG_STATUS, 32'h6, "STATUS after a core reset with a word held for a slot");
+    read_reg(REG_LOOKUPS, lookups);
+    if (lookups != 0) fail($sformatf("LOOKUPS %0d after a core reset with ENABLE at 0", lookups));
+    root_node = trace_root[0];
+    configure();
+    push_tree_word(12, 1'b0);
+    push_tree_word(12, 1'b1);
+    wait_drained();
+    check_counters(1'b1);
+  endtask
+
   // One run can hold several scenarios (+test=a,b), each after a core reset and sweep,
   // because the sign-off bench takes twelve runs at most
   string scenarios[$];
@@ -3807,6 +4090,10 @@ module dfa_engine_tb;
       "contexts_10": run_contexts(10);
       "contexts_16": run_contexts(16);
       "contexts_64": run_contexts(64);
+      "guarded_bank1": guarded_pair(1);
+      "guarded_bank0": guarded_pair(0);
+      "dual_miss": dual_miss();
+      "staged_reset": staged_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
