@@ -1100,7 +1100,11 @@ bound on each lookup in all runs.
        ``hit_bytes_per_kcycle`` and gives the activity for power.
    * - ``test=random_bank``
      - Twelve flows, all lookups hit, banks at random. Prints
-       ``random_bytes_per_kcycle``.
+       ``random_bytes_per_kcycle``. Then, with every workload line cached,
+       36,000 random bytes over 10, 16 and 64 contexts from the root, all
+       queued at once, each at least 2,000 bytes per kcycle over the window
+       from 20% to 80% of the bytes
+       (``hit_bytes_per_kcycle_N_contexts``).
    * - ``test=miss``
      - 64 active contexts, 5% of bytes need a fill, each fill 188
        ``mem_clk`` cycles (199.75 core cycles) after its request, every line
@@ -1130,7 +1134,9 @@ bound on each lookup in all runs.
      - ``rst_n`` alone, as in section Resets, with a request held behind
        ``mem_req_ready`` low through the reset and its old fill returned
        after a new request with the same id. Then the victim way, on three
-       lines of one set in each bank, after two core resets.
+       lines of one set in each bank, after two core resets. Then a core
+       reset while the loader holds a picked flow's word with every slot
+       taken.
    * - ``test=reset_mem_cfg``
      - ``mem_rst_n`` and ``cfg_rst_n``, each alone, as in section Resets.
        Then ``cfg_rst_n`` at a random phase during pending register writes,
@@ -1138,9 +1144,16 @@ bound on each lookup in all runs.
    * - ``test=collisions``
      - Both banks missing in one cycle, a miss during a fill write, two fills
        to one set back to back, and flows retiring from both banks around
-       fill writes.
+       fill writes. Then four and twelve live lines in one set with 16 and
+       24 contexts and fills 1 to 80 ``mem_clk`` cycles after the request,
+       every stream ending. Then, in each bank, a fill that must take the
+       other way because its set's free way is guarded, and a miss in each
+       bank in one cycle with six entries held, which must take two entries.
    * - ``test=axil``
-     - Register access, SLVERR on unmapped and unaligned addresses, and a
+     - A write and a read offered as ``rst_n`` falls, none taken from the
+       assertion to the release, and a write whose handshake falls on the
+       assertion edge, which must take effect after the release. Then
+       register access, SLVERR on unmapped and unaligned addresses, and a
        write and a read to one register together.
    * - ``test=partial``
      - Ending words with partial and empty ``s_axis_tkeep`` (a 21-byte stream
