@@ -11,6 +11,17 @@ long-life grade's derates, with eight SRAM macros, on a 200.88 x 144.72 um die.
 
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
+**The head's RTL is not yet laid out.** Since the sixteenth pass the RTL
+carries three mends: the AXI4-Lite slave takes no address after the core
+reset's assertion, a filled line is guarded until the flows released with
+its entry have looked it up, and a rotating flow hands its slot straight to
+the next one. The clock-trunk check now counts every clock net above the
+last buffer level. Under that scope the share is 91.5% for `clk`, 93.2% for
+`cfg_clk` and 91.5% for `mem_clk` on a detailed route of c36ed6f's RTL (the
+sixteenth pass's), made from an empty build folder on this machine, so the
+trunk target is missed by more than the figures below say. The figures
+below are the sixteenth pass's, of the RTL before the mends.
+
 `make signoff` gives **SIGNOFF PASS** (28 checks pass) on the sixteenth
 pass at commit c465505 (`runs/backend-16.rst`, figures in
 `runs/signoff.csv`), whose flow is the head's: the ninth pass's flow with a
