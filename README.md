@@ -18,7 +18,8 @@ its entry have looked it up, and a rotating flow hands its slot straight to
 the next one. The clock-trunk check now counts every clock net above the
 last buffer level. Under that scope the share is 91.5% for `clk`, 93.2% for
 `cfg_clk` and 91.5% for `mem_clk` on a detailed route of c36ed6f's RTL (the
-sixteenth pass's), made from an empty build folder on this machine, so the
+sixteenth pass's), made from an empty build folder on this machine
+(`runs/backend-17.rst`), so the
 trunk target is missed by more than the figures below say. The figures
 below are the sixteenth pass's, of the RTL before the mends.
 
