@@ -460,7 +460,7 @@ contexts than slots all twelve stay busy.
    * - 5% of bytes need a fill, each fill 200 core cycles after its request
      - 64 active
      - 0.8 bytes a cycle at 8 entries (1.6 x ``MISS_DEPTH`` / 16), not met
-     - ``test=miss``, ``miss_bytes_per_kcycle``, 668
+     - ``test=miss``, ``miss_bytes_per_kcycle``, 659
 
 The workload figure is counted over a steady window and is the block's
 throughput goal (``bench_hit_bytes_per_kcycle`` in the sign-off limits). The
@@ -497,20 +497,20 @@ throughput figure, from 20% to 80% of the bytes.
 Figure                      Value
 =========================== ======================================================
 fills over the run          815 in 16,384 bytes, 4.97% (``fill_rate_pct``)
-fills over the window       498 in 9,830 bytes, 5.07% (``window_fill_rate_pct``)
-throughput over the window  9,830 bytes in 14,700 cycles, 668 per kcycle
-miss entries open           7.85 of 8 on average over the window, from ``STATUS``
-entry life                  231.6 cycles (7.85 x 14,700 / 498)
+fills over the window       505 in 9,841 bytes, 5.13% (``window_fill_rate_pct``)
+throughput over the window  9,841 bytes in 14,920 cycles, 659 per kcycle
+miss entries open           7.84 of 8 on average over the window, from ``STATUS``
+entry life                  231.6 cycles (7.84 x 14,920 / 505)
 =========================== ======================================================
 
-The gap of 132 to 800 splits into three factors, applied in turn.
+The gap of 141 to 800 splits into three factors, applied in turn.
 
 ============================================== ======== ==============
 Cause                                          Factor   Bytes a kcycle
 ============================================== ======== ==============
 entry life of 231.6 cycles instead of 200      0.864    691
-7.85 of 8 entries open                         0.981    678
-5.07% of bytes in the window need a fill       0.986    668
+7.84 of 8 entries open                         0.980    677
+5.13% of bytes in the window need a fill       0.975    660
 ============================================== ======== ==============
 
 The entry life is the 199.75 cycles at the port plus 32 cycles for
@@ -521,13 +521,13 @@ taken again at its release, while the flows released with it are loaded
 again only in their turn among many woken contexts. Without that wait the
 engine adds about 20 cycles, close to the 18 estimated under Sizing. Lookups
 per byte do not enter the bound. The case takes one line per byte, and the
-engine's 22,311 lookups for 16,384 bytes include each missing lookup made
-again. ``MISSES`` counts every missing lookup: 815 that opened an entry, 785
-that joined one and 4,327 that found the table full. Its 26.57% of lookups
+engine's 22,216 lookups for 16,384 bytes include each missing lookup made
+again. ``MISSES`` counts every missing lookup: 815 that opened an entry, 777
+that joined one and 4,240 that found the table full. Its 26.25% of lookups
 (``miss_rate_pct``) is therefore not the case's miss rate.
 
 The figures come from bench run ``test=miss`` with the testbench and case of
-commit fe13d6e.
+commit 49bb2a6.
 
 Memories
 --------
