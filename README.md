@@ -93,6 +93,26 @@ views are abstract and typical-only.
 
 ## Closed
 
+- AXI4-Lite slave and the core reset: the slave's idle decision also needs
+  the core reset synchronizer's first stage, so no address is taken after
+  the assertion, and a write whose handshake lands on the assertion edge
+  itself waits for the release. The bench checks every handshake against
+  the assertion and the release, with a write, a read and that boundary case
+  (runs `test=axil_reset_write,...,axil`); all three failed on the RTL
+  before the mend.
+- Flows on a set with more live lines than ways: a filled way is guarded
+  until every context released with its entry has made a lookup, and a
+  fill that would evict a guarded line waits (interface, section Memory
+  port). The crowded-set scenarios (four and twelve live lines in a set)
+  finish every stream; the first stopped after 28 of 656 records before the
+  mend. The miss run's figure fell from 698 to 659 bytes per kcycle.
+- Throughput with more contexts than slots: the loader picks and reads the
+  next context while the rotating flow still walks, and the flow hands its
+  slot over at L5 of a byte, so the slot issues without a gap. With 10, 16
+  and 64 contexts the bench reads 2,000 bytes per kcycle (1,989 and 1,985
+  with 16 and 64 before the mend).
+- Bench within the sign-off command's twelve runs: a run takes a list of
+  scenarios, each after a core reset and sweep.
 - Sign-off: `make signoff` gives SIGNOFF PASS on the sixteenth pass (28
   checks pass) at c465505, the head's flow (`runs/backend-16.rst`), and its
   release run gave SIGNOFF PASS (29 checks): version 1.6. Before it, on the
@@ -238,9 +258,12 @@ views are abstract and typical-only.
   clock stage, but nothing stops it from doing so; not yet changed.
 - About 4,900 hold and scan-hold cells, most of them on scan hops between
   leaf clusters; stitching again after the tree is not yet done.
-- Miss throughput below 800 bytes per kcycle at `MISS_DEPTH` 8, from the
-  entry life (220 against 200 cycles) and occupancy, as the specification's
-  throughput section gives.
+- Miss throughput: 659 bytes per kcycle against 800 at `MISS_DEPTH` 8, from
+  the entry life (231.6 against 200 cycles) and occupancy, as the
+  specification's throughput section gives. The guard on filled lines adds
+  about 12 cycles to the entry life, because the table is nearly always
+  full and an entry's next fill can wait for the flows of its last use (698
+  before the guard). A guard kept apart from the entry is not yet tried.
 - The Liberty models carry no derates (`write_timing_model` leaves them
   out), so at the ports they read faster than the signed-off timing
   (`runs/views.rst`); the integration notes say what the chip team must
