@@ -83,9 +83,17 @@ straight off the margin of those paths. ``mem_clk`` needs no relation to the
 others. In scan shift all three clock ports run at 100 MHz.
 
 Port budgets count from the mean arrival of each clock at the block's
-registers, so the chip balances its trees to that arrival. The insertion
-delays of the final layout are given in the README with the run that made
-them.
+registers, so the chip balances its trees to that arrival. On the
+eighteenth pass's final layout (``make signoff`` at 843fbbd, its clock
+report ``final_clocks.rpt``) the mean arrivals are:
+
+=========== ======= =======
+clock       SS (ps) FF (ps)
+=========== ======= =======
+``clk``     448.6   270.3
+``cfg_clk`` 368.1   213.6
+``mem_clk`` 252.9   154.0
+=========== ======= =======
 
 Scan and test
 -------------
