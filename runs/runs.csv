@@ -83,3 +83,4 @@ backend-14,b318294,clock stage to first route (cut off in the ECO stage with its
 backend-15,732e58e,make signoff from an empty build folder (flow of b318294),,,,,0,27597.0,,every stage to the first route equal to the fourteenth pass; ECO stage stopped (FLW-0081): trim 104.9 to 98.2 ps with 9.8 and 5.0 ps a stage in its later rounds and 4 to 8 stages before three macros; 767 failing endpoints over the limit of 600
 backend-16,c465505,clock stage to sign-off (ninth pass's clock stage and a last hold round),9.1,0.0,7.9,,0,27597.0,69411,SIGNOFF PASS (28); every stage to the hold route equal to the ninth pass; last hold round 82 endpoints under 11 ps and 80 cells; its route 1903 s at 14 threads 26.2 GB; clk skew 59.2 / 36.4 ps; macro leads 42.5-63.7 SS; trunk clk 94.8% cfg_clk 90.7% mem_clk 94.8% all 94.7% (own check fails)
 backend-17,c36ed6f,make signoff from an empty build folder on a new machine; stopped in the hold ECO,0.0,0.0,,,0,27597.0,,ECO route 0 violations; trunk on the detailed route clk 94.96% cfg_clk 93.3% mem_clk 94.2% with the earlier check and 91.5% / 93.2% / 91.5% (all 91.5%) with the check over every clock net above the last buffer level
+backend-18,843fbbd,make signoff from an empty build folder (RTL mends; last hold round stopped RSZ-0074; final with HOLD_LAST=0),-29.3,-446.2,-1.2,,0,28329.5,76169,SIGNOFF FAIL (crossings slack clocks electrical goals); clk skew 62.7 / 45.8 ps; macro leads -11.9-70.7 SS; trunk (full scope) clk 92.1% cfg_clk 93.9% mem_clk 91.3% all 92.0%; die 29823 um2; cells +29.1%

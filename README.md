@@ -7,46 +7,23 @@ table while the node line is fetched over an asynchronous memory port, and
 the other flows go on. Matches leave on an AXI4-Stream port, and an AXI4-Lite
 port carries configuration and counters. The block is one flat hardened
 block on ASAP7 at 850 MHz in the SS corner (0.63 V, 100 C) under the
-long-life grade's derates, with eight SRAM macros, on a 200.88 x 144.72 um die.
+long-life grade's derates, with eight SRAM macros, on a 203.04 x 146.88 um die (eighteenth pass).
 
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
-**The head's RTL is not yet laid out.** Since the sixteenth pass the RTL
-carries three mends: the AXI4-Lite slave takes no address after the core
-reset's assertion, a filled line is guarded until the flows released with
-its entry have looked it up, and a rotating flow hands its slot straight to
-the next one. The clock-trunk check now counts every clock net above the
-last buffer level. Under that scope the share is 91.5% for `clk`, 93.2% for
-`cfg_clk` and 91.5% for `mem_clk` on a detailed route of c36ed6f's RTL (the
-sixteenth pass's), made from an empty build folder on this machine
-(`runs/backend-17.rst`), so the
-trunk target is missed by more than the figures below say. The figures
-below are the sixteenth pass's, of the RTL before the mends.
+`make signoff` at commit 843fbbd, from an empty build folder, lays out
+the head's RTL: the eighteenth pass (`runs/backend-18.rst`, figures in
+`runs/signoff.csv`). Since version 1.6 the RTL carries three mends. The
+AXI4-Lite slave takes no address after the core reset's assertion, a filled
+line is guarded until the flows released with its entry have looked it up,
+and a rotating flow hands its slot straight to the next one, so rotation
+costs no lookups. The sign-off command gives **SIGNOFF FAIL**. It fails on five checks: setup misses by 29.3 ps at SS on 39 endpoints and hold by 1.2 ps at FF on 3, clock transition is 62.3 ps at 4 register pins at TT, 5 data pins reach 83 ps at SS, the die is 29,823 um2 against 29,100, and the crossings check finds the slave's new reset qualifier on the core reset synchronizer's first stage. The last hold round, which repairs on the hold route's own parasitics, stopped with `RSZ-0074` in its setup repair, so the final stage ran on the hold route's database (`HOLD_LAST=0`), and the hold ECO's clock trim left `clk` skew at 62.7 / 45.8 ps at SS / FF.
+The clock-trunk check now counts every clock net above the last buffer
+level, as the specification defines the trunk. Its share on M5 to M7 is
+92.1% for `clk`, 93.9% for `cfg_clk` and 91.3% for `mem_clk`
+against 95%, so **the block is not signed off**. Placed cells are 76,169, +29.1% against the plan, over the fifth that our cell check allows, and macro clock leads run from -11.9 to 70.7 ps at SS. Every failing
+item stands in `signoff/pending` with its figure and cause; the other own checks (SLVT share, utilization, grade, floorplan, scan shift and four-state reset) pass, and the views read back.
 
-`make signoff` gives **SIGNOFF PASS** (28 checks pass) on the sixteenth
-pass at commit c465505 (`runs/backend-16.rst`, figures in
-`runs/signoff.csv`), whose flow is the head's: the ninth pass's flow with a
-last hold round. That pass ran in the checkout and build folder of the
-fifteenth pass, which began from an empty build folder at 732e58e; the
-content stamps kept every stage up to the scan stitch, and every stage from
-the clock stage on ran at c465505. Up to the hold route every figure equals
-the ninth pass's. The last hold round repairs hold once more on the hold
-route's own parasitics, and hold is now met by +7.9 ps at worst (+3.5 ps on
-the ninth pass), over the 6 ps that the block keeps for flat timing at its
-top. `clk` skew is 59.2 ps at SS and 36.4 ps at FF, inside the
-specification's 60 and 40 ps. One of our own checks still fails: the
-clock-trunk share on M5 to M7 is under 95% for each clock (`clk` 94.8%,
-`cfg_clk` 90.7%, `mem_clk` 94.8%), so **the block is not signed off**. Two
-of the nine macro clock pins lead the flip-flops by less than the
-specification's 50 ps at SS, and four by less than 30 ps at FF. Both stand
-in `signoff/pending` after the attempts listed under Open; the other own
-checks pass.
-The fourteenth and fifteenth passes tried a clock stage whose balance
-stages stand one or two steps from their load (b318294): `clk` and
-`cfg_clk` reached 95.6% and 96.0% at the first route, but `mem_clk` stayed
-at 94.2%, and the ECO stage's trim then stopped on 767 failing endpoints
-(`runs/backend-14.rst`, `runs/backend-15.rst`), so the head's clock stage
-is again the ninth pass's.
 **Version 1.6 is commit 139c24d**: its release run (`signoff run
 signoff/dfa_engine.toml --release` on the sixteenth pass's build) gives
 SIGNOFF PASS, 29 checks (`runs/release-1.6.rst`);
@@ -55,38 +32,40 @@ checks, `runs/release-1.5.rst`), version 1.4 commit 6add90c
 (`runs/release-1.4.rst`), version 1.3 commit 9c502e2, version 1.2 commit
 1f51b45, version 1.1 commit efb039c, and version 1.0 commit 674f372
 (SIGNOFF FAIL on slack and electrical, `runs/release-1.0.rst`). Earlier
-passes are recorded in `runs/backend-*.rst` and `runs/runs.csv`. The RTL is
-frozen at commit 74efb87 (`runs/freeze.rst`). This README is current at the
+passes are recorded in `runs/backend-*.rst` and `runs/runs.csv`. The RTL was
+frozen at commit 74efb87 (`runs/freeze.rst`), and the three mends came
+after it. This README is current at the
 commit that carries it.
 
 ## Targets and measured results
 
-All figures are from the sixteenth pass (`make signoff` at c465505,
-`runs/backend-16.rst`, sign-off figures in `runs/signoff.csv`) unless a row
-names another run.
+All figures are from the eighteenth pass (`make signoff` at 843fbbd from
+an empty build folder, `runs/backend-18.rst`, sign-off figures in
+`runs/signoff.csv`) unless a row names another run.
 
 | target | goal | measured | where |
 |---|---|---|---|
 | throughput, all hits (`bench_hit_bytes_per_kcycle`) | at least 2000 | 2000 | sign-off bench |
+| throughput, all hits, 10, 16 and 64 contexts | at least 2000 | 2000, 2000 and 2000 | sign-off bench |
 | throughput, random banks | reported | 1977 | sign-off bench |
-| throughput, 5% fills, 200-cycle fills | 1.6 x 8 / 16 = 800 | 698 (fill rate 4.97%) | sign-off bench |
+| throughput, 5% fills, 200-cycle fills | 1.6 x 8 / 16 = 800 | 659 (fill rate 4.97%) | sign-off bench |
 | issue spacing per lookup | at most 5 cycles | assertion on in all 12 runs, never fired | sign-off bench |
-| die area | at most 29,100 um2 | 29,071 um2 (200.88 x 144.72 um) | sign-off goals |
-| starting utilization | 56% (within one grid step, 0.86 points) | 56.1% | `make check-own-cells`, `check-floorplan` |
-| setup at SS with the grade | 0 | +9.1 ps (func SS); +118.3 ps at TT, +146.7 ps at FF; shift met (+4.94 ns at SS) | sign-off slack |
-| hold at SS, TT and FF | 0 | met in both modes at every corner: +7.9 ps at FF (shift mode, `cfg_rst_n`), +9.9 ps at FF in functional mode, +16.2 ps at TT, +25.4 ps at SS (ninth pass: +3.5, +14.8 and +24.8 ps) | sign-off slack |
-| data transition | at most 70 ps | no pin over at any corner | sign-off electrical |
-| clock transition at register pins | at most 45 ps | met at every corner | sign-off clocks |
-| `clk` skew at SS / FF | 60 / 40 ps (specification) | 59.2 / 36.4 ps at the flip-flops (ninth pass: 59.5 / 36.6) | `final_clocks.rpt` (our clock report) |
-| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 42.5 to 63.7 ps at SS, 21.2 to 39.7 ps at FF: seven of nine pins inside at SS; bank 1's tag (42.5) and way 1 (49.0) under; four pins under 30 ps at FF; timing at the macros met (open) | `final_clocks.rpt` |
-| SLVT share | at most 28% | 5.7% | `make check-own-cells` |
-| placed cells | corrected plan 59,000, within a fifth | 69,411, +17.6% (48,075 synthesis, 14,994 repair buffers, 1,394 clock tree, 4,869 hold, 79 ties) | `make check-own-cells` |
+| die area | at most 29,100 um2 | 29,823 um2 (203.04 x 146.88 um), the core sized at 56% from the grown synthesis (fails; 29,071 um2 before the mends) | sign-off goals |
+| starting utilization | 56% (within one grid step, 0.86 points) | 56.3% | `make check-own-cells`, `check-floorplan` |
+| setup at SS with the grade | 0 | -29.3 ps at SS on 39 endpoints (func); +119.6 ps at TT, +147.6 ps at FF; shift met (+4.89 ns at SS) (fails) | sign-off slack |
+| hold at SS, TT and FF | 0 | -1.2 ps at FF on 3 endpoints in both modes; +2.0 ps at TT, +8.2 ps at SS (fails) | sign-off slack |
+| data transition | at most 70 ps | 5 pins over at SS, worst 83 ps; none at TT or FF (fails) | sign-off electrical |
+| clock transition at register pins | at most 45 ps | 62.3 ps at 4 of 9,695 register pins at TT (fails) | sign-off clocks |
+| `clk` skew at SS / FF | 60 / 40 ps (specification) | 62.7 / 45.8 ps at the flip-flops (fails; sixteenth pass 59.2 / 36.4) | `final_clocks.rpt` (our clock report) |
+| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | -11.9 to 70.7 ps at SS, 0.1 to 41.6 ps at FF: bank 0's way 1 (-11.9) and the context table (3.7) far under, bank 1's way 0 (70.7) over (open) | `final_clocks.rpt` |
+| SLVT share | at most 28% | 6.2% | `make check-own-cells` |
+| placed cells | corrected plan 59,000, within a fifth | 76,169, +29.1% (51,993 synthesis, 16,915 repair buffers, 1,484 clock tree, 5,698 hold, 79 ties) (fails) | `make check-own-cells` |
 | static IR drop | at most 3% per rail | 2.22% on the worst rail (VSS, 15.5 mV; VDD 1.91%), 50 um bumps | sign-off ir |
-| clock-trunk wire on M5 to M7 | at least 95% for each clock | clk 94.8%, mem_clk 94.8%, cfg_clk 90.7%; 94.7% in all (fails) | `make check-own-trunk` |
+| clock-trunk wire on M5 to M7, every clock net above the last buffer level | at least 95% for each clock | clk 92.1%, cfg_clk 93.9%, mem_clk 91.3%; 92.0% in all (fails) | `make check-own-trunk` |
 | scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
-| line and branch coverage | at least 90% | 99.1% and 98.3% | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| sign-off | `SIGNOFF PASS` | SIGNOFF PASS (28 checks pass); our trunk check fails; cells, SLVT, utilization, scan shift, four-state, grade, floorplan and views pass | `make signoff` at c465505 (stages to the scan stitch from an empty build folder at 732e58e); release run of version 1.6: SIGNOFF PASS (29) |
+| line and branch coverage | at least 90% | 99.5% and 98.2% | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 95 and 96) | sign-off mutants |
+| sign-off | `SIGNOFF PASS` | SIGNOFF FAIL (23 checks pass; crossings, slack, clocks, electrical and goals fail); our trunk and cell checks fail; grade, floorplan, SLVT, utilization, scan shift, four-state and views pass | `make signoff` at 843fbbd (`HOLD_LAST=0` from the final stage on) |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
@@ -99,7 +78,7 @@ views are abstract and typical-only.
   itself waits for the release. The bench checks every handshake against
   the assertion and the release, with a write, a read and that boundary case
   (runs `test=axil_reset_write,...,axil`); all three failed on the RTL
-  before the mend.
+  before the mend. The qualifier breaks the crossings rule (see Open).
 - Flows on a set with more live lines than ways: a filled way is guarded
   until every context released with its entry has made a lookup, and a
   fill that would evict a guarded line waits (interface, section Memory
@@ -113,6 +92,10 @@ views are abstract and typical-only.
   with 16 and 64 before the mend).
 - Bench within the sign-off command's twelve runs: a run takes a list of
   scenarios, each after a core reset and sweep.
+The items below were closed on the sixteenth pass, with the RTL before the
+mends. The eighteenth pass reopens sign-off, setup, hold, data and clock
+transition, `clk` skew and the die area (see Open); the rest hold on it.
+
 - Sign-off: `make signoff` gives SIGNOFF PASS on the sixteenth pass (28
   checks pass) at c465505, the head's flow (`runs/backend-16.rst`), and its
   release run gave SIGNOFF PASS (29 checks): version 1.6. Before it, on the
@@ -180,8 +163,8 @@ views are abstract and typical-only.
   the die area goal pass.
 - Hand-off views built by `make views` in the ninth, eleventh and
   sixteenth passes and read back by `make check-views` (49 checks, three
-  bad views that must fail); the routed picture is the sixteenth pass's
-  (`make final-image`).
+  bad views that must fail), and again on the eighteenth; the routed
+  picture is the eighteenth pass's (`make final-image`).
 - Clock buffers without loads: the ECO stage's clock trim left one on the tenth pass
   (`clock_trim_6540712`, no load and no wire, reported by our trunk check):
   a macro feed that the hold ECO moved had been its only load. The hold ECO
@@ -194,10 +177,39 @@ views are abstract and typical-only.
 
 ## Open
 
-- Clock-trunk share on M5 to M7 (our own check, in `signoff/pending`):
-  `clk` 94.8%, `mem_clk` 94.8%, `cfg_clk` 90.7%, 94.7% in all, against 95%
-  per clock (sixteenth pass; ninth 94.7%, 94.1% and 92.4%; eighth 94.8%,
-  94.5% and 93.2%). About 0.3 um of M2
+- Eighteenth pass, the mended RTL (`runs/backend-18.rst`): setup misses by
+  29.3 ps at SS on 39 endpoints (`slot_byte[63]` from a slot's state) and
+  hold by 1.2 ps at FF on 3. The hold route made them, where the hold ECO's
+  model had every endpoint inside its margins, and the last hold round,
+  which repairs on the hold route's own parasitics, stopped with `RSZ-0074`
+  (a net's tree not found in the global routes) in its setup repair. The
+  same stop leaves 5 data pins at up to 83 ps at SS. The hold ECO's clock
+  trim read 27.1, 21.8 and 5.0 ps a stage on this tree, lengthened `clk`
+  skew on its model from 79.8 to 101.6 ps and moved four macro feeds, which
+  left `clk` skew at 62.7 / 45.8 ps, clock transition at 62.3 ps at 4 pins
+  at TT, and bank 0's way 1 and the context table behind the flip-flops.
+  Not yet tried: setup repair on the hold route without rebuffering along
+  global routes, and a bound on the trim's macro step.
+- Crossings: the AXI4-Lite slave's reset qualifier reads the core reset
+  synchronizer's first stage, which must feed its second stage alone.
+  With registered ready outputs, a decision that sees a fall of `rst_n` in
+  the `clk` cycle before it needs that stage, so the mend that keeps both
+  rules is not yet chosen (a write held to the release on the second stage
+  alone, or a combinational ready, which the 1,200 ps output budget does
+  not allow).
+- Die area 29,823 um2 against 29,100 and 76,169 placed cells against at
+  most 70,800: the mends added about 4,400 cells to synthesis (52,246 to
+  56,611), and the floorplan sizes the core at 56% from the synthesized
+  area. Hold cells rose to 5,698.
+- Clock-trunk share on M5 to M7 (our own check, in `signoff/pending`),
+  counted since the eighteenth pass over every clock net above the last
+  buffer level: `clk` 92.1%, `cfg_clk` 93.9%, `mem_clk` 91.3%, 92.0% in all,
+  against 95% per clock. The earlier check left gate output nets that drive
+  buffers, and the buffer levels of gated subtrees, out of the trunk; the
+  figures that follow are under that scope (sixteenth pass 94.8%, 90.7% and
+  94.8%; on the seventeenth pass's route the full scope read 91.5%, 93.2%
+  and 91.5%, `runs/backend-17.rst`). The gated subtrees have many pins a
+  micron of trunk. About 0.3 um of M2
   to M4 a pin is pin access, at every distance from the M5 power straps, so
   the share follows the trunk pins per micron of trunk that the clock stage
   sets (`runs/backend-8.rst`). Short trunk nets whose pins lie within a few
@@ -237,9 +249,10 @@ views are abstract and typical-only.
   Not yet tried: `cfg_clk`'s longer port chain alone, clock gates fed from
   a tree net whose arrival suits them in place of balance chains, and a
   `mem_clk` tree with fewer pins a micron.
-- Macro clock lead (in `signoff/pending`): 42.0 to 63.8 ps at SS against 50
-  to 70, and 21.2 ps at FF against at least 30 (ninth pass; 42.5 to 63.7
-  and 21.2 ps on the sixteenth). The hold ECO's
+- Macro clock lead (in `signoff/pending`): -11.9 to 70.7 ps at SS against
+  50 to 70, and 0.1 ps at FF against at least 30 (eighteenth pass, after
+  the hold ECO's trim above; 42.0 to 63.8 ps and 21.2 ps on the ninth pass,
+  42.5 to 63.7 and 21.2 ps on the sixteenth). On the ninth pass: The hold ECO's
   half stages put all four misses of the eighth pass inside the window on
   its model (50.5 to 58.2 ps); its route made the latest flip-flop 7.4 ps
   later than the model, which lowered every lead, and left bank 1's tag
@@ -254,8 +267,10 @@ views are abstract and typical-only.
   macro step counts stages by the last round's measured stage delay, which
   has a floor of 5 ps and no bound in stages; on that pass's tree the later
   rounds read 9.8 and 5.0 ps a stage, and the step put 4 to 8 stages before
-  three macros (`runs/backend-15.rst`). It has not misfired on the head's
-  clock stage, but nothing stops it from doing so; not yet changed.
+  three macros (`runs/backend-15.rst`). In the eighteenth pass's hold ECO
+  its rounds read 27.1, 21.8 and 5.0 ps a stage and its macro step put 4
+  stages before one macro, and the macros ended far from their window
+  (`runs/backend-18.rst`); not yet changed.
 - About 4,900 hold and scan-hold cells, most of them on scan hops between
   leaf clusters; stitching again after the tree is not yet done.
 - Miss throughput: 659 bytes per kcycle against 800 at `MISS_DEPTH` 8, from
@@ -268,11 +283,15 @@ views are abstract and typical-only.
   out), so at the ports they read faster than the signed-off timing
   (`runs/views.rst`); the integration notes say what the chip team must
   apply.
-- The mutant that survives (control mutant 96) is redundant logic, and no
-  input can catch it (`runs/backend-3.rst`).
-- CI (`make ci`): in a fresh clone at commit c4b08f2, whose flow is the
-  head's (the last hold round included), all 9 steps passed with an empty
-  HOME; also at 732e58e. Later commits change records and documents only.
+- Two control mutants survive. Mutant 96 is redundant logic, and no input
+  can catch it (`runs/backend-3.rst`). Mutant 95 drops the reset of the
+  loader's held-word flag: a load it starts during a core reset lands in a
+  slot that is held in reset, and the reset lasts at least three cycles, so
+  no input within the interface's rules catches it (scenario
+  `staged_reset` reaches that state and passes with the mutant).
+- CI (`make ci`): in a fresh clone at commit b172ec3 all 9 steps passed
+  with an empty HOME (also at 49bb2a6). Later commits change records and
+  documents only.
 
 ## Documents
 
