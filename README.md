@@ -182,12 +182,13 @@ transition, `clk` skew and the die area (see Open); the rest hold on it.
   hold by 1.2 ps at FF on 3. The hold route made them, where the hold ECO's
   model had every endpoint inside its margins, and the last hold round,
   which repairs on the hold route's own parasitics, stopped with `RSZ-0074`
-  (a net's tree not found in the global routes) in its setup repair. The
-  same stop leaves 5 data pins at up to 83 ps at SS. The hold ECO's clock
+  (a net's tree not found in the global routes) in its setup repair. For the
+  same reason 5 data pins at up to 83 ps at SS were not repaired. The hold ECO's clock
   trim read 27.1, 21.8 and 5.0 ps a stage on this tree, lengthened `clk`
   skew on its model from 79.8 to 101.6 ps and moved four macro feeds, which
   left `clk` skew at 62.7 / 45.8 ps, clock transition at 62.3 ps at 4 pins
-  at TT, and bank 0's way 1 and the context table behind the flip-flops.
+  at TT, bank 0's way 1 11.9 ps behind the flip-flops and the context
+  table only 3.7 ps ahead of them.
   Not yet tried: setup repair on the hold route without rebuffering along
   global routes, and a bound on the trim's macro step.
 - Crossings: the AXI4-Lite slave's reset qualifier reads the core reset
