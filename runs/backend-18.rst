@@ -97,6 +97,11 @@ slack, clocks, electrical, goals``. The tool's lines::
     fail slew/func/SS: 5 pins over; worst place31914/A 0.083 ns (at most 0.07)
     fail die_area_um2: 29823 (at most 29100)
 
+With every failing item listed in ``signoff/pending`` (bfac31a), ``signoff
+run`` on the same build gives ``SIGNOFF OPEN dfa_engine (not signed off): 24
+passed; open: crossings, slack, clocks, electrical, goals``, the record
+check included.
+
 The crossings failure is the AXI4-Lite mend's own: its qualifier reads the
 synchronizer's first stage. The die grew because the floorplan sizes the
 core at 56% from the synthesized area, and the mends added about 4,400
