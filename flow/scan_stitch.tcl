@@ -114,7 +114,8 @@ proc feeds_synchronizer { inst } {
   return 0
 }
 
-# Reset nets: the outputs of the reset synchronizers' last stages, through
+# Reset nets: the outputs of the reset synchronizers' last stages (stage_two,
+# or lead.stage_five where the core's reset is delayed), through
 # the test-mode bypass and every buffer and inverter after it. A chain may end
 # only on a flop whose D comes from a gate, one or two cells back, that reads
 # one of these nets; a flop that Yosys maps with a synchronous clear taken from
@@ -131,8 +132,16 @@ proc single_input { inst } {
 
 set reset_nets [dict create]
 set pending {}
+set delayed {}
 foreach inst [$block getInsts] {
-  if { [string match *_reset.stage_two* [$inst getName]] } {
+  if { [regexp {^(.*_reset)\.lead\.stage_five} [$inst getName] - prefix] } {
+    lappend delayed $prefix
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [regexp {^(.*_reset)\.stage_two} $name - prefix] && [lsearch -exact $delayed $prefix] < 0 ||
+       [string match *_reset.lead.stage_five* $name] } {
     set q [$inst findITerm QN]
     if { $q != "NULL" && [$q getNet] != "NULL" } {
       lappend pending [$q getNet] 2

@@ -4,8 +4,9 @@
 // waiting next to a read always goes first. The registers and counters are
 // reset by the core reset only, and the slave reads them directly because
 // cfg_clk is clk divided by two. The slave decides a cycle ahead of its
-// handshake, so it takes no new address once the core reset's first stage
-// has fallen, and a write it has already taken waits for the release.
+// handshake from core_reset_lead_n, which falls three clk edges before the
+// core reset and rises with it, so every transfer it takes, and a write's
+// action, ends before the assertion or starts after the release.
 module cfg_regs #(
   parameter MISS_DEPTH = 16
 ) (
@@ -13,7 +14,7 @@ module cfg_regs #(
   input         cfg_reset_n,
   input         clk,
   input         core_reset_n,
-  input         core_reset_early_n,
+  input         core_reset_lead_n,
 
   input  [11:0] s_axil_awaddr,
   input         s_axil_awvalid,
@@ -91,10 +92,13 @@ module cfg_regs #(
 
   wire [31:0] read_value;
 
-  // Both synchronizer stages come from clk and are sampled here without a
-  // synchronizer. The first stage stops a decision whose handshake would fall
-  // after the assertion, and the second covers the reset until the release.
-  wire core_running = core_reset_n & core_reset_early_n;
+  // core_reset_lead_n comes from finished stages of the core reset synchronizer
+  // in clk, and cfg_clk is clk divided by two, so it is sampled here directly.
+  // A decision at a cfg_clk edge at which it reads 1 has its handshake two clk
+  // edges later and a write acts one more edge later, at the latest on the
+  // fifth edge after the synchronizer's second stage falls, before the
+  // assertion on the sixth. It reads 1 again only once the core is released.
+  wire core_running = core_reset_lead_n;
 
   always @(*) begin
     slave_state_next = slave_state;
@@ -162,18 +166,15 @@ module cfg_regs #(
   assign s_axil_bvalid = bvalid_register;
   assign s_axil_rvalid = rvalid_register;
 
-  // Write capture
-  // A write whose handshake falls on the assertion edge itself (rst_n fell in
-  // the clk cycle before the decision) is held until the core has taken it
-  // after the release, so it is never answered OKAY and lost.
+  // Write capture: write_request is high for the cfg_clk cycle after the
+  // handshake, and the core acts on its first clk cycle.
   reg  write_request_seen;
 
   always @(posedge cfg_clk) begin
     if (!cfg_reset_n) begin
       write_request <= 1'b0;
     end else begin
-      write_request <= (slave_state == SLAVE_WRITE && mapped(s_axil_awaddr))
-                     | (write_request && !write_request_seen);
+      write_request <= slave_state == SLAVE_WRITE && mapped(s_axil_awaddr);
     end
   end
 
@@ -222,7 +223,7 @@ module cfg_regs #(
 
   // Registers and counters (clk)
 
-  // write_request lasts two clk cycles or more, so act on the first one only
+  // write_request lasts two clk cycles, so act on the first one only
   always @(posedge clk) begin
     if (!core_reset_n) begin
       write_request_seen <= 1'b0;

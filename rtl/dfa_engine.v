@@ -66,16 +66,20 @@ module dfa_engine #(
 
     // resets
     wire core_reset_n;
-    wire core_reset_early_n;
+    wire core_reset_lead_n;
     wire cfg_reset_n;
     wire mem_reset_n;
 
-    reset_sync u_core_reset (
-        .clk         (clk),
-        .reset_n_in    (rst_n),
-        .test_mode     (test_mode),
-        .reset_n_out   (core_reset_n),
-        .reset_n_early (core_reset_early_n)
+    // The core's reset is delayed three edges past its synchronizer, so that the AXI4-Lite
+    // slave, which decides a cfg_clk cycle ahead, sees it first (interface, section Resets).
+    reset_sync #(
+        .LEAD (1)
+    ) u_core_reset (
+        .clk          (clk),
+        .reset_n_in   (rst_n),
+        .test_mode    (test_mode),
+        .reset_n_out  (core_reset_n),
+        .reset_n_lead (core_reset_lead_n)
     );
 
     reset_sync u_cfg_reset (
@@ -117,7 +121,7 @@ module dfa_engine #(
         .cfg_reset_n    (cfg_reset_n),
         .clk            (clk),
         .core_reset_n   (core_reset_n),
-        .core_reset_early_n (core_reset_early_n),
+        .core_reset_lead_n (core_reset_lead_n),
         .s_axil_awaddr  (s_axil_awaddr),
         .s_axil_awvalid (s_axil_awvalid),
         .s_axil_awready (s_axil_awready),

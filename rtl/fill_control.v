@@ -3,7 +3,8 @@
 // is registered, the check that picks the way, and the write. The next fill is taken in the
 // write cycle, so one fill is open in the whole engine and a fill takes four cycles. While
 // ENABLE is set, a fill whose set has both ways guarded, or whose entry still guards the line
-// of its last use, waits after the check and reads its tag word again once that clears.
+// of its last use while the miss table's spill guard is taken, waits after the check and reads
+// its tag word again once that clears.
 module fill_control (
     input              clk,
     input              reset_n,

@@ -5,7 +5,9 @@
 // frees the parked flows in the loader, and while the memory port is down every entry whose
 // fill has not arrived is marked to be sent again. Each entry also guards the set and way its
 // fill went to, from the fill write until every flow released with it has made a lookup, and
-// tells the fill sequencer which ways of the open fill's set are guarded.
+// tells the fill sequencer which ways of the open fill's set are guarded. When an entry's fill
+// is written while the flows of its previous use still hold claims, that guard moves to a
+// spill guard, so the fill waits only if the spill guard is already taken.
 module miss_table #(
     parameter MISS_DEPTH = 16
 ) (
@@ -61,6 +63,7 @@ module miss_table #(
     wire [MISS_DEPTH-1:0]    entry_claiming;
     wire [MISS_DEPTH-1:0]    guard_hit;
     wire [MISS_DEPTH-1:0]    guard_way;
+    wire [9*MISS_DEPTH-1:0]  guard_sets;
     wire [8:0]               open_set = entry_node[24 * fill_done_id +: 9];
 
     // allocations written in L5
@@ -237,6 +240,9 @@ module miss_table #(
                     claim_fresh <= released;
                     if (released) begin
                         claiming <= 1'b1;
+                    end else if (done) begin
+                        // the guard of the previous use moves to the spill guard
+                        claiming <= 1'b0;
                     end else if (!claim_fresh && !claimed[entry]) begin
                         claiming <= 1'b0;
                     end
@@ -257,10 +263,42 @@ module miss_table #(
             assign entry_claiming[entry] = claiming;
             assign guard_hit[entry] = (written | claiming) & (guard_set == open_set);
             assign guard_way[entry] = way;
+            assign guard_sets[9 * entry +: 9] = guard_set;
         end
     endgenerate
 
     assign fill_node = entry_node[24 * fill_id +: 24];
+
+    // Spill guard. It takes the guard of an entry whose fill is written while the entry still
+    // guards the line of its previous use, and keeps it until the loader holds no claim on the
+    // entry. Claims are only set at a release, so a later release of the same entry can only
+    // make the spill guard last longer. A fill whose entry still guards its previous line waits
+    // only while the spill guard is taken.
+    reg        spill_claiming;
+    reg  [4:0] spill_entry;
+    reg  [8:0] spill_set;
+    reg        spill_way;
+
+    wire       spill_load = fill_done & entry_claiming[fill_done_id] & ~spill_claiming;
+    wire       spill_hit = spill_claiming & (spill_set == open_set);
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            spill_claiming <= 1'b0;
+        end else if (spill_load) begin
+            spill_claiming <= 1'b1;
+        end else if (!claimed[spill_entry]) begin
+            spill_claiming <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (spill_load) begin
+            spill_entry <= fill_done_id;
+            spill_set <= guard_sets[9 * fill_done_id +: 9];
+            spill_way <= guard_way[fill_done_id];
+        end
+    end
 
     // guarded ways of the open fill's set
     always @(posedge clk) begin
@@ -268,8 +306,9 @@ module miss_table #(
             fill_reserved <= 2'b00;
             fill_claimed <= 1'b0;
         end else begin
-            fill_reserved <= {|(guard_hit & guard_way), |(guard_hit & ~guard_way)};
-            fill_claimed <= |(entry_claiming & single(fill_done_id));
+            fill_reserved <= {|(guard_hit & guard_way) | (spill_hit & spill_way),
+                              |(guard_hit & ~guard_way) | (spill_hit & ~spill_way)};
+            fill_claimed <= |(entry_claiming & single(fill_done_id)) & spill_claiming;
         end
     end
 
