@@ -328,28 +328,41 @@ Fills in any order                 Each is written when it arrives. The order
 Resets
 ------
 
-Each reset port passes two flip-flops in its own clock domain. The domain is
-in reset from the third rising edge of its clock after the port falls, when
-its registers take their reset values, up to the second rising edge after the
-port rises. The clock must run while the port is low, and the port must stay
-low for at least three cycles of its clock. Until a domain's first reset has
-acted after power-up, its outputs are undefined. In ``test_mode`` the port
-drives the domain's reset directly. No port accepts a transfer while the logic
-behind it is in reset. In what follows "assertion" is the third rising edge
-after the port falls, and "release" the second after it rises.
+Each reset port passes two flip-flops in its own clock domain. For
+``mem_rst_n`` and ``cfg_rst_n`` the domain is in reset from the third rising
+edge of its clock after the port falls, when its registers take their reset
+values, up to the second rising edge after the port rises. ``rst_n`` passes
+three more flip-flops after its two, so the core is in reset from the sixth
+rising edge of ``clk`` after the port falls up to the fifth after it rises.
+The clock must run while the port is low, and the port must stay low for at
+least three cycles of its clock. Until a domain's first reset has acted after
+power-up, its outputs are undefined. In ``test_mode`` the port drives the
+domain's reset directly. No port accepts a transfer while the logic behind it
+is in reset. In what follows "assertion" is the first edge in reset (the
+third rising edge after the port falls, or the sixth for ``rst_n``), and
+"release" the last (the second rising edge after the port rises, or the
+fifth for ``rst_n``).
 
 ``rst_n`` resets the core. Contexts go idle at their start nodes, buffered
 words are lost, the miss table empties and the configuration registers and
 counters return to their reset values. After release the engine writes invalid
 tags into every set of both banks for 256 cycles, with ``STATUS.SWEEP`` at 1.
 From assertion to the end of the sweep ``s_axis_tready``, ``s_axis_room`` and
-``m_axis_tvalid`` are 0, and the AXI4-Lite slave takes no address until the
-release. The slave decides on an address a ``cfg_clk`` cycle before it takes
-it, from ``rst_n`` as sampled at the previous ``clk`` edge. So when ``rst_n``
-falls in the ``clk`` cycle just before that decision, the address is taken on
-the assertion edge itself. Such a write takes effect after the release, and
-such a read returns the reset values. In the first cycle after the sweep ``s_axis_tready`` and the room bits
-rise together, and a beat offered in that cycle is accepted.
+``m_axis_tvalid`` are 0. In the first cycle after the sweep ``s_axis_tready``
+and the room bits rise together, and a beat offered in that cycle is accepted.
+
+The AXI4-Lite slave decides on an address at a ``cfg_clk`` edge and takes it
+at the next one, two ``clk`` edges later. It decides from ``rst_n`` as seen
+after its first two flip-flops, three ``clk`` edges ahead of the core's reset,
+so it takes no address from the fifth ``clk`` edge after ``rst_n`` falls up
+to the release. With ``rst_n`` falling between ``clk`` edges e0 and e1, the
+last address before the reset is taken at e4 at the latest. A write taken
+then acts on e5, and the assertion on e6 returns the register to its reset
+value with all the others; a read taken then returns the values from before
+the reset. So a write answered OKAY before a core reset takes effect and is
+then reset, and one answered OKAY after it stands. After the release at edge
+r the slave decides at the first ``cfg_clk`` edge after r, and takes the
+address two ``clk`` edges later, at r + 3 at the earliest.
 
 The memory side keeps an outstanding bit for each id. When the core reset is
 seen there (through a synchronizer), every id still outstanding is put in a
