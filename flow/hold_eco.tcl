@@ -426,8 +426,15 @@ if { $setup_misses > $::env(ECO_MAX_ENDPOINTS) } {
 }
 if { [dict size $setup_ends] > 0 } {
   # Buffer removal merges two routed nets, and incremental global routing then
-  # stops on the merged net (GRT-0703).
-  repair_timing -setup -setup_margin $::env(ECO_LAST_SETUP_MARGIN) -skip_buffer_removal -verbose
+  # stops on the merged net (GRT-0703). A buffer move builds its tree from the
+  # net's global route, and on the eighteenth pass's last hold round one net's
+  # route reached one of its two pins (RSZ-0074), which stopped the stage; the
+  # repair then goes on with sizing, Vt and pin swaps, which need no tree.
+  if { [catch { repair_timing -setup -setup_margin $::env(ECO_LAST_SETUP_MARGIN) -skip_buffer_removal -verbose } message] } {
+    utl::warn FLW 161 "setup repair with buffering stopped ($message), repeated without buffering"
+    repair_timing -setup -setup_margin $::env(ECO_LAST_SETUP_MARGIN) -skip_buffer_removal -skip_buffering \
+      -skip_gate_cloning -verbose
+  }
 }
 
 # Scan inputs under the margin after repair_timing, as repair_scan_hold in
