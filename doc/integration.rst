@@ -115,8 +115,11 @@ Resets
 
 ``rst_n``, ``mem_rst_n`` and ``cfg_rst_n`` are active low, may change at any
 time and can each be asserted alone. The block samples each one through its
-own two-stage synchronizer, so both edges take effect two cycles of the
-domain's clock later. Keep the clocks running while a reset is low, and hold
+own two-stage synchronizer, so both edges of ``mem_rst_n`` and ``cfg_rst_n``
+take effect two cycles of the domain's clock later. ``rst_n`` passes three
+more flip-flops, so its edges take effect in the core five ``clk`` cycles
+later, and the AXI4-Lite slave stops deciding on new addresses three cycles
+before that. Keep the clocks running while a reset is low, and hold
 it low for at least three cycles of its clock. What each reset does at the ports is given in
 the interface document, section Resets.
 

@@ -395,9 +395,12 @@ its release and then while any context still claims it. A fill never takes
 a guarded way. When one way of its set is guarded the fill takes the other.
 When both are, the fill waits after its check, and it reads the tag word
 again once a guard clears. Fills queue behind it in the fill FIFO meanwhile.
-An entry is free for a new miss at its release as before, but a fill for
-that new miss waits in the same way while the entry still guards the line
-of its previous use, because each entry keeps one guard.
+An entry is free for a new miss at its release as before. When the fill
+of its new miss is written while flows of the previous use still claim the
+entry, the guard of the previous line moves to the table's one spill guard,
+which keeps it while any context still claims that entry. A fill whose entry
+still guards its previous line waits, as for two guarded ways, only while
+the spill guard is taken.
 
 The guards cannot deadlock. A guarded line is never evicted, so a claiming
 flow hits on it. Claiming flows are neither parked nor waiting, so the
@@ -405,8 +408,8 @@ loader takes them in rotation, and slots keep draining because a waiting
 fill blocks no bank cycle. Every claim therefore ends within a bounded time,
 unless ``m_axis_tready`` stays low. Clearing ``ENABLE`` stops the loading
 of claiming flows, so while ``ENABLE`` is 0 no fill waits. A fill then
-follows the victim rule in a set whose ways are both guarded, and it
-overwrites the guard of its own entry.
+follows the victim rule in a set whose ways are both guarded, and with the
+spill guard taken it overwrites the guard of its own entry.
 
 Sizing
 ~~~~~~
@@ -460,7 +463,8 @@ contexts than slots all twelve stay busy.
    * - 5% of bytes need a fill, each fill 200 core cycles after its request
      - 64 active
      - 0.8 bytes a cycle at 8 entries (1.6 x ``MISS_DEPTH`` / 16), not met
-     - ``test=miss``, ``miss_bytes_per_kcycle``, 659
+     - ``test=miss``, ``miss_bytes_per_kcycle``, 701, and the run fails below
+       698, the figure before the guards of filled lines
 
 The workload figure is counted over a steady window and is the block's
 throughput goal (``bench_hit_bytes_per_kcycle`` in the sign-off limits). The
@@ -497,33 +501,31 @@ throughput figure, from 20% to 80% of the bytes.
 Figure                      Value
 =========================== ======================================================
 fills over the run          815 in 16,384 bytes, 4.97% (``fill_rate_pct``)
-fills over the window       505 in 9,841 bytes, 5.13% (``window_fill_rate_pct``)
-throughput over the window  9,841 bytes in 14,920 cycles, 659 per kcycle
-miss entries open           7.84 of 8 on average over the window, from ``STATUS``
-entry life                  231.6 cycles (7.84 x 14,920 / 505)
+fills over the window       501 in 9,840 bytes, 5.09% (``window_fill_rate_pct``)
+throughput over the window  9,840 bytes in 14,020 cycles, 701 per kcycle
+miss entries open           7.85 of 8 on average over the window, from ``STATUS``
+entry life                  219.6 cycles (7.85 x 14,020 / 501)
 =========================== ======================================================
 
-The gap of 141 to 800 splits into three factors, applied in turn.
+The gap of 99 to 800 splits into three factors, applied in turn.
 
 ============================================== ======== ==============
 Cause                                          Factor   Bytes a kcycle
 ============================================== ======== ==============
-entry life of 231.6 cycles instead of 200      0.864    691
-7.84 of 8 entries open                         0.980    677
-5.13% of bytes in the window need a fill       0.975    660
+entry life of 219.6 cycles instead of 200      0.911    729
+7.85 of 8 entries open                         0.981    715
+5.09% of bytes in the window need a fill       0.982    702
 ============================================== ======== ==============
 
-The entry life is the 199.75 cycles at the port plus 32 cycles for
-allocation, the two clock crossings, the fill write, the release wait and
-the wait of a fill whose entry still guards the line of its previous use
-(section Miss table). The table is full nearly all the time, so an entry is
-taken again at its release, while the flows released with it are loaded
-again only in their turn among many woken contexts. Without that wait the
-engine adds about 20 cycles, close to the 18 estimated under Sizing. Lookups
-per byte do not enter the bound. The case takes one line per byte, and the
-engine's 22,216 lookups for 16,384 bytes include each missing lookup made
-again. ``MISSES`` counts every missing lookup: 815 that opened an entry, 777
-that joined one and 4,240 that found the table full. Its 26.25% of lookups
+The entry life is the 199.75 cycles at the port plus about 20 cycles for
+allocation, the two clock crossings, the fill write and the release wait,
+close to the 18 estimated under Sizing. A fill whose entry still guards the
+line of its previous use hands that guard to the spill guard (section Miss
+table) and waits only while the spill guard is taken. Lookups per byte do
+not enter the bound. The case takes one line per byte, and the engine's
+22,062 lookups for 16,384 bytes include each missing lookup made again.
+``MISSES`` counts every missing lookup: 815 that opened an entry, 690 that
+joined one and 4,173 that found the table full. Its 25.74% of lookups
 (``miss_rate_pct``) is therefore not the case's miss rate.
 
 The figures come from bench run ``test=miss`` with the testbench and case of
@@ -616,7 +618,17 @@ synchronizer's output. The synchronizer's output follows the port two rising
 edges of the domain's clock later, so the domain's registers take their reset
 values from the third rising edge after the port falls, and registered
 outputs such as ``s_axis_tready`` are 0 from that edge on. The first edge at
-which they work normally is the third after the port rises. We do it this way
+which they work normally is the third after the port rises. The core's
+``reset_sync`` adds three flip-flops after its two, so the core takes its
+reset values from the sixth rising edge of ``clk`` after ``rst_n`` falls and
+works normally from the sixth after it rises. The AXI4-Lite slave decides on
+an address a ``cfg_clk`` cycle, two ``clk`` edges, before it takes it, and a
+write acts one ``clk`` edge after that. It decides from the AND of the
+synchronizer's second stage and the three after it, which falls three edges
+ahead of the core's reset and rises with it, so a transfer it takes, and the
+action of a write, ends before the assertion or starts after the release.
+The slave reads only finished stages, since the crossings rule lets the
+first stage feed the second alone. We do it this way
 because ASAP7 has no scan flip-flop with an asynchronous reset, and each
 functional flip-flop must become a scan flip-flop. In ``test_mode`` each
 synchronizer is bypassed by its port.
