@@ -43,7 +43,7 @@ or kept with the reason below.
        ``MISS_DEPTH`` is still set by cell count, and the figure is reported
        against 1.6 x ``MISS_DEPTH`` / 16.
      - ``test=miss`` (``miss_bytes_per_kcycle``) and ``test=table_full``
-     - ``test=miss`` passes; 659 against 800 bytes per kcycle is listed open
+     - ``test=miss`` passes; 701 against 800 bytes per kcycle is listed open
    * - 3
      - Input (8 bytes a cycle) outruns the walk, so buffers fill. A word
        arrives for a parked context with four full words, ``s_axis_tready``
