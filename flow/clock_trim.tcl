@@ -758,8 +758,12 @@ proc trim_clock_skew { clock_name port window spef } {
   }
   trim_tree $port
   trim_arrivals $clock_name
+  # The macro step counts its stages by the largest stage delay measured. The
+  # last round's mean can fall to the 5 ps floor on a few branches (5.0 ps on
+  # the fifteenth and eighteenth passes), and the step then put 4 to 8
+  # stages before one macro, where a balance stage is about 27 ps at SS.
   set macro_stages [trim_macro_stages $clock_name $::env(MACRO_CLOCK_LEAD) $::env(ECO_MACRO_LEAD_TOLERANCE) \
-                      $stage_delay $serial]
+                      $stage_delay_max $serial]
   incr serial $macro_stages
   if { $serial > 0 || $moved > 0 || $unstaged > 0 } {
     trim_reload_parasitics $spef
