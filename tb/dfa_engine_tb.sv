@@ -20,17 +20,35 @@ module dfa_engine_tb;
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  // A reset port is sampled by two flip-flops, so its domain is in reset from the third
-  // rising edge after the port falls (the assertion), when registered outputs clear, and
-  // the fourth edge is the first to sample them at 0.
+  // cfg_rst_n and mem_rst_n are sampled by two flip-flops, so their domain is in reset
+  // from the third rising edge of its clock after the port falls (the assertion), when
+  // registered outputs clear, and the fourth edge is the first to sample them at 0. The
+  // release is the second edge after the port rises.
   localparam int RESET_SEEN_EDGE = 4;
 
+  // rst_n passes three more flip-flops after its two, so the core is in reset from the
+  // sixth clk edge after rst_n falls (the assertion) up to the fifth after it rises (the
+  // release, the last edge in reset). s_axis_tready, the room bits and m_axis_tvalid
+  // clear on the assertion, so the seventh edge is the first to sample them at 0.
+  localparam int CORE_ASSERTION_EDGE = 6;
+  localparam int CORE_RESET_SEEN_EDGE = CORE_ASSERTION_EDGE + 1;
+  localparam int CORE_RELEASE_EDGE = 5;
+
+  // The AXI4-Lite slave decides from rst_n after its first two flip-flops, three clk edges
+  // ahead of the core's assertion, and takes an address two clk edges after its decision.
+  // Counted from the clk edge before rst_n falls (e0), the last address before the core
+  // reset is taken at e4, and none from e5 up to the release. After the release at edge r
+  // it decides at the first cfg_clk edge after r, so the first address is taken at r + 3
+  // at the earliest, the eighth edge after rst_n rises.
+  localparam int SLAVE_LAST_EDGE = 4;
+  localparam int SLAVE_FIRST_EDGE_AFTER = CORE_RELEASE_EDGE + 3;
+
   // tready must rise in the first cycle after the 256-cycle sweep. The sweep starts after
-  // the second clk edge that follows the rst_n rise, so the first edge that samples tready
-  // high is edge 259 counted from the rise. Two more edges are allowed, because the cycle
-  // in which the sweep writes its first set is not pinned down.
-  localparam int SWEEP_FIRST_EDGE = 259;
-  localparam int SWEEP_LAST_EDGE  = 261;
+  // the release, the fifth clk edge that follows the rst_n rise, so the first edge that
+  // samples tready high is edge 262 counted from the rise. Two more edges are allowed,
+  // because the cycle in which the sweep writes its first set is not pinned down.
+  localparam int SWEEP_FIRST_EDGE = CORE_RELEASE_EDGE + 257;
+  localparam int SWEEP_LAST_EDGE  = SWEEP_FIRST_EDGE + 2;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -484,6 +502,7 @@ module dfa_engine_tb;
   longint lookups_sent = 0;
   int rst_low_edges = 0;
   int rst_high_edges = 0;
+  int rst_fall_edges = 1000000;
   bit early_accepted = 1'b0;
 
   bit fallback_armed = 1'b0;
@@ -556,12 +575,18 @@ module dfa_engine_tb;
 
     for (int k = 0; k < 64; k++) room_zero_run[k] = s_axis_room[k] ? 0 : room_zero_run[k] + 1;
 
+    // Edges since rst_n fell, counted on through its rise: the core runs on until the
+    // assertion, also after a pulse shorter than that
+    if (!rst_n && rst_low_edges == 0) rst_fall_edges = 0;
+    if (rst_fall_edges < 1000000) rst_fall_edges++;
+
     if (!rst_n) begin
       rst_low_edges++;
       rst_high_edges = 0;
       core_ready = 1'b0;
-      if (checks_on && rst_low_edges >= RESET_SEEN_EDGE && (s_axis_tready || s_axis_room != '0))
-        fail($sformatf("s_axis_tready %b or room %016h high while rst_n is low", s_axis_tready, s_axis_room));
+      if (checks_on && rst_fall_edges >= CORE_RESET_SEEN_EDGE && (s_axis_tready || s_axis_room != '0))
+        fail($sformatf("s_axis_tready %b or room %016h high while rst_n is low, %0d clk edges after it fell",
+                       s_axis_tready, s_axis_room, rst_fall_edges));
       if (rst_low_edges == 1) begin
         parser_word = -1;
         parser_beat = 1'b0;
@@ -570,7 +595,7 @@ module dfa_engine_tb;
         offer_new = 1'b0;
         fallback_excuse = 1'b0;
       end
-      if (early_offer && parser_on && parser_word < 0 && rst_low_edges >= RESET_SEEN_EDGE) begin
+      if (early_offer && parser_on && parser_word < 0 && rst_fall_edges >= CORE_RESET_SEEN_EDGE) begin
         parser_word = pick_word();
         if (parser_word >= 0) begin
           word_is_early = 1'b1;
@@ -584,8 +609,8 @@ module dfa_engine_tb;
       rst_low_edges = 0;
       if (rst_high_edges < 1000000) rst_high_edges++;
 
-      // Sweep after reset
-      if (!core_ready) begin
+      // Sweep after reset, once the assertion has cleared tready
+      if (!core_ready && rst_fall_edges >= CORE_RESET_SEEN_EDGE) begin
         if (!s_axis_tready) begin
           if (checks_on && s_axis_room != '0) fail($sformatf("room %016h high before s_axis_tready rose after reset", s_axis_room));
           if (checks_on && rst_high_edges > SWEEP_LAST_EDGE)
@@ -656,7 +681,7 @@ module dfa_engine_tb;
         // Next beat
         if (parser_word < 0 && gap_left > 0) begin
           gap_left--;
-        end else if (parser_word < 0 && parser_on && (core_ready || early_offer)) begin
+        end else if (parser_word < 0 && parser_on && (core_ready || (early_offer && rst_fall_edges >= CORE_RESET_SEEN_EDGE))) begin
           if (fallback_armed && !fallback_done && core_ready) begin
             parser_word = pick_fallback();
             if (parser_word >= 0) begin
@@ -796,10 +821,10 @@ module dfa_engine_tb;
   int out_phase_count = 0;
   bit out_phase_low = 1'b0;
   int out_low_edges = 0;
+  int out_fall_edges = 1000000;
   bit out_sweep = 1'b1;
   bit out_stall = 1'b0;
   logic [63:0] out_held = '0;
-  int out_resets_seen = 0;
   longint records_received = 0;
 
   bit spacing_on = 1'b0;
@@ -863,28 +888,31 @@ module dfa_engine_tb;
       end
     endcase
 
-    if (!rst_n) begin
-      out_low_edges++;
-      // Before the first reset has acted the outputs are undefined, so records are
-      // taken only once start-up has reached its checks.
-      if (checks_on && out_low_edges < RESET_SEEN_EDGE && m_axis_tvalid && m_axis_tready) take_record(m_axis_tdata);
-      if (checks_on && out_low_edges >= RESET_SEEN_EDGE && m_axis_tvalid) fail("m_axis_tvalid high while rst_n is low");
-      out_sweep = 1'b1;
+    // The core sends records as usual up to its assertion, the sixth clk edge after
+    // rst_n falls, also after a shorter pulse. From the next edge until s_axis_tready
+    // rises after the sweep, m_axis_tvalid is 0.
+    if (!rst_n && out_low_edges == 0) out_fall_edges = 0;
+    out_low_edges = rst_n ? 0 : out_low_edges + 1;
+    if (out_fall_edges < 1000000) out_fall_edges++;
+    if (out_fall_edges == CORE_RESET_SEEN_EDGE) out_sweep = 1'b1;
+    if (out_sweep && rst_n && out_fall_edges > CORE_RESET_SEEN_EDGE && s_axis_tready) out_sweep = 1'b0;
+    if (out_sweep) begin
+      if (checks_on && m_axis_tvalid)
+        fail(rst_n ? "m_axis_tvalid high during the sweep after reset"
+                   : $sformatf("m_axis_tvalid high while rst_n is low, %0d clk edges after it fell", out_fall_edges));
       out_stall = 1'b0;
     end else begin
-      out_low_edges = 0;
-      if (out_sweep) begin
-        if (s_axis_tready) out_sweep = 1'b0;
-        else if (checks_on && m_axis_tvalid) fail("m_axis_tvalid high during the sweep after reset");
+      // Before the first reset has acted the outputs are undefined, so records are
+      // taken only once start-up has reached its checks.
+      if (checks_on) begin
+        if (out_stall) begin
+          if (!m_axis_tvalid) fail("m_axis_tvalid dropped before m_axis_tready");
+          else if (m_axis_tdata != out_held) fail($sformatf("m_axis_tdata changed from %016h to %016h while stalled", out_held, m_axis_tdata));
+        end
+        if (m_axis_tvalid && m_axis_tready) take_record(m_axis_tdata);
       end
-      if (out_stall && out_resets_seen == core_resets) begin
-        if (!m_axis_tvalid) fail("m_axis_tvalid dropped before m_axis_tready");
-        else if (m_axis_tdata != out_held) fail($sformatf("m_axis_tdata changed from %016h to %016h while stalled", out_held, m_axis_tdata));
-      end
-      if (m_axis_tvalid && m_axis_tready) take_record(m_axis_tdata);
       out_stall = m_axis_tvalid && !m_axis_tready;
       out_held = m_axis_tdata;
-      out_resets_seen = core_resets;
     end
   end
 
@@ -930,9 +958,9 @@ module dfa_engine_tb;
   int mem_core_high_edges = 0;
   int mem_edges_since_core_reset = 1000000;
 
-  // The core reset's second stage falls two clk edges after rst_n, and the memory side sees that
+  // The core's assertion comes six clk edges after rst_n falls, and the memory side sees it
   // through a synchronizer, so a request may still be offered this many mem_clk edges on
-  localparam int STALE_EDGES = 6;
+  localparam int STALE_EDGES = 9;
 
   bit req_wait = 1'b0;
   logic [23:0] req_held_address;
@@ -1082,7 +1110,7 @@ module dfa_engine_tb;
         fail($sformatf("request with id %0d offered while the fill of the request taken through the core reset is held", stale_id));
 
       // Request held until ready
-      if (req_wait && mem_edges_since_core_reset > 6) begin
+      if (req_wait && mem_edges_since_core_reset > STALE_EDGES) begin
         if (!mem_req_valid) fail("mem_req_valid dropped before mem_req_ready");
         else if (mem_req_addr != req_held_address || mem_req_id != req_held_id)
           fail($sformatf("memory request changed from id %0d line %06h to id %0d line %06h while waiting",
@@ -1224,65 +1252,46 @@ module dfa_engine_tb;
   end
 
   // Address handshakes against the core reset, checked on clk because assertion and
-  // release are clk edges. The core is in reset from the assertion, the third clk edge
-  // sampling rst_n low, up to the release, the second edge sampling it high, and no
-  // address may be taken after the assertion edge and up to the release. A ready raised
-  // at the cfg_clk edge just after rst_n fell was decided on a first stage that still
-  // read 1, so its handshake may land on the assertion edge itself. Such a write must
-  // take effect after the release, which the directed runs read back.
+  // release are clk edges. Counted from the clk edge before rst_n falls (e0), the slave
+  // takes its last address before the core reset at e4 at the latest, and none from e5
+  // up to the release, the fifth edge after rst_n rises, nor in the two edges after it:
+  // the first address after the release is taken at the eighth edge after the rise at
+  // the earliest. The window follows from the synchronizer alone, so it holds for a
+  // pulse of any length.
+  int core_fall_edges = 1000000;
   int core_low_edges = 0;
   int core_high_edges = 1000000;
-  int core_last_low_run = 0;
-  bit [3:0] rst_n_history = 4'hF;
-  bit awready_before = 1'b0;
-  bit arready_before = 1'b0;
-  bit awready_rose_clear = 1'b1;
-  bit arready_rose_clear = 1'b1;
-  int writes_on_assertion = 0;
-  int reads_on_assertion = 0;
   longint writes_taken_cycle = -1;
   longint reads_taken_cycle = -1;
 
-  function automatic void check_reset_handshake(string what, bit ready_rose_clear, bit after_assertion, bit on_assertion);
+  function automatic void check_reset_handshake(string what);
     if (!checks_on) return;
-    if (after_assertion)
-      fail($sformatf("%s address taken after the core reset's assertion and up to its release (%0d clk edges with rst_n low, %0d high)",
-                     what, core_low_edges, core_high_edges));
-    else if (on_assertion && !ready_rose_clear)
-      fail($sformatf("%s address taken on the core reset's assertion edge, with its ready raised after rst_n had fallen", what));
+    if (core_fall_edges > SLAVE_LAST_EDGE && (!rst_n || core_high_edges < SLAVE_FIRST_EDGE_AFTER))
+      fail($sformatf("%s address taken at clk edge %0d after rst_n fell%s, after e%0d and before the release's edge + 3",
+                     what, core_fall_edges, rst_n ? $sformatf(" and %0d after it rose", core_high_edges) : "", SLAVE_LAST_EDGE));
   endfunction
 
   always @(posedge clk) begin
-    bit after_assertion;
-    bit on_assertion;
-    rst_n_history = {rst_n_history[2:0], rst_n};
+    if (!rst_n && core_low_edges == 0) core_fall_edges = 0;
+    if (core_fall_edges < 1000000) core_fall_edges++;
     if (!rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
     end else begin
-      if (core_low_edges > 0) core_last_low_run = core_low_edges;
       core_low_edges = 0;
       if (core_high_edges < 1000000) core_high_edges++;
     end
-    after_assertion = core_low_edges > 3 || (rst_n && core_high_edges <= 2 && core_last_low_run >= 3);
-    on_assertion = core_low_edges == 3;
 
     // cfg_clk rises on this clk edge
     if (cfg_clk) begin
-      if (s_axil_awready && !awready_before) awready_rose_clear = rst_n_history[3];
-      if (s_axil_arready && !arready_before) arready_rose_clear = rst_n_history[3];
       if (cfg_rst_n && s_axil_awvalid && s_axil_awready) begin
-        check_reset_handshake("write", awready_rose_clear, after_assertion, on_assertion);
-        if (on_assertion) writes_on_assertion++;
+        check_reset_handshake("write");
         writes_taken_cycle = cycle;
       end
       if (cfg_rst_n && s_axil_arvalid && s_axil_arready) begin
-        check_reset_handshake("read", arready_rose_clear, after_assertion, on_assertion);
-        if (on_assertion) reads_on_assertion++;
+        check_reset_handshake("read");
         reads_taken_cycle = cycle;
       end
-      awready_before = s_axil_awready;
-      arready_before = s_axil_arready;
     end
   end
 
@@ -1989,7 +1998,7 @@ module dfa_engine_tb;
     #(0.4);
     lookups_possible = 1'b0;
     rst_n = 1'b0;
-    clk_cycles(RESET_SEEN_EDGE);
+    clk_cycles(CORE_RESET_SEEN_EDGE);
     epoch++;
     requests_epoch = 0;
     phase_name = "core reset";
@@ -2072,7 +2081,7 @@ module dfa_engine_tb;
     #(0.4);
     lookups_possible = 1'b0;
     rst_n = 1'b0;
-    clk_cycles(RESET_SEEN_EDGE);
+    clk_cycles(CORE_RESET_SEEN_EDGE);
     epoch++;
     requests_epoch = 0;
     stale_seen = 1'b0;
@@ -2438,12 +2447,12 @@ module dfa_engine_tb;
   task automatic pulse_core_reset(int low_cycles);
     lookups_possible = 1'b0;
     rst_n = 1'b0;
-    clk_cycles(RESET_SEEN_EDGE);
+    clk_cycles(CORE_RESET_SEEN_EDGE);
     epoch++;
     requests_epoch = 0;
     clear_totals();
     clear_phase();
-    clk_cycles(low_cycles - RESET_SEEN_EDGE);
+    clk_cycles(low_cycles - CORE_RESET_SEEN_EDGE);
     #(0.3);
     rst_n = 1'b1;
   endtask
@@ -2596,8 +2605,9 @@ module dfa_engine_tb;
     end
   endtask
 
-  // A second rst_n pulse a few cycles after the first release, before the memory side
-  // can have seen it, with leaf fills still held at the fabric
+  // A second rst_n pulse one to three clk cycles after the first rises, so that the core
+  // leaves reset for as many cycles between the two assertions, too briefly for the memory
+  // side to have seen it, with leaf fills still held at the fabric
   task automatic trace_double_reset();
     int reuses;
     /* verilator unroll_disable */
@@ -2736,7 +2746,7 @@ module dfa_engine_tb;
     #(0.4);
     lookups_possible = 1'b0;
     rst_n = 1'b0;
-    clk_cycles(RESET_SEEN_EDGE);
+    clk_cycles(CORE_RESET_SEEN_EDGE);
     epoch++;
     requests_epoch = 0;
     stale_seen = 1'b0;
@@ -3566,88 +3576,224 @@ module dfa_engine_tb;
     expect_reg(REG_CTRL, 32'h1, "CTRL after the response trials");
   endtask
 
-  // An access to ROOT_NODE offered by hand around a six-cycle rst_n pulse. The access goes
-  // up just after a cfg_clk edge e0. rst_n falls before the next clk edge e1, or with
-  // boundary set just before e2, the cfg_clk edge at which the idle slave raises its
-  // ready. A read is answered with the reset value and a write lands after the release.
-  task automatic axil_reset_access(bit read, bit boundary);
+  // Accesses offered by hand to the idle slave around a core reset. The first access, to
+  // ROOT_NODE, goes up just after cfg_clk edge c. rst_n falls fall_ps after clk edge
+  // e0 = c - off and rises 0.3 ns after the edge low_edges later. By the interface's rules
+  // (section Resets) the slave decides at the next cfg_clk edge, c + 2, when rst_n had not
+  // fallen before c, and takes the address at c + 4; otherwise it decides at the first
+  // cfg_clk edge after the release r and takes the address two edges later. A write taken
+  // at or before e4 acts and is then reset, and a read taken then returns the values from
+  // before the reset; a write taken after the release stands, and a read returns the reset
+  // values. With queued set, a write of 1 to CTRL goes up as soon as the response of the
+  // ROOT_NODE write has been taken. Every trial checks the edge at which each address is
+  // taken and what the registers read once the sweep has ended.
+  localparam logic [31:0] ROOT_BEFORE  = 32'h0000_ABCD;
+  localparam logic [31:0] ROOT_WRITTEN = 32'h0016_5839;
+
+  typedef struct {
+    bit read;
+    bit queued;
+    int off;
+    int low_edges;
+    int fall_ps;
+  } reset_trial_t;
+
+  reset_trial_t reset_trials [$];
+  int reset_trial_misses = 0;
+  string reset_trial_report = "";
+
+  // Edge at which the idle slave takes an address offered just after cfg_clk edge offer_edge,
+  // with rst_n falling after clk edge fall_edge and rising after clk edge rise_edge. A decision
+  // reads rst_n after its first two flip-flops, so it waits from the third edge after the fall
+  // up to the release, the fifth after the rise.
+  function automatic int slave_take_edge(int offer_edge, int fall_edge, int rise_edge);
+    int decision;
+    decision = offer_edge + 2;
+    while (decision > fall_edge + SLAVE_LAST_EDGE - 2 && decision <= rise_edge + CORE_RELEASE_EDGE) decision += 2;
+    return decision + 2;
+  endfunction
+
+  // An edge named from the fall (e1 is the first edge with rst_n low) or from the release r
+  function automatic string edge_name(int edge_index, int fall_edge, int rise_edge);
+    if (edge_index < 0) return "none";
+    if (edge_index <= rise_edge) return $sformatf("e%0d", edge_index - fall_edge);
+    if (edge_index < rise_edge + CORE_RELEASE_EDGE) return $sformatf("r-%0d", rise_edge + CORE_RELEASE_EDGE - edge_index);
+    return $sformatf("r+%0d", edge_index - rise_edge - CORE_RELEASE_EDGE);
+  endfunction
+
+  task automatic axil_reset_trial(reset_trial_t t);
+    int n;
+    int offer_edge;
+    int fall_edge;
+    int rise_edge;
+    int accesses;
+    int current;
+    int taken [2];
+    int answered [2];
+    int expected [2];
+    logic [1:0] response [2];
     logic [31:0] data;
-    logic [1:0] response;
-    longint fall_cycle;
-    longint limit;
-    longint taken_cycle;
-    bit taken;
-    bit answered;
+    logic [31:0] root;
+    logic [31:0] ctrl;
+    logic [31:0] want_data;
+    logic [31:0] want_root;
+    logic [31:0] want_ctrl;
     string what;
-    what = "write";
-    if (read) what = "read";
-    phase_name = {what, " offered as rst_n falls"};
-    if (boundary) phase_name = {phase_name, ", just before the ready edge"};
-    write_reg(REG_ROOT, 32'h00ABCD);
-    do @(posedge clk); while (!cfg_clk);
-    after_edge();
-    if (read) begin
-      s_axil_araddr = REG_ROOT;
-      s_axil_arvalid = 1'b1;
-      s_axil_rready = 1'b1;
-    end else begin
-      s_axil_awaddr = REG_ROOT;
-      s_axil_wdata = 32'h0012_3456;
-      s_axil_wstrb = 4'hF;
-      s_axil_awvalid = 1'b1;
-      s_axil_wvalid = 1'b1;
-      s_axil_bready = 1'b1;
+    string miss;
+    bit hit;
+
+    what = t.read ? string'("read") : string'("write");
+    phase_name = $sformatf("ROOT_NODE %s%s offered at e%0d, rst_n falling %0d ps after e0, low %0d edges",
+                           what, t.queued ? string'(" and CTRL write") : string'(""), t.off, t.fall_ps, t.low_edges);
+    write_reg(REG_ROOT, ROOT_BEFORE);
+    write_reg(REG_CTRL, 32'h0);
+    accesses = t.queued ? 2 : 1;
+    offer_edge = 4;
+    fall_edge = offer_edge - t.off;
+    rise_edge = fall_edge + t.low_edges;
+    for (int k = 0; k < 2; k++) begin
+      taken[k] = -1;
+      answered[k] = -1;
+      expected[k] = -1;
+      response[k] = 2'bxx;
     end
-    if (boundary) @(posedge clk);
-    #(0.3);
-    fall_cycle = cycle;
-    taken = 1'b0;
-    answered = 1'b0;
-    taken_cycle = -1;
-    limit = cycle + 2000;
-    fork
-      begin
-        lookups_possible = 1'b0;
-        rst_n = 1'b0;
-        clk_cycles(6);
-        epoch++;
-        #(0.3);
-        rst_n = 1'b1;
-        while (!core_ready) @(posedge clk);
-      end
-      begin
-        while (!answered && cycle < limit) begin
-          @(posedge cfg_clk);
-          if (read ? s_axil_arvalid && s_axil_arready : s_axil_awvalid && s_axil_awready) begin
-            taken = 1'b1;
-            taken_cycle = cycle;
-          end
-          if (read ? s_axil_rvalid && s_axil_rready : s_axil_bvalid && s_axil_bready) begin
-            answered = 1'b1;
-            data = s_axil_rdata;
-            response = read ? s_axil_rresp : s_axil_bresp;
-          end
-          after_edge();
-          if (taken) begin
-            s_axil_awvalid = 1'b0;
-            s_axil_wvalid = 1'b0;
-            s_axil_arvalid = 1'b0;
-          end
-          if (answered) begin
-            s_axil_bready = 1'b0;
-            s_axil_rready = 1'b0;
-          end
+    data = 32'hxxxx_xxxx;
+    current = -1;
+
+    // n counts clk edges from a cfg_clk edge
+    n = 0;
+    do @(posedge clk); while (!cfg_clk);
+    while (n < 2000 && (n <= rise_edge || current < accesses)) begin
+      @(posedge clk);
+      n++;
+      hit = 1'b0;
+      if (cfg_clk && current >= 0 && current < accesses) begin
+        if (t.read ? s_axil_arvalid && s_axil_arready : s_axil_awvalid && s_axil_awready) taken[current] = n;
+        if (t.read ? s_axil_rvalid && s_axil_rready : s_axil_bvalid && s_axil_bready) begin
+          hit = 1'b1;
+          answered[current] = n;
+          response[current] = t.read ? s_axil_rresp : s_axil_bresp;
+          data = s_axil_rdata;
         end
       end
-    join
-    if (!taken || !answered)
-      fail($sformatf("%s offered as rst_n fell: taken %b, answered %b after 2000 cycles", what, taken, answered));
-    $display("%s offered as rst_n fell: address taken at clk edge %0d after the fall, %0d taken on the assertion edge",
-             what, taken_cycle - fall_cycle + 1, read ? reads_on_assertion : writes_on_assertion);
-    if (response != OKAY) fail($sformatf("%s offered as rst_n fell answered %b", what, response));
-    if (read && data != 32'h0)
-      fail($sformatf("read offered as rst_n fell returns ROOT_NODE %08h, expected its reset value 00000000", data));
-    if (!read) expect_reg(REG_ROOT, 32'h0012_3456, "write offered as rst_n fell, read after the sweep");
+      after_edge();
+      if (current >= 0 && current < accesses && taken[current] == n) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
+        s_axil_awaddr = 12'($urandom);
+        s_axil_araddr = 12'($urandom);
+        s_axil_wdata = $urandom;
+      end
+      if (hit) begin
+        s_axil_bready = 1'b0;
+        s_axil_rready = 1'b0;
+        current++;
+        if (current < accesses) begin
+          s_axil_awaddr = REG_CTRL;
+          s_axil_wdata = 32'h1;
+          s_axil_wstrb = 4'hF;
+          s_axil_awvalid = 1'b1;
+          s_axil_wvalid = 1'b1;
+          s_axil_bready = 1'b1;
+        end
+      end
+      if (n == offer_edge) begin
+        current = 0;
+        if (t.read) begin
+          s_axil_araddr = REG_ROOT;
+          s_axil_arvalid = 1'b1;
+          s_axil_rready = 1'b1;
+        end else begin
+          s_axil_awaddr = REG_ROOT;
+          s_axil_wdata = ROOT_WRITTEN;
+          s_axil_wstrb = 4'hF;
+          s_axil_awvalid = 1'b1;
+          s_axil_wvalid = 1'b1;
+          s_axil_bready = 1'b1;
+        end
+      end
+      if (n == fall_edge) begin
+        #(t.fall_ps / 1000.0 - 0.1);
+        lookups_possible = 1'b0;
+        rst_n = 1'b0;
+      end
+      if (n == rise_edge) begin
+        #(0.2);
+        epoch++;
+        rst_n = 1'b1;
+      end
+    end
+    if (current < accesses)
+      fail($sformatf("%s offered around a core reset: %0d of %0d accesses answered after %0d clk edges", what, current, accesses, n));
+    while (!core_ready) @(posedge clk);
+    read_reg(REG_ROOT, root);
+    read_reg(REG_CTRL, ctrl);
+
+    // Expected edges and values
+    expected[0] = slave_take_edge(offer_edge, fall_edge, rise_edge);
+    if (t.queued) expected[1] = slave_take_edge(answered[0], fall_edge, rise_edge);
+    miss = "";
+    for (int k = 0; k < accesses; k++) begin
+      if (taken[k] != expected[k])
+        miss = {miss, $sformatf("; %s address taken at %s, expected at %s", k == 0 ? string'("ROOT_NODE") : string'("CTRL"),
+                                edge_name(taken[k], fall_edge, rise_edge), edge_name(expected[k], fall_edge, rise_edge))};
+      if (response[k] != OKAY) miss = {miss, $sformatf("; %s answered %b", k == 0 ? string'("ROOT_NODE") : string'("CTRL"), response[k])};
+    end
+    want_data = ROOT_BEFORE;
+    want_root = 32'h0;
+    want_ctrl = 32'h0;
+    if (taken[0] <= fall_edge + SLAVE_LAST_EDGE) begin
+      want_data = ROOT_BEFORE;
+    end else if (taken[0] >= rise_edge + SLAVE_FIRST_EDGE_AFTER) begin
+      want_data = 32'h0;
+      if (!t.read) want_root = ROOT_WRITTEN;
+    end else begin
+      miss = {miss, "; the first address was taken between e4 and r+3"};
+    end
+    if (t.queued) begin
+      if (taken[1] >= rise_edge + SLAVE_FIRST_EDGE_AFTER) want_ctrl = 32'h1;
+      else if (taken[1] > fall_edge + SLAVE_LAST_EDGE) miss = {miss, "; the CTRL address was taken between e4 and r+3"};
+    end
+    if (t.read && data != want_data) miss = {miss, $sformatf("; the read returned %08h, expected %08h", data, want_data)};
+    if (root != want_root) miss = {miss, $sformatf("; ROOT_NODE reads %08h, expected %08h", root, want_root)};
+    if (ctrl != want_ctrl) miss = {miss, $sformatf("; CTRL reads %08h, expected %08h", ctrl, want_ctrl)};
+    $display("%s offered at e%0d, rst_n %0d ps after e0, low %0d edges: ROOT_NODE taken at %s%s, ROOT_NODE %08h, CTRL %08h%s%s",
+             what, t.off, t.fall_ps, t.low_edges, edge_name(taken[0], fall_edge, rise_edge),
+             t.queued ? $sformatf(", CTRL taken at %s", edge_name(taken[1], fall_edge, rise_edge)) : "",
+             root, ctrl, t.read ? $sformatf(", read returned %08h", data) : string'(""), miss == "" ? string'(", as the rules give") : {", MISS", miss});
+    if (miss != "") begin
+      reset_trial_report = {reset_trial_report, reset_trial_misses == 0 ? string'("") : string'(" | "), phase_name, ": ", miss.substr(2, miss.len() - 1)};
+      reset_trial_misses++;
+    end
+  endtask
+
+  // axil_reset_write and axil_reset_read: the first access offered just after each clk edge
+  // from e-3 to e2, so taken at e1 to e4 or after the release.
+  // axil_reset_boundary: rst_n falling 0.05 ns before and 0.12 ns after the cfg_clk edge just
+  // before the offer, where the outcome turns.
+  task automatic axil_reset_sweep(string name);
+    int total;
+    int period_ps;
+    period_ps = $rtoi(clk_period * 1000.0 + 0.5);
+    reset_trials.delete();
+    reset_trial_misses = 0;
+    reset_trial_report = "";
+    case (name)
+      "axil_reset_write", "axil_reset_read":
+        for (int off = -3; off <= 2; off++) reset_trials.push_back('{name == "axil_reset_read", 1'b0, off, 6, 300});
+      "axil_reset_boundary":
+        for (int k = 0; k < 4; k++) reset_trials.push_back('{k[1], 1'b0, k[0], 6, k[0] ? period_ps - 50 : 120});
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+    total = reset_trials.size();
+    /* verilator unroll_disable */
+    for (int k = 0; k < total; k++) axil_reset_trial(reset_trials[k]);
+    phase_name = name;
+    if (reset_trial_misses > 0)
+      fail($sformatf("%0d of %0d trials of %s off the reset rules: %s", reset_trial_misses, total, name, reset_trial_report));
+    else
+      $display("%s: %0d trials, each as the rules give", name, total);
   endtask
 
   // Flows on more live lines than a set has ways, with quick fills. Each miss served alone
@@ -4082,9 +4228,7 @@ module dfa_engine_tb;
       "axil": run_axil();
       "partial": run_partial();
       "model_traces": run_model_traces();
-      "axil_reset_write": axil_reset_access(1'b0, 1'b0);
-      "axil_reset_read": axil_reset_access(1'b1, 1'b0);
-      "axil_reset_boundary": axil_reset_access(1'b0, 1'b1);
+      "axil_reset_write", "axil_reset_read", "axil_reset_boundary": axil_reset_sweep(name);
       "crowded_set": run_crowded_set("crowded_set", 1, 1);
       "crowded_set_wide": run_crowded_set("crowded_set_wide", 2, 80);
       "contexts_10": run_contexts(10);
