@@ -3771,7 +3771,9 @@ module dfa_engine_tb;
   // axil_reset_write and axil_reset_read: the first access offered just after each clk edge
   // from e-3 to e2, so taken at e1 to e4 or after the release.
   // axil_reset_boundary: rst_n falling 0.05 ns before and 0.12 ns after the cfg_clk edge just
-  // before the offer, where the outcome turns.
+  // before the offer, where the outcome turns. axil_reset_queued: the ROOT_NODE write and
+  // the CTRL write behind it, the fall swept as for axil_reset_write over both lengths of
+  // the pulse, so that the first edge after the release falls on either phase of cfg_clk.
   task automatic axil_reset_sweep(string name);
     int total;
     int period_ps;
@@ -3784,6 +3786,9 @@ module dfa_engine_tb;
         for (int off = -3; off <= 2; off++) reset_trials.push_back('{name == "axil_reset_read", 1'b0, off, 6, 300});
       "axil_reset_boundary":
         for (int k = 0; k < 4; k++) reset_trials.push_back('{k[1], 1'b0, k[0], 6, k[0] ? period_ps - 50 : 120});
+      "axil_reset_queued":
+        for (int low = 6; low <= 7; low++)
+          for (int off = -3; off <= 2; off++) reset_trials.push_back('{1'b0, 1'b1, off, low, 300});
       default: fail($sformatf("unknown test %s", name));
     endcase
     total = reset_trials.size();
@@ -4228,7 +4233,7 @@ module dfa_engine_tb;
       "axil": run_axil();
       "partial": run_partial();
       "model_traces": run_model_traces();
-      "axil_reset_write", "axil_reset_read", "axil_reset_boundary": axil_reset_sweep(name);
+      "axil_reset_write", "axil_reset_read", "axil_reset_boundary", "axil_reset_queued": axil_reset_sweep(name);
       "crowded_set": run_crowded_set("crowded_set", 1, 1);
       "crowded_set_wide": run_crowded_set("crowded_set_wide", 2, 80);
       "contexts_10": run_contexts(10);
