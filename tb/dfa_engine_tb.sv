@@ -1649,6 +1649,9 @@ module dfa_engine_tb;
     check_counters(1'b1);
   endtask
 
+  // Floor of the miss run: its figure with no guard on filled lines, in bytes per kcycle
+  localparam int MISS_FLOOR = 698;
+
   task automatic run_miss();
     logic [31:0] lookups;
     logic [31:0] misses;
@@ -1705,6 +1708,10 @@ module dfa_engine_tb;
     $display("FIGURE miss_rate_pct %0.2f", 100.0 * misses / (lookups == 0 ? 1 : lookups));
     $display("FIGURE fill_rate_pct %0.2f", 100.0 * fills / bytes_sent);
     $display("FIGURE window_fill_rate_pct %0.2f", 100.0 * window_fills / (window_bytes == 0 ? 1 : window_bytes));
+    if (window_rate < MISS_FLOOR)
+      fail($sformatf("miss_bytes_per_kcycle %0d below %0d, the figure with no guard on filled lines", window_rate, MISS_FLOOR));
+    else
+      $display("miss_bytes_per_kcycle %0d, at least %0d", window_rate, MISS_FLOOR);
   endtask
 
   task automatic run_table_full();
