@@ -529,7 +529,7 @@ joined one and 4,173 that found the table full. Its 25.74% of lookups
 (``miss_rate_pct``) is therefore not the case's miss rate.
 
 The figures come from bench run ``test=miss`` with the testbench and case of
-commit 49bb2a6.
+commit abcf8b4.
 
 Memories
 --------
@@ -1162,9 +1162,14 @@ bound on each lookup in all runs.
        other way because its set's free way is guarded, and a miss in each
        bank in one cycle with six entries held, which must take two entries.
    * - ``test=axil``
-     - A write and a read offered as ``rst_n`` falls, none taken from the
-       assertion to the release, and a write whose handshake falls on the
-       assertion edge, which must take effect after the release. Then
+     - Writes and reads offered as ``rst_n`` falls, for each offset of the
+       fall against the offer and both ``cfg_clk`` phases: the edge at which
+       each address is taken, none from the fifth ``clk`` edge after the
+       fall up to two edges after the release, a write taken before and
+       then reset, a read returning the values before the reset, and an
+       access after the release that stands. Then a ``CTRL`` write queued
+       behind a ``ROOT_NODE`` write around a core reset, each with the
+       outcome for the edge at which it was taken. Then
        register access, SLVERR on unmapped and unaligned addresses, and a
        write and a read to one register together.
    * - ``test=partial``
