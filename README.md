@@ -11,6 +11,18 @@ long-life grade's derates, with eight SRAM macros, on a 203.04 x 146.88 um die (
 
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
+Since the eighteenth pass the RTL has two more mends and the flow two
+changes, not yet laid out at this commit: the core's reset passes three
+more flip-flops after its synchronizer, and the AXI4-Lite slave decides on
+the AND of the synchronizer's second stage and those three, so it reads no
+first stage and no write is held over a reset; a spill guard in the miss
+table takes an entry's previous guard, so a fill for a reallocated entry
+waits only when the spill guard is taken (miss run 701 bytes per kcycle at
+abcf8b4, 659 before); the hold ECO's setup repair goes on without
+buffering after `RSZ-0074`; and the clock trim's macro step counts stages
+by the largest measured stage delay. The locked die-area goal is now
+29,900 um2. The figures below are the eighteenth pass's.
+
 `make signoff` at commit 843fbbd, from an empty build folder, lays out
 the head's RTL: the eighteenth pass (`runs/backend-18.rst`, figures in
 `runs/signoff.csv`). Since version 1.6 the RTL carries three mends. The
