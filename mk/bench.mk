@@ -29,7 +29,7 @@ bench: $(BENCH_BIN)
 	  $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'; \
 	else \
 	  printf '+test=%s\n' workload random_bank,contexts_10,contexts_16,contexts_64 miss table_full wide_nodes backpressure \
-	    reset_core,staged_reset reset_mem_cfg collisions,crowded_set,crowded_set_wide,guarded_bank1,guarded_bank0,dual_miss axil_reset_write,axil_reset_read,axil_reset_boundary,axil_reset_queued,axil \
+	    reset_core,staged_reset reset_mem_cfg collisions,crowded_set,crowded_set_wide,guarded_bank1,guarded_bank0,dual_miss,spill_guard axil_reset_write,axil_reset_read,axil_reset_boundary,axil_reset_queued,axil \
 	    partial model_traces; \
 	fi > $(BENCH_DIR)/plusargs.txt
 	@passed=0; failed=0; \

@@ -992,6 +992,8 @@ module dfa_engine_tb;
   logic [4:0] hold_id;
   bit id_watch = 1'b0;
   int requests_per_line [logic [23:0]];
+  int line_request_id [logic [23:0]];
+  longint line_fill_cycle [logic [23:0]];
   bit fill_ready_watch = 1'b0;
   int fill_run = 0;
   int fill_run_longest = 0;
@@ -1153,6 +1155,7 @@ module dfa_engine_tb;
         if (entry.epoch == epoch) requests_epoch++;
         requests_marked++;
         requests_per_line[mem_req_addr] = requests_per_line.exists(mem_req_addr) ? requests_per_line[mem_req_addr] + 1 : 1;
+        line_request_id[mem_req_addr] = mem_req_id;
       end
 
       // Fewer fills outstanding than the fill FIFO holds, so mem_fill_ready must stay high
@@ -1169,6 +1172,7 @@ module dfa_engine_tb;
         if (mem_latency_edges > 0 && (mem_edge - fill_now.taken < mem_latency_edges
                                       || mem_edge - fill_now.taken > (mem_latency_edges_max > mem_latency_edges ? mem_latency_edges_max : mem_latency_edges)))
           fills_off_latency++;
+        line_fill_cycle[fill_now.address] = cycle;
         if (fill_now.epoch == epoch) fills_epoch++;
         else dropped[fill_now.id] = 1'b1;
         if (fill_now.address[8:0] == last_fill_key && fill_now.address != last_fill_address && cycle - last_fill_cycle <= 4) same_set_pairs++;
@@ -4126,6 +4130,106 @@ module dfa_engine_tb;
     $display("misses in both banks: %0d trials with both in one cycle, each taking two entries", same_cycle);
   endtask
 
+  // Spill image: every byte on root SPILL_ROOT leads to SPILL_LINE without a record. Bytes
+  // 0x11 and 0x51 on SPILL_LINE lead to the two lines after it, with a record, and each of
+  // those leads back to the root with a record. The three lines share bank 1 set 0x50.
+  localparam logic [23:0] SPILL_ROOT = 24'h000030;
+  localparam logic [23:0] SPILL_LINE = 24'h0002A1;
+  localparam int SPILL_CONTEXTS = 32;
+  logic [23:0] spill_next [2] = '{24'h0004A1, 24'h0006A1};
+
+  function automatic void build_spill_image();
+    logic [23:0] targets [4];
+    image.delete();
+    targets = '{SPILL_LINE, SPILL_LINE, SPILL_LINE, SPILL_LINE};
+    image[SPILL_ROOT] = fan_line(SPILL_ROOT, targets, 1'b0);
+    targets = '{spill_next[0], spill_next[1], SPILL_ROOT, SPILL_ROOT};
+    image[SPILL_LINE] = fan_line(SPILL_LINE, targets, 1'b1);
+    targets = '{SPILL_ROOT, SPILL_ROOT, SPILL_ROOT, SPILL_ROOT};
+    for (int k = 0; k < 2; k++) image[spill_next[k]] = fan_line(spill_next[k], targets, 1'b1);
+    root_node = SPILL_ROOT;
+  endfunction
+
+  // Guard of a line whose entry is used again while the line is still claimed. After a core
+  // reset with the root cached, 32 contexts miss on SPILL_LINE while its fill is held, so
+  // all of them are released with entry 0 and claim it, and the loader brings them back
+  // about one every 4.5 cycles. Fills come 1 mem_clk cycle after their requests. Each
+  // context goes on from SPILL_LINE to one of the two other lines of its set, so the first
+  // of those misses takes entry 0 again and its fill is written while most contexts still
+  // claim the entry: the guard of SPILL_LINE (way 0) moves to the spill guard. That fill
+  // takes way 1, and the fill of the second line has both ways guarded, so it must wait
+  // until no context claims entry 0. Every context looks SPILL_LINE up once, so a second
+  // request for it is a released context that missed on its line.
+  task automatic spill_guard();
+    longint start;
+    longint last_claim;
+    longint first_claim;
+    logic [31:0] merges [2];
+    int joined;
+    longint records_before;
+    phase_name = "spill guard: root line cached";
+    build_spill_image();
+    clear_phase();
+    set_latency(20, 20);
+    configure();
+    start_traffic();
+    push_bytes(0, '{8'h11});
+    wait_drained();
+
+    phase_name = "spill guard: contexts parked on one line";
+    clear_phase();
+    line_request_id.delete();
+    line_fill_cycle.delete();
+    set_fill_edges(1);
+    hold_fills = 1'b1;
+    read_reg(REG_MERGES, merges[0]);
+    records_before = records_received;
+    /* verilator unroll_disable */
+    for (int c = 0; c < SPILL_CONTEXTS; c++) push_bytes(c, '{8'h11, 8'(64 * (c % 2) + 17), 8'h11});
+    start = cycle;
+    while ((words_left > 0 || parser_word >= 0) && cycle < start + 3000) @(posedge clk);
+    clk_cycles(300);
+    read_reg(REG_MERGES, merges[1]);
+    joined = int'(merges[1] - merges[0]);
+    if (pending.size() != 1 || pending[0].address != SPILL_LINE || pending[0].id != 0)
+      fail($sformatf("scenario not reached: %0d requests held, expected one for line %06h with id 0", pending.size(), SPILL_LINE));
+    if (joined != SPILL_CONTEXTS - 1)
+      fail($sformatf("scenario not reached: %0d lookups joined the miss on %06h, expected %0d", joined, SPILL_LINE, SPILL_CONTEXTS - 1));
+    if (records_received != records_before)
+      fail($sformatf("%0d match records before the fill of %06h", records_received - records_before, SPILL_LINE));
+    for (int c = 0; c < 64; c++) for (int k = 0; k < 8; k++) record_at[c][k] = -1;
+
+    phase_name = "spill guard: claims on a reused entry";
+    hold_fills = 1'b0;
+    wait_records("spill guard");
+    clk_cycles(50);
+    if (requests_for(SPILL_LINE) != 1)
+      fail($sformatf("line %06h requested %0d times: a context released with its fill missed on it again",
+                     SPILL_LINE, requests_for(SPILL_LINE)));
+
+    // Each context's lookup of SPILL_LINE sends its record at offset 1
+    first_claim = -1;
+    last_claim = -1;
+    for (int c = 0; c < SPILL_CONTEXTS; c++) begin
+      if (record_at[c][1] < 0) fail($sformatf("no record at offset 1 for context %0d", c));
+      if (first_claim < 0 || record_at[c][1] < first_claim) first_claim = record_at[c][1];
+      if (record_at[c][1] > last_claim) last_claim = record_at[c][1];
+    end
+    for (int k = 0; k < 2; k++)
+      if (!line_fill_cycle.exists(spill_next[k]) || line_fill_cycle[spill_next[k]] >= last_claim)
+        fail($sformatf("scenario not reached: the fill of %06h was not taken before the last record at offset 1 (cycle %0d)",
+                       spill_next[k], last_claim));
+    if (!(line_request_id.exists(spill_next[0]) && line_request_id[spill_next[0]] == 0)
+        && !(line_request_id.exists(spill_next[1]) && line_request_id[spill_next[1]] == 0))
+      fail("scenario not reached: neither line after the released one was requested with id 0");
+    if (failed) return;
+    $display("spill guard: %06h requested once, %0d contexts looked it up from cycle %0d to %0d, fills of %06h (id %0d) and %06h (id %0d) taken at cycles %0d and %0d",
+             SPILL_LINE, SPILL_CONTEXTS, first_claim, last_claim, spill_next[0], line_request_id[spill_next[0]],
+             spill_next[1], line_request_id[spill_next[1]], line_fill_cycle[spill_next[0]], line_fill_cycle[spill_next[1]]);
+    wait_drained();
+    check_counters(1'b1);
+  endtask
+
   // Twelve flows keep every slot while the loader holds context 12's first word, and rst_n
   // comes before any flow has made the 64 lookups that would make room. No flow may come
   // out of the reset: the core looks nothing up and sends no request until configured.
@@ -4249,6 +4353,7 @@ module dfa_engine_tb;
       "guarded_bank1": guarded_pair(1);
       "guarded_bank0": guarded_pair(0);
       "dual_miss": dual_miss();
+      "spill_guard": spill_guard();
       "staged_reset": staged_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
