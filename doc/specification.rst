@@ -1161,6 +1161,9 @@ bound on each lookup in all runs.
        every stream ending. Then, in each bank, a fill that must take the
        other way because its set's free way is guarded, and a miss in each
        bank in one cycle with six entries held, which must take two entries.
+       Then an entry used again, with fills one ``mem_clk`` cycle after the
+       request, while 32 contexts released from it still claim its line,
+       which must be requested once.
    * - ``test=axil``
      - Writes and reads offered as ``rst_n`` falls, for each offset of the
        fall against the offer and both ``cfg_clk`` phases: the edge at which
