@@ -2,6 +2,30 @@
 set_thread_count $::env(BACKEND_THREADS)
 
 read_db $::env(FLOW_DIR)/$::env(FINAL_INPUT).odb
+
+# Net names
+# insert_buffer, given one name for -buffer_name and -net_name, names the new
+# buffer's output net after the buffer, and a Verilog netlist cannot hold a
+# cell and a wire of one name (the nineteenth pass's sign-off netlist had 905,
+# and Yosys stopped on them). Each such net takes the suffix _net here, with a
+# number if that name is taken too.
+set renamed 0
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] == "NULL" } {
+    continue
+  }
+  set new_name ${name}_net
+  set suffix 0
+  while { [$block findNet $new_name] != "NULL" || [$block findInst $new_name] != "NULL" } {
+    incr suffix
+    set new_name ${name}_net$suffix
+  }
+  $net rename $new_name
+  incr renamed
+}
+utl::info FLW 162 "$renamed nets renamed that shared a cell's name"
 source flow/corners.tcl
 source scripts/report_clocks.tcl
 
