@@ -84,15 +84,15 @@ others. In scan shift all three clock ports run at 100 MHz.
 
 Port budgets count from the mean arrival of each clock at the block's
 registers, so the chip balances its trees to that arrival. On the
-eighteenth pass's final layout (``make signoff`` at 843fbbd, its clock
-report ``final_clocks.rpt``) the mean arrivals are:
+nineteenth pass's final layout (``make signoff`` at 2402bf4's RTL and flow,
+its clock report ``final_clocks.rpt``) the mean arrivals are:
 
 =========== ======= =======
 clock       SS (ps) FF (ps)
 =========== ======= =======
-``clk``     448.6   270.3
-``cfg_clk`` 368.1   213.6
-``mem_clk`` 252.9   154.0
+``clk``     358.2   217.6
+``cfg_clk`` 347.9   201.7
+``mem_clk`` 235.2   143.0
 =========== ======= =======
 
 Scan and test
