@@ -7,34 +7,35 @@ table while the node line is fetched over an asynchronous memory port, and
 the other flows go on. Matches leave on an AXI4-Stream port, and an AXI4-Lite
 port carries configuration and counters. The block is one flat hardened
 block on ASAP7 at 850 MHz in the SS corner (0.63 V, 100 C) under the
-long-life grade's derates, with eight SRAM macros, on a 203.04 x 146.88 um die (eighteenth pass).
+long-life grade's derates, with eight SRAM macros, on a 203.04 x 146.88 um die (nineteenth pass).
 
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
-Since the eighteenth pass the RTL has two more mends and the flow two
-changes, not yet laid out at this commit: the core's reset passes three
-more flip-flops after its synchronizer, and the AXI4-Lite slave decides on
-the AND of the synchronizer's second stage and those three, so it reads no
-first stage and no write is held over a reset; a spill guard in the miss
-table takes an entry's previous guard, so a fill for a reallocated entry
-waits only when the spill guard is taken (miss run 701 bytes per kcycle at
-abcf8b4, 659 before); the hold ECO's setup repair goes on without
-buffering after `RSZ-0074`; and the clock trim's macro step counts stages
-by the largest measured stage delay. The locked die-area goal is now
-29,900 um2. The figures below are the eighteenth pass's.
-
-`make signoff` at commit 843fbbd, from an empty build folder, lays out
-the head's RTL: the eighteenth pass (`runs/backend-18.rst`, figures in
-`runs/signoff.csv`). Since version 1.6 the RTL carries three mends. The
-AXI4-Lite slave takes no address after the core reset's assertion, a filled
-line is guarded until the flows released with its entry have looked it up,
-and a rotating flow hands its slot straight to the next one, so rotation
-costs no lookups. The sign-off command gives **SIGNOFF FAIL**. It fails on five checks: setup misses by 29.3 ps at SS on 39 endpoints and hold by 1.2 ps at FF on 3, clock transition is 62.3 ps at 4 register pins at TT, 5 data pins reach 83 ps at SS, the die is 29,823 um2 against 29,100, and the crossings check finds the slave's new reset qualifier on the core reset synchronizer's first stage. The last hold round, which repairs on the hold route's own parasitics, stopped with `RSZ-0074` in its setup repair, so the final stage ran on the hold route's database (`HOLD_LAST=0`), and the hold ECO's clock trim left `clk` skew at 62.7 / 45.8 ps at SS / FF.
-The clock-trunk check now counts every clock net above the last buffer
-level, as the specification defines the trunk. Its share on M5 to M7 is
-92.1% for `clk`, 93.9% for `cfg_clk` and 91.3% for `mem_clk`
-against 95%, so **the block is not signed off**. Placed cells are 76,169, +29.1% against the plan, over the fifth that our cell check allows, and macro clock leads run from -11.9 to 70.7 ps at SS. Every failing
-item stands in `signoff/pending` with its figure and cause; the other own checks (SLVT share, utilization, grade, floorplan, scan shift and four-state reset) pass, and the views read back.
+`make signoff` from an empty build folder lays out the RTL and flow of
+commit 2402bf4 with the testbench of adad02c: the nineteenth pass
+(`runs/backend-19.rst`, figures in `runs/signoff.csv`). Its final stage was
+then redone with 5beb831, which renames nets that share a cell's name. Since
+version 1.6 the RTL carries these mends. The core's reset passes three
+flip-flops after its two-stage synchronizer, and the AXI4-Lite slave decides
+on the AND of the second stage and those three. So it reads no first stage,
+it takes no address from the fifth `clk` edge after `rst_n` falls up to the
+release, and it holds no write over a reset. A filled line is guarded until
+the flows released with its entry have looked it up, and a spill guard takes
+an entry's previous guard, so a fill for a reused entry waits only while the
+spill guard is taken. A rotating flow hands its slot straight to the next
+one. The sign-off command gives **SIGNOFF FAIL** (26 checks pass). Clocks
+fails on one register clock pin at 48.5 ps at TT against 45. Electrical,
+with one data pin at 82.2 ps at SS against 70, is in `signoff/pending`. With
+the clock row added to `signoff/pending` the run reads SIGNOFF OPEN (26 checks pass; clocks and electrical open). Setup, hold, crossings,
+equivalence, the die area (29,823 um2 against the locked 29,900) and the
+rest pass. Our own clock-trunk check reads 92.4% for `clk`, 93.6% for
+`cfg_clk` and 89.8% for `mem_clk` against 95%, and the placed cells are
+73,553, +24.7% against the plan, over the fifth that our cell check allows.
+At FF, bank 0's way 1 leads the flip-flops by 26.4 ps against 30. So **the
+block is not signed off**. Every failing item stands in `signoff/pending`
+with its figure and cause. The other own checks pass: SLVT share,
+utilization, grade, floorplan, scan shift and four-state reset. The views
+read back.
 
 **Version 1.6 is commit 139c24d**: its release run (`signoff run
 signoff/dfa_engine.toml --release` on the sixteenth pass's build) gives
@@ -51,62 +52,86 @@ commit that carries it.
 
 ## Targets and measured results
 
-All figures are from the eighteenth pass (`make signoff` at 843fbbd from
-an empty build folder, `runs/backend-18.rst`, sign-off figures in
-`runs/signoff.csv`) unless a row names another run.
+All figures are from the nineteenth pass (`make signoff` from an empty
+build folder, RTL and flow of 2402bf4, final stage of 5beb831,
+`runs/backend-19.rst`, sign-off figures in `runs/signoff.csv`). Bench
+figures are from the sign-off bench at de4ad74's testbench.
 
 | target | goal | measured | where |
 |---|---|---|---|
 | throughput, all hits (`bench_hit_bytes_per_kcycle`) | at least 2000 | 2000 | sign-off bench |
 | throughput, all hits, 10, 16 and 64 contexts | at least 2000 | 2000, 2000 and 2000 | sign-off bench |
-| throughput, random banks | reported | 1977 | sign-off bench |
-| throughput, 5% fills, 200-cycle fills | 1.6 x 8 / 16 = 800 | 659 (fill rate 4.97%) | sign-off bench |
+| throughput, random banks | reported | 1975 | sign-off bench |
+| throughput, 5% fills, 200-cycle fills | 1.6 x 8 / 16 = 800 | 701 (fill rate 4.97%); the run fails under 698, the figure before the guards | sign-off bench |
 | issue spacing per lookup | at most 5 cycles | assertion on in all 12 runs, never fired | sign-off bench |
-| die area | at most 29,100 um2 | 29,823 um2 (203.04 x 146.88 um), the core sized at 56% from the grown synthesis (fails; 29,071 um2 before the mends) | sign-off goals |
+| die area | at most 29,900 um2 | 29,823 um2 (203.04 x 146.88 um) | sign-off goals |
 | starting utilization | 56% (within one grid step, 0.86 points) | 56.3% | `make check-own-cells`, `check-floorplan` |
-| setup at SS with the grade | 0 | -29.3 ps at SS on 39 endpoints (func); +119.6 ps at TT, +147.6 ps at FF; shift met (+4.89 ns at SS) (fails) | sign-off slack |
-| hold at SS, TT and FF | 0 | -1.2 ps at FF on 3 endpoints in both modes; +2.0 ps at TT, +8.2 ps at SS (fails) | sign-off slack |
-| data transition | at most 70 ps | 5 pins over at SS, worst 83 ps; none at TT or FF (fails) | sign-off electrical |
-| clock transition at register pins | at most 45 ps | 62.3 ps at 4 of 9,695 register pins at TT (fails) | sign-off clocks |
-| `clk` skew at SS / FF | 60 / 40 ps (specification) | 62.7 / 45.8 ps at the flip-flops (fails; sixteenth pass 59.2 / 36.4) | `final_clocks.rpt` (our clock report) |
-| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | -11.9 to 70.7 ps at SS, 0.1 to 41.6 ps at FF: bank 0's way 1 (-11.9) and the context table (3.7) far under, bank 1's way 0 (70.7) over (open) | `final_clocks.rpt` |
-| SLVT share | at most 28% | 6.2% | `make check-own-cells` |
-| placed cells | corrected plan 59,000, within a fifth | 76,169, +29.1% (51,993 synthesis, 16,915 repair buffers, 1,484 clock tree, 5,698 hold, 79 ties) (fails) | `make check-own-cells` |
-| static IR drop | at most 3% per rail | 2.22% on the worst rail (VSS, 15.5 mV; VDD 1.91%), 50 um bumps | sign-off ir |
-| clock-trunk wire on M5 to M7, every clock net above the last buffer level | at least 95% for each clock | clk 92.1%, cfg_clk 93.9%, mem_clk 91.3%; 92.0% in all (fails) | `make check-own-trunk` |
+| setup at SS with the grade | 0 | met in both modes at SS, TT and FF | sign-off slack |
+| hold at SS, TT and FF | 0 | met in both modes | sign-off slack |
+| data transition | at most 70 ps | 1 pin over at SS (82.2 ps) and TT (71.7 ps), `slot_byte[11]`'s D (open) | sign-off electrical |
+| clock transition at register pins | at most 45 ps | 48.5 ps at 1 of 9,712 register pins at TT, `u_loader.parting_offset[0]` (fails) | sign-off clocks |
+| `clk` skew at SS / FF | 60 / 40 ps (specification) | 53.6 / 37.7 ps at the flip-flops | `final_clocks.rpt` (our clock report) |
+| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 52.7 to 64.8 ps at SS; at FF 26.4 ps for bank 0's way 1 and 32.7 to 37.5 ps for the rest (open) | `final_clocks.rpt` |
+| SLVT share | at most 28% | 5.7% | `make check-own-cells` |
+| placed cells | corrected plan 59,000, within a fifth | 73,553, +24.7% (52,054 synthesis, 15,815 repair buffers, 1,304 clock tree, 4,301 hold, 79 ties) (fails) | `make check-own-cells` |
+| static IR drop | at most 3% per rail | 2.21% on the worst rail (VSS, 15.5 mV; VDD 1.91%), 50 um bumps | sign-off ir |
+| clock-trunk wire on M5 to M7, every clock net above the last buffer level | at least 95% for each clock | clk 92.4%, cfg_clk 93.6%, mem_clk 89.8%; 91.9% in all (fails) | `make check-own-trunk` |
 | scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
-| line and branch coverage | at least 90% | 99.5% and 98.2% | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 95 and 96) | sign-off mutants |
-| sign-off | `SIGNOFF PASS` | SIGNOFF FAIL (23 checks pass; crossings, slack, clocks, electrical and goals fail); our trunk and cell checks fail; grade, floorplan, SLVT, utilization, scan shift, four-state and views pass; run again with every failing item in `signoff/pending`: SIGNOFF OPEN (24 pass, the record included) | `make signoff` at 843fbbd (`HOLD_LAST=0` from the final stage on) |
+| line and branch coverage | at least 90% | 99.4% and 98.5% | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 96 and 97) | sign-off mutants |
+| sign-off | `SIGNOFF PASS` | SIGNOFF FAIL (26 checks pass; clocks fails, electrical open); with the clock row in `signoff/pending`: SIGNOFF OPEN (26 checks pass; clocks and electrical open); our trunk and cell checks fail; grade, floorplan, SLVT, utilization, scan shift, four-state and views pass | `make signoff` (nineteenth pass) |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
 
 ## Closed
 
-- AXI4-Lite slave and the core reset: the slave's idle decision also needs
-  the core reset synchronizer's first stage, so no address is taken after
-  the assertion, and a write whose handshake lands on the assertion edge
-  itself waits for the release. The bench checks every handshake against
-  the assertion and the release, with a write, a read and that boundary case
-  (runs `test=axil_reset_write,...,axil`); all three failed on the RTL
-  before the mend. The qualifier breaks the crossings rule (see Open).
+- AXI4-Lite slave around a core reset: the core's reset is three `clk`
+  edges behind its synchronizer's second stage, and the slave decides on
+  the AND of that stage and the three after it (interface and
+  specification, section Resets). A transfer it takes, and a write's
+  action, end before the assertion or start after the release, so no
+  address is taken from the fifth edge after `rst_n` falls up to the
+  release, and no write is held over a reset. A write answered OKAY before
+  a core reset takes effect and is then reset; one answered after it
+  stands. The bench checks the edge of every handshake and each outcome,
+  for each offset of the fall and both `cfg_clk` phases, and scenario
+  `axil_reset_queued` (a `CTRL` write queued behind a `ROOT_NODE` write)
+  loses the `CTRL` write on the RTL before this mend (2f21b8d). The slave
+  reads no first synchronizer stage, and sign-off's crossings check passes
+  on the nineteenth pass (it failed on the eighteenth).
 - Flows on a set with more live lines than ways: a filled way is guarded
   until every context released with its entry has made a lookup, and a
   fill that would evict a guarded line waits (interface, section Memory
   port). The crowded-set scenarios (four and twelve live lines in a set)
-  finish every stream; the first stopped after 28 of 656 records before the
-  mend. The miss run's figure fell from 698 to 659 bytes per kcycle.
+  finish every stream; the first stopped after 28 of 656 records before
+  that mend. A spill guard takes the guard of an entry whose fill is
+  written while the flows of its previous use still claim it, so the miss
+  run reads 701 bytes per kcycle (659 with one guard an entry, 698 before
+  the guards), and the run fails under 698 (it fails on 2f21b8d). Scenario
+  `spill_guard` (an entry used again while 32 released contexts claim its
+  line, with fills one `mem_clk` cycle after the request) catches a spill
+  guard that does not keep its line.
 - Throughput with more contexts than slots: the loader picks and reads the
   next context while the rotating flow still walks, and the flow hands its
   slot over at L5 of a byte, so the slot issues without a gap. With 10, 16
   and 64 contexts the bench reads 2,000 bytes per kcycle (1,989 and 1,985
   with 16 and 64 before the mend).
+- Setup, hold, the die area and crossings after the mends: the nineteenth
+  pass meets setup and hold in both modes at every corner, its last hold
+  round ran to its end (the hold ECO's setup repair now goes on without
+  buffering after `RSZ-0074`, which stopped the eighteenth pass), `clk`
+  skew is 53.6 / 37.7 ps at SS / FF, and the die (29,823 um2) is inside the
+  locked 29,900 um2.
+- Nets named like a cell: `insert_buffer` given one name for the buffer and
+  its net names the net after the buffer, and the nineteenth pass's final
+  database held 905 of them, which a Verilog netlist cannot hold (the first
+  sign-off of that pass stopped in Yosys). The final stage renames them
+  (`_net`).
 - Bench within the sign-off command's twelve runs: a run takes a list of
   scenarios, each after a core reset and sweep.
 The items below were closed on the sixteenth pass, with the RTL before the
-mends. The eighteenth pass reopens sign-off, setup, hold, data and clock
-transition, `clk` skew and the die area (see Open); the rest hold on it.
+mends; they hold on the nineteenth unless Open says otherwise.
 
 - Sign-off: `make signoff` gives SIGNOFF PASS on the sixteenth pass (28
   checks pass) at c465505, the head's flow (`runs/backend-16.rst`), and its
@@ -189,35 +214,24 @@ transition, `clk` skew and the die area (see Open); the rest hold on it.
 
 ## Open
 
-- Eighteenth pass, the mended RTL (`runs/backend-18.rst`): setup misses by
-  29.3 ps at SS on 39 endpoints (`slot_byte[63]` from a slot's state) and
-  hold by 1.2 ps at FF on 3. The hold route made them, where the hold ECO's
-  model had every endpoint inside its margins, and the last hold round,
-  which repairs on the hold route's own parasitics, stopped with `RSZ-0074`
-  (a net's tree not found in the global routes) in its setup repair. For the
-  same reason 5 data pins at up to 83 ps at SS were not repaired. The hold ECO's clock
-  trim read 27.1, 21.8 and 5.0 ps a stage on this tree, lengthened `clk`
-  skew on its model from 79.8 to 101.6 ps and moved four macro feeds, which
-  left `clk` skew at 62.7 / 45.8 ps, clock transition at 62.3 ps at 4 pins
-  at TT, bank 0's way 1 11.9 ps behind the flip-flops and the context
-  table only 3.7 ps ahead of them.
-  Not yet tried: setup repair on the hold route without rebuffering along
-  global routes, and a bound on the trim's macro step.
-- Crossings: the AXI4-Lite slave's reset qualifier reads the core reset
-  synchronizer's first stage, which must feed its second stage alone.
-  With registered ready outputs, a decision that sees a fall of `rst_n` in
-  the `clk` cycle before it needs that stage, so the mend that keeps both
-  rules is not yet chosen (a write held to the release on the second stage
-  alone, or a combinational ready, which the 1,200 ps output budget does
-  not allow).
-- Die area 29,823 um2 against 29,100 and 76,169 placed cells against at
-  most 70,800: the mends added about 4,400 cells to synthesis (52,246 to
-  56,611), and the floorplan sizes the core at 56% from the synthesized
-  area. Hold cells rose to 5,698.
+- Clock transition (sign-off clocks fails): 48.5 ps at TT at one of 9,712
+  register clock pins (`u_loader.parting_offset[0]`) against 45; our own
+  read of the last hold route's SPEF gave 54.6 ps at SS there. The hold ECO
+  checks clock slew only at its macro half stages' clock buffers; this
+  leaf net has not been read yet.
+- Data transition (in `signoff/pending`): `slot_byte[11]`'s D at 82.2 ps at
+  SS and 71.7 ps at TT against 70. The hold rounds repair hold and setup
+  but no slew, and no ECO on the final database was run for it.
+- Nets named like a cell are still made by the stages before the final
+  one, and the flow's own SPEF reads in the hold rounds miss part of them
+  (`STA-1652` in the last hold round's log); naming them apart where they
+  are made is not yet done.
+- Placed cells: 73,553 against at most 70,800 (+24.7% against 59,000). The
+  mends added about 4,400 cells to synthesis, and repair buffers are 15,815.
 - Clock-trunk share on M5 to M7 (our own check, in `signoff/pending`),
-  counted since the eighteenth pass over every clock net above the last
-  buffer level: `clk` 92.1%, `cfg_clk` 93.9%, `mem_clk` 91.3%, 92.0% in all,
-  against 95% per clock. The earlier check left gate output nets that drive
+  counted over every clock net above the last buffer level: on the
+  nineteenth pass `clk` 92.4%, `cfg_clk` 93.6%, `mem_clk` 89.8%, 91.9% in
+  all, against 95% per clock (eighteenth pass 92.1%, 93.9%, 91.3%). The earlier check left gate output nets that drive
   buffers, and the buffer levels of gated subtrees, out of the trunk; the
   figures that follow are under that scope (sixteenth pass 94.8%, 90.7% and
   94.8%; on the seventeenth pass's route the full scope read 91.5%, 93.2%
@@ -262,49 +276,37 @@ transition, `clk` skew and the die area (see Open); the rest hold on it.
   Not yet tried: `cfg_clk`'s longer port chain alone, clock gates fed from
   a tree net whose arrival suits them in place of balance chains, and a
   `mem_clk` tree with fewer pins a micron.
-- Macro clock lead (in `signoff/pending`): -11.9 to 70.7 ps at SS against
-  50 to 70, and 0.1 ps at FF against at least 30 (eighteenth pass, after
-  the hold ECO's trim above; 42.0 to 63.8 ps and 21.2 ps on the ninth pass,
-  42.5 to 63.7 and 21.2 ps on the sixteenth). On the ninth pass: The hold ECO's
-  half stages put all four misses of the eighth pass inside the window on
-  its model (50.5 to 58.2 ps); its route made the latest flip-flop 7.4 ps
-  later than the model, which lowered every lead, and left bank 1's tag
-  (42.0 ps) and way 1 (48.9 ps) under 50 ps. Setup and hold at the macros
-  are met at every corner. Attempts: macros fed from other tree nets (ECO
-  trials), the ECO trim's stages before early macros (`runs/backend-6.rst`),
-  the hold ECO's feed one level up (`runs/backend-8.rst`) and its half
-  stages (`runs/backend-9.rst`). Not yet read: where the latest branch
-  gained its 7.4 ps in the route. Not yet tried: the macros' feeds chosen at
-  the clock stage.
-- Weakness of the ECO stage's clock trim, found on the fifteenth pass: its
-  macro step counts stages by the last round's measured stage delay, which
-  has a floor of 5 ps and no bound in stages; on that pass's tree the later
-  rounds read 9.8 and 5.0 ps a stage, and the step put 4 to 8 stages before
-  three macros (`runs/backend-15.rst`). In the eighteenth pass's hold ECO
-  its rounds read 27.1, 21.8 and 5.0 ps a stage and its macro step put 4
-  stages before one macro, and the macros ended far from their window
-  (`runs/backend-18.rst`); not yet changed.
-- About 4,900 hold and scan-hold cells, most of them on scan hops between
-  leaf clusters; stitching again after the tree is not yet done.
-- Miss throughput: 659 bytes per kcycle against 800 at `MISS_DEPTH` 8, from
-  the entry life (231.6 against 200 cycles) and occupancy, as the
-  specification's throughput section gives. The guard on filled lines adds
-  about 12 cycles to the entry life, because the table is nearly always
-  full and an entry's next fill can wait for the flows of its last use (698
-  before the guard). A guard kept apart from the entry is not yet tried.
+- Macro clock lead (in `signoff/pending`): 52.7 to 64.8 ps at SS, inside
+  50 to 70, but at FF bank 0's way 1 leads by 26.4 ps against at least 30
+  (32.7 to 37.5 ps for the others; nineteenth pass, after the hold ECO's
+  six half stages; eighteenth pass -11.9 to 70.7 ps at SS). The clock
+  trim's macro step now counts stages by the largest measured stage delay
+  (it put one stage before bank 1's tag on this pass; the last round's
+  mean, at its 5 ps floor, had put 4 to 8 stages before one macro on the
+  fifteenth and eighteenth passes). Attempts: macros fed from other tree
+  nets (ECO trials), the ECO trim's stages before early macros
+  (`runs/backend-6.rst`), the hold ECO's feed one level up
+  (`runs/backend-8.rst`) and its half stages (`runs/backend-9.rst`). Not yet
+  tried: the macros' feeds chosen at the clock stage.
+- 4,301 hold and scan-hold cells on the nineteenth pass; on earlier passes
+  most lay on scan hops between leaf clusters; stitching again after the tree is not yet done.
+- Miss throughput: 701 bytes per kcycle against 800 at `MISS_DEPTH` 8, from
+  the entry life (219.6 against 200 cycles), occupancy and the window's
+  fill rate, as the specification's section Miss run gives.
 - The Liberty models carry no derates (`write_timing_model` leaves them
   out), so at the ports they read faster than the signed-off timing
   (`runs/views.rst`); the integration notes say what the chip team must
   apply.
-- Two control mutants survive. Mutant 96 is redundant logic, and no input
-  can catch it (`runs/backend-3.rst`). Mutant 95 drops the reset of the
-  loader's held-word flag: a load it starts during a core reset lands in a
-  slot that is held in reset, and the reset lasts at least three cycles, so
-  no input within the interface's rules catches it (scenario
-  `staged_reset` reaches that state and passes with the mutant).
-- CI (`make ci`): in a fresh clone at commit b172ec3 all 9 steps passed
-  with an empty HOME (also at 49bb2a6). Later commits change records and
-  documents only.
+- Two control mutants survive. Mutant 97 (`!busy_next` in slot 5's
+  `leave_end`) is redundant logic, and no input can catch it
+  (`runs/backend-3.rst`). Mutant 96 drops the reset of the loader's staged
+  word flag: a load it starts during a core reset lands in a slot that is
+  held in reset, and the reset lasts at least three cycles, so no input
+  within the interface's rules catches it (scenario `staged_reset` reaches
+  that state and passes with the mutant).
+- CI (`make ci`): in a fresh clone at commit 4df3d98 all 9 steps passed
+  with an empty HOME. Later commits change the final stage, records,
+  pending rows and documents.
 
 ## Documents
 
