@@ -191,17 +191,19 @@ mends; they hold on the nineteenth unless Open says otherwise.
   incremental routes stopped three times with `DRT-1231`).
 - Delay cells no longer serve as wire buffers: `repair_design` had put 188
   `HB1xp67` on long nets; they are barred outside hold repair.
-- Outline at 56% starting utilization: core 196.56 x 140.40 um (56.1%), die
-  200.88 x 144.72 um (29,071 um2 against the 29,100 um2 goal), derived in the
-  specification (section Area and floorplan).
+- Outline at 56% starting utilization: on the sixteenth pass's netlist a
+  core of 196.56 x 140.40 um (56.1%) and a die of 200.88 x 144.72 um (29,071
+  um2), derived in the specification (section Area and floorplan); the
+  mended netlist gives 198.72 x 142.56 um (56.3%) and 203.04 x 146.88 um
+  (29,823 um2), inside the locked goal of 29,900 um2.
 - Static IR drop under 3% on both rails with 50 um bumps, after the M8 and M9
   straps went to a 6.25 um pitch.
 - Equivalence, crossings, LVS, DRC, routing, structure, gate simulation and
   the die area goal pass.
 - Hand-off views built by `make views` in the ninth, eleventh and
   sixteenth passes and read back by `make check-views` (49 checks, three
-  bad views that must fail), and again on the eighteenth; the routed
-  picture is the eighteenth pass's (`make final-image`).
+  bad views that must fail), and again on the eighteenth and nineteenth;
+  the routed picture is the nineteenth pass's (`make final-image`).
 - Clock buffers without loads: the ECO stage's clock trim left one on the tenth pass
   (`clock_trim_6540712`, no load and no wire, reported by our trunk check):
   a macro feed that the hold ECO moved had been its only load. The hold ECO
