@@ -306,9 +306,9 @@ mends; they hold on the nineteenth unless Open says otherwise.
   held in reset, and the reset lasts at least three cycles, so no input
   within the interface's rules catches it (scenario `staged_reset` reaches
   that state and passes with the mutant).
-- CI (`make ci`): in a fresh clone at commit 4df3d98 all 9 steps passed
-  with an empty HOME. Later commits change the final stage, records,
-  pending rows and documents.
+- CI (`make ci`): in a fresh clone at commit e5d9292 all 9 steps passed
+  with an empty HOME (also at 4df3d98). Later commits change records and
+  documents only.
 
 ## Documents
 
