@@ -4,9 +4,8 @@ dfa_engine integration notes
 The dfa_engine is delivered as one flat hard block on ASAP7, designed for
 850 MHz in the SS corner (0.63 V, 100 C) with the long-life grade's derates.
 It contains its eight SRAM macros, a power grid up to M9 and the clock trees
-of its three clocks. The die is 200.88 x 144.72 um, fixed at RTL freeze from
-the frozen netlist at 56% starting utilization (specification, section Area
-and floorplan). Ports and cycle rules are given in the interface document
+of its three clocks. The die is 203.04 x 146.88 um, sized at 56% starting
+utilization (specification, section Area and floorplan). Ports and cycle rules are given in the interface document
 (dfa_engine interface), and the design in the specification.
 
 Views
