@@ -2,7 +2,7 @@
 
 CASES_PYTHON ?= python3
 CASES_NAMES := workload random_bank miss table_full wide_nodes backpressure resets collisions partial far_targets \
-              crowded_set crowded_set_wide
+              crowded_set crowded_set_wide leaf_miss
 
 .PHONY: cases check-cases test-model
 

@@ -107,6 +107,49 @@ def miss_tree(level_regions, trigger_lo, match_every):
     return nodes, "root"
 
 
+def dispatch_tree(bottoms, trigger_lo, match_every):
+    """Root that scans bytes and, on a byte at or above trigger_lo, enters a 4-way dispatch tree.
+
+    The tree has bottoms nodes at its bottom level and as many 4-way nodes on
+    each level above as the level below needs. A bottom node sends three
+    ranges to leaves of its own and its default, with a match, to the shared
+    leaf w. An inner node with fewer than four children defaults to the root.
+    Every leaf returns to the root, and every match_every-th leaf matches on
+    its way back. Returns the nodes, the root, and
+    the path (the child taken below each level) of each leaf in order, then
+    the path that ends on w below each bottom node.
+    """
+    depth = 1
+    while 4 ** (depth - 1) < bottoms:
+        depth += 1
+
+    def name(level, index):
+        return "t" if level == 0 else f"d{level}_{index}"
+
+    def digits(index):
+        return [(index >> 2 * (depth - 2 - level)) & 3 for level in range(depth - 1)]
+
+    nodes = [Node("root", [Range(trigger_lo, 0xFF, "t")], "root", region="root"),
+             Node("w", [], "root", region="root")]
+    for level in range(depth - 1):
+        count = ((bottoms - 1) >> 2 * (depth - 1 - level)) + 1
+        below = ((bottoms - 1) >> 2 * (depth - 2 - level)) + 1
+        for index in range(count):
+            children = [name(level + 1, child) for child in range(4 * index, min(4 * index + 4, below))]
+            default = children[3] if len(children) == 4 else "root"
+            nodes.append(Node(name(level, index), quarter_ranges(children), default, region="tree"))
+    leaf_paths = []
+    warm_paths = []
+    for index in range(bottoms):
+        leaves = [f"leaf{3 * index + child}" for child in range(3)]
+        nodes.append(Node(name(depth - 1, index), quarter_ranges(leaves), "w", True, "tree"))
+        for child, leaf in enumerate(leaves):
+            nodes.append(Node(leaf, [], "root", (3 * index + child) % match_every == 0, "leaf"))
+            leaf_paths.append(digits(index) + [child])
+        warm_paths.append(digits(index) + [3])
+    return nodes, "root", leaf_paths, warm_paths
+
+
 # Streams
 
 def payload(rng, length, patterns=(), gap=(64, 160)):
@@ -120,19 +163,24 @@ def payload(rng, length, patterns=(), gap=(64, 160)):
     return bytes(data[:length])
 
 
-def spread_walks(rng, contexts, length, count, span, jitter=4):
+def spread_walks(rng, contexts, length, count, span, jitter=4, parity=None):
     """Start offsets of count walks into a tree, spread evenly over the offsets of the streams.
 
-    Walk n starts on a byte of parity n % 2, near the n-th of count evenly spaced places.
-    The walks are dealt to the contexts in a shuffled order, one round at a
-    time. Each context gets a list of (n, start).
+    Walk n starts on a byte of parity n % 2, or of the parity given, near the
+    n-th of count evenly spaced places. The walks are dealt to the contexts in
+    a shuffled order, one round at a time. Each context gets a list of (n, start).
+    Without a parity, a walk clamped to the last start takes that start's
+    parity, which is how the miss case was generated.
     """
     order = rng.sample(range(contexts), contexts)
     walks = [[] for _ in range(contexts)]
     last = length - span
     for index in range(count):
         place = (2 * index + 1) * (last + 1) // (2 * count) + rng.randint(-jitter, jitter)
-        start = min(max(place, 0) & ~1 | index % 2, last)
+        if parity is None:
+            start = min(max(place, 0) & ~1 | index % 2, last)
+        else:
+            start = min(max(place, 0) & ~1 | parity, last - (last - parity) % 2)
         walks[order[index % contexts]].append((index, start))
     return walks
 
@@ -260,6 +308,46 @@ def case_miss():
             best = (error, words)
     return Case("miss", layout, [Phase(best[1])],
                 {"lines_per_byte": 1.0, "all_hits": True, "fill_rate": (0.049, 0.051), "match_density": 1 / 8})
+
+
+LEAF_WALKS = 820
+LEAF_ROOT = (1 << 9) | (255 << 1)
+LEAF_REGIONS = {"root": region(range(1, 3), range(255, 256)), "tree": region(range(1, 3), range(0, 185)),
+                "leaf": region(range(1, 13), range(185, 255))}
+
+
+def case_leaf_miss(regions=LEAF_REGIONS):
+    # All walks start on even bytes, so one copy of each dispatch node is walked,
+    # and the warm-up walks every one of them once through the defaults of the
+    # bottom nodes, never into a leaf. The dispatch nodes have sets of their own
+    # with one line of each node in a bank, two to a set, so leaf fills cannot
+    # evict them. Each measured walk then misses once, on a leaf of its own.
+    rng = random.Random(1011)
+    nodes, root, leaf_paths, warm_paths = dispatch_tree(-(-LEAF_WALKS // 3), MISS_TRIGGER, match_every=8)
+    layout = build_image(nodes, root, LEAF_ROOT, regions)
+    contexts = 64
+    span = len(leaf_paths[0]) + 2
+
+    # Warm-up. Two root bytes ahead of each walk, so that both copies of the root are walked.
+    warm = [[] for _ in range(contexts)]
+    for index, path in enumerate(warm_paths):
+        walks = warm[index % contexts]
+        walks.append(((span + 2) * len(walks) + 2, path))
+    warm_words = round_robin([stream_words(context, tree_walks(rng, (span + 2) * len(walks), walks, MISS_TRIGGER),
+                                           full_last=True)
+                              for context, walks in enumerate(warm)])
+
+    # Measured phase: walk n takes leaf n. A leaf is looked up seven bytes into
+    # its walk, so the fills fall on bytes 7 to 255 of the streams, and the
+    # middle of the run has about 5.14% of its bytes missing against 5.00% overall.
+    length = 16 * 16
+    per_context = []
+    for context, walks in enumerate(spread_walks(rng, contexts, length, LEAF_WALKS, span, parity=0)):
+        paths = [(start, leaf_paths[index]) for index, start in walks]
+        per_context.append(stream_words(context, tree_walks(rng, length, paths, MISS_TRIGGER), full_last=True))
+    return Case("leaf_miss", layout, [Phase(warm_words), Phase(round_robin(per_context), "2")],
+                {"lines_per_byte": 1.0, "all_hits": True, "match_density": 1 / 8,
+                 "warm_fills": LEAF_WALKS, "warm_fill_rate": (0.049, 0.052)})
 
 
 def case_table_full():
@@ -520,7 +608,7 @@ def bad_miss():
 
 BUILDERS = [case_workload, case_random_bank, case_miss, case_table_full, case_wide_nodes,
             case_backpressure, case_resets, case_collisions, case_partial, case_far_targets,
-            case_crowded_set, case_crowded_set_wide]
+            case_crowded_set, case_crowded_set_wide, case_leaf_miss]
 
 
 # Output
@@ -563,6 +651,32 @@ def check_limits(case, image, result, figures):
                 raise AssertionError(f"{case.name}: no {name} on the walk: {dict(result.formats)}")
 
 
+def check_warm_fills(case, results):
+    """Fills of the last phase on the cache that the earlier phases leave, from the model's cache.
+
+    Each must be a line of its own that no earlier phase walked, as many as
+    the case gives, at the case's rate over the phase and over its window.
+    Returns the stats lines.
+    """
+    limits = case.limits
+    earlier = [address for result in results[:-1] for address in interleave(result.traces)]
+    last = list(interleave(results[-1].traces))
+    flags = cache_misses(earlier + last)[len(earlier):]
+    fills = [address for address, flag in zip(last, flags) if flag]
+    refilled = set(fills) & set(earlier)
+    if len(fills) != limits["warm_fills"] or len(set(fills)) != len(fills) or refilled:
+        raise AssertionError(f"{case.name}: {len(fills)} fills after the warm-up, {len(set(fills))} lines, "
+                             f"{len(refilled)} of them walked before; expected {limits['warm_fills']} new lines")
+    low, high = limits["warm_fill_rate"]
+    window = flags[len(flags) // 5:len(flags) * 4 // 5]
+    rates = {"run": sum(flags) / len(flags), "window": sum(window) / len(window)}
+    for name, rate in rates.items():
+        if not low <= rate <= high:
+            raise AssertionError(f"{case.name}: predicted fill rate {rate:.4f} after the warm-up over the {name}")
+    return [f"fills_after_warm {len(fills)}", f"fill_rate_after_warm {rates['run']:.4f}",
+            f"window_fill_rate_after_warm {rates['window']:.4f}"]
+
+
 def write_case(case, folder):
     folder.mkdir(parents=True, exist_ok=True)
     layout = case.layout
@@ -570,8 +684,10 @@ def write_case(case, folder):
     write_lines(folder / "config.hex", header(case.name, "ROOT_NODE"), [f"{layout.root:06x}"])
     summary = {}
     stats = []
+    results = []
     for phase in case.phases:
         result = walk(layout.image, layout.root, phase.words)
+        results.append(result)
         figures = statistics(layout.image, result)
         check_limits(case, layout.image, result, figures)
         stage = f"phase {phase.suffix}, " if phase.suffix else ""
@@ -590,6 +706,8 @@ def write_case(case, folder):
             stats += [f"resolved_formats{path}_{kind}{'_match' if match else ''} {count}"
                       for (path, kind, match), count in sorted(result.formats.items())]
         summary[case.name + (f" ({phase.suffix})" if phase.suffix else "")] = figures
+    if "warm_fills" in case.limits:
+        stats += check_warm_fills(case, results)
     write_lines(folder / "stats.txt", header(case.name, "reference model statistics"), stats)
     return summary
 

@@ -10,7 +10,7 @@ from pathlib import Path
 
 from image import (BankRuleError, FarRange, Image, ImageError, LineRange, Node, NodeLine, Range,
                    build_image, region)
-from make_cases import Case, check_limits
+from make_cases import LEAF_REGIONS, Case, case_leaf_miss, check_limits, check_warm_fills
 from reference import (Record, Word, cache_misses, read_records, read_root, read_words, statistics,
                        stream_words, walk)
 
@@ -386,6 +386,13 @@ class CaseFiles(unittest.TestCase):
                                 ({"fill_rate": (0.049, 0.051)}, "predicted fill rate")):
             with self.assertRaisesRegex(AssertionError, message):
                 check_limits(Case("bad_miss", None, [], limits), image, result, figures)
+
+    def test_warm_fills_reject_leaves_on_dispatch_sets(self):
+        regions = dict(LEAF_REGIONS, leaf=region(range(3, 8), range(0, 185)))
+        case = case_leaf_miss(regions)
+        results = [walk(case.layout.image, case.layout.root, phase.words) for phase in case.phases]
+        with self.assertRaisesRegex(AssertionError, "[1-9][0-9]* of them walked before"):
+            check_warm_fills(case, results)
 
     def test_check_cases_sees_a_changed_file(self):
         scratch = Path(tempfile.mkdtemp(prefix="cases-"))
