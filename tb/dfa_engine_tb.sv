@@ -1,7 +1,9 @@
 // Self-checking top-level testbench of dfa_engine
 `timescale 1ns/1ps
 
-module dfa_engine_tb;
+module dfa_engine_tb #(
+  parameter int MISS_DEPTH = 8
+);
 
   // Register map
   localparam logic [11:0] REG_ID      = 12'h000;
@@ -117,7 +119,9 @@ module dfa_engine_tb;
   logic s_axil_rvalid;
   logic s_axil_rready = 1'b0;
 
-  dfa_engine dut (
+  dfa_engine #(
+    .MISS_DEPTH(MISS_DEPTH)
+  ) dut (
     .clk(clk),
     .cfg_clk(cfg_clk),
     .mem_clk(mem_clk),
@@ -1446,6 +1450,7 @@ module dfa_engine_tb;
 
   task automatic start_up();
     logic [31:0] id;
+    int depth;
     #(0.2);
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1464,6 +1469,11 @@ module dfa_engine_tb;
     if (id[31:8] != 24'h444601) fail($sformatf("ID reads %08h, expected 444601xx", id));
     miss_depth = id[7:0];
     if (miss_depth < 8 || miss_depth > 24) fail($sformatf("MISS_DEPTH %0d in ID is outside 8..24", miss_depth));
+    if (miss_depth != MISS_DEPTH) fail($sformatf("ID shows MISS_DEPTH %0d, the bench was built with %0d", miss_depth, MISS_DEPTH));
+
+    // +depth=N names the build a run was written for, so a run given the wrong binary fails
+    if ($value$plusargs("depth=%d", depth) && depth != miss_depth)
+      fail($sformatf("run written for MISS_DEPTH %0d, the bench was built with %0d", depth, miss_depth));
   endtask
 
   task automatic set_latency(int low, int high);
@@ -1653,8 +1663,10 @@ module dfa_engine_tb;
     check_counters(1'b1);
   endtask
 
-  // Floor of the miss run: its figure with no guard on filled lines, in bytes per kcycle
+  // Floor of the miss run at MISS_DEPTH 8: its figure with no guard on filled lines, in bytes
+  // per kcycle. Other depths report their figure only.
   localparam int MISS_FLOOR = 698;
+  localparam int MISS_FLOOR_DEPTH = 8;
 
   task automatic run_miss();
     logic [31:0] lookups;
@@ -1663,10 +1675,14 @@ module dfa_engine_tb;
     int edges;
     int goal;
     string name;
+    string tag;
 
     // +case=bad_miss runs the case whose lines are evicted and filled again, which must fail
     if (!$value$plusargs("case=%s", name)) name = "miss";
     run_case(name);
+
+    // Figures of another depth carry it in their names, apart from those of MISS_DEPTH 8
+    tag = miss_depth == MISS_FLOOR_DEPTH ? "" : $sformatf("_depth%0d", miss_depth);
 
     // Fills are offered on mem_clk edges only, and 200 core cycles are 188.24 mem_clk
     // cycles, so each fill is taken at the nearest edge: 188 cycles (199.75 core cycles).
@@ -1675,7 +1691,7 @@ module dfa_engine_tb;
     configure();
     start_traffic();
     sample_entries = 1'b1;
-    measure_rate("miss_bytes_per_kcycle");
+    measure_rate({"miss_bytes_per_kcycle", tag});
     sample_entries = 1'b0;
     wait_drained();
     check_counters(1'b1);
@@ -1709,13 +1725,78 @@ module dfa_engine_tb;
 
     // MISSES also counts merges and lookups repeated after a full table, so the fill rate
     // per byte is the figure that compares with the case's own miss rate
-    $display("FIGURE miss_rate_pct %0.2f", 100.0 * misses / (lookups == 0 ? 1 : lookups));
-    $display("FIGURE fill_rate_pct %0.2f", 100.0 * fills / bytes_sent);
-    $display("FIGURE window_fill_rate_pct %0.2f", 100.0 * window_fills / (window_bytes == 0 ? 1 : window_bytes));
-    if (window_rate < MISS_FLOOR)
+    $display("FIGURE miss_rate_pct%s %0.2f", tag, 100.0 * misses / (lookups == 0 ? 1 : lookups));
+    $display("FIGURE fill_rate_pct%s %0.2f", tag, 100.0 * fills / bytes_sent);
+    $display("FIGURE window_fill_rate_pct%s %0.2f", tag, 100.0 * window_fills / (window_bytes == 0 ? 1 : window_bytes));
+    if (miss_depth != MISS_FLOOR_DEPTH)
+      $display("miss_bytes_per_kcycle %0d at MISS_DEPTH %0d, reported: the floor of %0d is for MISS_DEPTH %0d",
+               window_rate, miss_depth, MISS_FLOOR, MISS_FLOOR_DEPTH);
+    else if (window_rate < MISS_FLOOR)
       fail($sformatf("miss_bytes_per_kcycle %0d below %0d, the figure with no guard on filled lines", window_rate, MISS_FLOOR));
     else
       $display("miss_bytes_per_kcycle %0d, at least %0d", window_rate, MISS_FLOOR);
+  endtask
+
+  // Floor of the leaf_miss run, in bytes per kcycle, and the depth it is measured at
+  localparam int LEAF_MISS_FLOOR = 1600;
+  localparam int LEAF_MISS_DEPTH = 24;
+
+  // Every dispatch line cached by a warm-up, then 820 walks that each miss once on a leaf of
+  // their own. The fabric offers each fill 188 mem_clk cycles after its request, as in the
+  // miss run, and in request order. A fill that the port does not take at once is counted and
+  // reported, because holding fills is how the engine falls behind here.
+  task automatic run_leaf_miss();
+    int edges;
+    logic [31:0] merges;
+    bit warm_line [logic [23:0]];
+    if (miss_depth != LEAF_MISS_DEPTH)
+      fail($sformatf("leaf_miss is measured at MISS_DEPTH %0d, the bench was built with %0d", LEAF_MISS_DEPTH, miss_depth));
+    if (failed) return;
+    requests_per_line.delete();
+    run_case("leaf_miss");
+    phase_name = "warm dispatch tree";
+    set_latency(40, 40);
+    configure();
+    start_traffic();
+    wait_drained();
+    check_counters(1'b1);
+    foreach (requests_per_line[address]) warm_line[address] = 1'b1;
+    requests_per_line.delete();
+    $display("warm-up: %0d lines filled", warm_line.num());
+
+    phase_name = "leaf misses";
+    write_reg(REG_CTRL, 32'h3);
+    clear_totals();
+    edges = $rtoi(200.0 * clk_period / mem_period + 0.5);
+    set_fill_edges(edges);
+    fill_in_order = 1'b1;
+    service(LOAD_PHASE, "tests/cases/leaf_miss", "words2.hex", "expected2.hex", 0);
+    sample_entries = 1'b1;
+    measure_rate("leaf_miss_bytes_per_kcycle");
+    sample_entries = 1'b0;
+    wait_drained();
+    fill_in_order = 1'b0;
+    check_counters(1'b1);
+    read_reg(REG_MERGES, merges);
+    foreach (requests_per_line[address]) begin
+      if (requests_per_line[address] != 1) fail($sformatf("%0d requests for line %06h", requests_per_line[address], address));
+      if (warm_line.exists(address)) fail($sformatf("line %06h, filled by the warm-up, requested again", address));
+    end
+    if (failed) return;
+    $display("%0d lines requested, each once and none filled by the warm-up, %0d merges", requests_per_line.num(), merges);
+    if (entry_samples > 0 && window_fills > 0)
+      $display("miss table over the window: %0.2f of %0d entries open on average, %0d fills in %0d cycles, %0.1f cycles each",
+               1.0 * entry_sum / entry_samples, miss_depth, window_fills, window_cycles,
+               1.0 * entry_sum / entry_samples * window_cycles / window_fills);
+    $display("FIGURE leaf_miss_fill_rate_pct %0.2f", 100.0 * fills_epoch / bytes_sent);
+    $display("FIGURE leaf_miss_window_fill_rate_pct %0.2f", 100.0 * window_fills / (window_bytes == 0 ? 1 : window_bytes));
+    $display("FIGURE leaf_miss_late_fills %0d", fills_off_latency);
+    $display("%0d of %0d fills taken later than %0d mem_clk cycles after their requests, held by mem_fill_ready",
+             fills_off_latency, fills_epoch, edges);
+    if (window_rate < LEAF_MISS_FLOOR)
+      fail($sformatf("leaf_miss_bytes_per_kcycle %0d below %0d at MISS_DEPTH %0d", window_rate, LEAF_MISS_FLOOR, miss_depth));
+    else
+      $display("leaf_miss_bytes_per_kcycle %0d, at least %0d", window_rate, LEAF_MISS_FLOOR);
   endtask
 
   task automatic run_table_full();
@@ -4335,6 +4416,7 @@ module dfa_engine_tb;
       "workload": run_throughput("workload", "hit_bytes_per_kcycle");
       "random_bank": run_throughput("random_bank", "random_bytes_per_kcycle");
       "miss": run_miss();
+      "leaf_miss": run_leaf_miss();
       "table_full": run_table_full();
       "wide_nodes": run_wide_nodes();
       "backpressure": run_backpressure();
