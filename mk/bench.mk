@@ -7,46 +7,76 @@ BENCH_JOBS ?= 2
 BENCH_PERIOD_NS := 1.1765
 BENCH_BIN := $(BENCH_DIR)/obj/Vdfa_engine_tb
 
+# A second build with MISS_DEPTH 24, for the runs whose plusargs start with +depth=24
+BENCH_DEEP := 24
+BENCH_DEEP_BIN := $(BENCH_DIR)/obj_depth$(BENCH_DEEP)/Vdfa_engine_tb
+
 # Sources come from design.json, or from rtl/ while that file is missing
 BENCH_RTL := $(shell if [ -f design.json ]; then $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.v rtl/*.sv 2>/dev/null; fi)
 BENCH_TB := $(shell if [ -f design.json ]; then $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'; else echo tb/dfa_engine_tb.sv; fi)
 BENCH_MODELS := $(wildcard tb/macros/*.v)
 
+# Runs, one a line, from design.json or from this list while that file is missing
+BENCH_RUNS := '+test=workload' '+test=random_bank,contexts_10,contexts_16,contexts_64' '+test=miss' \
+  '+depth=24 +test=leaf_miss,miss' '+test=table_full' '+test=wide_nodes' '+test=backpressure' \
+  '+test=reset_core,staged_reset' '+test=reset_mem_cfg' \
+  '+test=collisions,crowded_set,crowded_set_wide,guarded_bank1,guarded_bank0,dual_miss,spill_guard' \
+  '+test=axil_reset_write,axil_reset_read,axil_reset_boundary,axil_reset_queued,axil' '+test=partial,model_traces'
+
 .PHONY: bench
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
+# $(1) object folder, $(2) build log, $(3) further Verilator options
+define bench_verilate
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --assert -j $(BENCH_JOBS) --timescale 1ns/1ps \
-	  -Wno-fatal -Wno-lint -Wno-style --top-module dfa_engine_tb \
-	  --Mdir $(BENCH_DIR)/obj -o Vdfa_engine_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-	  $(BENCH_TB) $(BENCH_RTL) $(BENCH_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
-	  || { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+	  -Wno-fatal -Wno-lint -Wno-style --top-module dfa_engine_tb $(3) \
+	  --Mdir $(1) -o Vdfa_engine_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  $(BENCH_TB) $(BENCH_RTL) $(BENCH_MODELS) > $(2) 2>&1 \
+	  || { grep -m 5 '%Error' $(2); exit 1; }
+endef
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
+	$(call bench_verilate,$(BENCH_DIR)/obj,$(BENCH_DIR)/build.log)
+
+$(BENCH_DEEP_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
+	$(call bench_verilate,$(BENCH_DIR)/obj_depth$(BENCH_DEEP),$(BENCH_DIR)/build_depth$(BENCH_DEEP).log,-GMISS_DEPTH=$(BENCH_DEEP))
 
 # A run passes when it exits 0, prints no BENCH FAIL or Verilator error, and its last
-# line ahead of the Verilator report is BENCH PASS.
-bench: $(BENCH_BIN)
+# line ahead of the Verilator report is BENCH PASS. A run that starts with +depth=N takes
+# the build of that depth, and fails when there is none.
+bench: $(BENCH_BIN) $(BENCH_DEEP_BIN)
 	@if [ -f design.json ]; then \
 	  $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'; \
 	else \
-	  printf '+test=%s\n' workload random_bank,contexts_10,contexts_16,contexts_64 miss table_full wide_nodes backpressure \
-	    reset_core,staged_reset reset_mem_cfg collisions,crowded_set,crowded_set_wide,guarded_bank1,guarded_bank0,dual_miss,spill_guard axil_reset_write,axil_reset_read,axil_reset_boundary,axil_reset_queued,axil \
-	    partial model_traces; \
+	  printf '%s\n' $(BENCH_RUNS); \
 	fi > $(BENCH_DIR)/plusargs.txt
 	@passed=0; failed=0; \
 	while IFS= read -r arguments; do \
 	  name=$$(echo "$$arguments" | sed 's/^+//; s/ +/,/g'); \
 	  log=$(BENCH_DIR)/run.$$name.log; \
-	  timeout 300 $(BENCH_BIN) $$arguments +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	  depth=$$(echo "$$arguments" | sed -n 's/^+depth=\([0-9]*\).*/\1/p'); \
+	  binary=$(BENCH_BIN); \
+	  if [ -n "$$depth" ]; then binary=$(BENCH_DIR)/obj_depth$$depth/Vdfa_engine_tb; fi; \
+	  start=$$(date +%s%N); \
+	  timeout 300 $$binary $$arguments +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 	  last=$$(grep -v -E '^(- |FIGURE |SIGNOFF )|^[[:space:]]*$$' $$log | tail -n 1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); \
 	  fi; \
-	  echo "$$name: $$last"; \
+	  echo "$$name: $${last:-no output} ($$((tenths / 10)).$$((tenths % 10)) s)"; \
 	done < $(BENCH_DIR)/plusargs.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The runs of design.json and of the list above must be the same
+.PHONY: check-bench-runs
+check-bench-runs:
+	@diff <($(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') \
+	  <(printf '%s\n' $(BENCH_RUNS)) || { echo "check-bench-runs: design.json and mk/bench.mk list other runs"; exit 1; }
+	@echo "check-bench-runs: $$(printf '%s\n' $(BENCH_RUNS) | wc -l) runs, the same in design.json and mk/bench.mk"
 
 # The miss run's own checks must fail on a case that asks for a line twice.
 .PHONY: check-bench-cases

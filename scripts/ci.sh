@@ -35,7 +35,7 @@ signoff_step() {
 }
 
 step reference-model make test-model
-step cases make check-cases check-bench-cases
+step cases make check-cases check-bench-cases check-bench-runs
 step grade make check-grade
 step own-checks make check-own-selftest
 step function signoff_step --only lock,design,bench,coverage,mutants --out "$out/function"
