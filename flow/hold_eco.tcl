@@ -409,6 +409,15 @@ if { $::env(HOLD_ECO_TRIM) } {
 utl::info FLW 151 "$trimmed clock tree edits by the trim"
 report_corner_timing hold_eco_trimmed.rpt
 
+# Slews
+# Only the ECO stage repaired slews before the nineteenth pass, and its hold
+# rounds ended with slot_byte[11]'s D at 82.2 ps and the clock pin of
+# u_loader.parting_offset[0] at 54.6 ps at SS. Each round now repairs slews
+# on its own route's parasitics ahead of its timing repair, and again once
+# its delay cells are in.
+repair_design_every_mode $::env(ECO_SLEW_MARGIN)
+repair_routed_slews
+
 # Setup
 # Each route moves the endpoints by a few ps: the ECO repairs setup to 15 ps,
 # its route left the worst endpoint at +1.6 ps at SS on the sixth pass, and
@@ -517,6 +526,8 @@ dict for {name slack} $left {
 }
 time_reset_port_hold 0
 allow_hold_cells 0
+repair_design_every_mode $::env(ECO_SLEW_MARGIN)
+repair_routed_slews
 # Clock buffers that the trim left without loads go before placement, as in
 # the ECO stage.
 trim_remove_emptied
