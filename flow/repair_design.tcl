@@ -36,6 +36,23 @@ proc slew_violators {} {
   return $pins
 }
 
+# The SDC's clock_path limit is not checked at register clock pins here: the
+# nineteenth pass's 54.6 ps at u_loader.parting_offset[0] never showed among
+# the violators. So every load of a clock net is read against the limit.
+proc clock_slew_violators {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical {*/CLK */clk */wclk */rclk}] {
+    set slew [get_property $pin slew_max]
+    if { $slew != "" && $slew > $::env(MAX_TRANSITION_CLOCK_PS) } {
+      set name [get_full_name $pin]
+      lappend pins $name
+      set ::slew_limit($name) $::env(MAX_TRANSITION_CLOCK_PS)
+      set ::clock_slew_pin($name) 1
+    }
+  }
+  return $pins
+}
+
 proc pin_location { pin } {
   set block [ord::get_db_block]
   if { [get_ports -quiet $pin] != "" } {
@@ -128,7 +145,7 @@ proc split_clock_loads { net drivers pins } {
 
 proc repair_routed_slews {} {
   set loads [dict create]
-  foreach name [slew_violators] {
+  foreach name [lsort -unique [concat [slew_violators] [clock_slew_violators]]] {
     set pin [get_pins -quiet $name]
     if { $pin == "" } {
       set pin [get_ports -quiet $name]
@@ -149,7 +166,7 @@ proc repair_routed_slews {} {
   set count 0
   dict for {net pins} $loads {
     set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
-    if { [[sta::sta_to_db_net [get_nets $net]] getSigType] == "CLOCK" } {
+    if { [[sta::sta_to_db_net [get_nets $net]] getSigType] == "CLOCK" || [info exists ::clock_slew_pin([lindex $pins 0])] } {
       set loads_on_net [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
       if { [llength $pins] < [llength $loads_on_net] } {
         split_clock_loads $net $drivers $pins
