@@ -139,7 +139,12 @@ proc split_clock_loads { net drivers pins } {
   set name [free_name clock_split_slew]
   insert_buffer -net [get_nets $net] -load_pins [get_pins $pins] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
     -location [list $x $y] -buffer_name $name -net_name ${name}_net
-  [[ord::get_db_block] findNet ${name}_net] setSigType CLOCK
+  # insert_buffer may number the net name that it is given
+  set buffer [[ord::get_db_block] findInst $name]
+  if { $buffer == "NULL" } {
+    utl::error FLW 114 "clock buffer $name for $net was not inserted"
+  }
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
   utl::info FLW 113 [format "clock buffer %s on %s for %s at (%.2f, %.2f) um" $name $net [join $pins { }] $x $y]
 }
 
