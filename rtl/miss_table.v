@@ -7,7 +7,7 @@
 // fill went to, from the fill write until every flow released with it has made a lookup, and
 // tells the fill sequencer which ways of the open fill's set are guarded. When an entry's fill
 // is written while the flows of its previous use still hold claims, that guard moves to a
-// spill guard, so the fill waits only if the spill guard is already taken.
+// spill guard, so the fill waits only if every spill guard is already taken.
 module miss_table #(
     parameter MISS_DEPTH = 16
 ) (
@@ -269,36 +269,55 @@ module miss_table #(
 
     assign fill_node = entry_node[24 * fill_id +: 24];
 
-    // Spill guard. It takes the guard of an entry whose fill is written while the entry still
-    // guards the line of its previous use, and keeps it until the loader holds no claim on the
-    // entry. Claims are only set at a release, so a later release of the same entry can only
-    // make the spill guard last longer. A fill whose entry still guards its previous line waits
-    // only while the spill guard is taken.
-    reg        spill_claiming;
-    reg  [4:0] spill_entry;
-    reg  [8:0] spill_set;
-    reg        spill_way;
+    // Spill guards. A spill guard takes the guard of an entry whose fill is written while the
+    // entry still guards the line of its previous use, and keeps it until the loader holds no
+    // claim on the entry. Claims are only set at a release, so a later release of the same entry
+    // can only make a spill guard last longer. A fill whose entry still guards its previous line
+    // waits only while every spill guard is taken. Their number grows with the square of the
+    // depth, because a deeper table both spills more entries and releases more flows at once,
+    // which then wait longer for their lookups: 1 at 8 entries, 5 at 16 and 12 at 24.
+    localparam SPILL_GUARDS = MISS_DEPTH * MISS_DEPTH / 48;
 
-    wire       spill_load = fill_done & entry_claiming[fill_done_id] & ~spill_claiming;
-    wire       spill_hit = spill_claiming & (spill_set == open_set);
+    wire [SPILL_GUARDS-1:0] spill_claiming;
+    wire [SPILL_GUARDS-1:0] spill_hit;
+    wire [SPILL_GUARDS-1:0] spill_way;
+    wire [SPILL_GUARDS-1:0] spill_free = ~spill_claiming;
+    wire [SPILL_GUARDS-1:0] spill_pick = spill_free & ~(spill_free - 1'b1);
+    wire                    spill_needed = fill_done & entry_claiming[fill_done_id];
 
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            spill_claiming <= 1'b0;
-        end else if (spill_load) begin
-            spill_claiming <= 1'b1;
-        end else if (!claimed[spill_entry]) begin
-            spill_claiming <= 1'b0;
+    genvar guard;
+    generate
+        for (guard = 0; guard < SPILL_GUARDS; guard = guard + 1) begin : spills
+            reg        claiming;
+            reg  [4:0] owner;
+            reg  [8:0] owner_set;
+            reg        way;
+
+            wire load = spill_needed & spill_pick[guard];
+
+            always @(posedge clk) begin
+                if (!reset_n) begin
+                    claiming <= 1'b0;
+                end else if (load) begin
+                    claiming <= 1'b1;
+                end else if (!claimed[owner]) begin
+                    claiming <= 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (load) begin
+                    owner <= fill_done_id;
+                    owner_set <= guard_sets[9 * fill_done_id +: 9];
+                    way <= guard_way[fill_done_id];
+                end
+            end
+
+            assign spill_claiming[guard] = claiming;
+            assign spill_hit[guard] = claiming & (owner_set == open_set);
+            assign spill_way[guard] = way;
         end
-    end
-
-    always @(posedge clk) begin
-        if (spill_load) begin
-            spill_entry <= fill_done_id;
-            spill_set <= guard_sets[9 * fill_done_id +: 9];
-            spill_way <= guard_way[fill_done_id];
-        end
-    end
+    endgenerate
 
     // guarded ways of the open fill's set
     always @(posedge clk) begin
@@ -306,9 +325,9 @@ module miss_table #(
             fill_reserved <= 2'b00;
             fill_claimed <= 1'b0;
         end else begin
-            fill_reserved <= {|(guard_hit & guard_way) | (spill_hit & spill_way),
-                              |(guard_hit & ~guard_way) | (spill_hit & ~spill_way)};
-            fill_claimed <= |(entry_claiming & single(fill_done_id)) & spill_claiming;
+            fill_reserved <= {|(guard_hit & guard_way) | |(spill_hit & spill_way),
+                              |(guard_hit & ~guard_way) | |(spill_hit & ~spill_way)};
+            fill_claimed <= |(entry_claiming & single(fill_done_id)) & &spill_claiming;
         end
     end
 
