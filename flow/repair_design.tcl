@@ -139,12 +139,18 @@ proc split_clock_loads { net drivers pins } {
   set name [free_name clock_split_slew]
   insert_buffer -net [get_nets $net] -load_pins [get_pins $pins] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
     -location [list $x $y] -buffer_name $name -net_name ${name}_net
-  # insert_buffer may number the net name that it is given
-  set buffer [[ord::get_db_block] findInst $name]
-  if { $buffer == "NULL" } {
+  # insert_buffer may append a number to the names given, so the new net is
+  # found from a load
+  set new_net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
+  if { $new_net == "NULL" || [$new_net getName] == [[sta::sta_to_db_net [get_nets $net]] getName] } {
     utl::error FLW 114 "clock buffer $name for $net was not inserted"
   }
-  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  $new_net setSigType CLOCK
+  foreach iterm [$new_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set name [[$iterm getInst] getName]
+    }
+  }
   utl::info FLW 113 [format "clock buffer %s on %s for %s at (%.2f, %.2f) um" $name $net [join $pins { }] $x $y]
 }
 
