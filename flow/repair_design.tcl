@@ -147,7 +147,7 @@ proc split_clock_loads { net drivers pins } {
   }
   $new_net setSigType CLOCK
   foreach iterm [$new_net getITerms] {
-    if { [$iterm isOutputSignal] } {
+    if { [$iterm getIoType] == "OUTPUT" } {
       set name [[$iterm getInst] getName]
     }
   }
