@@ -6,6 +6,7 @@ set_thread_count $::env(ECO_THREADS)
 read_db $::env(FLOW_DIR)/5_2_route.odb
 source flow/corners.tcl
 source flow/repair_design.tcl
+source flow/routed_slews.tcl
 source scripts/report_clocks.tcl
 source flow/clock_trim.tcl
 

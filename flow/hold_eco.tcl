@@ -18,6 +18,7 @@ set_thread_count $::env(ECO_THREADS)
 read_db $::env(FLOW_DIR)/5_3_eco.odb
 source flow/corners.tcl
 source flow/repair_design.tcl
+source flow/routed_slews.tcl
 
 set ::clock_tree_built 1
 read_functional_sdc hold_eco_sdc.log

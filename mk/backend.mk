@@ -67,19 +67,19 @@ $(BACKEND_STAMPS)/route.stamp: FORCE
 	@scripts/stamp.sh $@ flow/route_detail.tcl $(RCX_RULES) -s "$(DROUTE_END_ITER)"
 
 $(BACKEND_STAMPS)/eco.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
-	@scripts/stamp.sh $@ flow/eco.tcl flow/clock_trim.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
+	@scripts/stamp.sh $@ flow/eco.tcl flow/routed_slews.tcl flow/clock_trim.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
 	  -s "$(ECO_TRIM_CLOCKS) $(ECO_SKEW_WINDOW) $(ECO_TRIM_LEAF_FLOPS) $(ECO_TRIM_MAX_LEAF_FLOPS) $(ECO_TRIM_MOVE_DISTANCE) $(ECO_TRIM_ROUNDS) $(CLOCK_BALANCE_BUFFER) $(ECO_MACRO_LEAD_TOLERANCE) $(MACRO_CLOCK_LEAD) $(ECO_TRIM_EARLY_LIMIT)" \
 	  -s "$(ECO_MAX_ENDPOINTS) $(ECO_THREADS) $(ECO_SLEW_MARGIN) $(ECO_REPEATER_CELL) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SCAN_HOLD_CELL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS)"
 
 $(BACKEND_STAMPS)/hold_eco.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
-	@scripts/stamp.sh $@ flow/hold_eco.tcl flow/clock_trim.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
+	@scripts/stamp.sh $@ flow/hold_eco.tcl flow/routed_slews.tcl flow/clock_trim.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
 	  -s "$(ECO_MAX_ENDPOINTS) $(ECO_THREADS) $(ECO_HOLD_MARGIN) $(ECO_LAST_SETUP_MARGIN) $(SCAN_HOLD_CELL) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS)" \
 	  -s "$(HOLD_ECO_MARGIN) $(HOLD_ECO_MAX_ENDPOINTS) $(MACRO_HALF_STAGE_CELLS) $(MAX_TRANSITION_CLOCK_PS) $(SLEW_MARGIN)" \
 	  -s "$(ECO_SLEW_MARGIN) $(ECO_REPEATER_CELL)" \
 	  -s "$(HOLD_ECO_TRIM) $(MACRO_CLOCK_WINDOW) $(MACRO_LATE_ROOM) $(ECO_TRIM_CLOCKS) $(ECO_SKEW_WINDOW) $(ECO_TRIM_LEAF_FLOPS) $(ECO_TRIM_MAX_LEAF_FLOPS) $(ECO_TRIM_MOVE_DISTANCE) $(ECO_TRIM_ROUNDS) $(CLOCK_BALANCE_BUFFER) $(ECO_MACRO_LEAD_TOLERANCE) $(MACRO_CLOCK_LEAD) $(ECO_TRIM_EARLY_LIMIT)"
 
 $(BACKEND_STAMPS)/hold_last.stamp: FORCE $(BUILD_DIR)/grade/grade.sdc
-	@scripts/stamp.sh $@ flow/hold_eco.tcl flow/clock_trim.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
+	@scripts/stamp.sh $@ flow/hold_eco.tcl flow/routed_slews.tcl flow/clock_trim.tcl $(TIMING_SCRIPTS) $(BACKEND_SDC) \
 	  -s "$(ECO_MAX_ENDPOINTS) $(ECO_THREADS) $(ECO_HOLD_MARGIN) $(ECO_LAST_SETUP_MARGIN) $(SCAN_HOLD_CELL) $(HOLD_BUFFER_PERCENT) $(HOLD_CELLS)" \
 	  -s "$(HOLD_LAST_MARGIN) $(HOLD_ECO_MAX_ENDPOINTS) $(MAX_TRANSITION_CLOCK_PS) $(SLEW_MARGIN)" \
 	  -s "$(ECO_SLEW_MARGIN) $(ECO_REPEATER_CELL) $(CLOCK_BALANCE_BUFFER)"
