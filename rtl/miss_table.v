@@ -278,44 +278,50 @@ module miss_table #(
     // which then wait longer for their lookups: 1 at 8 entries, 5 at 16 and 12 at 24.
     localparam SPILL_GUARDS = MISS_DEPTH * MISS_DEPTH / 48;
 
-    wire [SPILL_GUARDS-1:0] spill_claiming;
-    wire [SPILL_GUARDS-1:0] spill_hit;
-    wire [SPILL_GUARDS-1:0] spill_way;
-    wire [SPILL_GUARDS-1:0] spill_free = ~spill_claiming;
-    wire [SPILL_GUARDS-1:0] spill_pick = spill_free & ~(spill_free - 1'b1);
-    wire                    spill_needed = fill_done & entry_claiming[fill_done_id];
+    reg  [SPILL_GUARDS-1:0]   spill_claiming;
+    reg  [5*SPILL_GUARDS-1:0] spill_entry;
+    reg  [9*SPILL_GUARDS-1:0] spill_set;
+    reg  [SPILL_GUARDS-1:0]   spill_way;
+    reg  [SPILL_GUARDS-1:0]   spill_load;
+    wire [SPILL_GUARDS-1:0]   spill_hit;
 
-    genvar guard;
+    // lowest free spill guard
+    integer guard;
+    reg     spill_taken;
+    always @(*) begin
+        spill_taken = 1'b0;
+        for (guard = 0; guard < SPILL_GUARDS; guard = guard + 1) begin
+            spill_load[guard] = fill_done & entry_claiming[fill_done_id] & ~spill_claiming[guard] & ~spill_taken;
+            spill_taken = spill_taken | ~spill_claiming[guard];
+        end
+    end
+
+    always @(posedge clk) begin
+        for (guard = 0; guard < SPILL_GUARDS; guard = guard + 1) begin
+            if (!reset_n) begin
+                spill_claiming[guard] <= 1'b0;
+            end else if (spill_load[guard]) begin
+                spill_claiming[guard] <= 1'b1;
+            end else if (!claimed[spill_entry[5 * guard +: 5]]) begin
+                spill_claiming[guard] <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (guard = 0; guard < SPILL_GUARDS; guard = guard + 1) begin
+            if (spill_load[guard]) begin
+                spill_entry[5 * guard +: 5] <= fill_done_id;
+                spill_set[9 * guard +: 9] <= guard_sets[9 * fill_done_id +: 9];
+                spill_way[guard] <= guard_way[fill_done_id];
+            end
+        end
+    end
+
+    genvar slot;
     generate
-        for (guard = 0; guard < SPILL_GUARDS; guard = guard + 1) begin : spills
-            reg        claiming;
-            reg  [4:0] owner;
-            reg  [8:0] owner_set;
-            reg        way;
-
-            wire load = spill_needed & spill_pick[guard];
-
-            always @(posedge clk) begin
-                if (!reset_n) begin
-                    claiming <= 1'b0;
-                end else if (load) begin
-                    claiming <= 1'b1;
-                end else if (!claimed[owner]) begin
-                    claiming <= 1'b0;
-                end
-            end
-
-            always @(posedge clk) begin
-                if (load) begin
-                    owner <= fill_done_id;
-                    owner_set <= guard_sets[9 * fill_done_id +: 9];
-                    way <= guard_way[fill_done_id];
-                end
-            end
-
-            assign spill_claiming[guard] = claiming;
-            assign spill_hit[guard] = claiming & (owner_set == open_set);
-            assign spill_way[guard] = way;
+        for (slot = 0; slot < SPILL_GUARDS; slot = slot + 1) begin : spill_hits
+            assign spill_hit[slot] = spill_claiming[slot] & (spill_set[9 * slot +: 9] == open_set);
         end
     endgenerate
 
