@@ -213,12 +213,21 @@ then hits, and one of 0x0002A0 misses and evicts 0x0004A0.
 The way that a fill is written to is guarded until every context released
 with the entry has made one lookup that was not cancelled. A fill takes the
 other way when one way of its set is guarded, whatever the victim bit says,
-and the bit still flips if that fill evicts a line. When both ways are
-guarded and ``ENABLE`` is 1, the fill is held until a guard ends and the
-fills behind it wait, so ``mem_fill_ready`` drops once the fill FIFO is
-full. With ``ENABLE`` at 0 no fill is held, and a fill whose ways are both
-guarded follows the victim bit. So while ``ENABLE`` is 1 a released context
-always hits on the line that it missed.
+and the bit still flips if that fill evicts a line. An entry can be taken
+again while contexts of its previous use have yet to look up, and its fill
+then hands the old guard to one of the miss table's spill guards.
+``MISS_DEPTH`` x ``MISS_DEPTH`` / 48 spill guards are built (1 at 8 entries,
+12 at 24). While ``ENABLE`` is 1, a fill is held in two cases:
+
+* both ways of its set are guarded, until a guard ends;
+* its entry still guards the line of its previous use and every spill guard
+  is taken, until a spill guard ends or the old guard does.
+
+The fills behind a held fill wait, so ``mem_fill_ready`` drops once the fill
+FIFO is full. With ``ENABLE`` at 0 no fill is held. A fill whose ways are
+both guarded then follows the victim bit, and with every spill guard taken
+it drops the old guard of its own entry. So while ``ENABLE`` is 1 a released
+context always hits on the line that it missed.
 
 The ``node`` of a match record is the line address of the target, so a node
 stored at an even and an odd line shows up under either address.
@@ -308,7 +317,8 @@ Fill and lookup on one set         The fill writes in its bank's cycle. A
                                    after it hits.
 Fill on a set whose lines released The fill never evicts a line that a
 contexts have yet to look up       released context has yet to look up, and
-                                   waits while both ways are guarded.
+                                   is held in the two cases of section
+                                   Memory port.
 Two fills on one set               Served one at a time in each bank, each
                                    checking the tag word before it picks a
                                    way, so a node is never in two ways.

@@ -397,10 +397,29 @@ When both are, the fill waits after its check, and it reads the tag word
 again once a guard clears. Fills queue behind it in the fill FIFO meanwhile.
 An entry is free for a new miss at its release as before. When the fill
 of its new miss is written while flows of the previous use still claim the
-entry, the guard of the previous line moves to the table's one spill guard,
-which keeps it while any context still claims that entry. A fill whose entry
+entry, the guard of the previous line moves to a free spill guard, which
+keeps it while any context still claims that entry. A fill whose entry
 still guards its previous line waits, as for two guarded ways, only while
-the spill guard is taken.
+every spill guard is taken. The table has ``MISS_DEPTH`` x ``MISS_DEPTH`` /
+48 spill guards (1 at 8 entries, 5 at 16 and 12 at 24). A deeper table
+spills more entries at once, and it releases more flows at once, which then
+wait longer for their next lookup and so hold their claims longer. We
+built the 24-entry table with the count forced and ran the miss run on it
+(``test=miss``, testbench of commit 3ab97b6).
+
+============ =========================== ======================================
+Spill guards Bytes a kcycle (window)     Outcome
+============ =========================== ======================================
+1            1,257                       fails, 39 fills off the fixed latency
+3            1,406                       fails, 32 fills off the fixed latency
+6            1,458                       fails, 8 fills off the fixed latency
+9            1,440                       fails, 5 fills off the fixed latency
+12           1,458                       passes, every line requested once
+24           1,458                       passes, every line requested once
+============ =========================== ======================================
+
+A fill off the fixed latency means that the fill FIFO was full while fills
+were held.
 
 The guards cannot deadlock. A guarded line is never evicted, so a claiming
 flow hits on it. Claiming flows are neither parked nor waiting, so the
@@ -409,7 +428,7 @@ fill blocks no bank cycle. Every claim therefore ends within a bounded time,
 unless ``m_axis_tready`` stays low. Clearing ``ENABLE`` stops the loading
 of claiming flows, so while ``ENABLE`` is 0 no fill waits. A fill then
 follows the victim rule in a set whose ways are both guarded, and with the
-spill guard taken it overwrites the guard of its own entry.
+every spill guard taken it overwrites the guard of its own entry.
 
 Sizing
 ~~~~~~
@@ -520,8 +539,8 @@ entry life of 219.6 cycles instead of 200      0.911    729
 The entry life is the 199.75 cycles at the port plus about 20 cycles for
 allocation, the two clock crossings, the fill write and the release wait,
 close to the 18 estimated under Sizing. A fill whose entry still guards the
-line of its previous use hands that guard to the spill guard (section Miss
-table) and waits only while the spill guard is taken. Lookups per byte do
+line of its previous use hands that guard to a spill guard (section Miss
+table) and waits only while every spill guard is taken. Lookups per byte do
 not enter the bound. The case takes one line per byte, and the engine's
 22,062 lookups for 16,384 bytes include each missing lookup made again.
 ``MISSES`` counts every missing lookup: 815 that opened an entry, 690 that
