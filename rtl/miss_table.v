@@ -7,7 +7,7 @@
 // fill went to, from the fill write until every flow released with it has made a lookup, and
 // tells the fill sequencer which ways of the open fill's set are guarded. When an entry's fill
 // is written while the flows of its previous use still hold claims, that guard moves to a
-// spill guard, so the fill waits only if the spill guard is already taken.
+// spill guard, so the fill waits only if every spill guard is already taken.
 module miss_table #(
     parameter MISS_DEPTH = 16
 ) (
@@ -269,36 +269,61 @@ module miss_table #(
 
     assign fill_node = entry_node[24 * fill_id +: 24];
 
-    // Spill guard. It takes the guard of an entry whose fill is written while the entry still
-    // guards the line of its previous use, and keeps it until the loader holds no claim on the
-    // entry. Claims are only set at a release, so a later release of the same entry can only
-    // make the spill guard last longer. A fill whose entry still guards its previous line waits
-    // only while the spill guard is taken.
-    reg        spill_claiming;
-    reg  [4:0] spill_entry;
-    reg  [8:0] spill_set;
-    reg        spill_way;
+    // Spill guards. A spill guard takes the guard of an entry whose fill is written while the
+    // entry still guards the line of its previous use, and keeps it until the loader holds no
+    // claim on the entry. Claims are only set at a release, so a later release of the same entry
+    // can only make a spill guard last longer. A fill whose entry still guards its previous line
+    // waits only while every spill guard is taken. Their number grows with the square of the
+    // depth, because a deeper table both spills more entries and releases more flows at once,
+    // which then wait longer for their lookups: 1 at 8 entries, 5 at 16 and 12 at 24.
+    localparam SPILL_GUARDS = MISS_DEPTH * MISS_DEPTH / 48;
 
-    wire       spill_load = fill_done & entry_claiming[fill_done_id] & ~spill_claiming;
-    wire       spill_hit = spill_claiming & (spill_set == open_set);
+    reg  [SPILL_GUARDS-1:0]   spill_claiming;
+    reg  [5*SPILL_GUARDS-1:0] spill_entry;
+    reg  [9*SPILL_GUARDS-1:0] spill_set;
+    reg  [SPILL_GUARDS-1:0]   spill_way;
+    reg  [SPILL_GUARDS-1:0]   spill_load;
+    wire [SPILL_GUARDS-1:0]   spill_hit;
 
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            spill_claiming <= 1'b0;
-        end else if (spill_load) begin
-            spill_claiming <= 1'b1;
-        end else if (!claimed[spill_entry]) begin
-            spill_claiming <= 1'b0;
+    // lowest free spill guard
+    integer guard;
+    reg     spill_taken;
+    always @(*) begin
+        spill_taken = 1'b0;
+        for (guard = 0; guard < SPILL_GUARDS; guard = guard + 1) begin
+            spill_load[guard] = fill_done & entry_claiming[fill_done_id] & ~spill_claiming[guard] & ~spill_taken;
+            spill_taken = spill_taken | ~spill_claiming[guard];
         end
     end
 
     always @(posedge clk) begin
-        if (spill_load) begin
-            spill_entry <= fill_done_id;
-            spill_set <= guard_sets[9 * fill_done_id +: 9];
-            spill_way <= guard_way[fill_done_id];
+        for (guard = 0; guard < SPILL_GUARDS; guard = guard + 1) begin
+            if (!reset_n) begin
+                spill_claiming[guard] <= 1'b0;
+            end else if (spill_load[guard]) begin
+                spill_claiming[guard] <= 1'b1;
+            end else if (!claimed[spill_entry[5 * guard +: 5]]) begin
+                spill_claiming[guard] <= 1'b0;
+            end
         end
     end
+
+    always @(posedge clk) begin
+        for (guard = 0; guard < SPILL_GUARDS; guard = guard + 1) begin
+            if (spill_load[guard]) begin
+                spill_entry[5 * guard +: 5] <= fill_done_id;
+                spill_set[9 * guard +: 9] <= guard_sets[9 * fill_done_id +: 9];
+                spill_way[guard] <= guard_way[fill_done_id];
+            end
+        end
+    end
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < SPILL_GUARDS; slot = slot + 1) begin : spill_hits
+            assign spill_hit[slot] = spill_claiming[slot] & (spill_set[9 * slot +: 9] == open_set);
+        end
+    endgenerate
 
     // guarded ways of the open fill's set
     always @(posedge clk) begin
@@ -306,9 +331,9 @@ module miss_table #(
             fill_reserved <= 2'b00;
             fill_claimed <= 1'b0;
         end else begin
-            fill_reserved <= {|(guard_hit & guard_way) | (spill_hit & spill_way),
-                              |(guard_hit & ~guard_way) | (spill_hit & ~spill_way)};
-            fill_claimed <= |(entry_claiming & single(fill_done_id)) & spill_claiming;
+            fill_reserved <= {|(guard_hit & guard_way) | |(spill_hit & spill_way),
+                              |(guard_hit & ~guard_way) | |(spill_hit & ~spill_way)};
+            fill_claimed <= |(entry_claiming & single(fill_done_id)) & &spill_claiming;
         end
     end
 
