@@ -484,6 +484,12 @@ contexts than slots all twelve stay busy.
      - 0.8 bytes a cycle at 8 entries (1.6 x ``MISS_DEPTH`` / 16), not met
      - ``test=miss``, ``miss_bytes_per_kcycle``, 701, and the run fails below
        698, the figure before the guards of filled lines
+   * - 5% of bytes need a fill, each on a leaf of its own below a cached
+       dispatch tree, each fill 200 core cycles after its request
+     - 64 active
+     - 1.6 bytes a cycle at 24 entries, not met
+     - ``test=leaf_miss`` on the 24-entry build,
+       ``leaf_miss_bytes_per_kcycle``, 1,481, and the run fails below 1600
 
 The workload figure is counted over a steady window and is the block's
 throughput goal (``bench_hit_bytes_per_kcycle`` in the sign-off limits). The
@@ -549,6 +555,53 @@ joined one and 4,173 that found the table full. Its 25.74% of lookups
 
 The figures come from bench run ``test=miss`` with the testbench and case of
 commit abcf8b4.
+
+On the 24-entry build the same run reads 1,458 bytes per kcycle
+(``miss_bytes_per_kcycle_depth24``) with every fill on its latency and
+every line requested once. The floor of 698 holds at 8 entries only, and
+the other depth's figure is reported.
+
+Leaf miss run
+~~~~~~~~~~~~~
+
+The case ``leaf_miss`` gives the 24-entry table misses that share nothing.
+A root byte at 0xF6 or above enters a six-level dispatch tree of 369
+nodes. Each of its 274 bottom nodes sends three ranges to leaves of its own
+and its default to one shared leaf. A warm-up phase walks every dispatch
+node once through those defaults, so it touches no leaf that is measured.
+Then 64 contexts get 256 bytes each, all queued at once and sent under the
+room rule, and 820 walks spread evenly over the streams each take a leaf of
+their own: 5.00% of the bytes miss, each once, and no miss can merge.
+
+Every walk starts on an even byte, so one copy of each dispatch node is
+walked. The dispatch nodes hold sets of their own, two walked lines of a
+bank to a set at most, so leaf fills cannot evict them. The generator
+checks this on its cache model: after the warm-up, the 820 fills are all
+new lines (5.14% of lookups over the window).
+
+The memory model returns each fill 188 ``mem_clk`` cycles after taking the
+request, in request order. The run fails if a line is requested twice or a
+line filled by the warm-up is requested again, and below 1,600 bytes per
+kcycle. A fill that the port does not take when it is offered is counted
+(``leaf_miss_late_fills``) rather than failed on, because held fills are
+what pulls the figure down here.
+
+=========================== ==================== ==========================
+Figure                      One spill guard      12 spill guards
+=========================== ==================== ==========================
+throughput over the window  1,432 per kcycle     1,481 per kcycle
+fills over the window       5.24%                4.97%
+miss entries open           19.88 of 24          19.94 of 24
+entry life                  264.5 cycles         270.8 cycles
+fills taken late            107 of 820           78 of 820
+=========================== ==================== ==========================
+
+The first column is the RTL of commit 3ab97b6, the second that of commit
+070b965, both with the testbench of commit e4e5e75 and the case of commit
+4e712dd. The entry life is about 50 cycles over the miss run's, and
+neither table meets 1,600. With 12 spill guards we also walked the case
+with its leaves spread over 217 sets instead of 70 and read 1,480, so sets
+with both ways guarded are not what holds the fills.
 
 Memories
 --------
@@ -1122,6 +1175,11 @@ by ``model/make_cases.py``. The testbench compares records context by
 context, because the order between contexts is free. It asserts the issue
 bound on each lookup in all runs.
 
+``make bench`` builds the testbench twice: with its parameter
+``MISS_DEPTH`` at 8, and at 24 for the run whose plusargs start with
+``+depth=24``. The ID register must show the build's depth, and a run given
+``+depth=N`` fails on a build of another depth.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 76
@@ -1142,7 +1200,15 @@ bound on each lookup in all runs.
    * - ``test=miss``
      - 64 active contexts, 5% of bytes need a fill, each fill 188
        ``mem_clk`` cycles (199.75 core cycles) after its request, every line
-       filled once. Prints ``miss_bytes_per_kcycle``.
+       filled once. Prints ``miss_bytes_per_kcycle``. Also run on the
+       24-entry build, where it prints ``miss_bytes_per_kcycle_depth24``
+       and has no floor.
+   * - ``test=leaf_miss``
+     - On the 24-entry build only. A warm-up caches every dispatch line,
+       then 820 walks over 64 contexts each miss once on a leaf of their
+       own, fills 188 ``mem_clk`` cycles after their requests in request
+       order. Every line requested once, none of the warm-up's again, and
+       at least 1,600 bytes per kcycle (``leaf_miss_bytes_per_kcycle``).
    * - ``test=table_full``
      - More open misses than entries, so flows wait for a release. Then slot
        rotation: twelve contexts kept supplied while a thirteenth gets 64
