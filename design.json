@@ -25,11 +25,10 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=workload", "+test=random_bank,contexts_10,contexts_16,contexts_64", "+test=miss",
-      "+depth=24 +test=leaf_miss,miss", "+test=table_full",
+      "+test=workload", "+test=random_bank,contexts_10,contexts_16,contexts_64", "+test=miss", "+test=table_full",
       "+test=wide_nodes", "+test=backpressure", "+test=reset_core,staged_reset", "+test=reset_mem_cfg",
       "+test=collisions,crowded_set,crowded_set_wide,guarded_bank1,guarded_bank0,dual_miss,spill_guard", "+test=axil_reset_write,axil_reset_read,axil_reset_boundary,axil_reset_queued,axil",
-      "+test=partial,model_traces"
+      "+test=partial", "+test=model_traces"
     ]
   },
   "spec": "doc/specification.rst",

@@ -484,12 +484,17 @@ contexts than slots all twelve stay busy.
      - 0.8 bytes a cycle at 8 entries (1.6 x ``MISS_DEPTH`` / 16), not met
      - ``test=miss``, ``miss_bytes_per_kcycle``, 701, and the run fails below
        698, the figure before the guards of filled lines
-   * - 5% of bytes need a fill, each on a leaf of its own below a cached
-       dispatch tree, each fill 200 core cycles after its request
+   * - the same case on the 24-entry build
      - 64 active
-     - 1.6 bytes a cycle at 24 entries, not met
-     - ``test=leaf_miss`` on the 24-entry build,
-       ``leaf_miss_bytes_per_kcycle``, 1,481, and the run fails below 1600
+     - 1.6 x 24 / 16 = 2.4 bytes a cycle, not met
+     - ``test=miss``, ``miss_bytes_per_kcycle_depth24``, 1,458, every fill
+       on its latency
+   * - 5% of bytes need a fill, each on a leaf of its own below a cached
+       dispatch tree, each fill 200 core cycles after its request, 24 entries
+     - 64 active
+     - 1.6 bytes a cycle, not met
+     - ``test=leaf_miss``, ``leaf_miss_bytes_per_kcycle``, 1,481, and the
+       run fails below 1,600
 
 The workload figure is counted over a steady window and is the block's
 throughput goal (``bench_hit_bytes_per_kcycle`` in the sign-off limits). The
@@ -558,8 +563,9 @@ commit abcf8b4.
 
 On the 24-entry build the same run reads 1,458 bytes per kcycle
 (``miss_bytes_per_kcycle_depth24``) with every fill on its latency and
-every line requested once. The floor of 698 holds at 8 entries only, and
-the other depth's figure is reported.
+every line requested once. The floor of 698 holds at 8 entries only. With
+the single spill guard of the RTL before commit f270074, 39 fills came off
+the latency and the run failed (1,257 bytes per kcycle).
 
 Leaf miss run
 ~~~~~~~~~~~~~
@@ -571,11 +577,11 @@ and its default to one shared leaf. A warm-up phase walks every dispatch
 node once through those defaults, so it touches no leaf that is measured.
 Then 64 contexts get 256 bytes each, all queued at once and sent under the
 room rule, and 820 walks spread evenly over the streams each take a leaf of
-their own: 5.00% of the bytes miss, each once, and no miss can merge.
+their own. So 5.00% of the bytes miss, each once, and no miss can merge.
 
 Every walk starts on an even byte, so one copy of each dispatch node is
-walked. The dispatch nodes hold sets of their own, two walked lines of a
-bank to a set at most, so leaf fills cannot evict them. The generator
+walked. The dispatch nodes hold sets of their own, with at most two walked
+lines of a bank in a set, so leaf fills cannot evict them. The generator
 checks this on its cache model: after the warm-up, the 820 fills are all
 new lines (5.14% of lookups over the window).
 
@@ -583,25 +589,36 @@ The memory model returns each fill 188 ``mem_clk`` cycles after taking the
 request, in request order. The run fails if a line is requested twice or a
 line filled by the warm-up is requested again, and below 1,600 bytes per
 kcycle. A fill that the port does not take when it is offered is counted
-(``leaf_miss_late_fills``) rather than failed on, because held fills are
-what pulls the figure down here.
+(``leaf_miss_late_fills``).
 
-=========================== ==================== ==========================
-Figure                      One spill guard      12 spill guards
-=========================== ==================== ==========================
-throughput over the window  1,432 per kcycle     1,481 per kcycle
-fills over the window       5.24%                4.97%
-miss entries open           19.88 of 24          19.94 of 24
-entry life                  264.5 cycles         270.8 cycles
-fills taken late            107 of 820           78 of 820
-=========================== ==================== ==========================
+The run fails on the RTL of this commit. We also built the 24-entry table
+from other RTL and walked the same case (testbench of commit e4e5e75, case
+of commit 4e712dd). For version 1.6 the testbench's check of the ready's
+rise after a reset was turned off, because that RTL's reset sequence is
+the earlier one.
 
-The first column is the RTL of commit 3ab97b6, the second that of commit
-070b965, both with the testbench of commit e4e5e75 and the case of commit
-4e712dd. The entry life is about 50 cycles over the miss run's, and
-neither table meets 1,600. With 12 spill guards we also walked the case
-with its leaves spread over 217 sets instead of 70 and read 1,480, so sets
-with both ways guarded are not what holds the fills.
+=============================================== ============== ===========
+RTL                                             Bytes a kcycle Late fills
+=============================================== ============== ===========
+one spill guard (commit 3ab97b6)                1,432          107 of 820
+12 spill guards (commit 070b965)                1,481          78 of 820
+24 spill guards, a trial build                  1,475          75 of 820
+no wait for a spill guard, a trial build        1,490          a line
+                                                               requested
+                                                               twice
+version 1.6, before any guard (commit 139c24d)  1,506          a line
+                                                               requested
+                                                               twice
+=============================================== ============== ===========
+
+With 12 spill guards the table had 19.94 of 24 entries open on average and
+an entry life of 270.8 cycles, about 50 cycles over the miss run's. More
+spill guards gain nothing, and even the RTL before the guards, which lets a
+fill evict a line that a released flow still needs, stays under 1,600 on
+this case. So the shortfall is not a wait for guard storage. We also
+walked the case with its leaves spread over 217 sets instead of 70 and read
+1,480, so sets with both ways guarded are not the cause either. What does
+limit the rate here has not been found.
 
 Memories
 --------
@@ -1175,10 +1192,11 @@ by ``model/make_cases.py``. The testbench compares records context by
 context, because the order between contexts is free. It asserts the issue
 bound on each lookup in all runs.
 
-``make bench`` builds the testbench twice: with its parameter
-``MISS_DEPTH`` at 8, and at 24 for the run whose plusargs start with
-``+depth=24``. The ID register must show the build's depth, and a run given
-``+depth=N`` fails on a build of another depth.
+``make bench`` builds the testbench twice, on the RTL as it is and on a
+copy of the top whose ``MISS_DEPTH`` default is 24. The runs whose plusargs
+start with ``+depth=24`` take the second build, and the testbench fails
+them when the ID register shows another depth. Sign-off builds the bench
+once on the design's own parameters, so those two runs are not in its list.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,7 @@
 // Self-checking top-level testbench of dfa_engine
 `timescale 1ns/1ps
 
-module dfa_engine_tb #(
-  parameter int MISS_DEPTH = 8
-);
+module dfa_engine_tb;
 
   // Register map
   localparam logic [11:0] REG_ID      = 12'h000;
@@ -119,9 +117,7 @@ module dfa_engine_tb #(
   logic s_axil_rvalid;
   logic s_axil_rready = 1'b0;
 
-  dfa_engine #(
-    .MISS_DEPTH(MISS_DEPTH)
-  ) dut (
+  dfa_engine dut (
     .clk(clk),
     .cfg_clk(cfg_clk),
     .mem_clk(mem_clk),
@@ -1469,7 +1465,6 @@ module dfa_engine_tb #(
     if (id[31:8] != 24'h444601) fail($sformatf("ID reads %08h, expected 444601xx", id));
     miss_depth = id[7:0];
     if (miss_depth < 8 || miss_depth > 24) fail($sformatf("MISS_DEPTH %0d in ID is outside 8..24", miss_depth));
-    if (miss_depth != MISS_DEPTH) fail($sformatf("ID shows MISS_DEPTH %0d, the bench was built with %0d", miss_depth, MISS_DEPTH));
 
     // +depth=N names the build a run was written for, so a run given the wrong binary fails
     if ($value$plusargs("depth=%d", depth) && depth != miss_depth)

@@ -63,8 +63,8 @@ figures are from the sign-off bench at de4ad74's testbench.
 | throughput, all hits, 10, 16 and 64 contexts | at least 2000 | 2000, 2000 and 2000 | sign-off bench |
 | throughput, random banks | reported | 1975 | sign-off bench |
 | throughput, 5% fills, 200-cycle fills | 1.6 x 8 / 16 = 800 | 701 (fill rate 4.97%); the run fails under 698, the figure before the guards | sign-off bench |
-| throughput, 5% fills, 200-cycle fills, `MISS_DEPTH` 24 | reported | 1458 | `make bench` at 070b965's RTL |
-| throughput, 5% fills each on a leaf of its own, `MISS_DEPTH` 24 | at least 1600 | 1481, 78 of 820 fills held (fails; 1432 with one spill guard) | `make bench` at 070b965's RTL |
+| throughput, 5% fills, 200-cycle fills, `MISS_DEPTH` 24 | 1.6 x 24 / 16 = 2400, reported | 1458, every fill on its latency (1257 and 39 late fills with one spill guard) | `make bench` at 070b965's RTL |
+| throughput, 5% fills each on a leaf of its own, `MISS_DEPTH` 24 | at least 1600 | 1481, 78 of 820 fills late (fails; 1432 with one spill guard, 1506 at version 1.6) | `make bench` at 070b965's RTL |
 | issue spacing per lookup | at most 5 cycles | assertion on in all 12 runs, never fired | sign-off bench |
 | die area | at most 29,900 um2 | 29,823 um2 (203.04 x 146.88 um) | sign-off goals |
 | starting utilization | 56% (within one grid step, 0.86 points) | 56.3% | `make check-own-cells`, `check-floorplan` |
@@ -218,15 +218,12 @@ mends; they hold on the nineteenth unless Open says otherwise.
 
 ## Open
 
-- Independent misses at 24 entries: run `+depth=24 +test=leaf_miss,miss`
-  reads 1,481 bytes per kcycle against 1,600 with the 12 spill guards of
-  f270074 (1,432 with one), and fails (specification, section Leaf miss
-  run).
-- Sign-off and the 24-entry build: sign-off builds the bench once and
-  refuses an override of the design's parameters, so its design check fails
-  on `bench/parameters` (the testbench's `dfa_engine #(.MISS_DEPTH(...))`),
-  and the run `+depth=24 +test=leaf_miss,miss` fails on its single
-  `MISS_DEPTH` 8 build, by the testbench's own `+depth` check.
+- Independent misses at 24 entries: `make bench`'s run `+depth=24
+  +test=leaf_miss` reads 1,481 bytes per kcycle against 1,600 and fails
+  (1,432 with one spill guard). On this case version 1.6, before any guard,
+  reads 1,506 and a trial without the wait for a spill guard 1,490, so the
+  shortfall is not the guards' and its cause has not been found
+  (specification, section Leaf miss run).
 - Clock transition (sign-off clocks fails): 48.5 ps at TT at one of 9,712
   register clock pins (`u_loader.parting_offset[0]`) against 45; our own
   read of the last hold route's SPEF gave 54.6 ps at SS there. The hold ECO
@@ -353,7 +350,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | the twelve testbench runs on the RTL with Verilator, each with its time; runs that start with `+depth=24` take a second build at `MISS_DEPTH` 24 |
+| `make bench` | the twelve sign-off testbench runs on the RTL with Verilator, and two runs (`+depth=24`) on a second build at `MISS_DEPTH` 24, each with its time |
 | `make check-bench-runs` | design.json and `mk/bench.mk` list the same runs |
 | `make model` | the two Murphi models of the miss protocol (outside CI) |
 | `make cases`, `make check-cases`, `make check-bench-cases` | regenerate and compare the bench cases in `tests/cases/`; see the bench fail the bad miss case |
