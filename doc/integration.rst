@@ -83,15 +83,15 @@ others. In scan shift all three clock ports run at 100 MHz.
 
 Port budgets count from the mean arrival of each clock at the block's
 registers, so the chip balances its trees to that arrival. On the
-nineteenth pass's final layout (``make signoff`` at 2402bf4's RTL and flow,
+twentieth pass's final layout (``make signoff`` at 070b965's RTL and flow,
 its clock report ``final_clocks.rpt``) the mean arrivals are:
 
 =========== ======= =======
 clock       SS (ps) FF (ps)
 =========== ======= =======
-``clk``     358.2   217.6
-``cfg_clk`` 347.9   201.7
-``mem_clk`` 235.2   143.0
+``clk``     455.6   275.1
+``cfg_clk`` 344.7   199.4
+``mem_clk`` 228.3   138.6
 =========== ======= =======
 
 Scan and test

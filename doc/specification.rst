@@ -892,10 +892,12 @@ sqrt(27,636 x 1.4) = 196.7 um, and the nearest grid step is 91 x 2.16 =
 196.56 um. The height 196.56 / 1.4 = 140.40 um is exactly 65 steps. The core
 is therefore 196.56 x 140.40 um (27,597 um2, 56.1% utilization), and with a
 2.16 um margin on each side the die is 200.88 x 144.72 um (29,071 um2). The
-mended netlist of the nineteenth pass has 7,990.5 um2 of cells and 7,958.7 of
-macros, so the core needs 28,480 um2: 92 x 2.16 = 198.72 um wide and 66 x
-2.16 = 142.56 um high (56.3%), and the die is 203.04 x 146.88 um (29,823 um2,
-under the 29,900 um2 goal). A grid step on the shorter side moves utilization by
+netlist laid out on the twentieth pass has 8,008.4 um2 of cells and 7,958.7
+of macros, so the core needs 28,512 um2: 92 x 2.16 = 198.72 um wide and 66 x
+2.16 = 142.56 um high (56.4%), and the die is 203.04 x 146.88 um (29,823 um2,
+under the 29,900 um2 goal). Only about 20 um2 of cells separate that
+outline from one grid step wider, 205.20 um, whose die of 30,140 um2 would
+exceed the goal. A grid step on the shorter side moves utilization by
 0.86 points, which is the floorplan check's tolerance. The block is wider
 than tall so that data flows west to east along the long side.
 

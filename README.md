@@ -7,35 +7,38 @@ table while the node line is fetched over an asynchronous memory port, and
 the other flows go on. Matches leave on an AXI4-Stream port, and an AXI4-Lite
 port carries configuration and counters. The block is one flat hardened
 block on ASAP7 at 850 MHz in the SS corner (0.63 V, 100 C) under the
-long-life grade's derates, with eight SRAM macros, on a 203.04 x 146.88 um die (nineteenth pass).
+long-life grade's derates, with eight SRAM macros, on a 203.04 x 146.88 um die (twentieth pass).
 
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
 `make signoff` from an empty build folder lays out the RTL and flow of
-commit 2402bf4 with the testbench of adad02c: the nineteenth pass
-(`runs/backend-19.rst`, figures in `runs/signoff.csv`). Its final stage was
-then redone with 5beb831, which renames nets that share a cell's name. Since
-version 1.6 the RTL carries these mends. The core's reset passes three
-flip-flops after its two-stage synchronizer, and the AXI4-Lite slave decides
-on the AND of the second stage and those three. So it reads no first stage,
-it takes no address from the fifth `clk` edge after `rst_n` falls up to the
+commit 070b965, and signs off with the testbench of dc56091: the twentieth
+pass (`runs/backend-20.rst`, figures in `runs/signoff.csv`). Since version
+1.6 the RTL carries these mends. The core's reset passes three flip-flops
+after its two-stage synchronizer, and the AXI4-Lite slave decides on the
+AND of the second stage and those three. So it reads no first stage, it
+takes no address from the fifth `clk` edge after `rst_n` falls up to the
 release, and it holds no write over a reset. A filled line is guarded until
-the flows released with its entry have looked it up, and a spill guard takes
-an entry's previous guard, so a fill for a reused entry waits only while the
-spill guard is taken. A rotating flow hands its slot straight to the next
-one. The sign-off command gives **SIGNOFF FAIL** (26 checks pass). Clocks
-fails on one register clock pin at 48.5 ps at TT against 45. Electrical,
-with one data pin at 82.2 ps at SS against 70, is in `signoff/pending`. With
-the clock row added to `signoff/pending` the run reads SIGNOFF OPEN (26 checks pass; clocks and electrical open). Setup, hold, crossings,
-equivalence, the die area (29,823 um2 against the locked 29,900) and the
-rest pass. Our own clock-trunk check reads 92.4% for `clk`, 93.6% for
-`cfg_clk` and 89.8% for `mem_clk` against 95%, and the placed cells are
-73,553, +24.7% against the plan, over the fifth that our cell check allows.
-At FF, bank 0's way 1 leads the flip-flops by 26.4 ps against 30. So **the
-block is not signed off**. Every failing item stands in `signoff/pending`
-with its figure and cause. The other own checks pass: SLVT share,
-utilization, grade, floorplan, scan shift and four-state reset. The views
-read back.
+the flows released with its entry have looked it up. An entry taken again
+before that hands its old guard to a spill guard, of which the table has
+`MISS_DEPTH` x `MISS_DEPTH` / 48 (one at the block's 8 entries, 12 at 24).
+A rotating flow hands its slot straight to the next one. The flow's hold
+rounds now repair data and clock transitions too. The sign-off command
+gives **SIGNOFF FAIL** (25 checks pass). Data and clock transitions are now
+met, and clocks and electrical failed only on their pending rows, which
+are gone. Slack fails: setup at SS misses by 13.5 ps on 15 endpoints from
+`s_axis_tvalid`, and hold in shift mode at FF by 0.045 ps on one endpoint,
+because the clock stage built a `clk` tree with 104 ps of skew from this
+netlist (84.4 ps at SS at the end, against 60). Both misses are in
+`signoff/pending`, and with them the command gives SIGNOFF OPEN (see Open).
+Crossings, equivalence, the die area (29,823 um2 against the locked 29,900)
+and the rest pass. Our own clock-trunk check reads 91.3% for `clk`, 92.3%
+for `cfg_clk` and 90.6% for `mem_clk` against 95%, the placed cells are
+75,545, +28.0% against the plan, and the macro clock leads miss their
+window at SS and FF. So **the block is not signed off**. Every failing item
+stands in `signoff/pending` with its figure and cause. The other own checks
+pass: SLVT share, utilization, grade, floorplan, scan shift and four-state
+reset. The views read back.
 
 **Version 1.6 is commit 139c24d**: its release run (`signoff run
 signoff/dfa_engine.toml --release` on the sixteenth pass's build) gives
@@ -52,10 +55,11 @@ commit that carries it.
 
 ## Targets and measured results
 
-All figures are from the nineteenth pass (`make signoff` from an empty
-build folder, RTL and flow of 2402bf4, final stage of 5beb831,
-`runs/backend-19.rst`, sign-off figures in `runs/signoff.csv`). Bench
-figures are from the sign-off bench at de4ad74's testbench.
+All figures are from the twentieth pass (`make signoff` from an empty
+build folder, RTL and flow of 070b965, `runs/backend-20.rst`, sign-off
+figures in `runs/signoff.csv`). Bench figures are from the sign-off bench
+at dc56091's testbench, and the `MISS_DEPTH` 24 rows from `make bench` at
+dc56091.
 
 | target | goal | measured | where |
 |---|---|---|---|
@@ -67,21 +71,21 @@ figures are from the sign-off bench at de4ad74's testbench.
 | throughput, 5% fills each on a leaf of its own, `MISS_DEPTH` 24 | at least 1600 | 1481, 78 of 820 fills late (fails; 1432 with one spill guard, 1506 at version 1.6) | `make bench` at 070b965's RTL |
 | issue spacing per lookup | at most 5 cycles | assertion on in all 12 runs, never fired | sign-off bench |
 | die area | at most 29,900 um2 | 29,823 um2 (203.04 x 146.88 um) | sign-off goals |
-| starting utilization | 56% (within one grid step, 0.86 points) | 56.3% | `make check-own-cells`, `check-floorplan` |
-| setup at SS with the grade | 0 | met in both modes at SS, TT and FF | sign-off slack |
-| hold at SS, TT and FF | 0 | met in both modes | sign-off slack |
-| data transition | at most 70 ps | 1 pin over at SS (82.2 ps) and TT (71.7 ps), `slot_byte[11]`'s D (open) | sign-off electrical |
-| clock transition at register pins | at most 45 ps | 48.5 ps at 1 of 9,712 register pins at TT, `u_loader.parting_offset[0]` (fails) | sign-off clocks |
-| `clk` skew at SS / FF | 60 / 40 ps (specification) | 53.6 / 37.7 ps at the flip-flops | `final_clocks.rpt` (our clock report) |
-| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 52.7 to 64.8 ps at SS; at FF 26.4 ps for bank 0's way 1 and 32.7 to 37.5 ps for the rest (open) | `final_clocks.rpt` |
-| SLVT share | at most 28% | 5.7% | `make check-own-cells` |
-| placed cells | corrected plan 59,000, within a fifth | 73,553, +24.7% (52,054 synthesis, 15,815 repair buffers, 1,304 clock tree, 4,301 hold, 79 ties) (fails) | `make check-own-cells` |
+| starting utilization | 56% (within one grid step, 0.86 points) | 56.4% | `make check-own-cells`, `check-floorplan` |
+| setup at SS with the grade | 0 | -13.5 ps at SS in functional mode, 15 of 20,344 endpoints, from `s_axis_tvalid` (open); met at TT and FF | sign-off slack |
+| hold at SS, TT and FF | 0 | -0.045 ps at FF in shift mode, one endpoint from `cfg_rst_n` (open); met elsewhere | sign-off slack |
+| data transition | at most 70 ps | met at every corner | sign-off electrical |
+| clock transition at register pins | at most 45 ps | met at all 9,712 register pins | sign-off clocks |
+| `clk` skew at SS / FF | 60 / 40 ps (specification) | 84.4 / 57.7 ps at the flip-flops (open) | `final_clocks.rpt` (our clock report) |
+| macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 41.9 to 82.1 ps at SS, 20.3 to 50.6 ps at FF (open) | `final_clocks.rpt` |
+| SLVT share | at most 28% | 7.3% | `make check-own-cells` |
+| placed cells | corrected plan 59,000, within a fifth | 75,545, +28.0% (51,994 synthesis, 16,478 repair buffers, 1,263 clock tree, 5,731 hold, 79 ties) (fails) | `make check-own-cells` |
 | static IR drop | at most 3% per rail | 2.21% on the worst rail (VSS, 15.5 mV; VDD 1.91%), 50 um bumps | sign-off ir |
-| clock-trunk wire on M5 to M7, every clock net above the last buffer level | at least 95% for each clock | clk 92.4%, cfg_clk 93.6%, mem_clk 89.8%; 91.9% in all (fails) | `make check-own-trunk` |
+| clock-trunk wire on M5 to M7, every clock net above the last buffer level | at least 95% for each clock | clk 91.3%, cfg_clk 92.3%, mem_clk 90.6%; 91.2% in all (fails) | `make check-own-trunk` |
 | scan shift and four-state reset | pass | both pass on the final netlist | `make check-own-scan`, `check-own-four-state` |
 | line and branch coverage | at least 90% | 99.4% and 98.5% | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 96 and 97) | sign-off mutants |
-| sign-off | `SIGNOFF PASS` | SIGNOFF FAIL (26 checks pass; clocks fails, electrical open); with the clock row in `signoff/pending`: SIGNOFF OPEN (26 checks pass; clocks and electrical open); our trunk and cell checks fail; grade, floorplan, SLVT, utilization, scan shift, four-state and views pass | `make signoff` (nineteenth pass) |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 95 and 96) | sign-off mutants |
+| sign-off | `SIGNOFF PASS` | SIGNOFF FAIL (25 checks pass; slack fails, and clocks and electrical only on their emptied pending rows, now removed); with the slack rows in `signoff/pending`: SIGNOFF OPEN; our trunk and cell checks fail; grade, floorplan, SLVT, utilization, scan shift, four-state and views pass | `make signoff` (twentieth pass) |
 
 Every figure that rests on the SRAM macros is an estimate, because their
 views are abstract and typical-only.
@@ -101,7 +105,7 @@ views are abstract and typical-only.
   `axil_reset_queued` (a `CTRL` write queued behind a `ROOT_NODE` write)
   loses the `CTRL` write on the RTL before this mend (2f21b8d). The slave
   reads no first synchronizer stage, and sign-off's crossings check passes
-  on the nineteenth pass (it failed on the eighteenth).
+  on the nineteenth and twentieth passes (it failed on the eighteenth).
 - Flows on a set with more live lines than ways: a filled way is guarded
   until every context released with its entry has made a lookup, and a
   fill that would evict a guarded line waits (interface, section Memory
@@ -110,7 +114,13 @@ views are abstract and typical-only.
   that mend. A spill guard takes the guard of an entry whose fill is
   written while the flows of its previous use still claim it, so the miss
   run reads 701 bytes per kcycle (659 with one guard an entry, 698 before
-  the guards), and the run fails under 698 (it fails on 2f21b8d). Scenario
+  the guards), and the run fails under 698 (it fails on 2f21b8d). The
+  table has `MISS_DEPTH` x `MISS_DEPTH` / 48 spill guards, so a 24-entry
+  build no longer holds fills for guard storage: `make bench`'s run
+  `+depth=24 +test=miss` reads 1,458 bytes per kcycle with every fill on
+  its fixed latency, and it fails on the single spill guard of 3ab97b6
+  (1,257, 39 fills late). The interface names both holds of a fill
+  (section Memory port). Scenario
   `spill_guard` (an entry used again while 32 released contexts claim its
   line, with fills one `mem_clk` cycle after the request) catches a spill
   guard that does not keep its line.
@@ -119,12 +129,21 @@ views are abstract and typical-only.
   slot over at L5 of a byte, so the slot issues without a gap. With 10, 16
   and 64 contexts the bench reads 2,000 bytes per kcycle (1,989 and 1,985
   with 16 and 64 before the mend).
-- Setup, hold, the die area and crossings after the mends: the nineteenth
-  pass meets setup and hold in both modes at every corner, its last hold
-  round ran to its end (the hold ECO's setup repair now goes on without
-  buffering after `RSZ-0074`, which stopped the eighteenth pass), `clk`
-  skew is 53.6 / 37.7 ps at SS / FF, and the die (29,823 um2) is inside the
-  locked 29,900 um2.
+- Data and clock transitions after the hold rounds: each hold round now
+  repairs slews on its route's parasitics before its timing repair and
+  again after its delay cells, reads every register and macro clock pin
+  against 45 ps (OpenSTA did not report the nineteenth pass's 54.6 ps
+  clock pin among its violators), and gives a far clock load a clock
+  buffer of its own. Sign-off's electrical and clocks find no transition
+  over its limit on the twentieth pass (the nineteenth had one data pin at
+  82.2 ps and one clock pin at 48.5 ps). The last hold round runs its
+  route after its repair, and nothing reads slews after that route apart
+  from sign-off.
+- The die area and crossings after the mends: the die (29,823 um2) is
+  inside the locked 29,900 um2 on the twentieth pass, with the spill
+  guards written as vectors so that the 8-entry netlist keeps its outline
+  (`runs/backend-20.rst`). The hold ECO's setup repair goes on without
+  buffering after `RSZ-0074`, which stopped the eighteenth pass.
 - Nets named like a cell: `insert_buffer` given one name for the buffer and
   its net names the net after the buffer, and the nineteenth pass's final
   database held 905 of them, which a Verilog netlist cannot hold (the first
@@ -204,8 +223,8 @@ mends; they hold on the nineteenth unless Open says otherwise.
   the die area goal pass.
 - Hand-off views built by `make views` in the ninth, eleventh and
   sixteenth passes and read back by `make check-views` (49 checks, three
-  bad views that must fail), and again on the eighteenth and nineteenth;
-  the routed picture is the nineteenth pass's (`make final-image`).
+  bad views that must fail), and again on the eighteenth, nineteenth and
+  twentieth; the routed picture is the twentieth pass's (`make final-image`).
 - Clock buffers without loads: the ECO stage's clock trim left one on the tenth pass
   (`clock_trim_6540712`, no load and no wire, reported by our trunk check):
   a macro feed that the hold ECO moved had been its only load. The hold ECO
@@ -224,24 +243,28 @@ mends; they hold on the nineteenth unless Open says otherwise.
   reads 1,506 and a trial without the wait for a spill guard 1,490, so the
   shortfall is not the guards' and its cause has not been found
   (specification, section Leaf miss run).
-- Clock transition (sign-off clocks fails): 48.5 ps at TT at one of 9,712
-  register clock pins (`u_loader.parting_offset[0]`) against 45; our own
-  read of the last hold route's SPEF gave 54.6 ps at SS there. The hold ECO
-  checks clock slew only at its macro half stages' clock buffers; this
-  leaf net has not been read yet.
-- Data transition (in `signoff/pending`): `slot_byte[11]`'s D at 82.2 ps at
-  SS and 71.7 ps at TT against 70. The hold rounds repair hold and setup
-  but no slew, and no ECO on the final database was run for it.
+- Setup and hold (sign-off slack, in `signoff/pending`): on the twentieth
+  pass setup at SS misses by 13.5 ps on 15 of 20,344 endpoints (88.0 ps in
+  all), from `s_axis_tvalid` into `u_stream_in`, and hold in shift mode at
+  FF by 0.045 ps at one endpoint (`cfg_rst_n` to `s_axil_bresp[1]`). The
+  clock stage built a `clk` tree with 104.1 ps of skew at SS from this
+  netlist (63.2 on the nineteenth pass), global routing read 143.3 ps, and
+  the trims left 84.4 ps at SS and 57.7 ps at FF at the end, against the
+  specification's 60 and 40. The hold rounds needed 1,186 delay cells. The
+  final stage's own report read -0.9 ps of setup. Why the clock stage
+  built that tree has not been found, and no ECO on the final database was
+  run.
 - Nets named like a cell are still made by the stages before the final
   one, and the flow's own SPEF reads in the hold rounds miss part of them
   (`STA-1652` in the last hold round's log); naming them apart where they
   are made is not yet done.
-- Placed cells: 73,553 against at most 70,800 (+24.7% against 59,000). The
-  mends added about 4,400 cells to synthesis, and repair buffers are 15,815.
+- Placed cells: 75,545 against at most 70,800 (+28.0% against 59,000) on
+  the twentieth pass (73,553 on the nineteenth). The mends added about
+  4,400 cells to synthesis, repair buffers are 16,478 and hold cells 5,731.
 - Clock-trunk share on M5 to M7 (our own check, in `signoff/pending`),
   counted over every clock net above the last buffer level: on the
-  nineteenth pass `clk` 92.4%, `cfg_clk` 93.6%, `mem_clk` 89.8%, 91.9% in
-  all, against 95% per clock (eighteenth pass 92.1%, 93.9%, 91.3%). The earlier check left gate output nets that drive
+  twentieth pass `clk` 91.3%, `cfg_clk` 92.3%, `mem_clk` 90.6%, 91.2% in
+  all, against 95% per clock (nineteenth pass 92.4%, 93.6%, 89.8%). The earlier check left gate output nets that drive
   buffers, and the buffer levels of gated subtrees, out of the trunk; the
   figures that follow are under that scope (sixteenth pass 94.8%, 90.7% and
   94.8%; on the seventeenth pass's route the full scope read 91.5%, 93.2%
@@ -286,9 +309,10 @@ mends; they hold on the nineteenth unless Open says otherwise.
   Not yet tried: `cfg_clk`'s longer port chain alone, clock gates fed from
   a tree net whose arrival suits them in place of balance chains, and a
   `mem_clk` tree with fewer pins a micron.
-- Macro clock lead (in `signoff/pending`): 52.7 to 64.8 ps at SS, inside
-  50 to 70, but at FF bank 0's way 1 leads by 26.4 ps against at least 30
-  (32.7 to 37.5 ps for the others; nineteenth pass, after the hold ECO's
+- Macro clock lead (in `signoff/pending`): 41.9 to 82.1 ps at SS against
+  50 to 70, and 20.3 to 50.6 ps at FF against at least 30 (twentieth pass,
+  after the tree above; the nineteenth pass had 52.7 to 64.8 ps at SS and
+  26.4 ps at worst at FF, after the hold ECO's
   six half stages; eighteenth pass -11.9 to 70.7 ps at SS). The clock
   trim's macro step now counts stages by the largest measured stage delay
   (it put one stage before bank 1's tag on this pass; the last round's
@@ -298,7 +322,8 @@ mends; they hold on the nineteenth unless Open says otherwise.
   (`runs/backend-6.rst`), the hold ECO's feed one level up
   (`runs/backend-8.rst`) and its half stages (`runs/backend-9.rst`). Not yet
   tried: the macros' feeds chosen at the clock stage.
-- 4,301 hold and scan-hold cells on the nineteenth pass; on earlier passes
+- 5,731 hold and scan-hold cells on the twentieth pass (4,301 on the
+  nineteenth); on earlier passes
   most lay on scan hops between leaf clusters; stitching again after the tree is not yet done.
 - Miss throughput: 701 bytes per kcycle against 800 at `MISS_DEPTH` 8, from
   the entry life (219.6 against 200 cycles), occupancy and the window's
@@ -307,16 +332,16 @@ mends; they hold on the nineteenth unless Open says otherwise.
   out), so at the ports they read faster than the signed-off timing
   (`runs/views.rst`); the integration notes say what the chip team must
   apply.
-- Two control mutants survive. Mutant 97 (`!busy_next` in slot 5's
+- Two control mutants survive. Mutant 96 (`!busy_next` in slot 5's
   `leave_end`) is redundant logic, and no input can catch it
-  (`runs/backend-3.rst`). Mutant 96 drops the reset of the loader's staged
+  (`runs/backend-3.rst`). Mutant 95 drops the reset of the loader's staged
   word flag: a load it starts during a core reset lands in a slot that is
   held in reset, and the reset lasts at least three cycles, so no input
   within the interface's rules catches it (scenario `staged_reset` reaches
   that state and passes with the mutant).
-- CI (`make ci`): in a fresh clone at commit e5d9292 all 9 steps passed
-  with an empty HOME (also at 4df3d98). Later commits change records and
-  documents only.
+- CI (`make ci`): in a fresh clone at commit dc56091 all 9 steps passed
+  with an empty HOME in 39 minutes (also at e5d9292). Later commits change
+  records and documents only.
 
 ## Documents
 
