@@ -140,4 +140,5 @@ against 29,900), the bench, coverage and mutants pass. Mutants: survivors
 
 The setup and hold misses are in ``signoff/pending``, and the two emptied
 slew rows are removed. ``signoff run --only slack,clocks,electrical`` on
-the same build with that list gave slack OPEN and electrical PASS.
+the same build with that list gave slack OPEN, and clocks and electrical
+PASS (22 and 13 items).
