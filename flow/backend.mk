@@ -33,8 +33,8 @@ CLOCK_TRUNK_BUFFER   ?= BUFx16f_ASAP7_75t_L
 CLOCK_TAP_RADIUS     ?= 0
 # A clock gate whose registers span more (width plus height, um) is cloned
 CLOCK_GATE_SPAN      ?= 50
-# A clock net's loads above this slew at SS (ps) get a buffer of their own
-CLOCK_SPLIT_SLEW     ?= 70
+# A clock net's loads above the SDC's clock limit less SLEW_MARGIN percent get
+# a buffer of their own (see flow/clock_split.tcl)
 CLOCK_SPLIT_BUFFER   ?= BUFx12_ASAP7_75t_L
 BALANCED_CLOCKS      ?= clk cfg_clk
 CLOCK_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_L
