@@ -20,20 +20,90 @@ proc slew_violators {} {
   return $pins
 }
 
-# The SDC's clock_path limit is not checked at register clock pins here: the
-# nineteenth pass's 54.6 ps at u_loader.parting_offset[0] never showed among
-# the violators. So every load of a clock net is read against the limit.
+# Every pin on a clock path is held to the SDC's clock limit
+# (MAX_TRANSITION_CLOCK_PS), which OpenSTA's slew check does not report for
+# them: the nineteenth pass's 54.6 ps at u_loader.parting_offset[0] never
+# showed among the violators, and the twentieth pass left 205 tree pins at
+# SS over 45 ps, the worst 66.7 ps at the leaf buffers below tap
+# clk_trunk_0100, which a check of register clock pins alone did not see.
+# So the clock network is walked from each clock's port through buffers,
+# inverters and clock gates (CLK to GCLK), every pin on it is read, and a pin
+# over the limit less half the ECO's slew margin counts as a miss, so that
+# the next route has room.
+source flow/clock_split.tcl
+
+proc clock_network_pins {} {
+  set block [ord::get_db_block]
+  set pins {}
+  set seen [dict create]
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if { $bterm != "NULL" && [$bterm getNet] != "NULL" } {
+        lappend pending [$bterm getNet]
+      }
+    }
+  }
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending net]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if { [$iterm isOutputSignal] } {
+        lappend pins $name
+        continue
+      }
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      lappend pins $name
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      set inputs 0
+      set outputs {}
+      foreach other [$inst getITerms] {
+        if { [$other isInputSignal] } {
+          incr inputs
+        } elseif { [$other isOutputSignal] && [$other getNet] != "NULL" } {
+          lappend outputs $other
+        }
+      }
+      if { [llength $outputs] == 1 && ($inputs == 1 ||
+           ([string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "CLK")) } {
+        lappend pending [[lindex $outputs 0] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+proc clock_slew_trigger {} {
+  return [expr { $::env(MAX_TRANSITION_CLOCK_PS) * (1.0 - $::env(ECO_SLEW_MARGIN) / 200.0) }]
+}
+
 proc clock_slew_violators {} {
   set pins {}
-  foreach pin [get_pins -hierarchical {*/CLK */clk */wclk */rclk}] {
-    set slew [get_property $pin slew_max]
-    if { $slew != "" && $slew > $::env(MAX_TRANSITION_CLOCK_PS) } {
-      set name [get_full_name $pin]
+  set trigger [clock_slew_trigger]
+  set worst 0.0
+  foreach name [clock_network_pins] {
+    set slew [get_property [get_pins $name] slew_max]
+    if { $slew == "" } {
+      continue
+    }
+    set worst [expr { max($worst, $slew) }]
+    if { $slew > $trigger } {
       lappend pins $name
       set ::slew_limit($name) $::env(MAX_TRANSITION_CLOCK_PS)
       set ::clock_slew_pin($name) 1
     }
   }
+  utl::info FLW 115 [format "clock network: %d pins over %.1f ps, worst %.1f ps" [llength $pins] $trigger $worst]
   return $pins
 }
 
@@ -46,9 +116,9 @@ proc pin_location { pin } {
   return [lrange [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] 1 2]
 }
 
-# A clock net keeps its tree: its driver is sized up instead, step by step,
-# until its loads are half the slew margin under the limit or the largest
-# buffer is reached. The fourth pass's ECO round left
+# A clock net whose loads all miss is first sized up at its driver, step by
+# step, until its loads are under the trigger or the largest buffer is
+# reached. The fourth pass's ECO round left
 # clknet_0_clk_trunk_0100_out, a BUFx12 driving 16 trunk buffers (32 fF),
 # at 71.7 ps on three of their inputs; its wire holds the slew up, so
 # BUFx12f gave 69.8 ps on the routed SPEF, BUFx16f 65.3 and BUFx24 63.0.
@@ -72,7 +142,7 @@ proc upsize_clock_driver { net drivers limit } {
     utl::warn FLW 111 "clock net $net is driven by $master, which is no buffer to size; its slew miss is left"
     return
   }
-  set target [expr { $limit - $::env(ECO_SLEW_MARGIN) / 2.0 }]
+  set target [clock_slew_trigger]
   foreach bigger [lrange $::buffer_drives [expr { [lsearch $::buffer_drives $drive] + 1 }] end] {
     if { [get_lib_cells -quiet */${bigger}_$flavour] == "" } {
       continue
@@ -138,6 +208,70 @@ proc split_clock_loads { net drivers pins } {
   utl::info FLW 113 [format "clock buffer %s on %s for %s at (%.2f, %.2f) um" $name $net [join $pins { }] $x $y]
 }
 
+# A clock net whose loads still miss behind its largest driver, or whose
+# missing loads include buffers or clock gates, has its loads cut into groups
+# by place (group_by_place in flow/clock_split.tcl), each behind a clock
+# buffer at its centre, so that every branch below the net gains the same
+# stage and the tree stays balanced.
+proc split_clock_groups { net drivers } {
+  if { [llength $drivers] != 1 } {
+    utl::warn FLW 111 "clock net $net has [llength $drivers] drivers, its slew miss is left"
+    return
+  }
+  set items {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+    lassign [pin_location [get_full_name $pin]] x y
+    lappend items [list $x $y [get_full_name $pin]]
+  }
+  if { [llength $items] < 2 } {
+    utl::warn FLW 116 "clock net $net has [llength $items] loads, its slew miss is left"
+    return
+  }
+  lassign [pin_location [get_full_name $drivers]] driver_x driver_y
+  set max_group [expr { [llength $items] > 8 ? ([llength $items] + 3) / 4 : ([llength $items] + 1) / 2 }]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach group [group_by_place $items $max_group] {
+    set xs 0
+    set ys 0
+    set pins {}
+    foreach item $group {
+      lassign $item x y pin
+      incr xs $x
+      incr ys $y
+      lappend pins $pin
+    }
+    set x [expr { double($xs) / [llength $group] }]
+    set y [expr { double($ys) / [llength $group] }]
+    if { [llength $group] == 1 } {
+      set x [expr { ($x + $driver_x) / 2.0 }]
+      set y [expr { ($y + $driver_y) / 2.0 }]
+    }
+    set name [free_name clock_group_slew]
+    insert_buffer -net [get_nets $net] -load_pins [get_pins $pins] -buffer_cell $::env(CLOCK_SPLIT_BUFFER) \
+      -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] -buffer_name $name -net_name ${name}_net
+    set new_net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
+    if { $new_net == "NULL" || [$new_net getName] == [[sta::sta_to_db_net [get_nets $net]] getName] } {
+      utl::error FLW 114 "clock buffer $name for $net was not inserted"
+    }
+    $new_net setSigType CLOCK
+    utl::info FLW 117 [format "clock group buffer on %s for %d loads at (%.2f, %.2f) um" $net [llength $pins] \
+                         [expr { $x / $dbu }] [expr { $y / $dbu }]]
+  }
+}
+
+proc register_clock_pin { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } {
+    return 0
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if { [[$inst getMaster] isBlock] } {
+    return 1
+  }
+  return [expr { ![string match ICG* [[$inst getMaster] getName]] && [$inst findITerm Y] == "NULL" &&
+                 [$inst findITerm GCLK] == "NULL" }]
+}
+
 proc repair_routed_slews {} {
   set loads [dict create]
   foreach name [lsort -unique [concat [slew_violators] [clock_slew_violators]]] {
@@ -146,11 +280,20 @@ proc repair_routed_slews {} {
       set pin [get_ports -quiet $name]
       set net [get_nets -quiet $name]
     } else {
+      set net [get_nets -quiet -of_objects $pin]
       if { [get_property $pin direction] != "input" } {
+        if { [info exists ::clock_slew_pin($name)] && $net != "" } {
+          # A clock driver over the limit: every load of its net counts.
+          foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set ::clock_slew_pin([get_full_name $load]) 1
+            set ::slew_limit([get_full_name $load]) $::slew_limit($name)
+            dict lappend loads [get_full_name $net] [get_full_name $load]
+          }
+          continue
+        }
         utl::warn FLW 108 "slew miss on the driver $name is left to the next repair"
         continue
       }
-      set net [get_nets -quiet -of_objects $pin]
     }
     if { $net == "" } {
       utl::warn FLW 108 "slew miss on $name has no net and is left"
@@ -162,11 +305,23 @@ proc repair_routed_slews {} {
   dict for {net pins} $loads {
     set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
     if { [[sta::sta_to_db_net [get_nets $net]] getSigType] == "CLOCK" || [info exists ::clock_slew_pin([lindex $pins 0])] } {
+      set pins [lsort -unique $pins]
       set loads_on_net [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
-      if { [llength $pins] < [llength $loads_on_net] } {
+      set sinks_only 1
+      foreach pin $pins {
+        if { ![register_clock_pin $pin] } {
+          set sinks_only 0
+        }
+      }
+      if { [llength $pins] < [llength $loads_on_net] && $sinks_only } {
         split_clock_loads $net $drivers $pins
       } else {
-        upsize_clock_driver $net $drivers $::slew_limit([lindex $pins 0])
+        if { [llength $pins] == [llength $loads_on_net] } {
+          upsize_clock_driver $net $drivers $::slew_limit([lindex $pins 0])
+        }
+        if { [worst_load_slew $net] > [clock_slew_trigger] } {
+          split_clock_groups $net $drivers
+        }
       }
       continue
     }

@@ -1,4 +1,4 @@
-# Own checks of what signoff does not measure: trunk layers, cells, scan shift, four-state reset
+# Own checks of what signoff does not measure: trunk layers, clock-path slews, cells, scan shift, four-state reset
 
 OWN_DIR      := $(BUILD_DIR)/own
 OWN_CASES    := tests/cases
@@ -7,6 +7,9 @@ OWN_OPENROAD := $(OPENROAD) -no_init -no_splash -exit
 OWN_TRUNK_CASES := $(OWN_CASES)/check_trunk_layers
 OWN_TRUNK_CHECK := LEFS="$(OWN_LEFS)" CLOCK_PORTS=clk $(OWN_OPENROAD) scripts/check_trunk_layers.tcl
 comma := ,
+OWN_SLEW_CASES := $(OWN_CASES)/check_clock_slews
+OWN_SLEW_CASE_CHECK := LEFS="$(OWN_LEFS)" LIBS="$(SYNTH_LIBS)" SDC=$(OWN_SLEW_CASES)/case.sdc PARASITICS=placement \
+  RC_SCRIPT=$(SET_RC_TCL) LIMIT_PS=45 $(OWN_OPENROAD) scripts/check_clock_slews.tcl
 
 # Newest database or netlist of each kind. When none exists the first name is
 # given, so that the check fails on a missing file.
@@ -19,13 +22,37 @@ OWN_SCAN_DESIGN  := $(call newest,$(addprefix $(FLOW_DIR)/,6_final.v 5_4_hold.od
                       4_1_stitch.odb))
 OWN_NETLIST      := $(call newest,$(FLOW_DIR)/6_final.v $(FLOW_DIR)/1_synth.v)
 
-.PHONY: check-own check-own-selftest check-own-trunk check-own-cells check-own-scan check-own-four-state
+.PHONY: check-own check-own-selftest check-own-trunk check-own-clock-slews check-own-cells check-own-scan check-own-four-state
 
 # Real build products
-check-own: check-own-trunk check-own-cells check-own-scan check-own-four-state
+check-own: check-own-trunk check-own-clock-slews check-own-cells check-own-scan check-own-four-state
 
 check-own-trunk:
 	ROUTED_DB=$(OWN_ROUTED_DB) $(OWN_OPENROAD) scripts/check_trunk_layers.tcl
+
+# Every clock-path pin against the SDC's clock limit, in both modes at SS, TT
+# and FF on the final database and its SPEF, the three corners of a mode side
+# by side. Each session's list of pins over the limit goes to $(OWN_DIR).
+OWN_FINAL_DB   := $(FLOW_DIR)/6_final.odb
+OWN_FINAL_SPEF := $(FLOW_DIR)/6_final.spef
+check-own-clock-slews:
+	@mkdir -p $(OWN_DIR); status=0; \
+	for mode in func shift; do \
+	  pids=""; \
+	  for corner in SS TT FF; do \
+	    case $$corner in SS) libs="$(SYNTH_LIBS)";; TT) libs="$(TYPICAL_LIBS)";; FF) libs="$(FAST_LIBS)";; esac; \
+	    LIBS="$$libs $(MACRO_LIBS)" DESIGN_DB=$(OWN_FINAL_DB) PARASITICS=$(OWN_FINAL_SPEF) SDC=constraints/$$mode.sdc \
+	      LIMIT_PS="$(MAX_TRANSITION_CLOCK_PS)" LABEL=$$mode/$$corner REPORT=$(OWN_DIR)/clock_slews_$${mode}_$$corner.rpt \
+	      $(OWN_OPENROAD) scripts/check_clock_slews.tcl > $(OWN_DIR)/clock_slews_$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!:$$mode/$$corner"; \
+	  done; \
+	  for item in $$pids; do \
+	    wait $${item%%:*} || status=1; \
+	    log=$(OWN_DIR)/clock_slews_$$(echo $${item#*:} | tr / _).log; \
+	    grep -E '^(clock slews|  over|PASS|FAIL)' $$log || { tail -n 20 $$log; echo "FAIL: $${item#*:}: no result in $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
 
 check-own-cells:
 	PLACED_DB=$(OWN_PLACED_DB) FLOORPLAN_DB=$(OWN_FLOORPLAN_DB) $(OWN_OPENROAD) scripts/check_cells.tcl
@@ -72,6 +99,11 @@ check-own-selftest:
 	ROUTED_DB=$(OWN_TRUNK_CASES)/gated_trunk_on_m6.def $(OWN_TRUNK_CHECK)
 	$(call expect_failure,trunk_missing_db,ROUTED_DB=$(OWN_DIR)/selftest/missing.odb \
 	  $(OWN_OPENROAD) scripts/check_trunk_layers.tcl,no such file)
+	$(call expect_failure,long_clock_net,DESIGN_DB=$(OWN_SLEW_CASES)/long_clock_net.def LABEL=long_clock_net/SS \
+	  $(OWN_SLEW_CASE_CHECK),FAIL: long_clock_net/SS: 17 clock-path pins over 45 ps)
+	DESIGN_DB=$(OWN_SLEW_CASES)/short_clock_net.def LABEL=short_clock_net/SS $(OWN_SLEW_CASE_CHECK)
+	$(call expect_failure,clock_slews_missing_db,DESIGN_DB=$(OWN_DIR)/selftest/missing.odb LABEL=missing/SS \
+	  $(OWN_SLEW_CASE_CHECK),missing/SS: no such file)
 	$(call expect_failure,slvt_heavy,PLACED_DB=$(OWN_CASES)/check_cells/slvt_heavy.def \
 	  FLOORPLAN_DB=$(OWN_CASES)/check_cells/slvt_heavy.def LEFS="$(OWN_LEFS)" \
 	  $(OWN_OPENROAD) scripts/check_cells.tcl,SLVT share 50.0% is over 28%)
