@@ -122,7 +122,11 @@ proc pin_location { pin } {
 # clknet_0_clk_trunk_0100_out, a BUFx12 driving 16 trunk buffers (32 fF),
 # at 71.7 ps on three of their inputs; its wire holds the slew up, so
 # BUFx12f gave 69.8 ps on the routed SPEF, BUFx16f 65.3 and BUFx24 63.0.
+# Clock gates are sized the same way: on the twentieth pass's tree the ICGx1
+# of bank 0's tag drove its branch's first buffer at 52.8 ps (clock stage,
+# placement estimate).
 set ::buffer_drives {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set ::gate_drives {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 proc worst_load_slew { net } {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
@@ -138,12 +142,16 @@ proc upsize_clock_driver { net drivers limit } {
   }
   set inst [get_cells -of_objects $drivers]
   set master [get_property $inst ref_name]
-  if { ![regexp {^(BUFx[0-9]+f?)_(ASAP7_.*)$} $master -> drive flavour] || [lsearch $::buffer_drives $drive] < 0 } {
-    utl::warn FLW 111 "clock net $net is driven by $master, which is no buffer to size; its slew miss is left"
+  if { [regexp {^(BUFx[0-9]+f?)_(ASAP7_.*)$} $master -> drive flavour] && [lsearch $::buffer_drives $drive] >= 0 } {
+    set drives $::buffer_drives
+  } elseif { [regexp {^(ICGx[0-9]+)_(ASAP7_.*)$} $master -> drive flavour] && [lsearch $::gate_drives $drive] >= 0 } {
+    set drives $::gate_drives
+  } else {
+    utl::warn FLW 111 "clock net $net is driven by $master, which is no buffer or clock gate to size; its slew miss is left"
     return
   }
   set target [clock_slew_trigger]
-  foreach bigger [lrange $::buffer_drives [expr { [lsearch $::buffer_drives $drive] + 1 }] end] {
+  foreach bigger [lrange $drives [expr { [lsearch $drives $drive] + 1 }] end] {
     if { [get_lib_cells -quiet */${bigger}_$flavour] == "" } {
       continue
     }
@@ -212,7 +220,9 @@ proc split_clock_loads { net drivers pins } {
 # missing loads include buffers or clock gates, has its loads cut into groups
 # by place (group_by_place in flow/clock_split.tcl), each behind a clock
 # buffer at its centre, so that every branch below the net gains the same
-# stage and the tree stays balanced.
+# stage and the tree stays balanced. A single load gets its buffer halfway
+# from the driver: at the clock stage one cloned clock gate, already at
+# its largest size, drove its subtree's first buffer at 50.4 ps.
 proc split_clock_groups { net drivers } {
   if { [llength $drivers] != 1 } {
     utl::warn FLW 111 "clock net $net has [llength $drivers] drivers, its slew miss is left"
@@ -223,8 +233,8 @@ proc split_clock_groups { net drivers } {
     lassign [pin_location [get_full_name $pin]] x y
     lappend items [list $x $y [get_full_name $pin]]
   }
-  if { [llength $items] < 2 } {
-    utl::warn FLW 116 "clock net $net has [llength $items] loads, its slew miss is left"
+  if { [llength $items] == 0 } {
+    utl::warn FLW 116 "clock net $net has no loads, its slew miss is left"
     return
   }
   lassign [pin_location [get_full_name $drivers]] driver_x driver_y
@@ -319,7 +329,10 @@ proc repair_routed_slews {} {
         if { [llength $pins] == [llength $loads_on_net] } {
           upsize_clock_driver $net $drivers $::slew_limit([lindex $pins 0])
         }
-        if { [worst_load_slew $net] > [clock_slew_trigger] } {
+        # A single load, a macro clock pin say, takes a stage only over the
+        # limit itself, since the stage moves its arrival.
+        set worst [worst_load_slew $net]
+        if { $worst > [clock_slew_trigger] && ([llength $loads_on_net] > 1 || $worst > $::env(MAX_TRANSITION_CLOCK_PS)) } {
           split_clock_groups $net $drivers
         }
       }
