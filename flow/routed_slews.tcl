@@ -122,7 +122,7 @@ proc pin_location { pin } {
 # clknet_0_clk_trunk_0100_out, a BUFx12 driving 16 trunk buffers (32 fF),
 # at 71.7 ps on three of their inputs; its wire holds the slew up, so
 # BUFx12f gave 69.8 ps on the routed SPEF, BUFx16f 65.3 and BUFx24 63.0.
-# Clock gates are sized the same way: on the twentieth pass's tree the ICGx1
+# Clock gates are sized the same way: on the twenty-first pass's tree the ICGx1
 # of bank 0's tag drove its branch's first buffer at 52.8 ps (clock stage,
 # placement estimate).
 set ::buffer_drives {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
