@@ -826,9 +826,13 @@ applies the grade to the installed kit at build time, and it only tightens.
    * - maximum transition, data nets
      - 70 ps
      - electrical check
-   * - maximum transition, clock nets, at all corners
+   * - maximum transition, every pin on a clock path (tree buffers, clock
+       gates, register and macro clock pins), at all corners in both modes
      - 45 ps
-     - electrical check, grade check
+     - grade check; our clock-slew script on the final database
+       (``make check-own-clock-slews``), since the sign-off command's
+       electrical check does not read the SDC's clock-path limit at the
+       tree's pins
    * - clock trunk wire length on M5 to M7
      - at least 95%
      - our trunk layer script on the routed database
@@ -1000,6 +1004,22 @@ input nets, come up to 100 ps after the taps; so that step is written but
 off until the gated branches are faster (clock-stage trials in
 ``runs/backend-4.rst``).
 
+Every pin on a clock path is held to the SDC's 45 ps. After the builder,
+each clock net whose loads read more than 38.25 ps at SS on placement
+estimates (the limit less the repair's 15% margin) is split, and global
+routing does it again on its own estimates: the loads over the limit get a
+buffer at their centre, and where every load of a net is over, the loads
+are cut into groups by place, each behind a buffer, so that every branch
+below the net gains the same stage. Our own trunk buffers are never split
+off; one whose input is slow gets a repeater, which the tap balance evens
+out. On the routed parasitics the ECO stage and each hold round walk every
+clock's network from its port through buffers, inverters and clock gates
+and read each pin against 40.5 ps (the limit less half the ECO's 20%
+slew margin): a net whose missing loads are registers alone gets a buffer
+halfway to them, and any other first has its driver sized up (buffers up to
+BUFx24, clock gates up to ICGx5) and then its loads grouped as above. A
+single load, a macro clock pin say, takes a stage only over 45 ps itself.
+
 The clock stage balances on placement estimates, and the route moves the
 arrivals: the global route stage's repeaters on long clock nets add a stage
 to some branches, and routed wire differs from the estimate. On the fifth
@@ -1077,7 +1097,7 @@ macro clock lead            50 to 70 ps at SS,    read path margin, SRAM
 ``cfg_clk`` mean arrival    within 25 ps of       synchronous pair with
                             ``clk``'s             ``clk``
 ``mem_clk`` skew            60 ps at SS           5% of 1,250 ps
-register clock pin slew     45 ps at every corner grade (SDC)
+clock-path pin slew         45 ps at every corner grade (SDC)
 trunk wire on M5 to M7      at least 95%          grade, our trunk script
 =========================== ===================== ==========================
 
