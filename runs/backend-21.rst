@@ -1,0 +1,115 @@
+Twenty-first pass: clock nets held to the clock limit on every clock-path pin, from an empty build folder
+======================================================================================================
+
+A sign-off run of 8af1cad (the twentieth pass's layout) from a clean
+checkout read 205 pins on clock paths over the SDC's 45 ps at SS in each
+mode, the worst 66.7 ps at ``clkbuf_leaf_14_clk_trunk_0100_out/A`` and
+``clkbuf_leaf_15_clk_trunk_0100_out/A``, 40 at TT and 32 at FF (60.7 ps at
+worst). The sign-off command's electrical check passes them, because it
+does not read the SDC's clock-path limit at the tree's pins. Two causes
+were found in the flow:
+
+* the clock stage and global routing split clock nets whose loads read over
+  ``CLOCK_SPLIT_SLEW`` = 70 ps, the data limit, not the 45 ps clock limit;
+  and the builder's buffers named after a tap net
+  (``clkbuf_*_clk_trunk_0100_out``) matched the pattern of our own trunk
+  buffers, so they could only get repeaters one by one;
+* the routed slew repair of the ECO stage and the hold rounds read register
+  and macro clock pins only, so a tree buffer's input or a clock gate's
+  output over 45 ps was never seen.
+
+The RTL is unchanged. The flow changes (0bb2b89, 63ec63e, 11dc9d5):
+the split limit is the clock limit less the repair's 15% margin (38.25 ps
+at SS, placement and global-route estimates), and a net whose loads are
+all over has its loads cut into groups by place, each behind a buffer; the
+routed repair walks every clock's network from its port and reads every
+pin against 40.5 ps (the limit less half the ECO's 20% slew margin), sizes
+buffers and clock gates (up to ``ICGx5``), groups the loads of a net that
+still misses, and gives a single load over 45 ps a buffer halfway. Our own
+check ``make check-own-clock-slews`` (63ec63e) reads every pin of
+OpenSTA's clock network on a database and its SPEF, with each mode's SDC at
+SS, TT and FF. Its selftest fails on ``long_clock_net.def`` (17 pins over
+45 ps), passes on ``short_clock_net.def`` and fails on a missing database.
+
+How it was run
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder on a
+new machine (15 cores of a 2.0 GHz Xeon, 47 GB), started at 8af1cad. The
+clock-split change (0bb2b89) was pulled into the checkout during
+placement, before the clock stage began, and the routed repair (63ec63e,
+11dc9d5, 2f659c0) before the ECO stage began, so every stage from the clock
+stage on ran on the committed flow. Stage times are about 1.5 to 2.3 times
+the twentieth pass's on this machine; CI ran beside global and detailed
+routing for an hour.
+
+======================== ========== ====================================
+Stage                    time       figures
+======================== ========== ====================================
+synthesis                237 s      56,615 cells, 7,270 um2 (as the
+                                    twentieth pass)
+floorplan                4 s        die 203.04 x 146.88 um (29,823
+                                    um2), cells and macros 15,967.1 um2
+global placement         1,043 s
+detailed placement       328 s      setup +2.4 ps, hold +17.0 ps
+clock stage              2,682 s    58 and 7 clock nets split in two
+                                    rounds; ``clk`` skew 88.4 ps at SS,
+                                    52.5 at FF; 72,411 cells
+global route             2,236 s    17 clock nets split; ``clk`` skew
+                                    116.3 ps at SS, 66.3 at FF; setup
+                                    and hold met after repair
+detailed route           4,701 s    0 violations, 27.1 GB
+ECO stage                1,407 s    132 failing endpoints and 35 slew
+                                    misses before it; the trim put in
+                                    59 stages and read 56.0 ps of skew
+                                    on its model; 9 clock-path pins
+                                    over 40.5 ps, worst 79.7 ps
+ECO route                5,549 s    0 violations, 27.2 GB; no
+                                    clock-path pin over 45 ps (worst
+                                    44.8 ps at SS)
+======================== ========== ====================================
+
+What the run found
+------------------
+
+The clock stage's split now acts on the tree: 58 nets in its first round
+and 7 in its second (none at 70 ps on the twentieth pass's tree, whose
+worst clock-path pin on the estimates was under the data limit), and
+global routing split 17 more. The ``clk`` tree came out with 88.4 ps of
+skew at SS at the clock stage (104.1 on the twentieth pass) and 116.3 ps
+after global routing (143.3).
+
+Our own check on the first route (``5_2_route.odb`` with its SPEF, before
+the ECO stage's repair): 12,739 pins on clock paths, 5 over 45 ps at SS in
+each mode and 1 at TT and FF. The worst was the clock pin of
+``u_bank0.u_way0`` (79.7 ps at SS, 74.0 at TT, 71.1 at FF), fed over a long
+wire by its own macro clock buffer, then two ``ICGx1`` outputs and the
+first buffers behind them (45.1 to 45.9 ps). The twentieth pass's layout
+had 205 at SS.
+
+The ECO stage's routed repair found 9 clock-path pins over 40.5 ps (worst
+79.7 ps). It sized the two clock gates from ``ICGx1`` to ``ICGx2`` (25.4
+and 25.3 ps at their loads on the first route's parasitics), sized
+``macro_clock_buffer_7`` up to ``BUFx24`` (74.1 ps, wire-bound) and then
+put a clock buffer halfway to the macro pin, and sized
+``macro_clock_buffer_8`` to ``BUFx16f`` (38.2 ps).
+
+Our own check on the ECO route (``5_3_eco.odb`` with its SPEF): 12,859
+pins on clock paths and none over 45 ps at any corner in either mode. The
+worst were 44.77 ps at SS and 37.11 ps at TT at ``clock_split_938787/A``
+(the input of a buffer that the clock stage's split put in; 43.96 ps on
+the clock stage's estimates) and 34.74 ps at FF at the clock pin of
+``u_bank0.u_tag``. Each mode read the same figures. That pin is 0.2 ps
+under the limit and over the hold rounds' 40.5 ps trigger, so the hold
+ECO reads it again on its own route's parasitics.
+
+What was not done
+-----------------
+
+When this record was written the hold ECO had begun; the hold route, the
+last hold round and its route, the final stage, the views and the sign-off
+had not run. So whether the final database meets 45 ps on every clock-path
+pin is not known, and this pass gives no setup, hold, skew, macro lead,
+cell count or trunk figure at the end; the README keeps the twentieth
+pass's. The clock stage's new splits add buffers to the tree, and their
+effect on hold cells and trunk share has not been measured.

@@ -11,9 +11,25 @@ long-life grade's derates, with eight SRAM macros, on a 203.04 x 146.88 um die (
 
 ![Routed layout: macros, cell density, clock trunks and power straps](runs/routed.png)
 
-`make signoff` from an empty build folder lays out the RTL and flow of
-commit 070b965, and signs off with the testbench of dc56091: the twentieth
-pass (`runs/backend-20.rst`, figures in `runs/signoff.csv`). Since version
+The last complete pass is the twentieth: `make signoff` from an empty
+build folder laid out the RTL and flow of commit 070b965 and signed off
+with the testbench of dc56091 (`runs/backend-20.rst`, figures in
+`runs/signoff.csv`). Its clock-path transitions fail: a sign-off run of
+8af1cad from a clean checkout read 205 pins on clock paths over the SDC's
+45 ps at SS in each mode (worst 66.7 ps, the inputs of leaf buffers below
+tap `clk_trunk_0100`), 40 at TT and 32 at FF, which the sign-off command's
+electrical check does not report. The flow now splits clock nets at that
+limit and repairs every clock-path pin on the routed parasitics, and our
+own check `make check-own-clock-slews` reads every clock-path pin of the
+final database. The twenty-first pass, `make signoff` from an empty build
+folder at 8af1cad with the flow of 2f659c0, had not reached its final
+stage when this README was written (`runs/backend-21.rst`): on its first
+route our own check read 5 clock-path pins over 45 ps at SS in each mode
+and 1 at TT and FF (worst 79.7 ps, a macro clock pin), and after the ECO
+stage's repair and route none at any corner in either mode (worst 44.8 ps
+at SS, 37.1 at TT, 34.7 at FF). Its sign-off has not run, so every other
+figure below is the twentieth pass's, with the flow of 070b965. Since
+version
 1.6 the RTL carries these mends. The core's reset passes three flip-flops
 after its two-stage synchronizer, and the AXI4-Lite slave decides on the
 AND of the second stage and those three. So it reads no first stage, it
@@ -76,6 +92,7 @@ dc56091.
 | hold at SS, TT and FF | 0 | -0.045 ps at FF in shift mode, one endpoint from `cfg_rst_n` (open); met elsewhere | sign-off slack |
 | data transition | at most 70 ps | met at every corner | sign-off electrical |
 | clock transition at register pins | at most 45 ps | met at all 9,712 register pins | sign-off clocks |
+| clock transition, every pin on a clock path, both modes, SS, TT and FF | at most 45 ps | 205 pins over at SS in each mode (worst 66.7 ps), 40 at TT, 32 at FF (fails; run of 8af1cad's checkout); twenty-first pass: none over after the ECO route (worst 44.8 ps at SS, 37.1 at TT, 34.7 at FF), 5 at SS on the first route; its final database not yet measured | `make check-own-clock-slews` |
 | `clk` skew at SS / FF | 60 / 40 ps (specification) | 84.4 / 57.7 ps at the flip-flops (open) | `final_clocks.rpt` (our clock report) |
 | macro clock lead | 50 to 70 ps at SS, at least 30 at FF (specification) | 41.9 to 82.1 ps at SS, 20.3 to 50.6 ps at FF (open) | `final_clocks.rpt` |
 | SLVT share | at most 28% | 7.3% | `make check-own-cells` |
@@ -129,16 +146,14 @@ views are abstract and typical-only.
   slot over at L5 of a byte, so the slot issues without a gap. With 10, 16
   and 64 contexts the bench reads 2,000 bytes per kcycle (1,989 and 1,985
   with 16 and 64 before the mend).
-- Data and clock transitions after the hold rounds: each hold round now
-  repairs slews on its route's parasitics before its timing repair and
-  again after its delay cells, reads every register and macro clock pin
-  against 45 ps (OpenSTA did not report the nineteenth pass's 54.6 ps
-  clock pin among its violators), and gives a far clock load a clock
-  buffer of its own. Sign-off's electrical and clocks find no transition
-  over its limit on the twentieth pass (the nineteenth had one data pin at
-  82.2 ps and one clock pin at 48.5 ps). The last hold round runs its
-  route after its repair, and nothing reads slews after that route apart
-  from sign-off.
+- Data transitions and register clock pins after the hold rounds: each
+  hold round repairs slews on its route's parasitics before its timing
+  repair and again after its delay cells. Sign-off's electrical and clocks
+  find no data pin over 70 ps and no register clock pin over 45 ps on the
+  twentieth pass (the nineteenth had one data pin at 82.2 ps and one clock
+  pin at 48.5 ps). The last hold round runs its route after its repair,
+  and nothing reads slews after that route apart from sign-off and our
+  clock-slew check.
 - The die area and crossings after the mends: the die (29,823 um2) is
   inside the locked 29,900 um2 on the twentieth pass, with the spill
   guards written as vectors so that the 8-entry netlist keeps its outline
@@ -237,6 +252,26 @@ mends; they hold on the nineteenth unless Open says otherwise.
 
 ## Open
 
+- Clock-path transitions (known issues, by the sign-off items' names;
+  run of 8af1cad from a clean checkout, that is the twentieth pass's
+  layout):
+  `dfa_engine:electrical:slew/func/SS` 205 pins over 45 ps, worst
+  `clkbuf_leaf_14_clk_trunk_0100_out/A` 66.7 ps;
+  `dfa_engine:electrical:slew/func/TT` 40 pins, worst 60.7 ps;
+  `dfa_engine:electrical:slew/func/FF` 32 pins, worst 60.7 ps;
+  `dfa_engine:electrical:slew/shift/SS` 205 pins, worst 66.7 ps; and two
+  more items of the electrical check that the report did not name. All are
+  over the SDC's limit on clock paths, which the sign-off command passes.
+  The clock stage's split and the routed repair work to the clock limit on
+  every clock-path pin (specification, section Clock tree), and `make
+  check-own-clock-slews` reads every such pin in both modes at SS, TT and
+  FF; it fails on its bad case (`tests/cases/check_clock_slews`). On the
+  twenty-first pass our check read 5 pins over 45 ps at SS and 1 at TT and
+  FF on the first route (worst 79.7 ps, the clock pin of `u_bank0.u_way0`), and none
+  at any corner in either mode after the ECO stage's repair and route
+  (worst 44.8 ps at SS on `clock_split_938787/A`, 37.1 at TT, 34.7 at FF).
+  Whether the final database meets 45 ps is not yet known, because that
+  pass's final stage has not run.
 - Independent misses at 24 entries: `make bench`'s run `+depth=24
   +test=leaf_miss` reads 1,481 bytes per kcycle against 1,600 and fails
   (1,432 with one spill guard). On this case version 1.6, before any guard,
@@ -385,7 +420,8 @@ Other targets:
 | `make check-views` | reads every view back and sees three bad views fail |
 | `make views-table` | the Liberty spot check against our own timing (`runs/views.rst`) |
 | `make check-grade` | holds the SDC to the grade and sees a bad SDC fail |
-| `make check-own` | our own checks: clock-trunk layers, SLVT share and cell count, scan shift, four-state reset |
+| `make check-own` | our own checks: clock-trunk layers, clock-path slews, SLVT share and cell count, scan shift, four-state reset |
+| `make check-own-clock-slews` | every pin on a clock path (OpenSTA's clock network) on the final database and SPEF against the SDC's 45 ps, in both modes at SS, TT and FF |
 | `make signoff` | every stage to GDS and the views, then `signoff run` and our own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make power-sources` | sign-off's bump feed points from the power grid (`signoff/power_sources.toml`) |
 
@@ -395,6 +431,7 @@ Build products go to `build/`, which is never committed.
 
 The installed `signoff` command is the sign-off. Only its `SIGNOFF PASS` on a
 full run, with our own checks passing, signs the block off. The block is not
-signed off yet, because our trunk check fails. Open items stand
+signed off yet, because our trunk check fails and the twentieth pass's
+clock-path transitions miss 45 ps (see Open). Open items stand
 in `signoff/pending` with their figures. The block is flat, so the sign-off
 timing is the flat timing.
