@@ -374,9 +374,11 @@ mends; they hold on the nineteenth unless Open says otherwise.
   held in reset, and the reset lasts at least three cycles, so no input
   within the interface's rules catches it (scenario `staged_reset` reaches
   that state and passes with the mutant).
-- CI (`make ci`): in a fresh clone at commit dc56091 all 9 steps passed
-  with an empty HOME in 39 minutes (also at e5d9292). Later commits change
-  records and documents only.
+- CI (`make ci`): in a fresh clone at commit 2f659c0 all 9 steps passed
+  with an empty HOME in 63 minutes, beside the twenty-first pass's routes
+  on this machine (39 minutes at dc56091 on the last one), the clock-slew
+  check's selftest among them. Later commits change records and documents
+  only.
 
 ## Documents
 
