@@ -103,10 +103,17 @@ the clock stage's estimates) and 34.74 ps at FF at the clock pin of
 under the limit and over the hold rounds' 40.5 ps trigger, so the hold
 ECO reads it again on its own route's parasitics.
 
+The hold ECO's repair session, after its trim (39 clock tree edits, 81.6
+ps of ``clk`` skew before and 52.7 ps after on its model), read 3
+clock-path pins over 40.5 ps (worst 43.8 ps) and sized
+``macro_clock_buffer_8`` from ``BUFx16f`` to ``BUFx24`` (40.1 ps at its
+loads); no clock buffer was put in. Its route had not finished when this
+record was written.
+
 What was not done
 -----------------
 
-When this record was written the hold ECO had begun; the hold route, the
+When this record was written the hold route was running; the
 last hold round and its route, the final stage, the views and the sign-off
 had not run. So whether the final database meets 45 ps on every clock-path
 pin is not known, and this pass gives no setup, hold, skew, macro lead,
