@@ -107,15 +107,15 @@ The hold ECO's repair session, after its trim (39 clock tree edits, 81.6
 ps of ``clk`` skew before and 52.7 ps after on its model), read 3
 clock-path pins over 40.5 ps (worst 43.8 ps) and sized
 ``macro_clock_buffer_8`` from ``BUFx16f`` to ``BUFx24`` (40.1 ps at its
-loads); no clock buffer was put in. Its route had not finished when this
-record was written.
+loads); no clock buffer was put in. Its setup and hold repair was running
+when this record was written.
 
 What was not done
 -----------------
 
-When this record was written the hold route was running; the
-last hold round and its route, the final stage, the views and the sign-off
-had not run. So whether the final database meets 45 ps on every clock-path
+When this record was written the hold ECO's repair session was running;
+the hold route, the last hold round and its route, the final stage, the
+views and the sign-off had not run. So whether the final database meets 45 ps on every clock-path
 pin is not known, and this pass gives no setup, hold, skew, macro lead,
 cell count or trunk figure at the end; the README keeps the twentieth
 pass's. The clock stage's new splits add buffers to the tree, and their
