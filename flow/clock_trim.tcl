@@ -462,8 +462,52 @@ proc trim_pin_set { net } {
   return [lsort $pins]
 }
 
-# Changed nets, by name without escapes: {old_pin new_pin master} for a swap,
-# "keep" or "drop"
+# Swapped pins
+# The trim puts each stage beside the branch input that it takes over, so a
+# net that lost as many pins as it gained had each lost pin taken by a stage
+# next to it. Each lost pin is paired with the nearest gained pin, and the
+# net keeps its routed record with the pins renamed, where every pair lies
+# within TRIM_SWAP_DISTANCE um; otherwise the net is estimated from
+# placement ("drop"). On the twenty-first pass the ECO trim dropped the nets
+# where it put two to four stages (8 nets), and the placement estimate read
+# the SS slew at the loads of clk_trunk_110's 78 um net as 9.8 ps against
+# 23.3 ps on the ECO route, which left the branches below them up to 33 ps
+# later after the route than the trim's model had them.
+set ::TRIM_SWAP_DISTANCE 5.0
+proc trim_pair_swaps { lost gained } {
+  set block [ord::get_db_block]
+  set limit [expr { $::TRIM_SWAP_DISTANCE * [$block getDbUnitsPerMicron] }]
+  set free $gained
+  set swaps {}
+  foreach pin $lost {
+    set old_inst [$block findInst [file dirname $pin]]
+    if { $old_inst == "NULL" } {
+      return drop
+    }
+    lassign [$old_inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach candidate $free {
+      set inst [$block findInst [file dirname $candidate]]
+      lassign [$inst getLocation] cx cy
+      set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+      if { $best == "" || $distance < $best_distance } {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if { $best_distance > $limit } {
+      return drop
+    }
+    set free [lsearch -all -inline -not -exact $free $best]
+    set inst [$block findInst [file dirname $best]]
+    lappend swaps [list $pin $best [[$inst getMaster] getName]]
+  }
+  return $swaps
+}
+
+# Changed nets, by name without escapes: a list of {old_pin new_pin master}
+# swaps, "keep" or "drop"
 proc trim_changed_nets {} {
   set block [ord::get_db_block]
   set changed [dict create]
@@ -490,11 +534,10 @@ proc trim_changed_nets {} {
       }
     }
     set key [string map {\\ {}} $name]
-    if { [llength $lost] == 1 && [llength $gained] == 1 } {
-      set inst [$block findInst [file dirname [lindex $gained 0]]]
-      dict set changed $key [list [lindex $lost 0] [lindex $gained 0] [[$inst getMaster] getName]]
-    } elseif { [llength $lost] == 0 || [llength $gained] == 0 } {
+    if { [llength $lost] == 0 || [llength $gained] == 0 } {
       dict set changed $key keep
+    } elseif { [llength $lost] == [llength $gained] } {
+      dict set changed $key [trim_pair_swaps $lost $gained]
     } else {
       dict set changed $key drop
     }
@@ -528,21 +571,26 @@ proc trim_filter_spef { spef changed out } {
     }
     if { $mode == "swap" } {
       if { [string trim $line] == "*END" } {
-        if { $swapped == 0 } {
-          utl::error FLW 140 "the SPEF record of [dict get $nets $key] has no pin $from"
+        dict for {from seen} $swapped {
+          if { $seen == 0 } {
+            utl::error FLW 140 "the SPEF record of [dict get $nets $key] has no pin $from"
+          }
         }
         set mode copy
       } else {
         set words [split $line " "]
-        set index [lsearch -exact $words $from]
-        if { $index >= 0 } {
-          set words [lreplace $words $index $index $to]
-          if { [lindex $words 0] == "*I" && [lindex $words 3] == "*D" } {
-            set words [lreplace $words 4 4 $master]
+        foreach {from target} $swap_map {
+          set index [lsearch -exact $words $from]
+          if { $index >= 0 } {
+            lassign $target to master
+            set words [lreplace $words $index $index $to]
+            if { [lindex $words 0] == "*I" && [lindex $words 3] == "*D" } {
+              set words [lreplace $words 4 4 $master]
+            }
+            dict incr swapped $from
           }
-          set line [join $words " "]
-          incr swapped
         }
+        set line [join $words " "]
       }
     } elseif { [string match {\*D_NET *} $line] } {
       set key [lindex [split $line] 1]
@@ -557,10 +605,14 @@ proc trim_filter_spef { spef changed out } {
         } elseif { $action == "keep" } {
           dict incr counts keep
         } else {
-          lassign $action old_pin new_pin master
-          set from [trim_spef_pin $old_pin $names]
-          set to [trim_spef_pin $new_pin $names]
-          set swapped 0
+          set swap_map {}
+          set swapped [dict create]
+          foreach item $action {
+            lassign $item old_pin new_pin master
+            set from [trim_spef_pin $old_pin $names]
+            lappend swap_map $from [list [trim_spef_pin $new_pin $names] $master]
+            dict set swapped $from 0
+          }
           set mode swap
           dict incr counts swap
         }

@@ -456,6 +456,27 @@ if { [llength $pending] > 0 } {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Trim
+# The tap and gate balances above move a branch by whole stages, judged on
+# its mean, and the split puts a level under some of a tap's leaf buffers
+# and not under others. On the twenty-first pass's clock stage the taps'
+# means then lay from 373.5 to 411.1 ps at SS, the registers behind the
+# gates under clk_trunk_000 from 354.7 to 423.4 ps, and the registers from
+# 354.7 to 443.1 ps (88.4 ps of skew). The routed stages' trim
+# (clock_trim.tcl) therefore runs here too, on placement estimates, with the
+# ECO's window and rounds: it brings each branch's earliest register to
+# within ECO_SKEW_WINDOW of the latest and the macros to their lead.
+source flow/clock_trim.tcl
+proc trim_reload_parasitics { spef } {
+  estimate_parasitics -placement
+}
+foreach {clock_name port} $::env(ECO_TRIM_CLOCKS) {
+  trim_clock_skew $clock_name $port $::env(ECO_SKEW_WINDOW) ""
+}
+trim_remove_emptied
+detailed_placement
+estimate_parasitics -placement
 report_clock_tree cts_clocks_before_repair.rpt
 
 # Repair at SS and FF
