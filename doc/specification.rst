@@ -1004,6 +1004,15 @@ input nets, come up to 100 ps after the taps; so that step is written but
 off until the gated branches are faster (clock-stage trials in
 ``runs/backend-4.rst``).
 
+The tap and gate balances move a branch by whole stages, judged on its
+mean, and the split below puts a level under some of a tap's leaf buffers
+and not under others, so the clock stage ends with the routed stages' trim
+(below) on placement estimates, with the same window and rounds. On the
+twenty-second pass it took ``clk`` from 88.4 to 61.3 ps of skew at SS on
+the estimates, with 24 stages and 45 flip-flops moved to other leaf nets,
+and the clock stage ended at 62.5 ps at SS and 35.5 ps at FF (88.4 and
+52.5 ps on the twenty-first pass, without the trim).
+
 Every pin on a clock path is held to the SDC's 45 ps. After the builder,
 each clock net whose loads read more than 38.25 ps at SS on placement
 estimates (the limit less the repair's 15% margin) is split, and global
@@ -1034,8 +1043,10 @@ buffer. A stage adds about 30 ps, so a branch short of the window by less
 than half a stage keeps its place; the 15 ps between the window and the
 budget is for that and for the route after the ECO. The ECO's repairs then
 mend the paths whose clocks moved. They judge them on the routed SPEF, in
-which a net that a stage split keeps its wire with the stage's input in the
-old load's place: with the old record as it was, branches behind stages read
+which a net that stages split keeps its wire with each stage's input in the
+place of the load beside it, however many of its loads took a stage (a net
+whose lost and gained pins cannot be paired within 5 um is estimated from
+placement): with the old record as it was, branches behind stages read
 early and a hold path into one missed by 14 ps after the route
 (``runs/backend-6.rst``). That model still reads some branches late: the ECO
 route lays each split net along new guides, and on the sixth pass the first
