@@ -205,8 +205,17 @@ views-table:
 	VIEWS_TABLE=runs/views.rst VIEWS_SOURCE="$(VIEWS_SOURCE)" VIEW_CORNERS="$(VIEW_CORNERS)" SPOT_DIR=$(SPOT_DIR) \
 	  tclsh scripts/liberty_spot_check.tcl
 
+# Clock arrivals at SS of every register of ARRIVALS_CLOCK (clk by default) on
+# ARRIVALS_DB, with ARRIVALS_SPEF if given, each with its clock path, into
+# ARRIVALS_OUT: a report for finding the branches that set the skew.
+ARRIVALS_DIR := $(BACKEND_DIR)/clock_arrivals
+clock-arrivals: $(BUILD_DIR)/grade/grade.sdc
+	@mkdir -p $(ARRIVALS_DIR)
+	REPORT_DIR=$(ARRIVALS_DIR) ARRIVALS_DB=$(ARRIVALS_DB) ARRIVALS_SPEF=$(ARRIVALS_SPEF) ARRIVALS_OUT=$(ARRIVALS_OUT) \
+	  ARRIVALS_CLOCK=$(ARRIVALS_CLOCK) $(OPENROAD) -no_init -no_splash -exit scripts/clock_arrivals.tcl
+
 # Targets
-.PHONY: stitch cts route_global route eco hold-eco hold-last final views signoff check-views views-table
+.PHONY: stitch cts route_global route eco hold-eco hold-last final views signoff check-views views-table clock-arrivals
 stitch: $(BACKEND_DIR)/4_1_stitch.odb
 cts: $(BACKEND_DIR)/4_2_cts.odb
 route_global: $(BACKEND_DIR)/5_1_route_global.odb

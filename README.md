@@ -421,6 +421,7 @@ Other targets:
 | `make views` | the hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
 | `make check-views` | reads every view back and sees three bad views fail |
 | `make views-table` | the Liberty spot check against our own timing (`runs/views.rst`) |
+| `make clock-arrivals ARRIVALS_DB=... [ARRIVALS_SPEF=...] ARRIVALS_OUT=...` | every `clk` register's arrival at SS with its clock path, on a database with its SPEF or placement estimates: a report for finding the branches that set the skew |
 | `make check-grade` | holds the SDC to the grade and sees a bad SDC fail |
 | `make check-own` | our own checks: clock-trunk layers, clock-path slews, SLVT share and cell count, scan shift, four-state reset |
 | `make check-own-clock-slews` | every pin on a clock path (OpenSTA's clock network) on the final database and SPEF against the SDC's 45 ps, in both modes at SS, TT and FF |
