@@ -43,6 +43,21 @@ stage on ran on the committed flow. Stage times are about 1.5 to 2.3 times
 the twentieth pass's on this machine; CI ran beside global and detailed
 routing for an hour.
 
+The session that ran it ended during the hold ECO's repair, and the next
+one went on in the same build folder at fb713b5 (records and documents
+since 2f659c0). The make that started the pass had read the makefiles of
+8af1cad, whose stage stamps did not yet list the clock limit and the split
+buffer among their settings, so the new listing marked the clock stage,
+global routing and the ECO stage as changed, although their scripts (by
+hash, in the stamps) and setting values were those that they had run
+with. A first restart began the clock stage again and was stopped within a
+minute, before it wrote a database, but its log replaced the clock stage's
+own (``4_2_cts.log``); the stamps were then rewritten, the finished stages'
+files dated after them in stage order, and ``make signoff
+SIGNOFF_FLAGS=--record`` went on at the hold ECO. From the hold route on,
+the twenty-second pass's clock stage and global routing ran beside it on
+the same cores.
+
 ======================== ========== ====================================
 Stage                    time       figures
 ======================== ========== ====================================
@@ -67,6 +82,22 @@ ECO stage                1,407 s    132 failing endpoints and 35 slew
 ECO route                5,549 s    0 violations, 27.2 GB; no
                                     clock-path pin over 45 ps (worst
                                     44.8 ps at SS)
+hold ECO                 2,358 s    the trim read 81.6 ps of skew and
+                                    left 52.7 ps on its model (37
+                                    stages); 3 clock-path pins over
+                                    40.5 ps (worst 43.8 ps), one macro
+                                    clock buffer sized; 34 endpoints
+                                    under 5 ps of setup, 657 under 11
+                                    ps of hold, 708 hold buffers
+hold route               6,520 s    ``clk`` 435.3 to 501.0 ps at SS
+                                    (65.7 ps of skew, ``make
+                                    clock-arrivals``)
+last hold round          581 s      setup -6.8 ps at SS on 6 endpoints
+                                    and hold -2.4 ps at FF on 1 before
+                                    it; 18 endpoints under 5 ps of
+                                    setup, 159 under 11 ps of hold, 155
+                                    hold buffers; 2 clock-path pins over
+                                    40.5 ps (worst 43.7 ps)
 ======================== ========== ====================================
 
 What the run found
