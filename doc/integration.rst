@@ -4,7 +4,7 @@ dfa_engine integration notes
 The dfa_engine is delivered as one flat hard block on ASAP7, designed for
 850 MHz in the SS corner (0.63 V, 100 C) with the long-life grade's derates.
 It contains its eight SRAM macros, a power grid up to M9 and the clock trees
-of its three clocks. The die is 203.04 x 146.88 um, sized at 56% starting
+of its three clocks. The die is 203.04 x 146.88 um (29,823 um2 on the twenty-first pass), sized at 56% starting
 utilization (specification, section Area and floorplan). Ports and cycle rules are given in the interface document
 (dfa_engine interface), and the design in the specification.
 
@@ -83,15 +83,16 @@ others. In scan shift all three clock ports run at 100 MHz.
 
 Port budgets count from the mean arrival of each clock at the block's
 registers, so the chip balances its trees to that arrival. On the
-twentieth pass's final layout (``make signoff`` at 070b965's RTL and flow,
-its clock report ``final_clocks.rpt``) the mean arrivals are:
+twenty-first pass's final layout (``make signoff`` with 8af1cad's RTL and
+the flow of 2f659c0, its clock report ``final_clocks.rpt``) the mean
+arrivals are:
 
 =========== ======= =======
 clock       SS (ps) FF (ps)
 =========== ======= =======
-``clk``     455.6   275.1
-``cfg_clk`` 344.7   199.4
-``mem_clk`` 228.3   138.6
+``clk``     460.1   276.0
+``cfg_clk`` 364.5   211.5
+``mem_clk`` 248.1   149.2
 =========== ======= =======
 
 Scan and test

@@ -98,6 +98,10 @@ last hold round          581 s      setup -6.8 ps at SS on 6 endpoints
                                     setup, 159 under 11 ps of hold, 155
                                     hold buffers; 2 clock-path pins over
                                     40.5 ps (worst 43.7 ps)
+last hold route          5,754 s    0 violations, 27.6 GB
+final stage              380 s      setup -2.5 ps at SS on 1 endpoint
+                                    (the stage report), hold met;
+                                    ``clk`` skew 63.4 / 43.3 ps
 ======================== ========== ====================================
 
 What the run found
@@ -134,20 +138,78 @@ the clock stage's estimates) and 34.74 ps at FF at the clock pin of
 under the limit and over the hold rounds' 40.5 ps trigger, so the hold
 ECO reads it again on its own route's parasitics.
 
-The hold ECO's repair session, after its trim (39 clock tree edits, 81.6
-ps of ``clk`` skew before and 52.7 ps after on its model), read 3
-clock-path pins over 40.5 ps (worst 43.8 ps) and sized
-``macro_clock_buffer_8`` from ``BUFx16f`` to ``BUFx24`` (40.1 ps at its
-loads); no clock buffer was put in. Its setup and hold repair was running
-when this record was written.
+The hold ECO's repair session, after its trim (37 stages, 81.6 ps of
+``clk`` skew before and 52.7 ps after on its model), read 3 clock-path
+pins over 40.5 ps (worst 43.8 ps) and sized ``macro_clock_buffer_8`` from
+``BUFx16f`` to ``BUFx24`` (40.1 ps at its loads); no clock buffer was put
+in. Its route gave 65.7 ps of skew at SS (``make clock-arrivals`` on the
+hold route's database and SPEF): the latest registers, behind
+``u_slots.slots[9]``'s word gate and a stage that this trim put before it,
+came at 501.0 ps, against 481.9 ps for the latest on the trim's model. The
+trim had estimated 8 of the nets that it changed from placement, those
+where it put two or more stages, as the ECO stage's had; on the ECO route
+that made the model up to 33 ps early (``runs/backend-22.rst``).
+
+The last hold round read setup -6.8 ps at SS on 6 endpoints and hold
+-2.4 ps at FF on 1 on the hold route's parasitics, repaired 18 endpoints
+under 5 ps of setup and 159 under 11 ps of hold (155 hold buffers), and
+found 2 clock-path pins over 40.5 ps (worst 43.7 ps), under the limit.
+
+Final stage (``final_timing.rpt``): setup -2.5 ps at SS on 1 endpoint,
+hold met. Clocks (``final_clocks.rpt``): ``clk`` skew 63.4 ps at SS and
+43.3 ps at FF (specification 60 and 40); macro leads at SS -2.2 ps for
+bank 0's way 0 and 52.1 to 72.1 ps for the others (50 to 70), at FF -0.9
+ps for that macro and 27.0 to 40.2 ps for the others (at least 30). Bank 0's
+way 0 had 57.7 ps at the clock stage; the ECO stage's slew repair sized its
+clock buffer to ``BUFx24`` and put a buffer halfway to its pin, and no
+later step moves a late macro's feed. Mean register arrivals at SS / FF:
+``clk`` 460.1 / 276.0 ps, ``cfg_clk`` 364.5 / 211.5 ps, ``mem_clk`` 248.1 /
+149.2 ps.
+
+Our own checks on the final database: no clock-path pin over 45 ps in
+either mode at SS, TT or FF (``make check-own-clock-slews``: 12,935 pins,
+worst 43.76 ps at SS on
+``clkbuf_0_u_slots.slots[1].u_slot.u_word_gate.gate_clone_4_gclk/A``,
+35.69 ps at TT and 33.83 ps at FF on the clock pin of ``u_bank0.u_tag``);
+trunk share on M5 to M7 90.3% for ``clk``, 94.0% for ``cfg_clk`` and 90.5%
+for ``mem_clk``, 90.4% in all (fail, against 95%); 75,766 placed cells,
++28.4% against 59,000 (fail: synthesis 51,965, repair buffers 16,524, clock
+tree 1,470, hold 5,728, ties 79); SLVT 7.3%; starting utilization 56.4%.
+These were run by hand on the final database while sign-off ran, with the
+same make targets that ``make signoff`` runs after it.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran sign-off at 78d5f4c, whose
+pending list no longer holds the setup and hold rows. Slack fails::
+
+    fail setup/func/SS: -0.0025 ns (at least 0), result_slot1[0]$_DFF_P_/QN to u_stream_in.words[3].room$_SDFF_PN0_/D; 1 of 20344 endpoints miss, by 0.0025 ns in all
+    fail hold/shift/FF: -0.00177 ns (at least 0), cfg_rst_n to s_axil_bresp[1]$_SDFFE_PN0P_/D; 1 of 20341 endpoints miss, by 0.00177 ns in all
+
+Lock, size, placement, structure, design, grid, LVS, electrical,
+parasitics, corners, equivalence, crossings, bench, coverage, macros,
+power, IR drop and routing pass. When this record was written the
+command's other checks (clocks, timing constraints, DRC, gate simulation,
+mutants, goals) were still running, and scan shift, four-state reset and
+the views' read-back, which ``make signoff`` runs after it, had not run.
+
+=========================== ================= =================
+Figure                      twentieth pass    twenty-first pass
+=========================== ================= =================
+setup (sign-off)            -13.5 ps, 15 ends -2.5 ps, 1 end
+hold (sign-off)             -0.045 ps, 1 end  -1.77 ps, 1 end
+clock-path pins over 45 ps  205 at SS         0
+``clk`` skew SS / FF        84.4 / 57.7 ps    63.4 / 43.3 ps
+hold cells                  5,731             5,728
+placed cells                75,545            75,766
+=========================== ================= =================
 
 What was not done
 -----------------
 
-When this record was written the hold ECO's repair session was running;
-the hold route, the last hold round and its route, the final stage, the
-views and the sign-off had not run. So whether the final database meets 45 ps on every clock-path
-pin is not known, and this pass gives no setup, hold, skew, macro lead,
-cell count or trunk figure at the end; the README keeps the twentieth
-pass's. The clock stage's new splits add buffers to the tree, and their
-effect on hold cells and trunk share has not been measured.
+No ECO on the routed final database was run for the two slack misses, and
+the flow has no such stage yet. The macro whose lead fell below zero was
+not given an earlier feed. The effect of the clock stage's new splits on
+hold cells was not measured apart from the rest (5,728 hold cells, 5,731
+on the twentieth pass).

@@ -86,4 +86,5 @@ backend-17,c36ed6f,make signoff from an empty build folder on a new machine; sto
 backend-18,843fbbd,make signoff from an empty build folder (RTL mends; last hold round stopped RSZ-0074; final with HOLD_LAST=0),-29.3,-446.2,-1.2,,0,28329.5,76169,SIGNOFF FAIL (crossings slack clocks electrical goals); clk skew 62.7 / 45.8 ps; macro leads -11.9-70.7 SS; trunk (full scope) clk 92.1% cfg_clk 93.9% mem_clk 91.3% all 92.0%; die 29823 um2; cells +29.1%
 backend-19,2402bf4,make signoff from an empty build folder (reset lead; spill guard; RSZ-0074 fallback; trim macro step; final stage net rename 5beb831),5.5,0.0,6.8,,0,28329.5,73553,SIGNOFF FAIL (clocks: 1 clock pin 48.5 ps at TT; electrical open: 1 data pin 82.2 ps SS); clk skew 53.6 / 37.7 ps; macro leads 52.7-64.8 SS and 26.4 FF; trunk clk 92.4% cfg_clk 93.6% mem_clk 89.8% all 91.9%; die 29823 um2; cells +24.7%
 backend-20,070b965,make signoff from an empty build folder (spill guards by depth; slew repair in the hold rounds; far clock loads buffered),-13.5,-88.0,-0.045,,0,28329.5,75545,SIGNOFF FAIL (slack: setup -13.5 ps SS from s_axis_tvalid and hold -0.045 ps shift FF; clocks and electrical only on emptied pending rows); with slack rows pending: slack OPEN; clk skew 84.4 / 57.7 ps; macro leads 41.9-82.1 SS and 20.3-50.6 FF; trunk clk 91.3% cfg_clk 92.3% mem_clk 90.6% all 91.2%; die 29823 um2; cells +28.0%
-backend-21,2f659c0,ECO route (pass not finished when recorded),,,,,0,28329.5,,make signoff from an empty build folder started at 8af1cad with the clock split at the clock limit and the routed repair on every clock-path pin pulled in before their stages; own clock-slew check: first route 5 pins over 45 ps at SS (79.7 ps at a macro clock pin); ECO route 0 at SS TT FF in both modes (worst 44.8 ps SS); clk skew 88.4 ps SS at the clock stage and 116.3 at global route
+backend-21,2f659c0,make signoff from an empty build folder (clock split at the clock limit; routed repair of every clock-path pin); resumed at the hold ECO in a second session; sign-off at 78d5f4c,-2.5,-2.5,-1.77,,0,28329.5,75766,SIGNOFF FAIL (slack: setup -2.5 ps SS at 1 endpoint and hold -1.77 ps shift FF at 1; setup and hold rows no longer pending); own clock-slew check 0 of 12935 clock-path pins over 45 ps (worst 43.76 ps SS); clk skew 63.4 / 43.3 ps; macro lead of bank 0 way 0 -2.2 ps SS and -0.9 FF (others 52.1-72.1 SS and 27.0-40.2 FF); trunk clk 90.3% cfg_clk 94.0% mem_clk 90.5% all 90.4%; die 29823 um2; cells +28.4%
+backend-22,d634e88,global route (pass not finished when recorded),,,,,0,28329.5,,clock stage with the trim (88.4 to 61.3 ps on its estimates; 62.5 / 35.5 ps after its repair) and the trims keeping the routed record of nets split by several stages; global route clk skew 117.3 / 71.9 ps; setup and hold met after the global route repair; detailed route running when recorded, started after the twenty-first pass's last route
