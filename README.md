@@ -14,9 +14,10 @@ long-life grade's derates, with eight SRAM macros, on a 203.04 x 146.88 um die (
 The last complete pass is the twenty-first: `make signoff` from an empty
 build folder with 8af1cad's RTL, the clock split at the clock limit
 (0bb2b89) and the routed repair of every clock-path pin (2f659c0), taken
-up again at its hold ECO in a second session and signed off at 78d5f4c,
-whose stage inputs are those it ran with (`runs/backend-21.rst`, sign-off
-figures in `runs/signoff.csv`). Since version 1.6 the RTL carries these
+up again at its hold ECO in a second session; its sign-off ran in a
+checkout at 78d5f4c, whose clock stage and clock trim (d634e88) the pass's
+stages did not run with (`runs/backend-21.rst`, sign-off figures in
+`runs/signoff.csv`). Since version 1.6 the RTL carries these
 mends. The core's reset passes three flip-flops after its two-stage
 synchronizer, and the AXI4-Lite slave decides on the AND of the second
 stage and those three. So it reads no first stage, it takes no address
@@ -61,9 +62,9 @@ twenty-first pass's ECO from up to +33.1 ps to up to +11.9 ps, and the
 clock stage ends with the same trim on its estimates (62.5 ps at SS
 instead of 88.4, which global routing did not keep: 117.3 ps). The
 twenty-second pass, with both, was in its detailed route when this README
-was written (`runs/backend-22.rst`); none of its figures below are final.
-Crossings, equivalence, electrical, the die area (29,823 um2 against the
-locked 29,900) and the rest pass. Our own clock-trunk check reads
+was written (`runs/backend-22.rst`); none of the figures below are from
+it. The die area (29,823 um2 against the locked 29,900) passes. Our own
+clock-trunk check reads
 `clk` 90.3%, `cfg_clk` 94.0% and `mem_clk` 90.5% against 95%, the placed
 cells are 75,766, +28.4% against the plan, and the macro clock leads miss
 their window. So **the block is not signed off**. Every own item that
