@@ -187,12 +187,13 @@ pending list no longer holds the setup and hold rows. Slack fails::
     fail setup/func/SS: -0.0025 ns (at least 0), result_slot1[0]$_DFF_P_/QN to u_stream_in.words[3].room$_SDFF_PN0_/D; 1 of 20344 endpoints miss, by 0.0025 ns in all
     fail hold/shift/FF: -0.00177 ns (at least 0), cfg_rst_n to s_axil_bresp[1]$_SDFFE_PN0P_/D; 1 of 20341 endpoints miss, by 0.00177 ns in all
 
-Lock, size, placement, structure, design, grid, LVS, electrical,
-parasitics, corners, equivalence, crossings, bench, coverage, macros,
-power, IR drop and routing pass. When this record was written the
-command's other checks (clocks, timing constraints, DRC, gate simulation,
-mutants, goals) were still running, and scan shift, four-state reset and
-the views' read-back, which ``make signoff`` runs after it, had not run.
+The command gave ``SIGNOFF FAIL dfa_engine (not signed off): 27 passed;
+failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults,
+record``. Clocks passed (no register clock pin over 45 ps at TT, 25.2 ps
+at worst of 9,712), IR drop read 2.22% (15.5 mV), coverage 99.4% of lines
+and 98.5% of branches, mutants 30 of 30 and 18 of 20. Scan shift,
+four-state reset and the views' read-back, which ``make signoff`` runs
+after it, had not finished when this record was written.
 
 =========================== ================= =================
 Figure                      twentieth pass    twenty-first pass
