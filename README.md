@@ -294,8 +294,9 @@ mends; they hold on the nineteenth unless Open says otherwise.
   `u_stream_in.words[3].room`) and hold in shift mode at FF by 1.77 ps at
   one (`cfg_rst_n` to `s_axil_bresp[1]`). The last hold round read -6.8 ps
   of setup on 6 endpoints and -2.4 ps of hold on 1 on the hold route's
-  parasitics and repaired them to 5 and 11 ps on its model, and its own
-  route moved them again; the final stage's report read -2.5 ps of setup.
+  parasitics and repaired the endpoints under 5 ps of setup and 11 ps of
+  hold on its model (none failing after it there), and its own route moved
+  them again; the final stage's report read -2.5 ps of setup.
   The hold endpoint is the one that missed by 0.045 ps on the twentieth
   pass. No ECO on the routed final database is in the flow yet, so nothing
   repairs what the last route moves.
