@@ -191,9 +191,11 @@ The command gave ``SIGNOFF FAIL dfa_engine (not signed off): 27 passed;
 failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults,
 record``. Clocks passed (no register clock pin over 45 ps at TT, 25.2 ps
 at worst of 9,712), IR drop read 2.22% (15.5 mV), coverage 99.4% of lines
-and 98.5% of branches, mutants 30 of 30 and 18 of 20. Scan shift,
-four-state reset and the views' read-back, which ``make signoff`` runs
-after it, had not finished when this record was written.
+and 98.5% of branches, mutants 30 of 30 and 18 of 20. After it ``make
+signoff`` ran our checks: grade and floorplan pass, scan shift of the
+eight chains (9,712 flip-flops) and the four-state reset pass on the final
+netlist, the views read back (49 checks, the three bad views failing),
+and ``check-own`` fails on the trunk share and the cell count above.
 
 =========================== ================= =================
 Figure                      twentieth pass    twenty-first pass

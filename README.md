@@ -64,9 +64,9 @@ clock-trunk check reads
 cells are 75,766, +28.4% against the plan, and the macro clock leads miss
 their window. So **the block is not signed off**. Every own item that
 fails stands in `signoff/pending` with its figure and cause. SLVT share
-(7.3%), utilization (56.4%) and the clock-path transitions pass; scan
-shift, four-state reset and the views' read-back had not yet run on this
-pass.
+(7.3%), utilization (56.4%), the clock-path transitions, grade, scan
+shift of the eight chains and the four-state reset pass on this pass, and
+the views read back (49 checks).
 
 **Version 1.6 is commit 139c24d**: its release run (`signoff run
 signoff/dfa_engine.toml --release` on the sixteenth pass's build) gives
