@@ -85,6 +85,6 @@ the twenty-first pass (-99.0 against -68.1 ps), and met after it.
 What was not done
 -----------------
 
-When this record was written the detailed route had not started. The
-routed skew, the trims' models against their routes on this pass, setup,
+When this record was written the detailed route was running; it started
+once the twenty-first pass's last route had ended. The routed skew, the trims' models against their routes on this pass, setup,
 hold, the clock-path transitions and sign-off are not known for it.
