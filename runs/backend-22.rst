@@ -85,6 +85,11 @@ the twenty-first pass (-99.0 against -68.1 ps), and met after it.
 What was not done
 -----------------
 
-When this record was written the detailed route was running; it started
-once the twenty-first pass's last route had ended. The routed skew, the trims' models against their routes on this pass, setup,
+The first detailed route started once the twenty-first pass's last route
+had ended, and was killed by the kernel's out-of-memory killer an hour in
+(26.7 GB), while that pass's sign-off (timing sessions, gate simulation,
+DRC) and our own checks of its final database (run by hand beside it,
+three clock-slew sessions at a time, then again by ``make signoff``) ran
+on the same 47 GB. It was started again alone, at facbcf0, and was running
+when this record was written. The routed skew, the trims' models against their routes on this pass, setup,
 hold, the clock-path transitions and sign-off are not known for it.
